@@ -1,0 +1,281 @@
+Interface
+=========
+
+This document gives what you see at the ports and registers of ``cuscus_teq`` and at the ports of its
+partition ``teq_partition``. It is meant to be complete enough to build a testbench or a system model from.
+Fixed-point formats are written Q(W,F): a two's complement integer of W bits whose value is the integer
+times 2^-F. Bit ranges are little-endian, with bit 0 the least significant bit of the bus.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 850 MHz (1.176 ns). Every stream port is sampled on its rising edge.
+   * - ``rst_n``
+     - in
+     - Core reset, active low. Asserted asynchronously, released through a two-stage synchronizer on ``clk``.
+   * - ``hclk``
+     - in
+     - Fabric clock, 400 MHz (2.5 ns), asynchronous to ``clk``.
+   * - ``hresetn``
+     - in
+     - Fabric reset, active low. Released in step with ``hclk`` as AHB-Lite defines it and used by the fabric
+       logic as a synchronous reset.
+
+Ports of the top
+----------------
+
+AXI4-Stream ports follow the usual handshake: a beat transfers on a rising edge of ``clk`` where TVALID and
+TREADY are both high. TLAST marks the last beat of one allocation on every stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``s_tone_tdata``
+     - 256
+     - in
+     - Matched-filter tone z = H^H y, one beat a tone, tones in ascending order.
+   * - ``s_tone_tvalid``, ``s_tone_tready``, ``s_tone_tlast``
+     - 1
+     - in, out, in
+     - Handshake and last beat of the allocation.
+   * - ``s_gram_tdata``
+     - 256
+     - in
+     - Gram matrix G = H^H H, four beats a tone, tones in ascending order.
+   * - ``s_gram_tvalid``, ``s_gram_tready``, ``s_gram_tlast``
+     - 1
+     - in, out, in
+     - Handshake and last beat of the allocation.
+   * - ``s_llr_tdata``
+     - 128
+     - in
+     - A priori LLRs from the decoder, four beats a symbol.
+   * - ``s_llr_tvalid``, ``s_llr_tready``, ``s_llr_tlast``
+     - 1
+     - in, out, in
+     - Handshake and last beat of the allocation.
+   * - ``m_llr_tdata``
+     - 128
+     - out
+     - Extrinsic LLRs to the decoder, four beats a symbol.
+   * - ``m_llr_tvalid``, ``m_llr_tready``, ``m_llr_tlast``
+     - 1
+     - out, in, out
+     - Handshake and last beat of the allocation.
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``,
+       ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - as named
+     - in
+     - AHB-Lite slave inputs on ``hclk``.
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - as named
+     - out
+     - AHB-Lite slave outputs on ``hclk``.
+   * - ``scan_en``, ``scan_mode``
+     - 1
+     - in
+     - Scan shift enable and scan test mode. Hold both low in functional operation.
+   * - ``scan_in``, ``scan_out``
+     - 154
+     - in, out
+     - One bit a scan chain. Bits 32p to 32p+31 serve partition p. Bits 128 to 151 are the top's ``clk``
+       chains and bits 152 and 153 its ``hclk`` chains.
+
+Tone beat
+~~~~~~~~~
+
+Layer k (0 to 7) of tone m takes bits [32k+15:32k] for the real part and [32k+31:32k+16] for the imaginary
+part of z_k, each Q(16,9).
+
+Gram beats
+~~~~~~~~~~
+
+The Gram matrix of one tone is 64 fields of Q(12,9): the eight real diagonal entries G_kk and the real and
+imaginary parts of the 28 entries G_ij above the diagonal (i < j). G_ji is the conjugate of G_ij. Field f
+travels in beat f / 16 (integer division) at bits [12(f mod 16)+11 : 12(f mod 16)]. Bits [255:192] of
+every beat are ignored. The fields are assigned as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field f
+     - Content
+   * - 0 to 7
+     - G_kk for k = f
+   * - 8 + 2p
+     - real part of pair p
+   * - 9 + 2p
+     - imaginary part of pair p
+
+Pairs are numbered in row order above the diagonal: p = 0 is (0,1), p = 6 is (0,7), p = 7 is (1,2), and
+p = 27 is (6,7).
+
+LLR beats
+~~~~~~~~~
+
+LLRs are Q(8,2) with the sign convention L = ln(P(b=0)/P(b=1)). Symbol n of an allocation takes four beats
+in a row. Beat j (0 to 3) carries layer 2j in bits [63:0] and layer 2j+1 in bits [127:64]. Within the 64
+bits of one layer, slot s (0 to 7) is bits [8s+7:8s] and holds bit b_s of the symbol's bit group in the
+order of the LTE modulation mapper (b_0 first). A layer with Q_m bits a symbol uses slots 0 to Q_m-1. On
+``s_llr_`` the other slots are ignored. On ``m_llr_`` they are zero.
+
+Registers
+---------
+
+The AHB-Lite port decodes ``ahb_haddr[11:0]``. Accesses are 32-bit words. Every transfer completes with no
+wait state, except an ERROR response, which takes the usual two cycles with ``ahb_hreadyout`` low in the
+first. Reads of an address that is not listed return zero. Writes to it are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5445_5101
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - [2:0] descriptors in the queue as the fabric side counts them, [3] queue full, [4] core out of reset,
+       [8] ``s_tone_`` TLAST mismatch seen, [9] ``s_gram_`` TLAST mismatch seen, [10] ``s_llr_`` TLAST mismatch
+       seen
+   * - 0x008
+     - ``ERROR``
+     - RW1C
+     - [0] push while full, [1] push while the core is in reset, [2] push with a size that is not supported
+   * - 0x010
+     - ``DESC_LO``
+     - RW
+     - [7:0] number of tones M, [8] prior present, [31:16] noise variance, Q(16,16) unsigned
+   * - 0x014
+     - ``DESC_HI``
+     - RW
+     - [2k+1:2k] modulation of layer k: 0 QPSK, 1 16-QAM, 2 64-QAM, 3 256-QAM
+   * - 0x018
+     - ``PUSH``
+     - WO
+     - Any write appends {``DESC_HI``, ``DESC_LO``} to the descriptor queue
+   * - 0x01C
+     - ``DONE``
+     - RO
+     - [15:0] descriptors completed since the core reset, in ``clk`` and synchronized to ``hclk``
+
+A write to ``PUSH`` gets an ERROR response, sets its ``ERROR`` bit and leaves the queue unchanged when the
+queue holds four descriptors, when ``STATUS`` [4] is low, or when M is not one of 12, 24, 36, 48, 72, 96,
+108, 144 and 192. The ``STATUS`` [8] to [10] bits are set in the core domain and cleared only by a core
+reset.
+
+Descriptors
+-----------
+
+Each descriptor is one pass over one allocation. The core takes descriptors in queue order. A pass takes
+M beats on ``s_tone_`` and 4M beats on ``s_gram_``. With the prior bit set it also takes 4M beats on
+``s_llr_``. Every pass gives 4M beats on ``m_llr_``. The sample buffer sends z and G again for every pass.
+A pass without prior uses v_k = 1 and zero means on every layer.
+
+Ports of the partition
+----------------------
+
+Every port of ``teq_partition`` is registered inside the partition. None has a ready signal. The top keeps
+the rules below, so the partition accepts every beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``clk``, ``rst_n``
+     - 1
+     - in
+     - Core clock, and the synchronized core reset, active low, used as a synchronous reset.
+   * - ``load_valid``
+     - 1
+     - in
+     - A load word is present.
+   * - ``load_kind``
+     - 1
+     - in
+     - 0: Gram word, 1: tone word.
+   * - ``load_slot``
+     - 6
+     - in
+     - Tone slot (0 to 63) of the Gram store and of the tone staging.
+   * - ``load_word``
+     - 2
+     - in
+     - Gram word index (0 to 3). Zero for a tone word.
+   * - ``load_data``
+     - 256
+     - in
+     - A Gram beat or a tone beat, as on the top's streams.
+   * - ``mean_valid``
+     - 1
+     - in
+     - A mean beat is present.
+   * - ``mean_kind``
+     - 1
+     - in
+     - 0: tone, 1: parameters.
+   * - ``mean_set``
+     - 1
+     - in
+     - Parameter set (0 or 1), written by a parameter beat and named by a tone beat.
+   * - ``mean_slot``
+     - 6
+     - in
+     - Tone slot whose Gram words and tone word this tone uses. Zero for a parameter beat.
+   * - ``mean_data``
+     - 224
+     - in
+     - Tone beat: spread mean x_k of layer k as Q(12,10), real part at [24k+11:24k] and imaginary part at
+       [24k+23:24k+12], bits [223:192] zero. Parameter beat: w_k as Q(12,10) at [12k+11:12k], v_k as
+       Q(12,10) at [96+12k+11:96+12k], noise variance Q(16,16) unsigned at [207:192], bits [223:208] zero.
+   * - ``eq_valid``
+     - 1
+     - out
+     - A result is present.
+   * - ``eq_slot``
+     - 6
+     - out
+     - The slot of the tone that the result belongs to.
+   * - ``eq_data``
+     - 384
+     - out
+     - Filtered symbol of layer k as Q(16,12), real part at [32k+15:32k] and imaginary part at
+       [32k+31:32k+16]; bias term d_k as Q(16,14) at [256+16k+15:256+16k].
+   * - ``scan_en``
+     - 1
+     - in
+     - Scan shift enable.
+   * - ``scan_in``, ``scan_out``
+     - 32
+     - in, out
+     - One bit a scan chain.
+
+The top keeps these rules on each partition:
+
+- At most one ``load_`` beat every second cycle.
+- A slot is loaded only when no tone that names it is still waiting for its result on ``eq_``.
+- A tone's ``mean_`` beat follows its four Gram words and its tone word, at least one cycle after the last.
+- At most eight tone beats on ``mean_`` wait for their result at any time.
+- A parameter beat for set s is sent only when no tone that names set s waits for its result.
+
+Results leave on ``eq_`` in the order in which the tone beats arrived on ``mean_``.

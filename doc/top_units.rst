@@ -1,0 +1,120 @@
+Units of the top
+================
+
+The top ``cuscus_teq`` holds the units below. Every unit runs on ``clk`` and uses the synchronized core reset
+``core_rst_n`` as a synchronous reset, except the AHB-Lite side, which runs on ``hclk`` with ``hresetn``.
+A valid and ready pair transfers on a rising edge where both are high. Unless stated, a job port is a
+one-cycle start pulse with its fields, taken only while the unit's ``busy`` output is low, and a done pulse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Fabric registers and descriptor queue
+     - ``teq_ahb_regs``, ``teq_desc_fifo``
+     - AHB-Lite slave, descriptor queue of four entries crossing to ``clk``
+   * - Reset scheme
+     - ``teq_reset_sync``, ``teq_sync``
+     - core reset release, reset of each queue half from the other domain
+   * - Descriptor dispatch
+     - ``teq_desc_dispatch``
+     - pops the queue and hands each descriptor to the ingest and to the scheduler
+   * - Ingest
+     - ``teq_ingest``
+     - ``s_tone_`` and ``s_gram_`` into the partitions' ``load_`` ports, TLAST checks
+   * - Scheduler and bank switch
+     - ``teq_scheduler``, ``teq_bank_switch``
+     - work queue, bank ownership, jobs of the mapper, transform, distributor, collector and demapper
+   * - Soft mapper
+     - ``teq_softmap``
+     - ``s_llr_`` into symbol means in a bank, v_k and w_k of the allocation
+   * - Transform
+     - ``teq_transform``
+     - forward or inverse DFT of one allocation between two banks
+   * - Mean distributor
+     - ``teq_mean_dist``
+     - bank words and pass parameters into the partitions' ``mean_`` ports
+   * - Result collector
+     - ``teq_collect``
+     - the partitions' ``eq_`` ports into a bank, sums of d_k
+   * - Demapper
+     - ``teq_demap``
+     - bias correction and max-log LLRs from a bank onto ``m_llr_``
+   * - Banks
+     - ``teq_bank`` (wrapping ``fakeram7_256x256``)
+     - four banks of 256 words of 256 bits
+
+Descriptor fields
+-----------------
+
+Inside the core a descriptor is 41 bits, ``{mods[15:0], noise_var[15:0], prior, size[7:0]}``, with the
+fields of ``DESC_LO`` and ``DESC_HI``. The dispatch unit pops the queue when both the ingest and the
+scheduler have taken the descriptor, on ports ``ingest_desc_valid``, ``ingest_desc_ready``,
+``sched_desc_valid``, ``sched_desc_ready`` and ``desc`` [40:0].
+
+Counters between ingest, distributor and collector
+--------------------------------------------------
+
+For each partition p the three units keep running counts of tones, modulo 128, over all allocations:
+
+- ``loaded_count[p]`` (ingest): tones whose tone word and four Gram words have been sent on ``load_``;
+- ``sent_count[p]`` (distributor): tones sent on ``mean_``;
+- ``done_count[p]`` (collector): results taken from ``eq_``.
+
+Tone number c of partition p sits in slot c mod 64. The ingest loads a tone into p only while
+``loaded_count[p] - done_count[p] < 64``. The distributor sends tone c only while
+``c < loaded_count[p]`` and ``sent_count[p] - done_count[p] < 8`` (all modulo 128). Tone m of an
+allocation goes to partition m mod 4.
+
+Bank ports
+----------
+
+A bank port has ``ce``, ``we``, ``addr`` [7:0], ``wdata`` [255:0], ``gnt`` and ``rdata`` [255:0]. A
+request is ``ce`` high. It is carried out in a cycle where ``gnt`` is high, and the requester holds it until
+then. Read data is valid in the cycle after a granted read and holds until the next granted read. A write
+leaves ``rdata`` unchanged. The bank switch connects each of the four banks to its owners, as the
+scheduler sets them: transform port A, transform port B, mapper, demapper, distributor and collector. Only
+the distributor and the collector may own one bank together. In a cycle where both request it, the
+collector is granted and the distributor waits. Every other owner is granted at once. A bank with no owner
+sees ``ce`` low.
+
+Soft mapper job
+~~~~~~~~~~~~~~~
+
+Start fields: ``size`` [7:0], ``mods`` [15:0], ``base`` [7:0]. The mapper takes 4M beats from ``s_llr_``,
+writes symbol n to word base+n of its bank through its bank port, and ends with a done pulse carrying
+``v`` [95:0] and ``w`` [95:0] (v_k and w_k as Q(12,10), layer k at [12k+11:12k]).
+
+Transform job
+~~~~~~~~~~~~~
+
+Start fields: ``inverse``, ``size`` [7:0], ``base`` [7:0]. The data start in the bank on port A. Each
+pass reads one port's bank and writes the other's, starting with A to B. The done pulse carries
+``in_b``, high when the result ended in the bank on port B, which follows from the parity of the number of
+passes.
+
+Distributor job
+~~~~~~~~~~~~~~~
+
+Start fields: ``size`` [7:0], ``base`` [7:0], ``prior``, ``noise_var`` [15:0], ``v`` [95:0], ``w``
+[95:0]. Without prior, the distributor sends zero means with v_k = w_k = 1024 and reads no bank words. It
+uses parameter set j mod 2 for the j-th job since reset, sends the parameter beat to every partition
+before the allocation's first tone there, and sends tone m of the allocation to partition m mod 4 with
+the mean from word base+m. Its done pulse comes when the last tone has been sent. A job may start while
+the previous allocation's results are still being collected.
+
+Collector job
+~~~~~~~~~~~~~
+
+Start fields: ``size`` [7:0], ``base`` [7:0]. Jobs queue in the order of the distributor's jobs. The
+collector writes the result of tone m to word base+m of the job's bank, sums d_k over the allocation and
+ends with a done pulse carrying ``dsum`` [191:0] (layer k at [24k+23:24k], unsigned).
+
+Demapper job
+~~~~~~~~~~~~
+
+Start fields: ``size`` [7:0], ``mods`` [15:0], ``base`` [7:0], ``dsum`` [191:0]. The demapper reads
+symbol n from word base+n, sends four beats a symbol on ``m_llr_`` with TLAST on the last beat, and ends
+with a done pulse after that beat.
