@@ -1,0 +1,90 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through
+it. Each fault below was shown with its failing case, and the plan was fixed before the RTL was written.
+The last column names the test or run that covers the fix. Where that test has not passed yet, the
+project's open items list it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A layer with every prior LLR saturated has v_k = 0, so A loses the layer's channel norm and both
+       the filtered symbol and the bias term become 0/0. With G = [[1, 0.5], [0.5, 1]], s2 = 0.1 and
+       v = (0, 1) the per-layer filter gives d_1 = 0.885.
+     - high
+     - The soft mapper floors v_k at v_min = 2^-8 (4 LSB of Q(12,10)).
+     - The model's tests against the floating-point per-layer filter with saturated priors on one layer
+       and on all layers; bench run ``limits``.
+   * - R2
+     - A fixed slot rotation stalls on mixed sizes (192 with 48 gives 41.6 cycles a tone) and, at 24, 36
+       and 48 tones, ends the inverse transform in the bank that was given to the soft mapper.
+     - high
+     - The transform is a work queue beside the partitions. An allocation's means and results share one
+       bank in place, and the bank where a transform ends follows from its pass parity.
+     - Bench run ``mixed`` (192/12 and 192/48, FIGURE tone_cycles) and ``sizes`` (24, 36 and 48 tones
+       bit-exact).
+   * - R3
+     - One allocation queued as pass 1 then pass 2 deadlocks, because the inverse transform of pass 1
+       waits for the means of pass 2, which wait for the decoder.
+     - high
+     - The inverse transform and demap of a finished allocation never wait for a later allocation's LLRs.
+     - Bench run ``twopass`` with a decoder model that answers only after the last extrinsic LLR, under a
+       watchdog.
+   * - R4
+     - A reset of one domain alone clears one half of the descriptor queue, so the core runs unwritten or
+       finished descriptors, or replays one and misaligns every later allocation.
+     - high
+     - Either reset clears both halves through a reset synchronizer in the other domain. Queue writes get
+       an ERROR response until the core is out of reset. TLAST is checked, and after a core reset each
+       input drops beats up to the next TLAST.
+     - Bench runs ``rst_core`` and ``rst_fabric``, each with three descriptors queued and a queue write in
+       the first ``hclk`` cycle after release.
+   * - R5
+     - The first AHB transfer after ``hresetn`` rises is lost behind a two-flop synchronizer.
+     - high
+     - The fabric logic uses ``hresetn`` directly as a synchronous reset.
+     - Bench run ``rst_fabric``: write and read back in the first ``hclk`` cycle after release.
+   * - R6
+     - Utilization defined without the macros reads 67.4% where sign-off counts 54%.
+     - high
+     - Utilization is cells and macros over the core. The partition is sized about 168 x 112 um.
+     - The sign-off placement figure on the routed partition, and the floorplan check in CI.
+   * - R7
+     - A group of four tones that is not full still takes 512 cycles, so sizes that are not a multiple of
+       16 tones run at up to 42.7 cycles a tone.
+     - medium
+     - A lane takes the next tone as soon as it is free, whatever allocation it belongs to, since every
+       tone names its own parameter set.
+     - Bench run ``small`` (12, 72 and 108 tones, FIGURE tone_cycles).
+   * - R8
+     - Hold repair at the SRAM inputs and on scan paths was not in the cell or area budget.
+     - medium
+     - The outline includes the growth. The SRAM clock pins are driven about 25 ps early from the register
+       tree.
+     - The hold buffer count after clock tree synthesis in the runs table.
+   * - R9
+     - A top balanced to a timing view that counts the clock port's driving cell clocks the partitions
+       25 ps early, so every ``eq_`` path misses hold while the top's own run reports it clean.
+     - medium
+     - Views are written one corner a session from an SDC without a driving cell, the top tree is balanced
+       to the routed partition's measured latency, and ``eq_`` has a minimum output delay.
+     - The flat timing script at FF, reporting hold from the partitions' ``eq_`` ports into the spine.
+   * - R10
+     - The kit's SRAM models are empty or OR new data into old, so the first inverse pass corrupts its
+       output.
+     - medium
+     - The project has a plain-overwrite model of each macro.
+     - The wrapper tests of each macro and every bit-exact bench run.
+   * - R11
+     - A 12-bit Gram matrix does not fit three 256-bit words, so one field straddles two words.
+     - medium
+     - Four words a tone of sixteen fields each, in a fixed map.
+     - Bench run ``limits``, whose directed case sets both end bits of field 63.
