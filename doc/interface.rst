@@ -279,3 +279,32 @@ The top keeps these rules on each partition:
 - A parameter beat for set s is sent only when no tone that names set s waits for its result.
 
 Results leave on ``eq_`` in the order in which the tone beats arrived on ``mean_``.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - What you see
+   * - ``rst_n`` low
+     - Every ``s_*_tready`` and ``m_llr_tvalid`` go low within one ``clk`` edge of the assertion and stay low
+       until two ``clk`` edges after the release. Allocations in progress are abandoned: a pass that
+       was interrupted ends without its remaining ``m_llr_`` beats and without its TLAST. Both halves of
+       the descriptor queue are cleared, the fabric half through a reset synchronizer on ``hclk``.
+       ``STATUS`` [4] reads low from the first ``hclk`` edge that sees the synchronized reset until the
+       core is out of reset again, and every ``PUSH`` in that time gets an ERROR response. ``DONE`` and
+       ``STATUS`` [10:8] restart from zero.
+   * - ``rst_n`` released
+     - Each input stream discards beats up to and including the next beat with TLAST, so that the rest
+       of an allocation that was cut off is never taken as the start of the next one. After a core
+       reset, and after power-up, send one beat with TLAST on each input stream, or the remaining beats
+       of the interrupted allocation, before the beats of the next descriptor.
+   * - ``hresetn`` low
+     - The registers return to their reset values and the descriptor queue is cleared in both halves,
+       the core half through a reset synchronizer on ``clk``. A descriptor that the core had already
+       taken runs to its end on the streams. Descriptors still queued are discarded.
+   * - ``hresetn`` released
+     - The AHB-Lite slave takes a transfer whose address phase is in the first ``hclk`` cycle after the
+       release, because ``hresetn`` acts as a synchronous reset of the fabric logic.

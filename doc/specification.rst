@@ -1,14 +1,190 @@
 cuscus-teq specification
 ========================
 
-Partition arithmetic
+Overview
+--------
+
+cuscus-teq is the turbo MMSE equalizer of a massive-MIMO uplink baseband. It equalizes DFT-spread OFDM
+allocations of 12 to 192 tones for eight layers. Soft interference cancellation uses the decoder's a priori
+LLRs, and the block returns max-log extrinsic LLRs to the decoder. You run one pass of an allocation for each
+descriptor that you write over AHB-Lite. A first pass has no prior, and each later pass uses the decoder's
+answer to the pass before.
+
+The block is one top level with four identical hardened partitions. The top holds the shared logic: the
+soft mapper, a radix-2/3 DFT engine on four SRAM banks, the bias correction and demapper, the descriptor
+queue and the registers. Each partition holds a quarter of an allocation's tones, interleaved, and computes
+the equalizer of each of its tones on an array of complex multiply-accumulate lanes. The design is built on
+ASAP7 with the approved cell list. Its size is estimated at about 134,000 placed cells (29,000 a partition
+and 18,000 at the top) and 16 SRAM macros. Hold repair at the SRAM inputs and on the scan paths adds an
+estimated 3,000 to 5,000 cells at each level.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - Level
+     - Module and sign-off name
+     - Instances
+   * - top
+     - ``cuscus_teq``
+     - one
+   * - partition
+     - ``teq_partition``
+     - ``u_partition0`` to ``u_partition3``, placed NW, NE, SW and SE
+
+Tone m of an allocation goes to partition m mod 4. The block equalizes one tone every 32 core cycles. The SoC
+carries 16 instances, which together sustain 16 x 850 MHz / 32 = 425 M tones/s. Two 100 MHz carriers at eight
+uplink layers with one turbo iteration need 2 carriers x 3,276 tones x 28,000 symbols/s x 2 passes =
+367 M tones/s. The instances therefore run at 86% of their rate.
+
+Equalization
+------------
+
+The equalizer follows the turbo MMSE-SIC receiver of *Design of High Performance MIMO Receivers for
+LTE/LTE-A Uplink* (Section III.C) and the conventional SIC-MMSE detector of *Design of Turbo MIMO Wireless
+Communications* (Section 5.2.3). This section derives the filter that the partitions compute. Partition
+arithmetic fixes its steps and word lengths.
+
+For tone m the partition holds the Gram matrix G = H^H H, the matched-filter vector z = H^H y, the spread
+soft means x of the eight layers, the noise variance s2 and one residual variance v_k a layer. The soft means
+and their variance follow equations 20 and 21 of the LTE uplink paper, and equations 5.3 and 5.4 of the
+thesis. Because the DFT spreads each symbol's error over all tones of the allocation, v_k is the mean of the
+symbol variances and is the same on all tones (LTE uplink paper, equation 23). W is diag(w_k) with
+w_k = sqrt(v_k).
+
+Per-layer filter
+~~~~~~~~~~~~~~~~
+
+The filter of equation 14 of the LTE uplink paper detects layer k after the means of the other layers have
+been removed. The other layers count with their residual variance and layer k with unit variance. On
+the matched-filter side, with the noise variance written out, it becomes
+
+  x^_k = e_k^T A_k^-1 W_k (z - G x^(k)), with A_k = W_k G W_k + s2 I,
+
+where W_k is W with entry k set to 1 and x^(k) is x with entry k set to 0. On each tone the symbols of layer k
+come out with the gain d_k = [A_k^-1 W_k G W_k]_kk. After the inverse DFT the layer sees the bias mu_k, the
+mean of d_k over the allocation (equation 17), and the noise variance mu_k (1 - mu_k) (equation 18). The
+demapper uses both (see Soft mapper and demapper arithmetic).
+
+Solving this form would take eight factorizations a tone, one for each A_k. The partitions factor one matrix
+instead.
+
+One factorization for all layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let A = W G W + s2 I and let S be the identity with entry k replaced by 1 / w_k. Then
+A_k = S A S - c e_k e_k^T with c = s2 (1 / v_k - 1), which is a rank-one change of S A S. The
+Sherman-Morrison identity gives row k of the inverse as
+
+  e_k^T A_k^-1 = w_k e_k^T A^-1 S^-1 / (v_k + (1 - v_k) beta_k), with beta_k = 1 - s2 [A^-1]_kk.
+
+Applied to x^_k and d_k, and with e_k^T A^-1 W G W e_k = beta_k, this row gives
+
+  x^_k = (w_k u_k + beta_k x_k) / (v_k + (1 - v_k) beta_k), with u = A^-1 W (z - G x),
+
+  d_k = beta_k / (v_k + (1 - v_k) beta_k).
+
+All layers now share the residual r = z - G x, from which all means have been removed, and the
+factorization A = L D L^H. The mean x_k of layer k returns through beta_k, and the filter does not use a
+layer's prior for that layer. x^_k is the filtered symbol x~_k of Partition arithmetic. The partition solves
+u by forward substitution, division by D and back substitution, and it forms [A^-1]_kk from the inverse of L
+and the pivots D (Partition arithmetic, steps 4 to 11). beta_k lies in [0, 1). It is the gain that layer k
+would have at variance v_k. With gamma_k = d_k / (1 - d_k), the layer's SINR on the tone (the per-tone form
+of equation 19), the same algebra gives
+
+  beta_k = v_k gamma_k / (1 + v_k gamma_k).
+
+Floor of the residual variance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A layer whose prior LLRs are all saturated has v_k = 0. Row and column k of A are then s2 e_k, beta_k is 0
+and both quotients are 0/0, although the per-layer filter still has a finite answer, because A_k keeps the
+layer's channel norm. The soft mapper therefore limits v_k to at least v_min = 2^-8, which is 4 LSB of
+Q(12,10).
+
+The floor follows from the word length of beta_k, which is Q(12,11) with an LSB of 2^-11. A layer at the floor
+has beta_k = v_min gamma_k / (1 + v_min gamma_k). At the weakest layer SINR supported, 0 dB, that is about
+2^-8, or 8 LSB. A relative error e in beta_k moves d_k by e v_k / den_k, which is close to e / (1 + gamma_k)
+for a layer at the floor. Half an LSB of rounding in beta_k therefore moves d_k by about 3% at 0 dB. At higher
+SINR beta_k holds more LSB: 119 at 12 dB and 1,014 at 24 dB. A floor of 2^-9 would halve the count at 0 dB. A
+higher floor would count a converged layer as more residual interference to the other layers. The denominator
+den_k = v_k + (1 - v_k) beta_k is at least v_k and thus at least v_min, which is 8 LSB of Q(12,11). Step 12
+limits den_k to that value.
+
+Accuracy of the fixed-point chain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model (``model/``) implements the arithmetic of this specification bit for bit. Its chain test
+compares a whole pass with a floating-point pass that uses the per-layer filter above. Each case runs three
+48-tone allocations with QPSK to 256-QAM across the layers, random channels of 16 to 32 receive antennas and
+consistent Gaussian priors. The output error is the rms difference of the unbiased despread symbols as a
+fraction of the effective noise rms. The LLR error is the rms LLR difference relative to the rms of the
+floating-point LLRs. The test limits are 0.3 for the output error (0.6 on floored layers), 0.35 for the LLR
+error and 99% for sign agreement on the LLRs whose floating-point magnitude is above 1. The mean SINR is
+10 log10(mu_k / (1 - mu_k)) of the floating-point pass, averaged over the layers.
+
+.. list-table:: Fixed-point chain against the per-layer filter, as measured by the model's tests
+   :header-rows: 1
+
+   * - Priors
+     - SNR
+     - Mean SINR
+     - Output error, other layers
+     - Output error, floored layers
+     - LLR error
+     - Sign agreement
+   * - none saturated
+     - 12 dB
+     - 10.5 dB
+     - 0.18
+     - none
+     - 0.107
+     - 100%
+   * - layer 3 saturated
+     - 12 dB
+     - 10.7 dB
+     - 0.19
+     - 0.55
+     - 0.305
+     - 100%
+   * - all layers saturated
+     - 12 dB
+     - 11.8 dB
+     - none
+     - 0.27
+     - 0.134
+     - 100%
+   * - all layers saturated
+     - 24 dB
+     - 23.8 dB
+     - none
+     - 26.6
+     - 1.271
+     - 50.5%
+   * - none saturated
+     - 24 dB
+     - 22.1 dB
+     - 1.05
+     - none
+     - 0.141
+     - 95.6%
+
+In the zero-over-zero case, with G_00 = G_11 = 1, G_01 = 0.5, the other layers independent, s2 = 0.1 and
+v_0 = 0, the per-layer filter gives d_0 = 0.8854. The fixed-point partition gives 0.1249 at v_0 = 0 and 0.8710
+at v_0 = 2^-8.
+
+The two cases at 24 dB fail their limits, and the model's tests keep them as expected failures. With all
+layers at the floor, a pivot of the factorization is about v_min G_kk + s2, and at 24 dB s2 is also close to
+2^-8. The pivot then holds only about 4 LSB of Q(12,9). With no layer at the floor, the numerator e_k reaches
+the Q(12,10) limit of 2 on about 0.5% of the spread tones. You should therefore treat 12 dB as the SNR at
+which the arithmetic has been checked.
+
+.. Interface (ports, registers and descriptors) is merged here.
+
+Fixed-point notation
 --------------------
 
-Notation
-~~~~~~~~
-
-Q(W,F) is a W-bit two's complement integer whose value is the integer times 2^-F. Every step below works
-on the integers.
+Q(W,F) is a W-bit two's complement integer whose value is the integer times 2^-F. Every step of the
+arithmetic below works on the integers.
 
 - rnd_s(x) = floor((x + 2^(s-1)) / 2^s) for s >= 1, and rnd_0(x) = x. It rounds half up.
 - sat_W(x) clamps x to [-2^(W-1), 2^(W-1) - 1].
@@ -17,6 +193,15 @@ on the integers.
 - An accumulator holds a real and an imaginary part of 32 bits each. It starts from the stated preload, and
   each term is added or subtracted in the stated order with sat_32 applied to each part after every step.
 - Every sum runs over its index in ascending order, unless the step says otherwise.
+
+.. Soft mapper and demapper arithmetic is merged here.
+
+.. Transform arithmetic is merged here.
+
+Partition arithmetic
+--------------------
+
+This section gives the equalizer of one tone, as derived in Equalization, bit for bit.
 
 Inputs of one tone
 ~~~~~~~~~~~~~~~~~~
@@ -144,3 +329,540 @@ Formats between the units of the top
 A bank word holds eight layers: layer k takes bits [32k+15:32k] for the real part and [32k+31:32k+16] for
 the imaginary part. The forward transform is the unitary DFT, X[m] = M^-1/2 sum_n x[n] e^(-j 2 pi m n / M),
 and the inverse transform its inverse, with the sign of the exponent changed.
+
+.. Units of the top is merged here.
+
+Descriptor queue
+----------------
+
+You start each pass by writing its descriptor to ``DESC_LO`` and ``DESC_HI`` and then writing ``PUSH`` (see
+Interface). The queue holds four descriptors of 41 bits. Its write half runs on ``hclk`` and its read half on
+``clk``. The two halves exchange 3-bit Gray-coded pointers through two-flop synchronizers, and the entries
+are read on ``clk`` only after the write pointer that covers them has crossed. ``STATUS`` counts the
+descriptors against the synchronized read pointer, and a pop shows there two or three ``hclk`` cycles late.
+
+Each reset clears the half of the queue in its domain at once and the other half through a reset synchronizer
+in the other domain, which asserts at once and releases two edges after the reset ends. The table gives what
+each reset alone does. No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Fabric side
+     - Core side
+   * - ``hresetn`` alone
+     - Registers return to their reset values. The write half is cleared and waiting descriptors are lost.
+       The first AHB-Lite transfer after ``hresetn`` rises is accepted, because the fabric logic uses
+       ``hresetn`` directly as a synchronous reset.
+     - The read half is cleared. Descriptors that the core has already taken run to their end, and
+       ``DONE`` and ``STATUS`` [10:8] keep their values.
+   * - ``rst_n`` alone
+     - The write half is held cleared until the core is out of reset, and waiting descriptors are lost.
+       ``STATUS`` [4] is low meanwhile, and a write to ``PUSH`` gets an ERROR response and sets ``ERROR`` [1].
+     - All allocations in progress are abandoned, and the TREADY and TVALID of all streams stay low.
+       ``DONE`` and ``STATUS`` [10:8] are cleared. After release each input stream drops its beats up to and
+       including the next beat with TLAST, so that a half-sent allocation is not taken as the start of the
+       next.
+
+After either reset you push the descriptors again once ``STATUS`` [4] is high. Because the inputs drop
+beats up to a TLAST after a core reset, each source must send a beat with TLAST before the first beat of a new
+allocation, as Integration notes describe.
+
+Pipeline
+--------
+
+Data flow
+~~~~~~~~~
+
+One pass of an allocation of M tones moves through the units of the top and the partitions as follows:
+
+1. The soft mapper takes 4M beats of a priori LLRs from ``s_llr_``, writes the soft mean of each symbol to a
+   bank and forms v_k and w_k of each layer.
+2. The forward transform spreads the means over the tones, moving between two banks.
+3. The ingest loads each tone's four Gram words and its tone word into partition m mod 4 over ``load_``.
+4. The mean distributor sends the tone's spread means to the same partition over ``mean_``, with the
+   allocation's pass parameters ahead of its first tone.
+5. The partition equalizes the tone and returns x~ and d on ``eq_``.
+6. The result collector writes x~ over the tone's means in the same bank word and sums d_k over the
+   allocation.
+7. The inverse transform despreads x~, and the demapper corrects the bias and sends 4M beats of extrinsic
+   LLRs on ``m_llr_``.
+
+A pass without prior skips steps 1 and 2. The distributor then sends zero means with v_k = 1.
+
+Transform work queue and banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four banks hold 256 words each, one word a tone or a symbol. The allocation in the partitions keeps its
+spread means and its results in one bank, in place. Each tone's result is written over its means after they
+have been read, and the distributor and the collector each use the bank's port once a tone, or once every
+32 cycles. The other three banks serve the transform engine, the soft mapper and the demapper.
+
+The transform engine runs one job at a time and works as a queue beside the partitions, one allocation ahead
+of them or behind. When it is free it takes, in this order of priority:
+
+1. The inverse transform and demap of the oldest allocation whose results are complete.
+2. The forward transform of the next allocation whose soft means are in a bank.
+
+The soft mapper and the demapper are separate units and run in parallel with each other. A second pass can
+wait for the decoder's LLRs without holding up the inverse transform and demap of earlier allocations.
+
+A transform job reads its data from the bank on port A, and each pass writes the other bank. With P passes
+the result ends on port A when P is even (12, 72, 96, 108, 144 and 192 tones) and on port B when P is odd
+(24, 36 and 48 tones). Transform arithmetic lists the passes of each size. An allocation may start at a base
+address inside a bank, so that a small allocation can share a bank with a large one. A 256-word bank holds a
+192-tone allocation beside a 48-tone one (240 words) or a 12-tone one (204 words).
+
+.. The scheduler's ownership rules are merged here.
+
+Partitions
+~~~~~~~~~~
+
+Each partition takes one tone in four. For the block to equalize a tone every 32 cycles, a partition must
+finish a tone every 128 cycles. A lane computes one tone at a time, and the partition program issues 429
+lane operations a tone (residual, scaling, factorization, substitution, inverse diagonal and outputs). With
+four lanes each lane has 4 x 128 = 512 cycles a tone, and the program fills 84% of its issue slots. Three
+lanes would leave 384 cycles a tone, fewer than the program needs, and five would fill 67%. The sizing
+parameter ``LANES`` is set from synthesis to 4 or 5, whichever brings the partition nearest its 29,000-cell
+estimate, and its default is 4.
+
+The four tones in flight share one pipelined reciprocal unit, which serves 16 reciprocals a tone (8 pivots
+and 8 denominators). The pivot recurrence of the factorization (reciprocal, column scaling and the update of
+the next diagonal) closes in 12 cycles through the lane bypasses, and the saturating accumulate in one cycle.
+Working storage of the tones in flight is a flip-flop register file, since the approved list has no latch.
+The lane operand multiplexers have a separate register stage ahead of the multipliers, and the Gram SRAM
+output goes straight into the operand registers.
+
+A lane takes the next tone as soon as it is free, whatever allocation that tone belongs to. Because each tone
+names one of two parameter sets on ``mean_``, an allocation's first tones can follow the previous allocation's
+last tones without a gap. Sizes that are not a multiple of 16 tones (12, 24, 36, 72 and 108) therefore still
+run at 32 cycles a tone.
+
+A partition stages up to 64 tones. The Gram store holds four words a tone for 64 slots, and the tone
+staging holds 64 tone words, which are the 48 tones of a 192-tone allocation and 16 of the next.
+
+Throughput
+----------
+
+The partitions take 32M cycles for an allocation of M tones. The transform engine takes 4 complex values a
+cycle, so a pass over the 8M values of an allocation takes 2M cycles and a transform of P passes takes 2MP.
+The soft map and the demap each take 4M cycles, one beat a cycle, in parallel with each other. A pass with
+prior therefore keeps the transform side busy for 2MP + 4M + 2MP = 4M(P + 1) cycles, and a pass without
+prior for 2MP + 4M. The table compares the transform side with the partitions for passes with prior. Pass
+latencies come on top of the transform figures and must fit in the slack.
+
+.. list-table:: Sustained rate for back-to-back passes with prior
+   :header-rows: 1
+
+   * - Tones M
+     - Passes P
+     - Transform side, 4M(P + 1)
+     - Partitions, 32M
+     - Slack
+     - Expected cycles a tone
+   * - 12
+     - 2
+     - 144
+     - 384
+     - 240
+     - 32
+   * - 24
+     - 3
+     - 384
+     - 768
+     - 384
+     - 32
+   * - 36
+     - 3
+     - 576
+     - 1,152
+     - 576
+     - 32
+   * - 48
+     - 3
+     - 768
+     - 1,536
+     - 768
+     - 32
+   * - 72
+     - 4
+     - 1,440
+     - 2,304
+     - 864
+     - 32
+   * - 96
+     - 4
+     - 1,920
+     - 3,072
+     - 1,152
+     - 32
+   * - 108
+     - 4
+     - 2,160
+     - 3,456
+     - 1,296
+     - 32
+   * - 144
+     - 4
+     - 2,880
+     - 4,608
+     - 1,728
+     - 32
+   * - 192
+     - 4
+     - 3,840
+     - 6,144
+     - 2,304
+     - 32
+   * - 192 and 12, alternating
+     - 4 and 2
+     - 3,984 a pair
+     - 6,528 a pair
+     - 2,544
+     - 32
+   * - 192 and 48, alternating
+     - 4 and 3
+     - 4,608 a pair
+     - 7,680 a pair
+     - 3,072
+     - 32
+
+In the mixed sequences the small allocation's time in the partitions (384 or 1,536 cycles) is shorter than the
+inverse transform and demap of the 192-tone allocation before it (2,304 cycles). The engine therefore runs
+ahead. While the partitions work on a 192-tone allocation, the engine finishes the forward transforms of
+the small allocation and of the next 192-tone one. The inverse transform and demap of a 192-tone allocation
+can then end while the partitions work on the next 192-tone allocation. The small allocation shares a bank
+with a large one at a base address.
+
+Bench figures
+~~~~~~~~~~~~~
+
+The testbench prints ``FIGURE tone_cycles`` for the runs ``workload``, ``mixed`` and ``small``. It counts the
+core cycles from the last ``m_llr_`` beat of the first pass to that of the last pass, over the tones of all
+passes but the first. After its last tone leaves the partitions, an allocation still needs its inverse
+transform and demap, 2MP + 4M cycles. When the first and the last pass differ in size, the figure moves away
+from 32 by the difference of these two times over the tones counted. Pass latencies are left out of the
+estimates below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Passes
+     - Tones counted
+     - Expected ``tone_cycles``
+   * - ``workload``
+     - six of 192 tones
+     - 960
+     - 32.0
+   * - ``mixed``
+     - 192, 12, 192, 12, 192, 48, 192, 48
+     - 696
+     - about 29.4 (32 + (480 - 2,304) / 696)
+   * - ``small``
+     - three each of 12, 72 and 108 tones
+     - 564
+     - about 34.1 (32 + (1,296 - 96) / 564)
+
+The workload run gives the block's figure for the rate of 32 cycles a tone.
+
+Order of the descriptors
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core takes descriptors in queue order. A second pass cannot start its forward transform before the
+decoder has answered the first pass, and the partitions idle while it waits. After the partitions finish the
+first pass of an allocation, the second pass needs the first pass's inverse transform and demap (2MP + 4M),
+the decoder's time T_dec from the last extrinsic LLR to the first a priori LLR, the soft map (4M) and the
+forward transform (2MP), in all 4M(P + 2) + T_dec cycles. To avoid idle time, queue other allocations between
+the two passes of an allocation that keep the partitions busy for at least that long, at 32 cycles a tone.
+
+For two 192-tone allocations A and B, the order A1, B1, A2, B2 keeps the partitions busy if T_dec is at
+most 6,144 - 4,608 = 1,536 cycles (1.8 us). With two allocations between the passes (A1, B1, C1, A2, B2, C2)
+T_dec may be up to 2 x 6,144 - 4,608 = 7,680 cycles (9.0 us). The queue's four entries limit how far ahead
+you can push.
+
+Floorplan and clocking
+----------------------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition is a 3:2 rectangle, wide side horizontal, at 54% utilization. Utilization is the sign-off
+figure: standard cells (taps, clock tree, repair and hold buffers included, fill and decap excluded) and
+macros over the core area, measured on the routed partition. The flow projects the routed cell area from the
+synthesized netlist with scan, clock tree and hold growth included, and sizes the core from it.
+
+.. list-table:: Partition core, planned estimate
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - macros
+     - two of 16.72 x 84 um and one of 33.25 x 46.8 um
+     - 4,365 um²
+   * - routed standard cells
+     - 29,000 cells with scan, tree and hold growth (estimate)
+     - about 5,800 um²
+   * - core area
+     - (cells + macros) / 0.54
+     - about 18,800 um²
+   * - height H_p
+     - sqrt(area / 1.5)
+     - 112 um
+   * - width
+     - 1.5 H_p
+     - 168 um
+
+The three SRAMs stand in a row along the west edge, mirrored (MY) so that their pin edges face the lane
+array. At 84 um the Gram macros are too tall for two to share a column in a 112 um core. The staging macro
+stands at the west edge and the two Gram macros east of it, nearest to the operand registers, because the
+Gram read to the operand register is a single-cycle path. Macros keep a 2 um halo and 12 um channels between
+them.
+
+All 957 pins are on the east edge, which faces the spine when the partition sits at NW. They are spread over
+the edge in bus order (``load_``, ``clk``, ``rst_n``, ``mean_``, ``eq_``, ``scan_``), alternating M4 and M6.
+Over 112 um that puts a pin every 117 nm, or one every 234 nm on each layer, which is about five M4 tracks
+and four M6 tracks. The boundary registers sit along the east edge. Signals route on M2 to M6. The
+partition's power pins are its M6 straps.
+
+Top outline
+~~~~~~~~~~~
+
+The top is a 2:1 rectangle with a partition in each corner and the spine between them. The partitions are
+mirrored so that all pin edges face the spine (NW R0, NE MY, SW MX, SE R180). A plain channel of width c
+separates the north and south partitions on each side and holds only routing and repeaters. With W_p = 1.5 H_p
+the top is 2 W_p + S wide and 2 H_p + c high, and the 2:1 shape gives the spine width
+
+  S = 4 H_p + 2c - 2 W_p = H_p + 2c.
+
+.. list-table:: Top, planned estimate
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - channel c
+     - 10 um (the limit is 12 um)
+   * - spine S
+     - 112 + 2 x 10 = 132 um
+   * - top
+     - 468 x 234 um
+
+The flow applies the same formula to the outline of the partition as built.
+
+The west channel carries the tone input from the west edge. At 10 um its mouth offers 208 M4 and 156 M6
+tracks, 364 in all. The 259 signals of ``s_tone_`` fit, but the 518 signals of both sample-buffer streams do
+not, so ``s_gram_`` enters at the north edge. The 262 signals of ``s_llr_`` and ``m_llr_`` enter through the
+east channel in the same way. AHB-Lite, ``s_gram_``, the clocks and the resets enter at the north end of the
+spine on M5, and the scan ports at its south end.
+
+Spine
+~~~~~
+
+The four transform banks (33.25 x 84 um each) form a 2x2 block at mid-height, 4 um apart vertically and
+mirrored so that their pin edges face the transform engine between the two columns. Across the spine's
+132 um this leaves 14 um on each side for the partitions' bus registers, which sit at the spine edge facing
+their partition, and 37.5 um between the bank columns for the engine. The soft mapper and the demapper sit on
+the east side at mid-height, where the LLR ports enter. AHB-Lite, the register file and the clock-domain
+crossings are at the north end, and the scan ports at the south end.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+The top routes signals on M2 to M7. M7 tracks run vertically at a 64 nm pitch, and every third one over the
+whole outline is reserved for the SoC's buses, starting with the first track at the west edge. Nothing of
+the top (signal, clock or via landing) may use a reserved track. On the 468 um outline that reserves 2,438 of
+7,313 tracks. M8 and M9 carry power.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The static IR drop limit of 2% a rail (12.6 mV at 0.63 V) is shared between the levels because their drops
+add. The partition takes 0.5% (3.2 mV) from its M6 straps to its cells. The top takes 1.5% (9.5 mV) from the
+bumps to the partitions' straps and the spine's cells, since it carries the current of all four partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+   * - partition
+     - M1 and M2 rails on the cell rows, M5 and M6 straps at a 5.4 um pitch, M4 to M5 vias to the SRAM
+       supply pins
+   * - top
+     - M8 and M9 straps 1.6 um wide at a 40 um pitch for each rail, the two rails 20 um apart. M7 straps two
+       tracks wide between the reserved tracks at a 10.56 um pitch reach the partitions' M6 straps and the
+       spine's M5 and M6 grid.
+
+For analysis the top is fed at the SoC's bumps, modelled as feed points on the M9 straps under a 16 um pad.
+Each rail's bumps stand 40 um apart on a square grid, and the two rails are offset by half a pitch.
+
+Clock trees
+~~~~~~~~~~~
+
+The partition builds its ``clk`` tree itself. The top's tree feeds the spine registers, the four banks and the
+four partition clock pins. It is balanced to the routed partition's measured insertion delay at both the SS
+and the FF corner. The partition's timing views are written one corner a session from an SDC without a
+driving cell on the clock, because a driving cell adds about 25 ps to each arc and would hide hold
+violations at the top. The ``hclk`` tree stays in the north end of the spine. Clock gates are the kit's ICG
+cells behind ``teq_icg``, and each synchronizer is a wrapper of plain flip-flops.
+
+The SRAM clock pins hang on the register tree, driven from a leaf about 25 ps ahead of their registers. The
+SRAM inputs need 50 ps of hold at all corners, and a unit-drive scan flop gives only 25 to 30 ps at FF.
+The early clock covers most of the difference without hold buffers. The SRAM input setup paths lose 25 ps of
+their slack of about 1 ns, and the SRAM read paths gain 25 ps.
+
+Each partition port is registered inside the partition and again in the spine. A boundary path is thus one
+flop-to-flop path through the spine's wiring. The partition's SDC gives the spine's share as follows.
+
+.. list-table:: Partition boundary budget at SS
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - spine register clock to output
+     - 60 ps
+   * - up to 60 um of channel wire with one repeater
+     - 45 ps
+   * - twice that sum, for OCV, detours at the channel and the mirrored placements, rounded up
+     - 250 ps
+   * - left inside the partition, 1,176 - 35 - 250
+     - 891 ps
+   * - minimum output delay on ``eq_``, for 30 ps of residual skew between the trees and the spine
+       register's hold
+     - -40 ps
+
+The minimum output delay makes the hold repair of the partition pad the boundary paths. The flat timing script
+reports hold across the boundary at FF.
+
+Timing targets
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - setup corner
+     - SS, 0.63 V, 100 C, 5% OCV
+   * - hold corners
+     - SS and FF, 5% OCV
+   * - ``clk`` uncertainty
+     - 35 ps setup, 8 ps hold
+   * - ``hclk`` uncertainty
+     - 75 ps setup, 8 ps hold
+   * - modes
+     - functional, and scan shift with both clocks at 100 MHz
+   * - SRAM timing
+     - typical-only views, 10% derate
+   * - SRAM read to operand register
+     - one cycle, with 218 ps clock to output plus the derate
+
+The port budgets of the top are in Integration notes.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Use
+   * - ``fakeram_256x128``
+     - 2 a partition
+     - Gram store, both macros read together as one 256-bit word
+   * - ``fakeram7_64x256``
+     - 1 a partition
+     - tone staging
+   * - ``fakeram7_256x256``
+     - 4 at the top
+     - transform banks
+
+Each macro sits behind a wrapper. The macros are single-port without a write mask, and a word is always
+written whole. The project's simulation model of each macro overwrites the addressed word on a write and
+leaves the read output unchanged. A read returns the word in the next cycle and holds it until the next read.
+
+Scan
+----
+
+Scan chains hold at most 500 flops and do not mix clocks, because the approved list has no lockup latch.
+Each partition has 32 chains on its ``scan_in`` and ``scan_out`` ports, and the top brings each chain out
+on a separate pair of top-level port bits. ``scan_mode`` bypasses the reset synchronizers, so that the
+reset pins act directly on the logic in test. The flow stitches the chains after placement, ordered by
+location, and keeps the first stage of a synchronizer off the end of a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Chains
+     - Top port bits
+     - Flops at most
+   * - each partition
+     - ``clk``
+     - 32
+     - 32p to 32p + 31 for partition p
+     - 16,000
+   * - top
+     - ``clk``
+     - 24
+     - 128 to 151
+     - 12,000
+   * - top
+     - ``hclk``
+     - 2
+     - 152 and 153
+     - 1,000
+
+The partition's synthesized netlist has 9,653 flops, about 302 a chain. At the 100 MHz shift clock a chain
+of 500 flops loads in 5 us.
+
+Power
+-----
+
+Power is analysed with the activity of the testbench's workload run, six 192-tone passes back to back with
+256-QAM on all layers and a prior. The SRAM views are typical-only, and the analysis uses the estimates
+below for the macros.
+
+.. list-table:: SRAM power, estimates
+   :header-rows: 1
+
+   * - Macro
+     - Each
+     - Count
+     - Total
+   * - ``fakeram_256x128``
+     - 4 mW
+     - 8
+     - 32 mW
+   * - ``fakeram7_64x256``
+     - 3 mW
+     - 4
+     - 12 mW
+   * - ``fakeram7_256x256``
+     - 7 mW
+     - 4
+     - 28 mW
+
+A partition's SRAMs take an estimated 11 mW and the top's 28 mW, 72 mW for the block.
+
+Approved cell list
+------------------
+
+Yield data from the first volume lots produced an approved cell list. It allows:
+
+- no logic cell below unit drive (names with ``xp``)
+- no AOI, OAI or other inverting complex gate with three devices in series in either network
+- no standalone latch (the ICG clock gates stay)
+- SLVT on at most 25% of the cells at each level
+
+``tools/approved_cells.py`` derives the list from the installed Liberty at build time (``make cells``), and
+each step of the flow uses it, including synthesis, clock tree, repair, hold fixing and ECO. Synthesis maps
+logic to LVT and RVT and flops to LVT, which leaves the SLVT share to repair. Hold fixing uses unit-drive
+buffers, since the kit's delay cells are below unit drive. ``tools/cell_report.py`` reports each level from
+its routed netlist: the count of off-list instances, which must be zero, and the Vt mix.
+
+.. Design review is merged here.
