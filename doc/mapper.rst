@@ -159,3 +159,21 @@ The demapper reads the despread symbol of layer k from bits [32k+15:32k] (real p
 All Lambda_j fit in 21 bits without saturation. The LLR of bit a_j is sat_8(rnd_2(Lambda_j)), Q(8,2), which
 goes to slot 2j for the real part and to slot 2j+1 for the imaginary part. A positive LLR favours b = 0,
 as on ``s_llr_``. Slots 2B to 7 of the layer are zero.
+
+Rates and stream handling
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both units work on one dimension a cycle, so a symbol takes 16 cycles and an allocation 16M cycles. The
+soft mapper takes an ``s_llr_`` beat at most every fourth cycle, and the demapper sends an ``m_llr_`` beat
+at most every fourth cycle. The soft mapper's done pulse follows its last beat by about 130 cycles, which
+the variances and weights take. The demapper spends about 130 cycles on the slopes and steps before it
+reads the first symbol. A 12-tone job therefore takes about 340 cycles on either unit, against the 384
+cycles that the partitions spend on the allocation.
+
+The soft mapper raises ``llr_tlast_error`` when TLAST does not mark exactly the 4M-th beat of a job. The
+flag stays set until a core reset, and the beat count alone ends the job. After a core reset the soft
+mapper discards ``s_llr_`` beats up to and including the next beat with TLAST before it takes a job. Note
+that this holds even when the stream was idle at the reset, so a source must send one beat with TLAST,
+which is discarded, before its first allocation after every core reset. The soft mapper's bank writes
+must be granted in the cycle of the request, as the bank switch grants them. The demapper holds its
+request until the grant and keeps TVALID, TDATA and TLAST on ``m_llr_`` steady until the beat is taken.
