@@ -1,0 +1,195 @@
+// Parameter sets
+
+module teq_param_store (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         beat_valid,
+  input  logic         beat_set,
+  input  logic [207:0] beat_data,
+
+  input  logic         read_set,
+  input  logic [5:0]   read_index,
+  output logic [11:0]  read_value,
+
+  output logic [1:0]   ready,
+  output logic [31:0]  s2,
+  output logic [21:0]  sm,
+  output logic [7:0]   sn,
+  output logic [175:0] v,
+  output logic [175:0] om
+);
+
+  logic [11:0] w [2][8];
+  logic [10:0] ww [2][36];
+  logic [15:0] noise [2];
+  logic [10:0] sm_q [2];
+  logic [3:0]  sn_q [2];
+  logic [10:0] v_q [2][8];
+  logic [10:0] om_q [2][8];
+
+  // Normalize the noise variance of the beat
+  logic [15:0] beat_s2;
+  logic [15:0] beat_s2_nonzero;
+  logic [3:0]  beat_sn;
+
+  assign beat_s2 = beat_data[207:192];
+  assign beat_s2_nonzero = (beat_s2 == 16'd0) ? 16'd1 : beat_s2;
+
+  always_comb begin
+    beat_sn = 4'd15;
+    for (int i = 0; i < 16; i++) begin
+      if (beat_s2_nonzero[i]) begin
+        beat_sn = 4'(15 - i);
+      end
+    end
+  end
+
+  // Store the beat with om_k, sm and sn
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      noise[beat_set] <= beat_s2;
+      sm_q[beat_set] <= 11'((beat_s2_nonzero << beat_sn) >> 5);
+      sn_q[beat_set] <= beat_sn;
+      for (int k = 0; k < 8; k++) begin
+        w[beat_set][k] <= beat_data[12 * k +: 12];
+        v_q[beat_set][k] <= beat_data[96 + 12 * k +: 11];
+        om_q[beat_set][k] <= 11'd1024 - beat_data[96 + 12 * k +: 11];
+      end
+    end
+  end
+
+  // Walk the weight products of one set at a time
+  logic [1:0] pending;
+  logic       busy;
+  logic       set;
+  logic [5:0] index;
+  logic [2:0] row [36];
+  logic [2:0] column [36];
+
+  always_comb begin
+    int p;
+    p = 0;
+    for (int i = 0; i < 8; i++) begin
+      for (int j = i + 1; j < 8; j++) begin
+        row[p] = 3'(i);
+        column[p] = 3'(j);
+        p = p + 1;
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      row[28 + k] = 3'(k);
+      column[28 + k] = 3'(k);
+    end
+  end
+
+  logic        start;
+  logic        next_set;
+  logic        last;
+  logic        abort;
+
+  assign start = ~busy & (pending != 2'b00);
+  assign next_set = ~pending[0];
+  assign last = busy & (index == 6'd35);
+  assign abort = beat_valid & busy & (beat_set == set);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 2'b00;
+      busy <= 1'b0;
+      set <= 1'b0;
+      index <= '0;
+    end else begin
+      if (start) begin
+        busy <= 1'b1;
+        set <= next_set;
+        index <= '0;
+        pending[next_set] <= 1'b0;
+      end else if (abort | last) begin
+        busy <= 1'b0;
+      end else if (busy) begin
+        index <= index + 6'd1;
+      end
+      if (beat_valid) begin
+        pending[beat_set] <= 1'b1;
+      end
+    end
+  end
+
+  // Multiply w_k by w_j in two stages and round
+  logic        product_valid;
+  logic        product_set;
+  logic [5:0]  product_index;
+  logic [10:0] left;
+  logic [10:0] right;
+  logic [16:0] low;
+  logic [15:0] high;
+  logic        round_valid;
+  logic        round_set;
+  logic [5:0]  round_index;
+  logic [21:0] full;
+
+  assign left = w[set][row[index]][10:0];
+  assign right = w[set][column[index]][10:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      round_valid <= 1'b0;
+    end else begin
+      product_valid <= busy & ~abort;
+      round_valid <= product_valid;
+    end
+    product_set <= set;
+    product_index <= index;
+    low <= left * right[5:0];
+    high <= left * right[10:6];
+    round_set <= product_set;
+    round_index <= product_index;
+    full <= (22'(high) << 6) + 22'(low);
+  end
+
+  always_ff @(posedge clk) begin
+    if (round_valid) begin
+      ww[round_set][round_index] <= 11'((full + 22'd512) >> 10);
+    end
+  end
+
+  // Mark a set ready once its last product is stored and no newer beat waits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 2'b00;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (beat_valid && beat_set == 1'(s)) begin
+          ready[s] <= 1'b0;
+        end else if (round_valid && round_set == 1'(s) && round_index == 6'd35 && !pending[s]) begin
+          ready[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Read w_k or ww_kj for a lane
+  always_comb begin
+    if (read_index < 6'd36) begin
+      read_value = {1'b0, ww[read_set][read_index]};
+    end else begin
+      read_value = w[read_set][3'(read_index - 6'd36)];
+    end
+  end
+
+  // Flatten the per-set values
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      s2[16 * s +: 16] = noise[s];
+      sm[11 * s +: 11] = sm_q[s];
+      sn[4 * s +: 4] = sn_q[s];
+      for (int k = 0; k < 8; k++) begin
+        v[88 * s + 11 * k +: 11] = v_q[s][k];
+        om[88 * s + 11 * k +: 11] = om_q[s][k];
+      end
+    end
+  end
+
+endmodule
