@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through
 it. Each fault below was shown with its failing case, and the plan was fixed before the RTL was written.
 The last column names the test or run that covers the fix. Where that test has not passed yet, the
-project's open items list it.
+project's open items list it. R12 and R13 were found later, by the model's comparison with the
+floating-point per-layer filter.
 
 .. list-table::
    :header-rows: 1
@@ -88,3 +89,20 @@ project's open items list it.
      - medium
      - Four words a tone of sixteen fields each, in a fixed map.
      - Bench run ``limits``, whose directed case sets both end bits of field 63.
+   * - R12
+     - The numerator e_k of the filtered symbol was Q(12,10), which clips at 2. About 0.4% of DFT-spread
+       components exceed 2, and each clip spreads its error over the whole allocation after despreading.
+       At 24 dB SINR the output error was 1.05 times the noise rms.
+     - medium
+     - e_k is Q(12,9), and the lane doubles the product of the last division so that its shift stays at
+       least one. The same step now tracks the floating-point filter within 0.3 of the noise rms at 24 dB.
+     - The model's test ``test_unsaturated_tracks_float_at_24_db``, and the partition's unit bench.
+   * - R13
+     - A layer at the v_min floor keeps only a few LSB in its pivot at high SINR, because A, C and D are
+       Q(12,9) and beta is Q(12,11). With every layer floored at 24 dB the output error is 26.6 times the
+       noise rms and half the LLR signs are wrong. With one layer floored it is 0.86 at 18 dB.
+     - high
+     - Open. The pivot path needs more fraction bits or a scale for each row, which changes the partition
+       arithmetic. The specification states the SINR range over which the arithmetic was checked.
+     - The model's test ``test_saturated_tracks_float_at_24_db``, marked as an expected failure until the
+       fix.

@@ -278,8 +278,10 @@ Every quantity below is written once and read by later steps only.
 12. Denominator: preload v_k · 2^11, add om_k · beta_k, and den_k = min(2047, max(8, rnd_10(acc))),
     Q(12,11). (rm'_k, n'_k) is the reciprocal of den_k. Because den_k >= 8, n'_k <= 7.
 13. Bias term: d_k = sat_16(rnd_(7-n'_k)(beta_k · rm'_k)), Q(16,14).
-14. Numerator: preload (w_k · u_k) · 2^2, add beta_k · x_k, and e_k = sat_12(rnd_11(acc)), Q(12,10).
-15. Filtered symbol: x~_k = sat_16(rnd_(8-n'_k)(e_k · rm'_k)), Q(16,12).
+14. Numerator: preload (w_k · u_k) · 2^2, add beta_k · x_k, and e_k = sat_12(rnd_12(acc)), Q(12,9).
+    The numerator is kept with one integer bit more than the means, because a spread symbol's real or
+    imaginary part can exceed 2.
+15. Filtered symbol: x~_k = sat_16(rnd_(7-n'_k)(e_k · rm'_k)), Q(16,12).
 
 The partition returns x~_k and d_k on ``eq_``.
 

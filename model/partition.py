@@ -188,11 +188,11 @@ def partition(gram_fields, z, x, w, v, s2):
     for k in range(LAYERS):
         acc = Accumulator((w[k] * u[:, k, 0]) << 2, (w[k] * u[:, k, 1]) << 2)
         acc.add(beta[:, k] * x[:, k, 0], beta[:, k] * x[:, k, 1])
-        e[:, k, 0] = sat(rnd(acc.re, 11), 12)
-        e[:, k, 1] = sat(rnd(acc.im, 11), 12)
+        e[:, k, 0] = sat(rnd(acc.re, 12), 12)
+        e[:, k, 1] = sat(rnd(acc.im, 12), 12)
 
     # Divide into the filtered symbol
-    shift = (8 - n_den)[:, :, None]
+    shift = (7 - n_den)[:, :, None]
     xt = sat(rnd(e * rm_den[:, :, None], shift), 16)
 
     return {

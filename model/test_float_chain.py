@@ -98,7 +98,6 @@ def test_saturated_tracks_float_at_24_db():
     check("all layers saturated", results, list(range(8)))
 
 
-@pytest.mark.xfail(strict=True, reason="the numerator e_k clips at 2 in Q(12,10) on about 0.5% of spread tones")
 def test_unsaturated_tracks_float_at_24_db():
     print("chain: no layer saturated, 24 dB")
     results = [compare(seed, 24.0, []) for seed in (101, 102)]

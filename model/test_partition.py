@@ -138,8 +138,8 @@ def scalar_partition(fields, z, x, w, v, s2):
         d.append(s_sat(s_rnd(beta * rmd, 7 - nd), 16))
         acc = ScalarAcc((w[k] * u[k][0]) << 2, (w[k] * u[k][1]) << 2)
         acc.add((beta * x[k][0], beta * x[k][1]))
-        e = acc.out(11, 12)
-        xt.append(tuple(s_sat(s_rnd(part * rmd, 8 - nd), 16) for part in e))
+        e = acc.out(12, 12)
+        xt.append(tuple(s_sat(s_rnd(part * rmd, 7 - nd), 16) for part in e))
     return xt, d
 
 

@@ -35,7 +35,7 @@ A_SOURCE = {"HOLD": 0, "ZERO": 1, "PD": 2, "PP": 3, "V": 4, "BETA": 5, "GRAM": 6
 B_SOURCE = {"HOLD": 0, "SCALE": 1, "L": 2, "RM": 3, "RHO": 4, "RMP": 5, "X": 6, "PARAM": 7}
 PRE_SOURCE = {"ZERO": 0, "PD": 1, "V": 2, "Z": 3, "S2": 4, "RHO": 5}
 BYPASS = {"REG": 0, "WB": 1, "RECIP": 2}
-SHIFT = {0: 0, 2: 1, 3: 2}
+SHIFT = {0: 0, 2: 1, 3: 2, 1: 3}
 N_SOURCE = {None: 0, "RM": 1, "RMP": 2}
 CLAMP = {None: 0, "SAT12": 1, "SAT16": 2, "BETA": 3, "PIVOT": 4}
 BANK = {None: 0, "PD": 1, "PP": 2, "V": 3, "L": 4, "BETA": 5}
@@ -235,8 +235,10 @@ def build_ops():
     for k in range(LAYERS):
         terms = [Term(Operand("V", k, "u%d" % k if k < 7 else "q7"), Operand("PARAM", 36 + k), shift=2),
                  Term(Operand("BETA", k, "beta%d" % k), Operand("X", k, "x"))]
-        ops.append(Op("e%d" % k, terms, shift=11, dest="e%d" % k))
-        ops.append(Op("xt%d" % k, [Term(Operand("V", k, "e%d" % k), Operand("RMP", k, "rmp%d" % k))],
+        ops.append(Op("e%d" % k, terms, shift=12, dest="e%d" % k))
+
+        # Double the product so that the shift stays at least one when n' is 7
+        ops.append(Op("xt%d" % k, [Term(Operand("V", k, "e%d" % k), Operand("RMP", k, "rmp%d" % k), shift=1)],
                       shift=8, n_source="RMP", n_index=k, clamp="SAT16", out=k))
 
     return ops

@@ -235,6 +235,10 @@ module teq_lane (
         product_re_q <= 28'(sum_re) <<< 3;
         product_im_q <= 28'(sum_im) <<< 3;
       end
+      2'd3: begin
+        product_re_q <= 28'(sum_re) <<< 1;
+        product_im_q <= 28'(sum_im) <<< 1;
+      end
       default: begin
         product_re_q <= 28'(sum_re);
         product_im_q <= 28'(sum_im);
