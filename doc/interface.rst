@@ -176,9 +176,15 @@ first. Reads of an address that is not listed return zero. Writes to it are igno
      - RO
      - [15:0] descriptors completed since the core reset, in ``clk`` and synchronized to ``hclk``
 
+Every register resets to zero, ``ID`` aside. Reserved bits read as zero. Writes to a read-only register
+complete with OKAY and change nothing, and ``PUSH`` reads as zero. Transfers of any size are taken as
+word accesses.
+
 A write to ``PUSH`` gets an ERROR response, sets its ``ERROR`` bit and leaves the queue unchanged when the
 queue holds four descriptors, when ``STATUS`` [4] is low, or when M is not one of 12, 24, 36, 48, 72, 96,
-108, 144 and 192. The ``STATUS`` [8] to [10] bits are set in the core domain and cleared only by a core
+108, 144 and 192. A write rejected for several reasons sets each matching bit. The core takes descriptors
+out of the queue as its units become free, so the level in ``STATUS`` counts only the descriptors that it
+has not taken yet. The ``STATUS`` [8] to [10] bits are set in the core domain and cleared only by a core
 reset.
 
 Descriptors
