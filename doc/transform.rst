@@ -120,3 +120,50 @@ input near full scale can saturate in any pass, not only in the last.
 
 As a check, an impulse with the real part 16384 at n = 0 and M = 12 gives the real part 4730 and the
 imaginary part 0 for every tone in both directions (16384 / sqrt(12) is 4729.65).
+
+Banks and timing
+~~~~~~~~~~~~~~~~
+
+The first pass reads the bank on port A and writes the bank on port B, and each later pass reads the
+bank that the previous pass wrote. The result therefore ends in the bank on port B when P is odd, and the
+done pulse reports this on ``in_b``. Every pass reads and writes only words base to base+M-1, so the rest
+of both banks is left as it was. The second pass overwrites the input in the bank on port A. A job with a
+size that is not one of the nine gets a done pulse in the cycle after its start pulse, with ``in_b`` low,
+and touches neither bank.
+
+A pass takes 2M cycles of butterfly work plus the time to fill and drain the engine. With every bank
+request granted at once, the done pulse comes the following number of cycles after the start pulse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M
+     - P
+     - Cycles
+   * - 12
+     - 2
+     - 78
+   * - 24
+     - 3
+     - 187
+   * - 36
+     - 3
+     - 260
+   * - 48
+     - 3
+     - 333
+   * - 72
+     - 4
+     - 633
+   * - 96
+     - 4
+     - 826
+   * - 108
+     - 4
+     - 922
+   * - 144
+     - 4
+     - 1211
+   * - 192
+     - 4
+     - 1596

@@ -4,6 +4,7 @@ module teq_sync #(
   parameter int WIDTH = 1
 ) (
   input  logic             clk,
+  input  logic             rst_n,
   input  logic [WIDTH-1:0] async_in,
   output logic [WIDTH-1:0] sync_out
 );
@@ -11,9 +12,16 @@ module teq_sync #(
   logic [WIDTH-1:0] stage1;
   logic [WIDTH-1:0] stage2;
 
+  // Clear both stages while the receiving side is in reset, so that a side
+  // leaving reset never sees a value sampled before the sender was cleared
   always_ff @(posedge clk) begin
-    stage1 <= async_in;
-    stage2 <= stage1;
+    if (!rst_n) begin
+      stage1 <= '0;
+      stage2 <= '0;
+    end else begin
+      stage1 <= async_in;
+      stage2 <= stage1;
+    end
   end
 
   assign sync_out = stage2;
