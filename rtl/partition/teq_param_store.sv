@@ -88,7 +88,12 @@ module teq_param_store (
   logic        last;
   logic        abort;
 
-  assign start = ~busy & (pending != 2'b00);
+  logic       operand_valid;
+  logic       product_valid;
+  logic       round_valid;
+
+  // Start a set only once the products of the last one have drained
+  assign start = ~busy & (pending != 2'b00) & ~operand_valid & ~product_valid & ~round_valid;
   assign next_set = ~pending[0];
   assign last = busy & (index == 6'd35);
   assign abort = beat_valid & busy & (beat_set == set);
@@ -116,32 +121,35 @@ module teq_param_store (
     end
   end
 
-  // Multiply w_k by w_j in two stages and round
-  logic        product_valid;
-  logic        product_set;
-  logic [5:0]  product_index;
+  // Select the pair, then multiply w_k by w_j in two stages and round
+  logic        operand_set;
+  logic [5:0]  operand_index;
   logic [10:0] left;
   logic [10:0] right;
+  logic        product_set;
+  logic [5:0]  product_index;
   logic [16:0] low;
   logic [15:0] high;
-  logic        round_valid;
   logic        round_set;
   logic [5:0]  round_index;
   logic [21:0] full;
 
-  assign left = w[set][row[index]][10:0];
-  assign right = w[set][column[index]][10:0];
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      operand_valid <= 1'b0;
       product_valid <= 1'b0;
       round_valid <= 1'b0;
     end else begin
-      product_valid <= busy & ~abort;
+      operand_valid <= busy & ~abort;
+      product_valid <= operand_valid;
       round_valid <= product_valid;
     end
-    product_set <= set;
-    product_index <= index;
+    operand_set <= set;
+    operand_index <= index;
+    left <= w[set][row[index]][10:0];
+    right <= w[set][column[index]][10:0];
+    product_set <= operand_set;
+    product_index <= operand_index;
     low <= left * right[5:0];
     high <= left * right[10:6];
     round_set <= product_set;

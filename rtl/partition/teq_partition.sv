@@ -278,13 +278,17 @@ module teq_partition #(
     );
   end
 
-  // Assemble the result in the output register and send it
+  // Assemble the result in the output register and send it. Each word is written under its own
+  // decoded enable: a part-select at a variable offset reads as a shift by a negative amount once
+  // Yosys has read it, and Verilator zeroes that in the sign-off run.
   always_ff @(posedge clk) begin
-    if (out_valid) begin
-      eq_data[32 * out_index +: 32] <= wb_value[out_lane];
-    end
-    if (d_valid) begin
-      eq_data[256 + 16 * late_index +: 16] <= late_value;
+    for (int i = 0; i < 8; i++) begin
+      if (out_valid && out_index == 3'(i)) begin
+        eq_data[32 * i +: 32] <= wb_value[out_lane];
+      end
+      if (d_valid && late_index == 3'(i)) begin
+        eq_data[256 + 16 * i +: 16] <= late_value;
+      end
     end
     if (send_valid) begin
       eq_slot <= send_slot;

@@ -291,11 +291,16 @@ module teq_demap_datapath (
 
   assign fourth = odd[9] && imag[9];
 
+  // Gather the dimensions. The real and imaginary bytes take separate branches: a part-select at a
+  // variable offset reads as a shift by a negative amount once Yosys has read it, and Verilator
+  // zeroes that in the sign-off run.
   always_ff @(posedge clk) begin
     if (advance && valid[9] && !fourth) begin
       for (int j = 0; j < 4; j++) begin
-        if (!odd[9]) begin
-          gather_even[16*j + 8*imag[9] +: 8] <= dimension_bytes[8*j +: 8];
+        if (!odd[9] && !imag[9]) begin
+          gather_even[16*j +: 8] <= dimension_bytes[8*j +: 8];
+        end else if (!odd[9]) begin
+          gather_even[16*j + 8 +: 8] <= dimension_bytes[8*j +: 8];
         end else begin
           gather_odd_real[8*j +: 8] <= dimension_bytes[8*j +: 8];
         end

@@ -236,10 +236,14 @@ module teq_softmap (
     .variance_value  (variance_value)
   );
 
-  // Collect the means of one symbol and write them as one word
+  // Collect the means of one symbol and write them as one word. Each half-word is written under
+  // its own decoded enable: a part-select at a variable offset reads as a shift by a negative amount
+  // once Yosys has read it, and Verilator zeroes that in the sign-off run.
   always_ff @(posedge clk) begin
-    if (mean_valid) begin
-      bank_wdata[32*mean_layer + 16*mean_imag +: 16] <= mean_value;
+    for (int i = 0; i < 16; i++) begin
+      if (mean_valid && {mean_layer, mean_imag} == 4'(i)) begin
+        bank_wdata[16*i +: 16] <= mean_value;
+      end
     end
   end
 
