@@ -34,3 +34,42 @@ reason = "scan chains are stitched after placement; the RTL declares the ports a
 
 [power]
 workload = "test=workload"
+
+# Port budgets from the top's wiring: each port is one flop-to-flop path through the spine, which takes
+# 250 ps of the period (derived in the constraints)
+[[timing.port]]
+name = "load_*"
+input_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "mean_*"
+input_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Results keep a minimum output delay so that the partition's own hold repair pads the boundary paths
+[[timing.port]]
+name = "eq_*"
+output_ns = [-0.04, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

@@ -44,7 +44,7 @@ done
 
 run_case unmatched_constraint floorplan.tcl $part/1_synth.v "FLW-0001"
 run_case unconstrained_endpoint floorplan.tcl $part/1_synth.v "FLW-0002"
-run_case illegal_macro floorplan.tcl $part/1_synth.v "FLW-0004"
+run_case illegal_macro floorplan.tcl $part/1_synth.v "FLW-0006"
 run_case unconnected_supply pdn.tcl $part/2_floorplan.odb "FLW-0008"
 
 echo "flow_faults: $caught caught, $missed missed"

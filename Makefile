@@ -1,0 +1,202 @@
+# cuscus-teq build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: all stage cells synth-partition place-partition synth-top place-top ci-flow check-floorplan clean-flow FORCE
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+THREADS ?= 4
+BUILD := build
+
+all: place-partition
+
+# Approved cell list and the kit's Liberty, unpacked once
+
+CELLS := $(BUILD)/cells
+NLDM := $(PLATFORM)/lib/NLDM
+FLAVOURS := R L SL
+GROUPS := INVBUF SIMPLE AO OA
+
+$(CELLS)/approved.txt $(CELLS)/dont_use.txt &: tools/approved_cells.py
+	$(PYTHON) tools/approved_cells.py --lib-dir $(NLDM) --corner SS --out $(CELLS)
+
+$(CELLS)/lib/.unpacked:
+	@mkdir -p $(CELLS)/lib
+	@for vt in $(FLAVOURS); do for corner in SS FF TT; do \
+	  for group in $(GROUPS); do \
+	    source=$$(ls $(NLDM)/asap7sc7p5t_$${group}_$${vt}VT_$${corner}_nldm_2*.lib.gz | head -1); \
+	    zcat $$source > $(CELLS)/lib/$$(basename $$source .gz); \
+	  done; \
+	  cp $(NLDM)/asap7sc7p5t_SEQ_$${vt}VT_$${corner}_nldm_220123.lib $(CELLS)/lib/; \
+	done; done
+	@echo "cells: unpacked the R, L and SL Liberty into $(CELLS)/lib"
+	@touch $@
+
+cells: $(CELLS)/approved.txt $(CELLS)/lib/.unpacked
+
+# Kit views
+
+corner_libs = $(foreach vt,$(FLAVOURS),$(sort $(wildcard $(CELLS)/lib/*_$(vt)VT_$(1)_*.lib)))
+MACRO_LIB = $(NLDM)/$(1).lib
+STD_LEFS := $(foreach vt,$(FLAVOURS),$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+export TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+export PLATFORM_DIR := $(PLATFORM)
+export THREADS
+export DONT_USE := $(CELLS)/dont_use.txt
+
+# Synthesis maps logic to LVT and RVT and flops to LVT, leaving SLVT to repair within its 25% share
+SYNTH_LOGIC_LIBS = $(foreach vt,L R,$(foreach group,$(GROUPS),$(wildcard $(CELLS)/lib/asap7sc7p5t_$(group)_$(vt)VT_SS_*.lib)))
+SYNTH_ENV = CELL_LIBS="$(call corner_libs,SS)" LOGIC_LIBS="$(SYNTH_LOGIC_LIBS)" \
+	SEQ_LIB=$(CELLS)/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	TIE_HIGH="TIEHIx1_ASAP7_75t_L H" TIE_LOW="TIELOx1_ASAP7_75t_L L" BUFFER="BUFx2_ASAP7_75t_L A Y" PERIOD_PS=1176
+
+# Content keys: a stage reruns only when the key of its inputs changes
+define update_key
+	@mkdir -p $(dir $@)
+	@key=$$(cat $(1) | sha256sum | cut -c1-16); \
+	if [ "$$key" != "$$(cat $@ 2>/dev/null)" ]; then \
+	  echo "$$key" > $@; echo "flow: $(notdir $(basename $@)) inputs changed, key $$key"; \
+	fi
+endef
+
+# One OpenROAD stage: $(1) level, $(2) script, $(3) input, $(4) output, $(5) functional SDC
+define openroad_stage
+	@echo "flow: $(1) $(notdir $(basename $(4))) from $(notdir $(3))"
+	@mkdir -p $(dir $(4))
+	LEVEL=$(1) STAGE_IN=$(3) STAGE_OUT=$(4) LEVEL_DIR=$(dir $(4)) \
+	  SLOW_LIBS="$(call corner_libs,SS) $($(1)_MACRO_LIBS)" FAST_LIBS="$(call corner_libs,FF) $($(1)_MACRO_LIBS)" \
+	  LEFS="$(STD_LEFS) $($(1)_MACRO_LEFS)" SDC=$(5) \
+	  openroad -threads $(THREADS) -no_init -no_splash -exit $(2) > $(basename $(4)).log 2>&1; \
+	  status=$$?; grep -E "^flow:|ERROR|^Error" $(basename $(4)).log; exit $$status
+endef
+
+# Run one stage by hand or from a test: make stage LEVEL=... SCRIPT=... IN=... OUT=... SDC_FILE=...
+stage:
+	$(call openroad_stage,$(LEVEL),$(SCRIPT),$(IN),$(OUT),$(SDC_FILE))
+
+common_flow = flow/lib/common.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(DONT_USE)
+
+# Partition
+
+PART := $(BUILD)/teq_partition
+teq_partition_SOURCES ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/partition/*.sv)
+teq_partition_MACROS := fakeram_256x128 fakeram7_64x256
+teq_partition_MACRO_LIBS := $(foreach m,$(teq_partition_MACROS),$(call MACRO_LIB,$(m)))
+teq_partition_MACRO_LEFS := $(foreach m,$(teq_partition_MACROS),$(PLATFORM)/lef/$(m).lef)
+
+$(PART)/1_synth.key: FORCE cells
+	$(call update_key,$(teq_partition_SOURCES) flow/lib/synth.tcl $(DONT_USE))
+
+$(PART)/1_synth.v: $(PART)/1_synth.key
+	@echo "flow: teq_partition synthesis from $(words $(teq_partition_SOURCES)) sources"
+	$(SYNTH_ENV) DESIGN=teq_partition OUT_DIR=$(PART)/synth SOURCES="$(teq_partition_SOURCES)" \
+	  MACRO_LIBS="$(teq_partition_MACRO_LIBS)" \
+	  yosys -c flow/lib/synth.tcl > $(PART)/1_synth.log 2>&1 || { tail -20 $(PART)/1_synth.log; exit 1; }
+	cp $(PART)/synth/synth.v $@
+	@grep -E "^ +[0-9]+ .*cells$$" $(PART)/synth/synth_stat.txt | tail -1 | sed 's/^/flow: teq_partition synthesized, /'
+
+# Partition stages, each keyed on the previous key and its own scripts
+2_floorplan_SCRIPTS := flow/lib/floorplan.tcl flow/lib/scan.tcl
+3_pdn_SCRIPTS := flow/lib/pdn.tcl
+4_global_place_SCRIPTS := flow/lib/global_place.tcl flow/lib/scan.tcl
+5_detail_place_SCRIPTS := flow/lib/detail_place.tcl
+
+$(PART)/2_floorplan.key: $(PART)/1_synth.key FORCE
+$(PART)/3_pdn.key: $(PART)/2_floorplan.key FORCE
+$(PART)/4_global_place.key: $(PART)/3_pdn.key FORCE
+$(PART)/5_detail_place.key: $(PART)/4_global_place.key FORCE
+
+$(PART)/%.key:
+	$(call update_key,$(filter %.key,$^) $($*_SCRIPTS) $(call common_flow,teq_partition))
+
+$(PART)/2_floorplan.odb: $(PART)/2_floorplan.key | $(PART)/1_synth.v
+	$(call openroad_stage,teq_partition,flow/lib/floorplan.tcl,$(PART)/1_synth.v,$@,constraints/teq_partition.func.sdc)
+$(PART)/3_pdn.odb: $(PART)/3_pdn.key | $(PART)/2_floorplan.odb
+	$(call openroad_stage,teq_partition,flow/lib/pdn.tcl,$(PART)/2_floorplan.odb,$@,constraints/teq_partition.func.sdc)
+$(PART)/4_global_place.odb: $(PART)/4_global_place.key | $(PART)/3_pdn.odb
+	$(call openroad_stage,teq_partition,flow/lib/global_place.tcl,$(PART)/3_pdn.odb,$@,constraints/teq_partition.func.sdc)
+$(PART)/5_detail_place.odb: $(PART)/5_detail_place.key | $(PART)/4_global_place.odb
+	$(call openroad_stage,teq_partition,flow/lib/detail_place.tcl,$(PART)/4_global_place.odb,$@,constraints/teq_partition.func.sdc)
+
+synth-partition: $(PART)/1_synth.v
+	$(PYTHON) tools/cell_report.py --approved $(CELLS)/approved.txt $(PART)/1_synth.v
+
+place-partition: $(PART)/5_detail_place.odb
+	$(call check_floorplan,teq_partition,$<)
+
+# Top
+
+TOP := $(BUILD)/cuscus_teq
+cuscus_teq_SOURCES ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv) $(wildcard rtl/partition/*.sv)
+PART_ABSTRACT ?= $(PART)/abstract
+cuscus_teq_MACRO_LIBS = $(call MACRO_LIB,fakeram7_256x256) $(PART_ABSTRACT)/teq_partition.lib
+cuscus_teq_MACRO_LEFS = $(PLATFORM)/lef/fakeram7_256x256.lef $(PART_ABSTRACT)/teq_partition.lef
+
+# Write the partition's abstract from its placed database
+6_abstract_SCRIPTS := flow/lib/abstract.tcl
+$(PART)/6_abstract.key: $(PART)/5_detail_place.key FORCE
+$(PART)/abstract/teq_partition.lef: $(PART)/6_abstract.key | $(PART)/5_detail_place.odb
+	@mkdir -p $(dir $@)
+	$(call openroad_stage,teq_partition,flow/lib/abstract.tcl,$(PART)/5_detail_place.odb,$@,constraints/teq_partition.func.sdc)
+
+$(TOP)/1_synth.key: FORCE cells
+	$(call update_key,$(cuscus_teq_SOURCES) flow/lib/synth.tcl $(DONT_USE))
+
+$(TOP)/1_synth.v: $(TOP)/1_synth.key
+	@echo "flow: cuscus_teq synthesis, teq_partition as a black box"
+	$(SYNTH_ENV) DESIGN=cuscus_teq OUT_DIR=$(TOP)/synth SOURCES="$(cuscus_teq_SOURCES)" BLACKBOXES=teq_partition \
+	  MACRO_LIBS="$(call MACRO_LIB,fakeram7_256x256) $(teq_partition_MACRO_LIBS)" \
+	  yosys -c flow/lib/synth.tcl > $(TOP)/1_synth.log 2>&1 || { tail -20 $(TOP)/1_synth.log; exit 1; }
+	cp $(TOP)/synth/synth.v $@
+	@grep -E "^ +[0-9]+ .*cells$$" $(TOP)/synth/synth_stat.txt | tail -1 | sed 's/^/flow: cuscus_teq synthesized, /'
+
+$(TOP)/2_floorplan.key: $(TOP)/1_synth.key $(PART_ABSTRACT)/teq_partition.lef FORCE
+$(TOP)/3_pdn.key: $(TOP)/2_floorplan.key FORCE
+$(TOP)/4_global_place.key: $(TOP)/3_pdn.key FORCE
+$(TOP)/5_detail_place.key: $(TOP)/4_global_place.key FORCE
+
+# The top's floorplan key also covers the content of the partition's views
+$(TOP)/%.key:
+	$(call update_key,$(filter %.key %.lef,$^) $(if $(filter %.lef,$^),$(PART_ABSTRACT)/teq_partition.lib) $($*_SCRIPTS) $(call common_flow,cuscus_teq))
+
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.key | $(TOP)/1_synth.v
+	$(call openroad_stage,cuscus_teq,flow/lib/floorplan.tcl,$(TOP)/1_synth.v,$@,constraints/cuscus_teq.func.sdc)
+$(TOP)/3_pdn.odb: $(TOP)/3_pdn.key | $(TOP)/2_floorplan.odb
+	$(call openroad_stage,cuscus_teq,flow/lib/pdn.tcl,$(TOP)/2_floorplan.odb,$@,constraints/cuscus_teq.func.sdc)
+$(TOP)/4_global_place.odb: $(TOP)/4_global_place.key | $(TOP)/3_pdn.odb
+	$(call openroad_stage,cuscus_teq,flow/lib/global_place.tcl,$(TOP)/3_pdn.odb,$@,constraints/cuscus_teq.func.sdc)
+$(TOP)/5_detail_place.odb: $(TOP)/5_detail_place.key | $(TOP)/4_global_place.odb
+	$(call openroad_stage,cuscus_teq,flow/lib/detail_place.tcl,$(TOP)/4_global_place.odb,$@,constraints/cuscus_teq.func.sdc)
+
+synth-top: $(TOP)/1_synth.v
+	$(PYTHON) tools/cell_report.py --approved $(CELLS)/approved.txt $(TOP)/1_synth.v
+
+place-top: $(TOP)/5_detail_place.odb
+	$(call check_floorplan,cuscus_teq,$<)
+
+# Checks
+
+check_floorplan = LEVEL=$(1) ODB=$(2) SETUP=flow/$(1)/setup.tcl openroad -no_init -no_splash -exit tools/check_floorplan.tcl
+
+check-floorplan: $(PART)/5_detail_place.odb
+	$(call check_floorplan,teq_partition,$<)
+	tests/cases/floorplan/run.sh $<
+
+# The partition through global placement, legalized so that the keep-outs can be judged, then each fault once
+ci-flow: $(PART)/5_detail_place.odb
+	$(call check_floorplan,teq_partition,$<)
+	tests/cases/flow_faults/run.sh
+	tests/cases/floorplan/run.sh $<
+
+clean-flow:
+	rm -rf $(PART) $(TOP)
+
+FORCE:
+
+# What CI runs
+.PHONY: test
+test:
+	bash tests/run_all.sh

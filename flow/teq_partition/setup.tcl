@@ -1,0 +1,37 @@
+# teq_partition settings
+
+set design teq_partition
+
+# Floorplan
+set core_aspect 1.5
+set utilization 0.54
+set core_margin 2.16
+
+# Grow the synthesized cell area, scan flops included, by 24% before sizing the core: the clock tree,
+# hold buffers at the SRAM inputs and on scan paths (3,000 to 5,000 cells) and repair, at the top of
+# the 8 to 24% seen from a scan netlist to routing on this kit
+set growth 1.24
+set macro_halo 2.0
+set macro_channel 12.0
+set macro_orients {MY}
+# Put every pin on M4. The kit's M4 and M6 tracks are offset by 12 and 16 nm, so a copy mirrored
+# about x (SW, SE) cannot have pins on both layers on the top's tracks at once.
+set pin_layers {M4}
+
+# Power grid, pins on the M6 straps
+set grid_pin_layer M6
+set upper_straps {}
+set upper_connects {}
+set block_masters {}
+
+# Placement
+set place_density 0.68
+set tap_distance 25
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M6
+
+# Scan
+set scan_clocks {{clk 0 31}}
+set max_chain_length 500
