@@ -88,10 +88,10 @@ TREADY are both high. TLAST marks the last beat of one allocation on every strea
      - in
      - Scan shift enable and scan test mode. Hold both low in functional operation.
    * - ``scan_in``, ``scan_out``
-     - 154
+     - 170
      - in, out
-     - One bit a scan chain. Bits 32p to 32p+31 serve partition p. Bits 128 to 151 are the top's ``clk``
-       chains and bits 152 and 153 its ``hclk`` chains.
+     - One bit a scan chain. Bits 32p to 32p+31 serve partition p. Bits 128 to 167 are the top's ``clk``
+       chains and bits 168 and 169 its ``hclk`` chains.
 
 Tone beat
 ~~~~~~~~~

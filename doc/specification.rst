@@ -422,12 +422,13 @@ Partitions
 ~~~~~~~~~~
 
 Each partition takes one tone in four. For the block to equalize a tone every 32 cycles, a partition must
-finish a tone every 128 cycles. A lane computes one tone at a time, and the partition program issues 429
-lane operations a tone (residual, scaling, factorization, substitution, inverse diagonal and outputs). With
-four lanes each lane has 4 x 128 = 512 cycles a tone, and the program fills 84% of its issue slots. Three
-lanes would leave 384 cycles a tone, fewer than the program needs, and five would fill 67%. The sizing
-parameter ``LANES`` is set from synthesis to 4 or 5, whichever brings the partition nearest its 29,000-cell
-estimate, and its default is 4.
+finish a tone every 128 cycles. A lane computes one tone at a time, and the partition program issues 471
+lane operations a tone (residual, scaling, factorization, substitution, inverse diagonal and outputs) in a
+program of 480 cycles. With four lanes each lane has 4 x 128 = 512 cycles a tone, and the program fills 92%
+of its issue slots. Three lanes would leave 384 cycles a tone, fewer than the program needs, and five would
+fill 74%. The sizing parameter ``LANES`` was set from the first synthesis to 4, the value of 4 and 5 that
+brings the partition nearest its 29,000-cell estimate. Both values are far from it (90,278 cells at four
+lanes and 107,653 at five), so the estimate is corrected below rather than the design cut.
 
 The four tones in flight share one pipelined reciprocal unit, which serves 16 reciprocals a tone (8 pivots
 and 8 denominators). The pivot recurrence of the factorization (reciprocal, column scaling and the update of
@@ -674,8 +675,8 @@ Routing layers
 
 The top routes signals on M2 to M7. M7 tracks run vertically at a 64 nm pitch, and every third one over the
 whole outline is reserved for the SoC's buses, starting with the first track at the west edge. Nothing of
-the top (signal, clock or via landing) may use a reserved track. On the 468 um outline that reserves 2,438 of
-7,313 tracks. M8 and M9 carry power.
+the top (signal, clock or via landing) may use a reserved track. On the 672 um core that reserves 3,525 of
+10,573 tracks. M8 and M9 carry power.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -693,12 +694,15 @@ bumps to the partitions' straps and the spine's cells, since it carries the curr
      - M1 and M2 rails on the cell rows, M5 and M6 straps at a 5.4 um pitch, M4 to M5 vias to the SRAM
        supply pins
    * - top
-     - M8 and M9 straps 1.6 um wide at a 40 um pitch for each rail, the two rails 20 um apart. M7 straps two
-       tracks wide between the reserved tracks at a 10.56 um pitch reach the partitions' M6 straps and the
-       spine's M5 and M6 grid.
+     - M8 and M9 straps 1.6 um wide at a 40 um pitch for each rail, the two rails 20 um apart. M7 straps one
+       track wide, VSS and VDD on the two free tracks between a pair of reserved ones, every eleventh pair
+       (2.112 um), reach the partitions' M6 straps and the spine's M5 and M6 grid. A wider M7 strap would
+       need 72 nm of spacing and could not fit between two reserved tracks.
 
 For analysis the top is fed at the SoC's bumps, modelled as feed points on the M9 straps under a 16 um pad.
-Each rail's bumps stand 40 um apart on a square grid, and the two rails are offset by half a pitch.
+Each rail's bumps stand 40 um apart on a square grid, and the two rails are offset by half a pitch. The
+pads sit at the crossings of each rail's M8 and M9 straps, VSS from (18.36, 10.36) um and VDD from
+(38.36, 30.36) um in die coordinates, 153 VSS and 128 VDD pads in all.
 
 Clock trees
 ~~~~~~~~~~~
@@ -810,16 +814,17 @@ location, and keeps the first stage of a synchronizer off the end of a chain.
      - 16,000
    * - top
      - ``clk``
-     - 24
-     - 128 to 151
-     - 12,000
+     - 40
+     - 128 to 167
+     - 20,000
    * - top
      - ``hclk``
      - 2
-     - 152 and 153
+     - 168 and 169
      - 1,000
 
-The partition's synthesized netlist has 9,653 flops, about 302 a chain. At the 100 MHz shift clock a chain
+The partition's synthesized netlist has 14,804 flops, at most 464 a chain, and the top's 17,301 ``clk`` flops
+and 274 ``hclk`` flops (synthesis of this session). At the 100 MHz shift clock a chain
 of 500 flops loads in 5 us.
 
 Power
