@@ -91,8 +91,8 @@ module cuscus_teq_tb;
 
   logic         scan_en = 1'b0;
   logic         scan_mode = 1'b0;
-  logic [153:0] scan_in = '0;
-  logic [153:0] scan_out;
+  logic [169:0] scan_in = '0;
+  logic [169:0] scan_out;
 
   // The design is the only slave on its bus
   assign ahb_hready = ahb_hreadyout;
@@ -161,6 +161,11 @@ module cuscus_teq_tb;
   bit      stream_abort = 1'b0;
   int      gap_percent = 0;
   int      backpressure_percent = 0;
+  longint  output_hold_end = 0;
+  int      pace_first_tone = 0;
+  int      pace_last_tone = -1;
+  int      pace_gram_idle = 0;
+  int      pace_tone_lead = 0;
   int      fault_stream = STREAM_NONE;
   int      fault_beat = 0;
   int      tone_sent = 0;
@@ -374,7 +379,8 @@ module cuscus_teq_tb;
       ahb_htrans = address_valid ? 2'b10 : 2'b00;
       ahb_haddr = address_valid ? address_request.address : 12'h0;
       ahb_hwrite = address_valid && address_request.write;
-      ahb_hwdata = data_valid && data_request.write ? data_request.data : 32'h0;
+      // HWDATA carries ones outside write data phases, which no register may take
+      ahb_hwdata = data_valid && data_request.write ? data_request.data : 32'hFFFF_FFFF;
       @(posedge hclk);
 
       // Check the response cycle by cycle: OKAY at once, or ERROR with HREADYOUT low then high
@@ -504,6 +510,11 @@ module cuscus_teq_tb;
     return 0;
   endfunction
 
+  // Tones in the pacing window, where the Gram stream runs slower than the partitions
+  function automatic bit pacing(input int tone);
+    return tone >= pace_first_tone && tone <= pace_last_tone;
+  endfunction
+
   function automatic logic fault_last(input int stream, input int beat, input logic last);
     return (fault_stream == stream && fault_beat == beat) ? ~last : last;
   endfunction
@@ -531,7 +542,7 @@ module cuscus_teq_tb;
   endtask
 
   task automatic gram_beat(input logic [255:0] data, input logic last, output bit taken);
-    int idle = gap_length();
+    int idle = pacing(gram_sent / 4) ? pace_gram_idle : gap_length();
     if (idle > 0) begin
       s_gram_tvalid = 1'b0;
       repeat (idle) @(posedge clk);
@@ -577,6 +588,12 @@ module cuscus_teq_tb;
     foreach (passes[i]) begin
       int d = passes[i];
       for (int t = 0; t < tones_of(d); t++) begin
+        // Keep at most pace_tone_lead tones ahead of the Gram stream
+        if (pacing(tone_sent) && tone_sent >= gram_sent / 4 + pace_tone_lead) begin
+          s_tone_tvalid = 1'b0;
+          while (tone_sent >= gram_sent / 4 + pace_tone_lead && !stream_abort) @(posedge clk);
+          #(DRIVE);
+        end
         tone_beat(tone_mem[tone_base[d] + t], fault_last(STREAM_TONE, tone_sent, t == tones_of(d) - 1), taken);
         if (!taken) return;
         tone_sent++;
@@ -762,8 +779,12 @@ module cuscus_teq_tb;
     held_data <= m_llr_tdata;
     held_last <= m_llr_tlast;
 
-    // Apply back-pressure
-    m_llr_tready <= backpressure_percent == 0 || $urandom_range(99) >= backpressure_percent;
+    // Apply back-pressure, or hold every result back
+    if (core_cycle < output_hold_end) begin
+      m_llr_tready <= 1'b0;
+    end else begin
+      m_llr_tready <= backpressure_percent == 0 || $urandom_range(99) >= backpressure_percent;
+    end
 
     // Stop a hung run
     if (core_cycle >= watchdog_cycle) begin
@@ -861,10 +882,23 @@ module cuscus_teq_tb;
     bit feedback = name == "twopass";
     bit measure = name == "workload" || name == "mixed" || name == "small";
 
-    // Add gaps on every input and back-pressure on the output
+    // Add gaps on every input and back-pressure on the output. Hold every result back at first, so
+    // that the passes behind the first are inverted and wait for the demapper together.
     if (name == "stalls") begin
       gap_percent = 30;
       backpressure_percent = 40;
+      output_hold_end = core_cycle + 6000;
+      $display("m_llr_ held until cycle %0d", output_hold_end);
+    end
+
+    // Starve the partitions of Gram words, with the tone stream a few tones ahead
+    if (name == "sizes") begin
+      pace_first_tone = 0;
+      pace_last_tone = 300;
+      pace_gram_idle = 10;
+      pace_tone_lead = 8;
+      $display("Gram stream paced over tones %0d to %0d, tone stream %0d tones ahead", pace_first_tone,
+               pace_last_tone, pace_tone_lead);
     end
 
     load_case(name, passes);
@@ -1091,6 +1125,10 @@ module cuscus_teq_tb;
     ahb_request(1'b1, ADDR_PUSH, 32'h1, RELEASE_NONE);
     ahb_response(status, error);
     if (!error) report_error("PUSH with 13 tones got no ERROR response");
+
+    // Reads drive HWDATA with ones, which must not clear a bit
+    reg_check(ADDR_ERROR, 32'h7, {29'h0, ERROR_SIZE}, "ERROR after a refused PUSH");
+    reg_check(ADDR_ERROR, 32'h7, {29'h0, ERROR_SIZE}, "ERROR after a read");
     foreach (patterns[i]) begin
       logic [2:0] clear = 3'(patterns[i]) & 3'b011;
       reg_write(ADDR_ERROR, {29'h0, clear});

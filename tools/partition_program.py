@@ -714,10 +714,10 @@ def microcode(ops, scheduler):
                 if op.pre.source == "Z":
                     put(shared, t + STAGE_M1, "stage_valid", 1)
 
-            # Accumulate
+            # Accumulate, with the base select a stage early
             put(lane, t + STAGE_AC, "subtract", subtract)
-            put(lane, t + STAGE_AC, "acc_select", op.acc if op.chain else 0)
-            put(lane, t + STAGE_AC, "first", int(first))
+            put(lane, t + STAGE_M2, "acc_select", op.acc if op.chain else 0)
+            put(lane, t + STAGE_M2, "first", int(first))
             put(lane, t + STAGE_AC, "acc_write", int(op.chain))
             if last:
                 put(lane, t + STAGE_AC, "shift_base", op.shift)

@@ -1,27 +1,26 @@
 // Reset synchronizer
 
-module teq_reset_sync (
+module teq_reset_sync #(
+  parameter int STAGES = 2
+) (
   input  logic clk,
   input  logic async_rst_n,
   input  logic scan_mode,
   output logic sync_rst_n
 );
 
-  logic stage1;
-  logic stage2;
+  logic [STAGES-1:0] stage;
 
-  // Assert at once, release after two edges
+  // Assert at once, release after the last stage
   always_ff @(posedge clk or negedge async_rst_n) begin
     if (!async_rst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
+      stage <= '0;
     end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
+      stage <= {stage[STAGES-2:0], 1'b1};
     end
   end
 
   // Scan takes the reset straight from the pin so that the chains control it
-  assign sync_rst_n = scan_mode ? async_rst_n : stage2;
+  assign sync_rst_n = scan_mode ? async_rst_n : stage[STAGES-1];
 
 endmodule

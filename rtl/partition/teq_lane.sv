@@ -50,8 +50,9 @@ module teq_lane (
   localparam logic [2:0] CLAMP_BETA = 3'd3;
   localparam logic [2:0] CLAMP_PIVOT = 3'd4;
 
-  // The generator skews each op's fields to the cycle of the stage that uses them, so no control
-  // travels down the pipeline with the data
+  // The generator skews each op's fields to the cycle of the stage that uses them. First and
+  // acc_select come with the product stage, for the base select, and the lane holds them for the
+  // accumulate.
   logic [2:0] a_source;
   logic [4:0] a_index;
   logic [2:0] b_source;
@@ -249,8 +250,6 @@ module teq_lane (
   // Form the preload
   logic signed [31:0] pre_re;
   logic signed [31:0] pre_im;
-  logic signed [31:0] pre_re_q;
-  logic signed [31:0] pre_im_q;
   logic [31:0]        stage_word;
 
   assign stage_word = stage_data[32 * pre_index +: 32];
@@ -280,48 +279,71 @@ module teq_lane (
     endcase
   end
 
+  // Select the base of the next accumulate a cycle ahead, forwarding the sum of an accumulator
+  // written in this cycle
+  logic signed [31:0] acc_re [2];
+  logic signed [31:0] acc_im [2];
+  logic signed [31:0] total_re;
+  logic signed [31:0] total_im;
+  logic signed [31:0] held_re;
+  logic signed [31:0] held_im;
+  logic signed [31:0] base_re_q;
+  logic signed [31:0] base_im_q;
+  logic               first_q;
+  logic               acc_select_q;
+  logic               forward;
+
+  assign held_re = first ? pre_re : acc_re[acc_select];
+  assign held_im = first ? pre_im : acc_im[acc_select];
+  assign forward = !first && acc_write && acc_select_q == acc_select;
+
   always_ff @(posedge clk) begin
-    pre_re_q <= pre_re;
-    pre_im_q <= pre_im;
+    base_re_q <= forward ? total_re : held_re;
+    base_im_q <= forward ? total_im : held_im;
+    first_q <= first;
+    acc_select_q <= acc_select;
   end
 
   // Accumulate with saturation to 32 bits
-  logic signed [31:0] acc_re [2];
-  logic signed [31:0] acc_im [2];
-  logic signed [31:0] base_re;
-  logic signed [31:0] base_im;
-  logic signed [32:0] wide_re;
-  logic signed [32:0] wide_im;
-  logic signed [31:0] total_re;
-  logic signed [31:0] total_im;
+  function automatic logic signed [31:0] accumulate(input logic signed [31:0] base,
+                                                     input logic signed [27:0] product,
+                                                     input logic negate);
+    logic [32:0] augend;
+    logic [32:0] addend;
+    logic [17:0] low;
+    logic [16:0] high_zero;
+    logic [17:0] high_one;
+    logic [32:0] wide;
+    augend = 33'(base);
+
+    // Negate by the complement, with its carry entering as the low bit of a wider adder
+    addend = 33'(product) ^ {33{negate}};
+    low = {1'b0, augend[15:0], 1'b1} + {1'b0, addend[15:0], negate};
+
+    // Select the upper half by the lower carry, so that the two carry chains run side by side
+    high_zero = augend[32:16] + addend[32:16];
+    high_one = {augend[32:16], 1'b1} + {addend[32:16], 1'b1};
+    wide = {low[17] ? high_one[17:1] : high_zero, low[16:1]};
+
+    if (wide[32] != wide[31]) begin
+      return wide[32] ? 32'sh8000_0000 : 32'sh7fff_ffff;
+    end
+    return wide[31:0];
+  endfunction
+
   logic signed [31:0] sum_re_q;
   logic signed [31:0] sum_im_q;
   logic [3:0]         shift_q;
 
-  assign base_re = first ? pre_re_q : acc_re[acc_select];
-  assign base_im = first ? pre_im_q : acc_im[acc_select];
-  assign wide_re = subtract[0] ? 33'(base_re) - 33'(product_re_q) : 33'(base_re) + 33'(product_re_q);
-  assign wide_im = subtract[1] ? 33'(base_im) - 33'(product_im_q) : 33'(base_im) + 33'(product_im_q);
-
-  always_comb begin
-    if (wide_re[32] != wide_re[31]) begin
-      total_re = wide_re[32] ? 32'sh8000_0000 : 32'sh7fff_ffff;
-    end else begin
-      total_re = wide_re[31:0];
-    end
-    if (wide_im[32] != wide_im[31]) begin
-      total_im = wide_im[32] ? 32'sh8000_0000 : 32'sh7fff_ffff;
-    end else begin
-      total_im = wide_im[31:0];
-    end
-  end
+  assign total_re = accumulate(base_re_q, product_re_q, subtract[0]);
+  assign total_im = accumulate(base_im_q, product_im_q, subtract[1]);
 
   always_ff @(posedge clk) begin
     if (acc_write) begin
-      acc_re[acc_select] <= total_re;
-      acc_im[acc_select] <= total_im;
+      acc_re[acc_select_q] <= total_re;
+      acc_im[acc_select_q] <= total_im;
     end
-    if (first | acc_write) begin
+    if (first_q | acc_write) begin
       sum_re_q <= total_re;
       sum_im_q <= total_im;
       shift_q <= shift_base - n_value - 4'd1;

@@ -59,6 +59,31 @@ module teq_recip (
     return {doubled, 1'b0};
   endfunction
 
+  // Three restoring steps at once: eight times the remainder against every multiple of the divisor
+  function automatic logic [14:0] divide_digit(input logic [11:0] remainder, input logic [7:1][13:0] multiple);
+    logic [14:0] scaled;
+    logic [11:0] left;
+    logic [2:0]  digit;
+    scaled = 15'(remainder) << 3;
+    left = scaled[11:0];
+    digit = 3'd0;
+    for (int k = 1; k < 8; k++) begin
+      if (scaled >= {1'b0, multiple[k]}) begin
+        left = 12'(scaled - {1'b0, multiple[k]});
+        digit = 3'(k);
+      end
+    end
+    return {left, digit};
+  endfunction
+
+  // Multiples of a divisor for the digit steps
+  function automatic logic [7:1][13:0] multiples(input logic [10:0] divisor);
+    logic [13:0] single;
+    single = 14'(divisor);
+    return {(single << 3) - single, (single << 2) + (single << 1), (single << 2) + single, single << 2,
+            (single << 1) + single, single << 1, single};
+  endfunction
+
   // Round half up by a variable shift
   function automatic logic [22:0] round_shift(input logic [21:0] value, input logic [4:0] shift);
     logic [22:0] partial;
@@ -75,8 +100,9 @@ module teq_recip (
   tag_t        b3_tag;
   logic [10:0] om_k;
   logic [10:0] v_k;
-  logic [16:0] b1_low;
-  logic [15:0] b1_high;
+  logic [14:0] b1_low;
+  logic [14:0] b1_middle;
+  logic [13:0] b1_high;
   logic [10:0] b1_v;
   logic [10:0] b1_beta;
   logic [10:0] b2_beta;
@@ -101,11 +127,14 @@ module teq_recip (
   assign om_k = om_entry[{request_set, request_index}];
   assign v_k = v_entry[{request_set, request_index}];
 
+  // The request arrives late through the lane select, so the first stage forms three short partial
+  // products and the second adds them
   always_ff @(posedge clk) begin
-    b1_low <= om_k * request_value[5:0];
-    b1_high <= om_k * request_value[10:6];
+    b1_low <= om_k * request_value[3:0];
+    b1_middle <= om_k * request_value[7:4];
+    b1_high <= om_k * request_value[10:8];
     b1_v <= v_k;
-    b2_product <= (22'(b1_high) << 6) + 22'(b1_low);
+    b2_product <= (22'(b1_high) << 8) + (22'(b1_middle) << 4) + 22'(b1_low);
     b2_v <= b1_v;
   end
 
@@ -179,7 +208,7 @@ module teq_recip (
   logic [3:0]  q1_shift;
   logic [10:0] q1_normal;
   logic [12:0] q1_step;
-  logic [10:0] q1_divisor;
+  logic [7:1][13:0] q1_multiple;
   logic [11:0] q1_remainder;
   logic        q1_bits;
   logic [3:0]  q1_n;
@@ -193,7 +222,7 @@ module teq_recip (
   assign q1_step = divide_step(12'd2048 - {1'b0, q1_normal}, q1_normal);
 
   always_ff @(posedge clk) begin
-    q1_divisor <= q1_normal;
+    q1_multiple <= multiples(q1_normal);
     q1_remainder <= q1_step[12:1];
     q1_bits <= q1_step[0];
     q1_n <= q1_shift;
@@ -201,48 +230,36 @@ module teq_recip (
   end
 
   // Three quotient bits a stage
-  logic [10:0] q2_divisor;
+  logic [7:1][13:0] q2_multiple;
   logic [11:0] q2_remainder;
   logic [3:0]  q2_bits;
   logic [3:0]  q2_n;
-  logic [10:0] q3_divisor;
+  logic [7:1][13:0] q3_multiple;
   logic [11:0] q3_remainder;
   logic [6:0]  q3_bits;
   logic [3:0]  q3_n;
   logic [10:0] q4_rm;
   logic [3:0]  q4_n;
-  logic [12:0] a_step0;
-  logic [12:0] a_step1;
-  logic [12:0] a_step2;
-  logic [12:0] b_step0;
-  logic [12:0] b_step1;
-  logic [12:0] b_step2;
-  logic [12:0] c_step0;
-  logic [12:0] c_step1;
-  logic        c_last;
+  logic [14:0] a_digit;
+  logic [14:0] b_digit;
+  logic [14:0] c_digit;
 
-  assign a_step0 = divide_step(q1_remainder, q1_divisor);
-  assign a_step1 = divide_step(a_step0[12:1], q1_divisor);
-  assign a_step2 = divide_step(a_step1[12:1], q1_divisor);
-  assign b_step0 = divide_step(q2_remainder, q2_divisor);
-  assign b_step1 = divide_step(b_step0[12:1], q2_divisor);
-  assign b_step2 = divide_step(b_step1[12:1], q2_divisor);
-  assign c_step0 = divide_step(q3_remainder, q3_divisor);
-  assign c_step1 = divide_step(c_step0[12:1], q3_divisor);
-  assign c_last = {c_step1[12:1], 1'b0} >= {2'b00, q3_divisor};
+  assign a_digit = divide_digit(q1_remainder, q1_multiple);
+  assign b_digit = divide_digit(q2_remainder, q2_multiple);
+  assign c_digit = divide_digit(q3_remainder, q3_multiple);
 
   always_ff @(posedge clk) begin
-    q2_divisor <= q1_divisor;
-    q2_remainder <= a_step2[12:1];
-    q2_bits <= {q1_bits, a_step0[0], a_step1[0], a_step2[0]};
+    q2_multiple <= q1_multiple;
+    q2_remainder <= a_digit[14:3];
+    q2_bits <= {q1_bits, a_digit[2:0]};
     q2_n <= q1_n;
     q2_beta <= q1_beta;
-    q3_divisor <= q2_divisor;
-    q3_remainder <= b_step2[12:1];
-    q3_bits <= {q2_bits, b_step0[0], b_step1[0], b_step2[0]};
+    q3_multiple <= q2_multiple;
+    q3_remainder <= b_digit[14:3];
+    q3_bits <= {q2_bits, b_digit[2:0]};
     q3_n <= q2_n;
     q3_beta <= q2_beta;
-    q4_rm <= {1'b1, q3_bits, c_step0[0], c_step1[0], c_last};
+    q4_rm <= {1'b1, q3_bits, c_digit[2:0]};
     q4_n <= q3_n;
     q4_beta <= q3_beta;
   end

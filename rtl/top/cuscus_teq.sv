@@ -48,9 +48,9 @@ module cuscus_teq (
   input  logic         scan_mode,
   // The top's own chains are stitched in by the flow
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [153:0] scan_in,
+  input  logic [169:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [153:0] scan_out
+  output logic [169:0] scan_out
 );
 
   /* verilator lint_off SYNCASYNCNET */
@@ -71,6 +71,10 @@ module cuscus_teq (
   logic          tone_ready;
   logic          gram_ready;
   logic          llr_ready;
+  logic          slice_llr_valid;
+  logic          slice_llr_ready;
+  logic [127:0]  slice_llr_data;
+  logic          slice_llr_last;
 
   logic          ingest_desc_valid;
   logic          ingest_desc_ready;
@@ -206,10 +210,22 @@ module cuscus_teq (
     .sync_rst_n  (core_rst_n)
   );
 
+  // Port reset copy, one stage longer than the core's
+  logic port_rst_n;
+
+  // Give the TREADY gates a reset flop of their own: the core reset's tree is too slow for the
+  // ports' output budget, and a third stage keeps synthesis from merging it into the core's
+  teq_reset_sync #(.STAGES(3)) u_port_reset_sync (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .scan_mode   (scan_mode),
+    .sync_rst_n  (port_rst_n)
+  );
+
   // Drop every TREADY as soon as the core reset is asserted, not one edge later
-  assign s_tone_tready = tone_ready && core_rst_n;
-  assign s_gram_tready = gram_ready && core_rst_n;
-  assign s_llr_tready  = llr_ready && core_rst_n;
+  assign s_tone_tready = tone_ready && port_rst_n;
+  assign s_gram_tready = gram_ready && port_rst_n;
+  assign s_llr_tready  = llr_ready && port_rst_n;
 
   // Fabric registers and descriptor queue
   teq_ahb_regs u_ahb_regs (
@@ -396,6 +412,18 @@ module cuscus_teq (
     .bank_rdata        (bank_rdata)
   );
 
+  // Register the a priori LLR stream at the port
+  teq_stream_slice #(.WIDTH(129)) u_llr_slice (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .in_valid  (s_llr_tvalid),
+    .in_ready  (llr_ready),
+    .in_data   ({s_llr_tlast, s_llr_tdata}),
+    .out_valid (slice_llr_valid),
+    .out_ready (slice_llr_ready),
+    .out_data  ({slice_llr_last, slice_llr_data})
+  );
+
   // Soft mapper
   teq_softmap u_softmap (
     .clk             (clk),
@@ -408,10 +436,10 @@ module cuscus_teq (
     .done            (softmap_done),
     .v               (softmap_v),
     .w               (softmap_w),
-    .s_llr_tdata     (s_llr_tdata),
-    .s_llr_tvalid    (s_llr_tvalid),
-    .s_llr_tready    (llr_ready),
-    .s_llr_tlast     (s_llr_tlast),
+    .s_llr_tdata     (slice_llr_data),
+    .s_llr_tvalid    (slice_llr_valid),
+    .s_llr_tready    (slice_llr_ready),
+    .s_llr_tlast     (slice_llr_last),
     .llr_tlast_error (llr_tlast_error),
     .bank_ce         (softmap_ce),
     .bank_we         (softmap_we),
@@ -762,6 +790,6 @@ module cuscus_teq (
   /* verilator lint_on PINCONNECTEMPTY */
 
   // Tie the top's own chains until the flow stitches them
-  assign scan_out[153:128] = '0;
+  assign scan_out[169:128] = '0;
 
 endmodule
