@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all stage cells synth-partition place-partition synth-top place-top ci-flow check-floorplan clean-flow FORCE
+.PHONY: all stage cells synth-partition place-partition synth-top place-top images ci-flow check-floorplan clean-flow FORCE
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -103,11 +103,13 @@ $(PART)/1_synth.v: $(PART)/1_synth.key
 3_pdn_SCRIPTS := flow/lib/pdn.tcl
 4_global_place_SCRIPTS := flow/lib/global_place.tcl flow/lib/scan.tcl
 5_detail_place_SCRIPTS := flow/lib/detail_place.tcl
+5_1_repair_timing_SCRIPTS := flow/lib/repair_timing.tcl
 
 $(PART)/2_floorplan.key: $(PART)/1_synth.key FORCE
 $(PART)/3_pdn.key: $(PART)/2_floorplan.key FORCE
 $(PART)/4_global_place.key: $(PART)/3_pdn.key FORCE
 $(PART)/5_detail_place.key: $(PART)/4_global_place.key FORCE
+$(PART)/5_1_repair_timing.key: $(PART)/5_detail_place.key FORCE
 
 $(PART)/%.key:
 	$(call update_key,$(filter %.key,$^) $($*_SCRIPTS) $(call common_flow,teq_partition))
@@ -120,12 +122,16 @@ $(PART)/4_global_place.odb: $(PART)/4_global_place.key | $(PART)/3_pdn.odb
 	$(call openroad_stage,teq_partition,flow/lib/global_place.tcl,$(PART)/3_pdn.odb,$@,constraints/teq_partition.func.sdc)
 $(PART)/5_detail_place.odb: $(PART)/5_detail_place.key | $(PART)/4_global_place.odb
 	$(call openroad_stage,teq_partition,flow/lib/detail_place.tcl,$(PART)/4_global_place.odb,$@,constraints/teq_partition.func.sdc)
+$(PART)/5_1_repair_timing.odb: $(PART)/5_1_repair_timing.key | $(PART)/5_detail_place.odb
+	$(call openroad_stage,teq_partition,flow/lib/repair_timing.tcl,$(PART)/5_detail_place.odb,$@,constraints/teq_partition.func.sdc)
 
 synth-partition: $(PART)/1_synth.v
 	$(PYTHON) tools/cell_report.py --approved $(CELLS)/approved.txt $(PART)/1_synth.v
 
-place-partition: $(PART)/5_detail_place.odb
+# The placed partition is the repaired one
+place-partition: $(PART)/5_1_repair_timing.odb
 	$(call check_floorplan,teq_partition,$<)
+	$(PYTHON) tools/cell_report.py --approved $(CELLS)/approved.txt $(PART)/5_1_repair_timing.v
 
 # Top
 
@@ -135,12 +141,12 @@ PART_ABSTRACT ?= $(PART)/abstract
 cuscus_teq_MACRO_LIBS = $(call MACRO_LIB,fakeram7_256x256) $(PART_ABSTRACT)/teq_partition.lib
 cuscus_teq_MACRO_LEFS = $(PLATFORM)/lef/fakeram7_256x256.lef $(PART_ABSTRACT)/teq_partition.lef
 
-# Write the partition's abstract from its placed database
+# Write the partition's abstract from its repaired database
 6_abstract_SCRIPTS := flow/lib/abstract.tcl
-$(PART)/6_abstract.key: $(PART)/5_detail_place.key FORCE
-$(PART)/abstract/teq_partition.lef: $(PART)/6_abstract.key | $(PART)/5_detail_place.odb
+$(PART)/6_abstract.key: $(PART)/5_1_repair_timing.key FORCE
+$(PART)/abstract/teq_partition.lef: $(PART)/6_abstract.key | $(PART)/5_1_repair_timing.odb
 	@mkdir -p $(dir $@)
-	$(call openroad_stage,teq_partition,flow/lib/abstract.tcl,$(PART)/5_detail_place.odb,$@,constraints/teq_partition.func.sdc)
+	$(call openroad_stage,teq_partition,flow/lib/abstract.tcl,$(PART)/5_1_repair_timing.odb,$@,constraints/teq_partition.func.sdc)
 
 $(TOP)/1_synth.key: FORCE cells
 	$(call update_key,$(cuscus_teq_SOURCES) flow/lib/synth.tcl $(DONT_USE))
@@ -176,6 +182,29 @@ synth-top: $(TOP)/1_synth.v
 
 place-top: $(TOP)/5_detail_place.odb
 	$(call check_floorplan,cuscus_teq,$<)
+
+# Layout pictures of the placed levels, drawn fine and scaled down to 800 pixels across
+
+IMAGES := doc/images
+
+# $(1) placed database, $(2) picture, $(3) um a pixel, $(4) layers to hide
+define layout_image
+	@echo "flow: picture of $(1)"
+	IMAGE_ODB=$(1) IMAGE_PNG=$(basename $(1)).png IMAGE_RESOLUTION=$(3) IMAGE_HIDDEN_LAYERS="$(4)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/lib/layout_image.tcl > $(basename $(1))_image.log 2>&1 || { tail -5 $(basename $(1))_image.log; exit 1; }
+	@mkdir -p $(dir $(2))
+	convert $(basename $(1)).png -resize 800x -normalize -colors 32 $(2)
+	@echo "flow: wrote $(2), $$(stat -c %s $(2)) bytes"
+endef
+
+$(IMAGES)/teq_partition_placed.png: $(PART)/5_1_repair_timing.odb
+	$(call layout_image,$<,$@,0.06,)
+
+# The M7 reservation's obstructions would cover the top's picture
+$(IMAGES)/cuscus_teq_placed.png: $(TOP)/5_detail_place.odb
+	$(call layout_image,$<,$@,0.1,M7)
+
+images: $(IMAGES)/teq_partition_placed.png $(IMAGES)/cuscus_teq_placed.png
 
 # Checks
 

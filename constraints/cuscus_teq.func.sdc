@@ -56,13 +56,13 @@ set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max 1000 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
 
-# Scan ports, bits 152 and 153 on the hclk chains
+# Scan ports, bits 168 and 169 on the hclk chains
 set core_scan_in {}
 set core_scan_out {}
 set fabric_scan_in {}
 set fabric_scan_out {}
-for {set bit 0} {$bit < 154} {incr bit} {
-  set domain [expr {$bit < 152 ? "core" : "fabric"}]
+for {set bit 0} {$bit < 170} {incr bit} {
+  set domain [expr {$bit < 168 ? "core" : "fabric"}]
   lappend ${domain}_scan_in "scan_in\[$bit\]"
   lappend ${domain}_scan_out "scan_out\[$bit\]"
 }
@@ -80,8 +80,9 @@ set_output_delay {*}$fabric -min 0 [get_ports $fabric_scan_out]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# The fabric reset reaches the core only through a reset synchronizer: bound its skew there to one core period.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
+# The fabric reset reaches the core only through a two-stage synchronizer. It is one bit, so only its latency
+# matters: bound it to the 1000 ps that the fabric takes outside plus one core period inside.
+set_max_delay 2176 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
 set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
 
 # Every crossing between clk and hclk goes through Gray-coded pointers or two-flop synchronizers.

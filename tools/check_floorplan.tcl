@@ -192,7 +192,7 @@ if {!$misplaced} {
   pass "every pin on its planned edge and layer"
 }
 
-# Check the M7 reservation: every third track blocked over the whole outline, and no supply shape on one
+# Check the M7 reservation: every third track blocked over the whole outline, and no supply wire or via landing on one
 if {$level eq "cuscus_teq"} {
   set layer [[ord::get_db_tech] findLayer M7]
   set tracks [[$block findTrackGrid $layer] getGridX]
@@ -217,27 +217,40 @@ if {$level eq "cuscus_teq"} {
     pass "[llength $reserved] M7 tracks, every third, blocked over the outline"
   }
   set half [expr {[$layer getWidth] / 2}]
+  set first [lindex $tracks 0]
+  set period [expr {3 * ([lindex $tracks 1] - $first)}]
   set crossed 0
   foreach net [$block getNets] {
     foreach swire [$net getSWires] {
       foreach wire [$swire getWires] {
-        if {[$wire isVia] || [$wire getTechLayer] ne $layer} {
-          continue
+        # Take a via's own M7 landing, placed at the via's origin
+        set shapes {}
+        if {[$wire isVia]} {
+          set via [expr {[$wire getBlockVia] ne "NULL" ? [$wire getBlockVia] : [$wire getTechVia]}]
+          lassign [$wire getViaXY] origin_x
+          foreach box [$via getBoxes] {
+            if {[$box getTechLayer] eq $layer} {
+              lappend shapes [list [expr {$origin_x + [$box xMin]}] [expr {$origin_x + [$box xMax]}]]
+            }
+          }
+        } elseif {[$wire getTechLayer] eq $layer} {
+          lappend shapes [list [$wire xMin] [$wire xMax]]
         }
-        set first [lindex $tracks 0]
-        set period [expr {3 * ([lindex $tracks 1] - $first)}]
-        set k [expr {int(ceil(double([$wire xMin] - $half - $first) / $period))}]
-        set x [expr {$first + $k * $period}]
-        if {$x - $half < [$wire xMax] && $x + $half > [$wire xMin]} {
-          incr crossed
+        foreach shape $shapes {
+          lassign $shape x1 x2
+          set k [expr {int(ceil(double($x1 - $half - $first) / $period))}]
+          set x [expr {$first + $k * $period}]
+          if {$x - $half < $x2 && $x + $half > $x1} {
+            incr crossed
+          }
         }
       }
     }
   }
   if {$crossed} {
-    fail "$crossed M7 supply shapes lie on reserved tracks"
+    fail "$crossed M7 supply wires or via landings lie on reserved tracks"
   } else {
-    pass "no M7 supply shape on a reserved track"
+    pass "no M7 supply wire or via landing on a reserved track"
   }
 }
 

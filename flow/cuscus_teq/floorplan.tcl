@@ -65,20 +65,6 @@ foreach inst $banks corner {NW NE SW SE} orient {MY R0 MY R0} {
   puts [format "flow: %s bank %s at %.3f %.3f %s" [$inst getName] $corner $x $y $orient]
 }
 
-# Reserve every third M7 track over the whole outline for the SoC's buses
-set layer [[ord::get_db_tech] findLayer $reserved_layer]
-set grid [$block findTrackGrid $layer]
-set tracks [$grid getGridX]
-set half [expr {[$layer getWidth] / 2}]
-set die [$block getDieArea]
-set reserved 0
-for {set i 0} {$i < [llength $tracks]} {incr i $reserved_every} {
-  set x [lindex $tracks $i]
-  odb::dbObstruction_create $block $layer [expr {$x - $half}] [$die yMin] [expr {$x + $half}] [$die yMax]
-  incr reserved
-}
-puts "flow: $reserved of [llength $tracks] $reserved_layer tracks reserved"
-
 # Place pins: tone input through the west channel, LLRs through the east channel,
 # AHB-Lite, the Gram stream, clocks and resets at the spine's north end, scan at its south end
 set channel_low [expr {$south + $partition_height}]

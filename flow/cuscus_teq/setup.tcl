@@ -12,13 +12,16 @@ set macro_orients {R0 MY MX R180}
 set reserved_layer M7
 set reserved_every 3
 
-# Power grid: one-track M7 straps on the two free tracks between reserved ones, every eleventh gap, and an
-# M8/M9 mesh at the 40 um bump pitch with the two rails half a pitch apart
+# Power grid: VDD and VSS M7 straps one track wide on the two free tracks between a pair of reserved ones,
+# every eleventh pair, and an M8/M9 mesh at the 40 um bump pitch. A strap's offset is to its centre, so
+# 0.032 puts the first M7 strap (VSS) on the core's 34th track, the first after a reserved one.
+# The mesh's first straps are VSS, 10.36 um up and 18.36 um in from the die's corner, and VDD follows half
+# a pitch later, so that every 16 um pad of the bump array (17 by 9 VSS, 16 by 8 VDD) lies inside the die.
 set grid_pin_layer M9
 set upper_straps {
-  {-layer M7 -width 0.032 -spacing 0.032 -pitch 2.112 -offset 0.016}
-  {-layer M8 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 2.0}
-  {-layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 2.0}
+  {-layer M7 -width 0.032 -spacing 0.032 -pitch 2.112 -offset 0.032}
+  {-layer M8 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 8.2}
+  {-layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 16.2}
 }
 set upper_connects {
   {-layers {M6 M7} -cut_pitch 0.078}
@@ -39,5 +42,5 @@ set min_routing_layer M2
 set max_routing_layer M7
 
 # Scan
-set scan_clocks {{clk 128 151} {hclk 152 153}}
+set scan_clocks {{clk 128 167} {hclk 168 169}}
 set max_chain_length 500

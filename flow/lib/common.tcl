@@ -173,6 +173,22 @@ proc check_supplies {} {
   puts "flow: every supply pin connected to the grid"
 }
 
+# Block every nth track of a layer over the whole die, starting with the first track
+proc reserve_tracks {layer_name every} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set tracks [[$block findTrackGrid $layer] getGridX]
+  set half [expr {[$layer getWidth] / 2}]
+  set die [$block getDieArea]
+  set reserved 0
+  for {set i 0} {$i < [llength $tracks]} {incr i $every} {
+    set x [lindex $tracks $i]
+    odb::dbObstruction_create $block $layer [expr {$x - $half}] [$die yMin] [expr {$x + $half}] [$die yMax]
+    incr reserved
+  }
+  puts "flow: $reserved of [llength $tracks] $layer_name tracks reserved"
+}
+
 # Report setup slack at the slow corner
 proc report_setup {stage} {
   set wns [sta::worst_slack -corner slow -max]
@@ -180,6 +196,39 @@ proc report_setup {stage} {
   puts [format "flow: %s setup at SS, WNS %.1f ps, TNS %.1f ps" $stage $wns $tns]
   report_checks -corner slow -path_delay max -group_path_count 3 -format end
   report_checks -corner slow -path_delay max -fields {slew cap fanout} -digits 1
+}
+
+# Count standard cells by Vt flavour, leaving out taps, fill and decap as the cell-list report does
+proc vt_counts {} {
+  set counts [dict create R 0 L 0 SL 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $name] || ![regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour]} {
+      continue
+    }
+    dict incr counts $flavour
+  }
+  return $counts
+}
+
+proc report_vt_mix {stage} {
+  set counts [vt_counts]
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  set shares {}
+  foreach {flavour name} {R RVT L LVT SL SLVT} {
+    lappend shares [format "%s %d (%.1f%%)" $name [dict get $counts $flavour] [expr {100.0 * [dict get $counts $flavour] / $total}]]
+  }
+  puts "flow: $stage, $total standard cells, [join $shares {, }]"
+}
+
+# Stop when SLVT takes more than its share of the level's cells
+proc check_slvt_share {} {
+  set counts [vt_counts]
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  set share [expr {double([dict get $counts SL]) / $total}]
+  if {$share > $::max_slvt_share} {
+    utl::error FLW 30 [format "SLVT is %.1f%% of the cells, over %.0f%%" [expr {100 * $share}] [expr {100 * $::max_slvt_share}]]
+  }
 }
 
 # Signal pins whose names start with each prefix in turn, buses in bit order

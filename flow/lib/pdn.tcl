@@ -40,6 +40,13 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 R180 MX MY} 
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# Reserve the level's tracks for the SoC's buses only now. With the reservation's obstructions in place,
+# pdngen drops every M6 to M7 via beside them and stops with PDN-0179, so the grid keeps off those
+# tracks by its own offsets instead, and the floorplan check holds it to them.
+if {[info exists reserved_layer]} {
+  reserve_tracks $reserved_layer $reserved_every
+}
 check_supplies
 
 save_stage

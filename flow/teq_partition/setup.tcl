@@ -28,6 +28,12 @@ set block_masters {}
 set place_density 0.68
 set tap_distance 25
 
+# Timing repair after placement, on all failing endpoints, within the approved list's SLVT share
+set repair_setup_margin 0
+set repair_tns_percent 100
+set repair_max_utilization 60
+set max_slvt_share 0.25
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M6
