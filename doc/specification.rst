@@ -14,9 +14,10 @@ The block is one top level with four identical hardened partitions. The top hold
 soft mapper, a radix-2/3 DFT engine on four SRAM banks, the bias correction and demapper, the descriptor
 queue and the registers. Each partition holds a quarter of an allocation's tones, interleaved, and computes
 the equalizer of each of its tones on an array of complex multiply-accumulate lanes. The design is built on
-ASAP7 with the approved cell list. Its size is estimated at about 134,000 placed cells (29,000 a partition
-and 18,000 at the top) and 16 SRAM macros. Hold repair at the SRAM inputs and on the scan paths adds an
-estimated 3,000 to 5,000 cells at each level.
+ASAP7 with the approved cell list, with 16 SRAM macros. The plan estimated about 134,000 placed cells
+(29,000 a partition and 18,000 at the top). As built, the first synthesis gave 90,278 cells a partition and
+87,488 at the top, about 450,000 in all, and placement brings a partition to 100,522. Hold repair at the
+SRAM inputs and on the scan paths will add an estimated 3,000 to 5,000 cells at each level.
 
 .. list-table:: Levels
    :header-rows: 1
@@ -178,7 +179,8 @@ layers at the floor, a pivot of the factorization is about v_min G_kk + s2, and 
 the Q(12,10) limit of 2 on about 0.5% of the spread tones. You should therefore treat 12 dB as the SNR at
 which the arithmetic has been checked.
 
-.. Interface (ports, registers and descriptors) is merged here.
+The ports, stream formats, registers and descriptors are given in the Interface document, which goes with
+this specification.
 
 Fixed-point notation
 --------------------
@@ -194,9 +196,9 @@ arithmetic below works on the integers.
   each term is added or subtracted in the stated order with sat_32 applied to each part after every step.
 - Every sum runs over its index in ascending order, unless the step says otherwise.
 
-.. Soft mapper and demapper arithmetic is merged here.
+.. include:: mapper.rst
 
-.. Transform arithmetic is merged here.
+.. include:: transform.rst
 
 Partition arithmetic
 --------------------
@@ -332,7 +334,7 @@ A bank word holds eight layers: layer k takes bits [32k+15:32k] for the real par
 the imaginary part. The forward transform is the unitary DFT, X[m] = M^-1/2 sum_n x[n] e^(-j 2 pi m n / M),
 and the inverse transform its inverse, with the sign of the exponent changed.
 
-.. Units of the top is merged here.
+.. include:: top_units.rst
 
 Descriptor queue
 ----------------
@@ -416,7 +418,6 @@ the result ends on port A when P is even (12, 72, 96, 108, 144 and 192 tones) an
 address inside a bank, so that a small allocation can share a bank with a large one. A 256-word bank holds a
 192-tone allocation beside a 48-tone one (240 words) or a 12-tone one (204 words).
 
-.. The scheduler's ownership rules are merged here.
 
 Partitions
 ~~~~~~~~~~
@@ -444,6 +445,8 @@ run at 32 cycles a tone.
 
 A partition stages up to 64 tones. The Gram store holds four words a tone for 64 slots, and the tone
 staging holds 64 tone words, which are the 48 tones of a 192-tone allocation and 16 of the next.
+
+.. include:: scheduler.rst
 
 Throughput
 ----------
@@ -618,17 +621,47 @@ synthesized netlist with scan, clock tree and hold growth included, and sizes th
      - 1.5 H_p
      - 168 um
 
-The three SRAMs stand in a row along the west edge, mirrored (MY) so that their pin edges face the lane
-array. At 84 um the Gram macros are too tall for two to share a column in a 112 um core. The staging macro
-stands at the west edge and the two Gram macros east of it, nearest to the operand registers, because the
-Gram read to the operand register is a single-cycle path. Macros keep a 2 um halo and 12 um channels between
-them.
+The estimate above is the plan's. The first synthesis gave 90,278 cells, over three times the estimate
+(see Partitions), so the flow sizes the core from the synthesized cell area instead. The table gives the
+partition as built in the placement record of 2026-12-20.
 
-All 957 pins are on the east edge, which faces the spine when the partition sits at NW. They are spread over
-the edge in bus order (``load_``, ``clk``, ``rst_n``, ``mean_``, ``eq_``, ``scan_``), alternating M4 and M6.
-Over 112 um that puts a pin every 117 nm, or one every 234 nm on each layer, which is about five M4 tracks
-and four M6 tracks. The boundary registers sit along the east edge. Signals route on M2 to M6. The
-partition's power pins are its M6 straps.
+.. list-table:: Partition core, as built
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - standard cells after the scan swap
+     - synthesized netlist
+     - 12,929 um²
+   * - routed standard cells
+     - x 1.24 for clock tree, repair and hold buffers
+     - 16,032 um²
+   * - core area
+     - (cells + 4,365 um² of macros) / 0.54
+     - 37,772 um²
+   * - core
+     - 3:2
+     - 238.5 x 159.3 um
+   * - die
+     - core and a 2.16 um margin
+     - 242.8 x 163.6 um
+   * - utilization after placement and repair
+     - 100,522 cells and the macros over the core
+     - 48.4%
+
+The three SRAMs stand in two columns at the west edge, mirrored (MY) so that their pin edges face the lane
+array. One Gram macro and the staging macro share the westmost column, and the other Gram macro stands east
+of them, nearest the operand registers, because the Gram read to the operand register is a single-cycle
+path. At 84 um, 84 um and 46.8 um the three macros do not fit one column of the 159 um core. Macros keep a
+2 um halo and 12 um channels between them.
+
+All 957 pins are on the east edge, which faces the spine when the partition sits at NW, spread over the
+edge in bus order (``load_``, ``clk``, ``rst_n``, ``mean_``, ``eq_``, ``scan_``) on M4. The plan puts them
+on M4 and M6, but the kit's M4 and M6 tracks are offset differently, so a copy mirrored top to bottom (SW
+and SE) cannot keep pins of both layers on the top's tracks. Over 159 um the 957 pins take one M4 track in
+three. The boundary registers sit along the east edge. Signals route on M2 to M6. The partition's power
+pins are its M6 straps.
 
 Top outline
 ~~~~~~~~~~~
@@ -652,7 +685,8 @@ the top is 2 W_p + S wide and 2 H_p + c high, and the 2:1 shape gives the spine 
    * - top
      - 468 x 234 um
 
-The flow applies the same formula to the outline of the partition as built.
+The flow applies the same formula to the outline of the partition as built. With the 242.8 x 163.6 um die
+of the partition and c = 10 um, the top's core is 674.5 x 337.5 um and its spine 188.9 um wide.
 
 The west channel carries the tone input from the west edge. At 10 um its mouth offers 208 M4 and 156 M6
 tracks, 364 in all. The 259 signals of ``s_tone_`` fit, but the 518 signals of both sample-buffer streams do
@@ -872,4 +906,5 @@ logic to LVT and RVT and flops to LVT, which leaves the SLVT share to repair. Ho
 buffers, since the kit's delay cells are below unit drive. ``tools/cell_report.py`` reports each level from
 its routed netlist: the count of off-list instances, which must be zero, and the Vt mix.
 
-.. Design review is merged here.
+The faults found in the plan before the design work, with their fixes and the tests that cover them, are
+listed in the Design review document.

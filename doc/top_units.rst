@@ -1,5 +1,5 @@
 Units of the top
-================
+----------------
 
 The top ``cuscus_teq`` holds the units below. Every unit runs on ``clk`` and uses the synchronized core reset
 ``core_rst_n`` as a synchronous reset, except the AHB-Lite side, which runs on ``hclk`` with ``hresetn``.
@@ -47,7 +47,7 @@ one-cycle start pulse with its fields, taken only while the unit's ``busy`` outp
      - four banks of 256 words of 256 bits
 
 Descriptor fields
------------------
+~~~~~~~~~~~~~~~~~
 
 Inside the core a descriptor is 41 bits, ``{mods[15:0], noise_var[15:0], prior, size[7:0]}``, with the
 fields of ``DESC_LO`` and ``DESC_HI``. The dispatch unit pops the queue when both the ingest and the
@@ -55,7 +55,7 @@ scheduler have taken the descriptor, on ports ``ingest_desc_valid``, ``ingest_de
 ``sched_desc_valid``, ``sched_desc_ready`` and ``desc`` [40:0].
 
 Counters between ingest, distributor and collector
---------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 For each partition p the three units keep running counts of tones, modulo 128, over all allocations:
 
@@ -69,7 +69,7 @@ Tone number c of partition p sits in slot c mod 64. The ingest loads a tone into
 allocation goes to partition m mod 4.
 
 Bank ports
-----------
+~~~~~~~~~~
 
 A bank port has ``ce``, ``we``, ``addr`` [7:0], ``wdata`` [255:0], ``gnt`` and ``rdata`` [255:0]. A
 request is ``ce`` high. It is carried out in a cycle where ``gnt`` is high, and the requester holds it until
@@ -81,14 +81,14 @@ collector is granted and the distributor waits. Every other owner is granted at 
 sees ``ce`` low.
 
 Soft mapper job
-~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^
 
 Start fields: ``size`` [7:0], ``mods`` [15:0], ``base`` [7:0]. The mapper takes 4M beats from ``s_llr_``,
 writes symbol n to word base+n of its bank through its bank port, and ends with a done pulse carrying
 ``v`` [95:0] and ``w`` [95:0] (v_k and w_k as Q(12,10), layer k at [12k+11:12k]).
 
 Transform job
-~~~~~~~~~~~~~
+^^^^^^^^^^^^^
 
 Start fields: ``inverse``, ``size`` [7:0], ``base`` [7:0]. The data start in the bank on port A. Each
 pass reads one port's bank and writes the other's, starting with A to B. The done pulse carries
@@ -96,7 +96,7 @@ pass reads one port's bank and writes the other's, starting with A to B. The don
 passes.
 
 Distributor job
-~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^
 
 Start fields: ``size`` [7:0], ``base`` [7:0], ``prior``, ``noise_var`` [15:0], ``v`` [95:0], ``w``
 [95:0]. Without prior, the distributor sends zero means with v_k = w_k = 1024 and reads no bank words. It
@@ -106,14 +106,14 @@ the mean from word base+m. Its done pulse comes when the last tone has been sent
 the previous allocation's results are still being collected.
 
 Collector job
-~~~~~~~~~~~~~
+^^^^^^^^^^^^^
 
 Start fields: ``size`` [7:0], ``base`` [7:0]. Jobs queue in the order of the distributor's jobs. The
 collector writes the result of tone m to word base+m of the job's bank, sums d_k over the allocation and
 ends with a done pulse carrying ``dsum`` [191:0] (layer k at [24k+23:24k], unsigned).
 
 Demapper job
-~~~~~~~~~~~~
+^^^^^^^^^^^^
 
 Start fields: ``size`` [7:0], ``mods`` [15:0], ``base`` [7:0], ``dsum`` [191:0]. The demapper reads
 symbol n from word base+n, sends four beats a symbol on ``m_llr_`` with TLAST on the last beat, and ends
