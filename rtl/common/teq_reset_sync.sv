@@ -11,7 +11,9 @@ module teq_reset_sync #(
 
   logic [STAGES-1:0] stage;
 
-  // Assert at once, release after the last stage
+  // Assert at once, release after the last stage. Keep the flops, so that copies placed near their
+  // loads are not merged into one
+  (* keep *)
   always_ff @(posedge clk or negedge async_rst_n) begin
     if (!async_rst_n) begin
       stage <= '0;

@@ -210,22 +210,38 @@ module cuscus_teq (
     .sync_rst_n  (core_rst_n)
   );
 
-  // Port reset copy, one stage longer than the core's
-  logic port_rst_n;
+  // Port reset copies, one for each stream port
+  logic tone_port_rst_n;
+  logic gram_port_rst_n;
+  logic llr_port_rst_n;
 
-  // Give the TREADY gates a reset flop of their own: the core reset's tree is too slow for the
-  // ports' output budget, and a third stage keeps synthesis from merging it into the core's
-  teq_reset_sync #(.STAGES(3)) u_port_reset_sync (
+  // Give each TREADY gate a reset flop of its own near its port: the core reset's tree is too slow for
+  // the ports' output budgets, and the ports sit on three edges of the top
+  teq_reset_sync #(.STAGES(3)) u_tone_port_reset_sync (
     .clk         (clk),
     .async_rst_n (rst_n),
     .scan_mode   (scan_mode),
-    .sync_rst_n  (port_rst_n)
+    .sync_rst_n  (tone_port_rst_n)
+  );
+
+  teq_reset_sync #(.STAGES(3)) u_gram_port_reset_sync (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .scan_mode   (scan_mode),
+    .sync_rst_n  (gram_port_rst_n)
+  );
+
+  teq_reset_sync #(.STAGES(3)) u_llr_port_reset_sync (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .scan_mode   (scan_mode),
+    .sync_rst_n  (llr_port_rst_n)
   );
 
   // Drop every TREADY as soon as the core reset is asserted, not one edge later
-  assign s_tone_tready = tone_ready && port_rst_n;
-  assign s_gram_tready = gram_ready && port_rst_n;
-  assign s_llr_tready  = llr_ready && port_rst_n;
+  assign s_tone_tready = tone_ready && tone_port_rst_n;
+  assign s_gram_tready = gram_ready && gram_port_rst_n;
+  assign s_llr_tready  = llr_ready && llr_port_rst_n;
 
   // Fabric registers and descriptor queue
   teq_ahb_regs u_ahb_regs (
