@@ -80,3 +80,12 @@ need a clock tree and routing, which no run has reached yet.
      - not run
      - not run
      - 81.7% of the core with the partitions
+   * - 2026-12-20-placement, a reset flop a port
+     - ``cuscus_teq``
+     - ``5_detail_place``
+     - -70.3 own endpoints
+     - -87.3 own endpoints
+     - not run
+     - not run
+     - not run
+     - 81.7% of the core with the partitions, 88,445 cells at synthesis
