@@ -229,3 +229,9 @@ FORCE:
 .PHONY: test
 test:
 	bash tests/run_all.sh
+
+# Setup of the top's own endpoints, leaving out the paths into the partitions
+.PHONY: own-paths
+own-paths: $(TOP)/5_detail_place.odb
+	$(MAKE) -s stage LEVEL=cuscus_teq SCRIPT=flow/lib/own_paths.tcl IN=$< OUT=$(TOP)/own_paths.odb SDC_FILE=constraints/cuscus_teq.func.sdc
+	grep "^own_paths:" $(TOP)/own_paths.log

@@ -169,13 +169,13 @@ The TREADY outputs were gated by the core reset, whose buffer tree reaches 40,00
 the gates a reset synchronizer of their own, one stage longer than the core's so that synthesis could not
 merge it, and the fabric reset's bound into its core synchronizer was set to count the 1000 ps that the
 fabric takes outside the block. The top was placed again, and the top's own endpoints were taken apart
-from the paths into the partitions with ``build/analysis/top_own.tcl`` (not committed: a scratch report
-script):
+from the paths into the partitions with ``make own-paths`` (``flow/lib/own_paths.tcl``; the figures below
+were taken with the same report before it was added to the flow):
 
 .. code-block:: text
 
-   top_own: 35516 endpoints outside the partitions, WNS -72.6 ps, TNS -232.6 ps, 5 failing
-   top_own: worst u_port_reset_sync.stage[2]$_DFF_PN0_/QN -> s_tone_tready
+   own_paths: 35516 endpoints outside the partitions, WNS -72.6 ps, TNS -232.6 ps, 5 failing
+   own_paths: worst u_port_reset_sync.stage[2]$_DFF_PN0_/QN -> s_tone_tready
 
 The one reset flop now fed ports on the west (``s_tone_``), north (``s_gram_``) and east (``s_llr_``)
 edges, so at least two of the gates sat far from it. Each port now has its own synchronizer, and the
@@ -184,9 +184,9 @@ of the top (88,445 cells at synthesis, the same floorplan and checks passing) ga
 
 .. code-block:: text
 
-   top_own: failing s_llr_tready -70.3
-   top_own: failing s_tone_tready -17.0
-   top_own: 35529 endpoints outside the partitions, WNS -70.3 ps, TNS -87.3 ps, 2 failing
+   own_paths: failing s_llr_tready -70.3
+   own_paths: failing s_tone_tready -17.0
+   own_paths: 35529 endpoints outside the partitions, WNS -70.3 ps, TNS -87.3 ps, 2 failing
 
 .. list-table::
    :header-rows: 1
