@@ -62,5 +62,24 @@ examined by reading the RTL and by a probe across all twelve runs:
   pass one cycle earlier in the ``mixed`` run (cycle 16,646 against 16,647) and changes no data, order,
   TLAST or DONE. The specification gives no cycle-exact gap between demapper jobs, so no check was added.
 
+Rerun on the final RTL
+----------------------
+
+After the lane's carry-select accumulator, the radix-8 reciprocal stages, the LLR register slice and the
+reset copies for the TREADY gates, the partition's check was run again (``signoff run
+signoff/teq_partition.toml --only lock,design,bench,mutants -j 6``): it passed both bars in 323 s, with
+five survivors that have no better test yet. They are open:
+
+- ``teq_icg.sv:11``, the clock of one register-file clock gate inverted in lane 0;
+- ``teq_lane.sv:362``, bit 1 of a lane's sum stuck at 1 ahead of the requantizing shift;
+- ``teq_lane.sv:329``, the sign that picks the negative saturation value of the accumulator stuck, which
+  only a negative overflow of the 32-bit accumulator shows (no bench case drives one);
+- ``teq_lane_regfile.sv:161``, lane 3's beta write enable, the same kind as the bias write above;
+- ``teq_partition.sv:49``, the load buffer's pending flag stuck at 1.
+
+The fourth is of the kind explained above for the bias write. The others were not examined in this
+session. The third and fifth probably need directed cases (a negative accumulator overflow, a load word
+that waits behind a memory read) that the bench does not have yet.
+
 Not run: gate-level simulation, coverage beyond one early reading (99.2% of lines and 98.4% of branches),
 and any mutant draw other than the default seed.
