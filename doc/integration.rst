@@ -9,8 +9,9 @@ Throughput, both in the specification.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels from the routed databases to ``build/handoff/<level>/``,
-with ``<level>`` being ``cuscus_teq`` or ``teq_partition``. You integrate the ``cuscus_teq`` views. The
+The views of both levels are written from the routed databases to ``build/handoff/<level>/``, with
+``<level>`` being ``cuscus_teq`` or ``teq_partition``. The make target that writes them (``make handoff``)
+comes with routing, which neither level has reached yet, so the table gives the planned set. You integrate the ``cuscus_teq`` views. The
 partition's views are used inside the top and are delivered for its sign-off.
 
 .. list-table::
