@@ -34,15 +34,15 @@ set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
 # Tone and Gram streams from the sample buffer
-set sample_inputs [get_ports {s_tone_tdata* s_tone_tvalid s_tone_tlast s_gram_tdata* s_gram_tvalid s_gram_tlast}]
+set sample_inputs [get_ports {s_tone_tdata* s_tone_tuser* s_tone_tvalid s_tone_tlast s_gram_tdata* s_gram_tuser* s_gram_tvalid s_gram_tlast}]
 set_input_delay {*}$core -max 590 $sample_inputs
 set_input_delay {*}$core -min 0 $sample_inputs
 set_output_delay {*}$core -max 590 [get_ports {s_tone_tready s_gram_tready}]
 set_output_delay {*}$core -min 0 [get_ports {s_tone_tready s_gram_tready}]
 
 # LLR streams to and from the decoder cluster
-set decoder_inputs [get_ports {s_llr_tdata* s_llr_tvalid s_llr_tlast m_llr_tready}]
-set decoder_outputs [get_ports {s_llr_tready m_llr_tdata* m_llr_tvalid m_llr_tlast}]
+set decoder_inputs [get_ports {s_llr_tdata* s_llr_tuser* s_llr_tvalid s_llr_tlast m_llr_tready}]
+set decoder_outputs [get_ports {s_llr_tready m_llr_tdata* m_llr_tuser* m_llr_tvalid m_llr_tlast}]
 set_input_delay {*}$core -max 650 $decoder_inputs
 set_input_delay {*}$core -min 0 $decoder_inputs
 set_output_delay {*}$core -max 650 $decoder_outputs

@@ -33,7 +33,9 @@ Ports of the top
 ----------------
 
 AXI4-Stream ports follow the usual handshake: a beat transfers on a rising edge of ``clk`` where TVALID and
-TREADY are both high. TLAST marks the last beat of one allocation on every stream.
+TREADY are both high. TLAST marks the last beat of one pass on every stream. TUSER carries the allocation
+tag of the descriptor that the beat belongs to, the same on every beat of the pass (see Allocation tags).
+Every TREADY and ``m_llr_tvalid`` comes straight from a flop.
 
 .. list-table::
    :header-rows: 1
@@ -46,34 +48,50 @@ TREADY are both high. TLAST marks the last beat of one allocation on every strea
      - 256
      - in
      - Matched-filter tone z = H^H y, one beat a tone, tones in ascending order.
+   * - ``s_tone_tuser``
+     - 8
+     - in
+     - Allocation tag.
    * - ``s_tone_tvalid``, ``s_tone_tready``, ``s_tone_tlast``
      - 1
      - in, out, in
-     - Handshake and last beat of the allocation.
+     - Handshake and last beat of the pass.
    * - ``s_gram_tdata``
      - 256
      - in
      - Gram matrix G = H^H H, four beats a tone, tones in ascending order.
+   * - ``s_gram_tuser``
+     - 8
+     - in
+     - Allocation tag.
    * - ``s_gram_tvalid``, ``s_gram_tready``, ``s_gram_tlast``
      - 1
      - in, out, in
-     - Handshake and last beat of the allocation.
+     - Handshake and last beat of the pass.
    * - ``s_llr_tdata``
      - 128
      - in
      - A priori LLRs from the decoder, four beats a symbol.
+   * - ``s_llr_tuser``
+     - 8
+     - in
+     - Allocation tag.
    * - ``s_llr_tvalid``, ``s_llr_tready``, ``s_llr_tlast``
      - 1
      - in, out, in
-     - Handshake and last beat of the allocation.
+     - Handshake and last beat of the pass.
    * - ``m_llr_tdata``
      - 128
      - out
      - Extrinsic LLRs to the decoder, four beats a symbol.
+   * - ``m_llr_tuser``
+     - 8
+     - out
+     - Allocation tag of the pass. The decoder returns the pass's priors under it.
    * - ``m_llr_tvalid``, ``m_llr_tready``, ``m_llr_tlast``
      - 1
      - out, in, out
-     - Handshake and last beat of the allocation.
+     - Handshake and last beat of the pass.
    * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``,
        ``ahb_hwdata[31:0]``, ``ahb_hready``
      - as named
@@ -154,7 +172,8 @@ first. Reads of an address that is not listed return zero. Writes to it are igno
      - RO
      - [2:0] descriptors in the queue as the fabric side counts them, [3] queue full, [4] core out of reset,
        [8] ``s_tone_`` TLAST mismatch seen, [9] ``s_gram_`` TLAST mismatch seen, [10] ``s_llr_`` TLAST mismatch
-       seen
+       seen, [11] ``s_tone_`` beat dropped for its tag, [12] ``s_gram_`` beat dropped for its tag, [13]
+       ``s_llr_`` beat dropped for its tag
    * - 0x008
      - ``ERROR``
      - RW1C
@@ -166,7 +185,7 @@ first. Reads of an address that is not listed return zero. Writes to it are igno
    * - 0x014
      - ``DESC_HI``
      - RW
-     - [2k+1:2k] modulation of layer k: 0 QPSK, 1 16-QAM, 2 64-QAM, 3 256-QAM
+     - [2k+1:2k] modulation of layer k: 0 QPSK, 1 16-QAM, 2 64-QAM, 3 256-QAM, [23:16] allocation tag
    * - 0x018
      - ``PUSH``
      - WO
@@ -184,7 +203,7 @@ A write to ``PUSH`` gets an ERROR response, sets its ``ERROR`` bit and leaves th
 queue holds four descriptors, when ``STATUS`` [4] is low, or when M is not one of 12, 24, 36, 48, 72, 96,
 108, 144 and 192. A write rejected for several reasons sets each matching bit. The core takes descriptors
 out of the queue as its units become free, so the level in ``STATUS`` counts only the descriptors that it
-has not taken yet. The ``STATUS`` [8] to [10] bits are set in the core domain and cleared only by a core
+has not taken yet. The ``STATUS`` [8] to [13] bits are set in the core domain and cleared only by a core
 reset.
 
 Descriptors
@@ -194,6 +213,29 @@ Each descriptor is one pass over one allocation. The core takes descriptors in q
 M beats on ``s_tone_`` and 4M beats on ``s_gram_``. With the prior bit set it also takes 4M beats on
 ``s_llr_``. Every pass gives 4M beats on ``m_llr_``. The sample buffer sends z and G again for every pass.
 A pass without prior uses v_k = 1 and zero means on every layer.
+
+Allocation tags
+~~~~~~~~~~~~~~~
+
+Every descriptor carries an 8-bit allocation tag in ``DESC_HI`` [23:16], and every beat of the pass on
+``s_tone_``, ``s_gram_`` and ``s_llr_`` carries the same tag on TUSER. Both passes of one allocation use
+the same tag. While an input stream still owes beats to the descriptor that the core is serving on it, the
+stream takes each beat whose tag equals the descriptor's and drops each beat whose tag differs. A dropped
+beat is accepted with TREADY like any other, its data and TLAST are ignored, and it sets the stream's bit in
+``STATUS`` [13:11]. Once a stream has taken the last beat of the pass, it takes and drops nothing more until
+the core serves the next descriptor on it, so the beats that follow wait in its two-beat input buffer or on
+the port, whatever their tag. A pass without prior is not served on ``s_llr_``. TLAST is checked on taken
+beats only, against the count that the size gives. The ``m_llr_`` beats of a pass carry the
+descriptor's tag on ``m_llr_tuser``.
+
+The sender must keep two rules:
+
+- Consecutive allocations carry different tags.
+- A tag is not used again while beats of an earlier allocation under that tag may still be waiting on any
+  input stream. After a core reset, and after a fabric reset that discarded queued descriptors, you send
+  every interrupted or discarded allocation again, under a new tag, with new descriptors.
+
+An 8-bit count that advances by one for every allocation and that neither reset clears keeps both rules.
 
 Ports of the partition
 ----------------------
@@ -289,28 +331,44 @@ Results leave on ``eq_`` in the order in which the tone beats arrived on ``mean_
 Resets
 ------
 
+Each reset acts on its own domain at once and on the other domain through a reset synchronizer. The table
+gives what you see at the ports for each case. A core reset loses the beats held in the input buffers, and
+no stream discards beats up to a TLAST afterwards. In every case the first beat that an input stream takes
+for the first descriptor pushed after the reset is the first beat under that descriptor's tag. Beats under
+other tags that reach the stream ahead of it, left over from interrupted or discarded passes, are dropped
+while that descriptor is served.
+
 .. list-table::
    :header-rows: 1
 
    * - Event
      - What you see
+   * - Power-up, both resets low and released
+     - The queue is empty, and each TREADY rises as after a core reset. Each input stream accepts up to two
+       beats into its input buffer ahead of any descriptor and holds them. The first pass takes the first
+       beat under its tag on each stream, so no extra beat is needed before the first allocation.
    * - ``rst_n`` low
-     - Every ``s_*_tready`` and ``m_llr_tvalid`` go low within one ``clk`` edge of the assertion and stay low
-       until two ``clk`` edges after the release. Allocations in progress are abandoned: a pass that
-       was interrupted ends without its remaining ``m_llr_`` beats and without its TLAST. Both halves of
-       the descriptor queue are cleared, the fabric half through a reset synchronizer on ``hclk``.
-       ``STATUS`` [4] reads low from the first ``hclk`` edge that sees the synchronized reset until the
-       core is out of reset again, and every ``PUSH`` in that time gets an ERROR response. ``DONE`` and
-       ``STATUS`` [10:8] restart from zero.
+     - Every ``s_*_tready`` goes low at the assertion, through a flop cleared asynchronously, and
+       ``m_llr_tvalid`` goes low at the first ``clk`` edge after it. Allocations in progress are abandoned,
+       with the beats held in the input buffers. A pass that was interrupted ends without its remaining
+       ``m_llr_`` beats and without its TLAST. Both halves of the descriptor queue are cleared, the fabric
+       half through a reset synchronizer on ``hclk``. ``STATUS`` [4] reads low from the first ``hclk``
+       edge that sees the synchronized reset until the core is out of reset again, and every ``PUSH`` in
+       that time gets an ERROR response. ``DONE`` and ``STATUS`` [13:8] restart from zero.
    * - ``rst_n`` released
-     - Each input stream discards beats up to and including the next beat with TLAST, so that the rest
-       of an allocation that was cut off is never taken as the start of the next one. After a core
-       reset, and after power-up, send one beat with TLAST on each input stream, or the remaining beats
-       of the interrupted allocation, before the beats of the next descriptor.
+     - Each TREADY rises on the fourth ``clk`` edge that samples ``rst_n`` high. Nothing is dropped until a
+       descriptor is served. You push the interrupted allocations again once ``STATUS`` [4] is high, under new
+       tags, and resend their beats. The beats that the sender still had in flight under the old tags are
+       dropped when the first new descriptor is served.
    * - ``hresetn`` low
      - The registers return to their reset values and the descriptor queue is cleared in both halves,
-       the core half through a reset synchronizer on ``clk``. A descriptor that the core had already
-       taken runs to its end on the streams. Descriptors still queued are discarded.
+       the core half through a reset synchronizer on ``clk``. A descriptor that the core took before the
+       reset reached the core half runs to its end on the streams and takes the beats under its own tag,
+       so the sender must finish sending those. Descriptors still queued are discarded. ``DONE`` and
+       ``STATUS`` [13:8] keep their values, and ``DONE`` keeps counting, so once the taken descriptors have
+       completed it tells you which of yours were discarded.
    * - ``hresetn`` released
      - The AHB-Lite slave takes a transfer whose address phase is in the first ``hclk`` cycle after the
-       release, because ``hresetn`` acts as a synchronous reset of the fabric logic.
+       release, because ``hresetn`` acts as a synchronous reset of the fabric logic. You push the discarded
+       allocations again under new tags. The first of them drops the beats of the discarded descriptors,
+       which carry the old tags, and takes the first beat under its own tag.

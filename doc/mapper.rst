@@ -116,7 +116,8 @@ each bit then leaves a variance near 2^-10 in units of its own level. The weight
   w_k = floor(sqrt(1024 v_k)), Q(12,10),
 
 so that w_k is sqrt(v_k) rounded down, from 64 at the floor to 1024 at v_k = 1. v_k and w_k are computed
-once a layer after the last beat, by a sequential divider and a sequential square root.
+after the last beat by two sequential dividers and two sequential square roots, one of each for the even
+layers and one for the odd layers.
 
 Demapper
 ~~~~~~~~
@@ -163,17 +164,34 @@ as on ``s_llr_``. Slots 2B to 7 of the layer are zero.
 Rates and stream handling
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both units work on one dimension a cycle, so a symbol takes 16 cycles and an allocation 16M cycles. The
-soft mapper takes an ``s_llr_`` beat at most every fourth cycle, and the demapper sends an ``m_llr_`` beat
-at most every fourth cycle. The soft mapper's done pulse follows its last beat by about 130 cycles, which
-the variances and weights take. The demapper spends about 130 cycles on the slopes and steps before it
-reads the first symbol. A 12-tone job therefore takes about 340 cycles on either unit, against the 384
-cycles that the partitions spend on the allocation.
+Both units take one beat of two layers a cycle, with a lane for each of its four dimensions, so a symbol
+takes 4 cycles and an allocation 4M cycles. The table gives the timing of one job when the other side of
+each stream keeps up. A 12-tone job therefore takes about 120 cycles on either unit, against the 384 cycles
+that the partitions spend on the allocation.
 
-The soft mapper raises ``llr_tlast_error`` when TLAST does not mark exactly the 4M-th beat of a job. The
-flag stays set until a core reset, and the beat count alone ends the job. After a core reset the soft
-mapper discards ``s_llr_`` beats up to and including the next beat with TLAST before it takes a job. Note
-that this holds even when the stream was idle at the reset, so a source must send one beat with TLAST,
-which is discarded, before its first allocation after every core reset. The soft mapper's bank writes
-must be granted in the cycle of the request, as the bank switch grants them. The demapper holds its
-request until the grant and keeps TVALID, TDATA and TLAST on ``m_llr_`` steady until the beat is taken.
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Start of the job
+     - End of the job
+   * - Soft mapper
+     - first bank word written 15 cycles after the start pulse
+     - done 65 cycles after the last bank word, which covers 13 cycles a layer in each divider and 11
+       more for the last square root
+   * - Demapper
+     - first bank word read 59 cycles after the start pulse, after two rounds of four divisions and
+       the slopes and steps of each layer pair
+     - done 15 cycles after the last bank word is read
+
+The soft mapper takes every ``s_llr_`` beat whose TUSER equals the job's tag and drops every other beat
+that arrives while the job still owes beats. A dropped beat sets ``llr_tag_drop``, and its data and TLAST
+are ignored. The soft mapper raises ``llr_tlast_error`` when TLAST does not mark exactly the 4M-th beat
+that it takes. Both flags stay set until a core reset, and the beat count alone ends the job. TREADY is
+low while no job is running. The soft mapper's bank writes must be granted in the cycle of the request,
+as the bank switch grants them.
+
+The demapper holds its request until the grant and keeps TVALID, TDATA and TLAST on ``m_llr_`` steady until
+the beat is taken. Its finished beats wait in a queue of two, and the pipeline stops only while both entries
+are occupied. TREADY therefore reaches no more than the queue's read pointer and flags, and a beat can still
+leave every cycle.

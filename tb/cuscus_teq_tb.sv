@@ -20,15 +20,15 @@ module cuscus_teq_tb;
   localparam logic [11:0] ADDR_DONE    = 12'h01C;
 
   localparam logic [31:0] ID_VALUE       = 32'h5445_5101;
-  localparam logic [31:0] STATUS_MASK    = 32'h0000_071F;
+  localparam logic [31:0] STATUS_MASK    = 32'h0000_3F1F;
   localparam logic [31:0] STATUS_IDLE    = 32'h0000_0010;
   localparam logic [31:0] DESC_LO_MASK   = 32'hFFFF_01FF;
-  localparam logic [31:0] DESC_HI_MASK   = 32'h0000_FFFF;
+  localparam logic [31:0] DESC_HI_MASK   = 32'h00FF_FFFF;
   localparam logic [2:0]  ERROR_FULL     = 3'b001;
   localparam logic [2:0]  ERROR_RESET    = 3'b010;
   localparam logic [2:0]  ERROR_SIZE     = 3'b100;
 
-  // Stream names for TLAST faults
+  // Stream numbers
   localparam int STREAM_NONE = 0;
   localparam int STREAM_TONE = 1;
   localparam int STREAM_GRAM = 2;
@@ -39,6 +39,14 @@ module cuscus_teq_tb;
   localparam realtime DRIVE = 0.1;
 
   localparam int ERROR_LIMIT = 16;
+
+  localparam int TONE_CYCLES_TARGET = 32;
+
+  // Start the tag count near its wrap, so that most runs cross it
+  localparam logic [7:0] TAG_START = 8'hFC;
+
+  // Beats of an interrupted allocation that the sender still offers after a reset
+  localparam int STALE_BEATS = 6;
 
   // Stores are filled with this before reading, so that a short or long file shows up
   localparam logic [255:0] MARKER = {16{16'hDEAD}};
@@ -59,21 +67,25 @@ module cuscus_teq_tb;
   logic         hresetn = 1'b0;
 
   logic [255:0] s_tone_tdata = '0;
+  logic [7:0]   s_tone_tuser = '0;
   logic         s_tone_tvalid = 1'b0;
   logic         s_tone_tready;
   logic         s_tone_tlast = 1'b0;
 
   logic [255:0] s_gram_tdata = '0;
+  logic [7:0]   s_gram_tuser = '0;
   logic         s_gram_tvalid = 1'b0;
   logic         s_gram_tready;
   logic         s_gram_tlast = 1'b0;
 
   logic [127:0] s_llr_tdata = '0;
+  logic [7:0]   s_llr_tuser = '0;
   logic         s_llr_tvalid = 1'b0;
   logic         s_llr_tready;
   logic         s_llr_tlast = 1'b0;
 
   logic [127:0] m_llr_tdata;
+  logic [7:0]   m_llr_tuser;
   logic         m_llr_tvalid;
   logic         m_llr_tready = 1'b1;
   logic         m_llr_tlast;
@@ -103,18 +115,22 @@ module cuscus_teq_tb;
     .hclk,
     .hresetn,
     .s_tone_tdata,
+    .s_tone_tuser,
     .s_tone_tvalid,
     .s_tone_tready,
     .s_tone_tlast,
     .s_gram_tdata,
+    .s_gram_tuser,
     .s_gram_tvalid,
     .s_gram_tready,
     .s_gram_tlast,
     .s_llr_tdata,
+    .s_llr_tuser,
     .s_llr_tvalid,
     .s_llr_tready,
     .s_llr_tlast,
     .m_llr_tdata,
+    .m_llr_tuser,
     .m_llr_tvalid,
     .m_llr_tready,
     .m_llr_tlast,
@@ -157,8 +173,9 @@ module cuscus_teq_tb;
   longint  core_cycle = 0;
   longint  watchdog_cycle = 200000;
   int      done_expected = 0;
+  logic [2:0] drops_expected = '0;
 
-  bit      stream_abort = 1'b0;
+  int      stream_epoch = 0;
   int      gap_percent = 0;
   int      backpressure_percent = 0;
   longint  output_hold_end = 0;
@@ -168,14 +185,12 @@ module cuscus_teq_tb;
   int      pace_tone_lead = 0;
   int      fault_stream = STREAM_NONE;
   int      fault_beat = 0;
-  int      tone_sent = 0;
-  int      gram_sent = 0;
-  int      llr_sent = 0;
-  int      stream_passes[$];
-  bit      stream_feedback = 1'b0;
-  int      stream_starts = 0;
+
+  // One count gives every allocation its tag. Neither reset clears it.
+  logic [7:0] next_tag = TAG_START;
 
   int           expect_list[$];
+  logic [7:0]   expect_tags[$];
   int           passes_out = 0;
   int           beat_in_pass = 0;
   int           beats_seen = 0;
@@ -184,9 +199,11 @@ module cuscus_teq_tb;
   logic [127:0] llr_seen_mem    [LLR_DEPTH];
 
   bit           reset_acted = 1'b0;
-  int           release_edges = 0;
+  int           low_edges = 0;
+  int           high_edges = 0;
   bit           held_valid = 1'b0;
   logic [127:0] held_data = '0;
+  logic [7:0]   held_user = '0;
   logic         held_last = 1'b0;
 
   // Error reporting
@@ -482,9 +499,38 @@ module cuscus_teq_tb;
     wait_status(32'h10, 32'h10, 64, "core out of reset");
   endtask
 
+  // Allocation tags
+
+  // Find the earlier pass of the same allocation, which sent the same tone beats
+  function automatic int source_of(input int passes[$], input int index);
+    for (int i = index - 1; i >= 0; i--) begin
+      bit same = tones_of(passes[i]) == tones_of(passes[index]);
+      for (int t = 0; same && t < tones_of(passes[index]); t++) begin
+        same = tone_mem[tone_base[passes[i]] + t] == tone_mem[tone_base[passes[index]] + t];
+      end
+      if (same) return i;
+    end
+    return -1;
+  endfunction
+
+  // Give every allocation the next tag. With feedback, a pass that repeats an earlier pass's tones
+  // is a later pass of that allocation and keeps its tag.
+  function automatic void assign_tags(input int passes[$], input bit feedback, output logic [7:0] tags[$]);
+    tags = {};
+    foreach (passes[i]) begin
+      int source = feedback ? source_of(passes, i) : -1;
+      if (source >= 0) begin
+        tags.push_back(tags[source]);
+      end else begin
+        tags.push_back(next_tag);
+        next_tag++;
+      end
+    end
+  endfunction
+
   // Descriptor queue
 
-  task automatic push_passes(input int passes[$]);
+  task automatic push_passes(input int passes[$], input logic [7:0] tags[$]);
     logic [31:0] status;
     foreach (passes[i]) begin
       int d = passes[i];
@@ -497,13 +543,34 @@ module cuscus_teq_tb;
       end
 
       reg_write(ADDR_DESC_LO, desc_mem[d][31:0]);
-      reg_write(ADDR_DESC_HI, desc_mem[d][63:32]);
+      reg_write(ADDR_DESC_HI, desc_hi(d, tags[i]));
       reg_write(ADDR_PUSH, 32'h1);
-      $display("pushed %0d tones, prior %0d, mods 0x%04h", tones_of(d), prior_of(d), desc_mem[d][47:32]);
+      $display("pushed %0d tones, prior %0d, mods 0x%04h, tag 0x%02h", tones_of(d), prior_of(d),
+               desc_mem[d][47:32], tags[i]);
     end
   endtask
 
+  function automatic logic [31:0] desc_hi(input int d, input logic [7:0] tag);
+    return {8'h0, tag, desc_mem[d][47:32]};
+  endfunction
+
   // Stream drivers
+
+  // A segment is one pass on one stream. The source names the output pass whose extrinsic LLRs the
+  // decoder model returns as the priors, and a newer generation replaces the older ones at a cut.
+  typedef struct packed {
+    int         pass;
+    logic [7:0] tag;
+    int         source;
+    int         generation;
+  } segment_t;
+
+  segment_t segments [4][$];
+  int       sent [4];
+  int       hold_at [4];
+  int       cut_after [4];
+  int       cut_generation [4];
+  int       handshakes [4];
 
   function automatic int gap_length();
     if (gap_percent > 0 && $urandom_range(99) < gap_percent) return $urandom_range(4, 1);
@@ -523,195 +590,192 @@ module cuscus_teq_tb;
     return {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
   endfunction
 
-  task automatic tone_beat(input logic [255:0] data, input logic last, output bit taken);
-    int idle = gap_length();
-    if (idle > 0) begin
-      s_tone_tvalid = 1'b0;
-      repeat (idle) @(posedge clk);
-      #(DRIVE);
-    end
-    s_tone_tdata = data;
-    s_tone_tlast = last;
-    s_tone_tvalid = 1'b1;
-    taken = 1'b0;
-    while (!taken && !stream_abort) begin
-      @(posedge clk);
-      taken = s_tone_tready;
-      #(DRIVE);
-    end
-  endtask
+  function automatic int beats_of(input int stream, input int d);
+    return stream == STREAM_TONE ? tones_of(d) : 4 * tones_of(d);
+  endfunction
 
-  task automatic gram_beat(input logic [255:0] data, input logic last, output bit taken);
-    int idle = pacing(gram_sent / 4) ? pace_gram_idle : gap_length();
-    if (idle > 0) begin
-      s_gram_tvalid = 1'b0;
-      repeat (idle) @(posedge clk);
-      #(DRIVE);
-    end
-    s_gram_tdata = data;
-    s_gram_tlast = last;
-    s_gram_tvalid = 1'b1;
-    taken = 1'b0;
-    while (!taken && !stream_abort) begin
-      @(posedge clk);
-      taken = s_gram_tready;
-      #(DRIVE);
-    end
-  endtask
-
-  task automatic llr_beat(input logic [127:0] data, input logic last, output bit taken);
-    int idle = gap_length();
-    if (idle > 0) begin
-      s_llr_tvalid = 1'b0;
-      repeat (idle) @(posedge clk);
-      #(DRIVE);
-    end
-    s_llr_tdata = data;
-    s_llr_tlast = last;
-    s_llr_tvalid = 1'b1;
-    taken = 1'b0;
-    while (!taken && !stream_abort) begin
-      @(posedge clk);
-      taken = s_llr_tready;
-      #(DRIVE);
-    end
-  endtask
-
-  // Every stream run follows a core reset, after which each input drops beats up to its next
-  // TLAST. Each driver therefore starts with a stray beat and a beat with TLAST.
-  task automatic drive_tone(input int passes[$]);
-    bit taken;
-    clk_align();
-    tone_beat(random_beat(), 1'b0, taken);
-    if (taken) tone_beat(random_beat(), 1'b1, taken);
-    if (!taken) return;
-    foreach (passes[i]) begin
-      int d = passes[i];
-      for (int t = 0; t < tones_of(d); t++) begin
-        // Keep at most pace_tone_lead tones ahead of the Gram stream
-        if (pacing(tone_sent) && tone_sent >= gram_sent / 4 + pace_tone_lead) begin
-          s_tone_tvalid = 1'b0;
-          while (tone_sent >= gram_sent / 4 + pace_tone_lead && !stream_abort) @(posedge clk);
-          #(DRIVE);
-        end
-        tone_beat(tone_mem[tone_base[d] + t], fault_last(STREAM_TONE, tone_sent, t == tones_of(d) - 1), taken);
-        if (!taken) return;
-        tone_sent++;
+  function automatic logic [255:0] beat_data(input int stream, input segment_t segment, input int beat);
+    case (stream)
+      STREAM_TONE: return tone_mem[tone_base[segment.pass] + beat];
+      STREAM_GRAM: return gram_mem[gram_base[segment.pass] + beat];
+      default: begin
+        if (segment.source >= 0) return 256'(llr_seen_mem[pass_start_beat[segment.source] + beat]);
+        return 256'(llr_in_mem[llr_in_base[segment.pass] + beat]);
       end
-    end
-    s_tone_tvalid = 1'b0;
-  endtask
+    endcase
+  endfunction
 
-  task automatic drive_gram(input int passes[$]);
-    bit taken;
-    clk_align();
-    gram_beat(random_beat(), 1'b0, taken);
-    if (taken) gram_beat(random_beat(), 1'b1, taken);
-    if (!taken) return;
-    foreach (passes[i]) begin
-      int d = passes[i];
-      for (int b = 0; b < 4 * tones_of(d); b++) begin
-        gram_beat(gram_mem[gram_base[d] + b], fault_last(STREAM_GRAM, gram_sent, b == 4 * tones_of(d) - 1), taken);
-        if (!taken) return;
-        gram_sent++;
+  task automatic offer(input int stream, input logic [255:0] data, input logic [7:0] tag, input logic last);
+    case (stream)
+      STREAM_TONE: begin
+        s_tone_tdata = data;
+        s_tone_tuser = tag;
+        s_tone_tlast = last;
+        s_tone_tvalid = 1'b1;
       end
-    end
-    s_gram_tvalid = 1'b0;
+      STREAM_GRAM: begin
+        s_gram_tdata = data;
+        s_gram_tuser = tag;
+        s_gram_tlast = last;
+        s_gram_tvalid = 1'b1;
+      end
+      default: begin
+        s_llr_tdata = data[127:0];
+        s_llr_tuser = tag;
+        s_llr_tlast = last;
+        s_llr_tvalid = 1'b1;
+      end
+    endcase
   endtask
 
-  // With feedback set, the bench acts as the decoder: it answers a prior pass only after the
-  // whole previous pass has left m_llr_, and answers with those extrinsic LLRs.
-  task automatic drive_llr(input int passes[$], input bit feedback);
-    bit taken;
-    logic [127:0] data;
-    clk_align();
-    llr_beat(128'(random_beat()), 1'b0, taken);
-    if (taken) llr_beat(128'(random_beat()), 1'b1, taken);
-    if (!taken) return;
-    foreach (passes[i]) begin
-      int d = passes[i];
-      if (!prior_of(d)) continue;
+  task automatic withdraw(input int stream);
+    case (stream)
+      STREAM_TONE: s_tone_tvalid = 1'b0;
+      STREAM_GRAM: s_gram_tvalid = 1'b0;
+      default: s_llr_tvalid = 1'b0;
+    endcase
+  endtask
 
-      // Wait for the previous pass to leave
-      if (feedback && i > 0) begin
-        s_llr_tvalid = 1'b0;
-        while (passes_out < i && !stream_abort) @(posedge clk);
-        if (stream_abort) return;
+  function automatic logic ready_of(input int stream);
+    case (stream)
+      STREAM_TONE: return s_tone_tready;
+      STREAM_GRAM: return s_gram_tready;
+      default: return s_llr_tready;
+    endcase
+  endfunction
+
+  task automatic idle_cycles(input int stream, input int cycles);
+    withdraw(stream);
+    repeat (cycles) @(posedge clk);
+    #(DRIVE);
+  endtask
+
+  // Hold back the next beat while the scenario, the pacing or a random gap asks for it
+  task automatic wait_turn(input int stream, input int epoch);
+    int idle;
+
+    // Stop where the scenario holds the stream
+    if (hold_at[stream] >= 0 && sent[stream] >= hold_at[stream]) begin
+      withdraw(stream);
+      while (hold_at[stream] >= 0 && sent[stream] >= hold_at[stream] && epoch == stream_epoch) @(posedge clk);
+      #(DRIVE);
+    end
+
+    // Keep at most pace_tone_lead tones ahead of the Gram stream
+    if (stream == STREAM_TONE && pacing(sent[STREAM_TONE]) &&
+        sent[STREAM_TONE] >= sent[STREAM_GRAM] / 4 + pace_tone_lead) begin
+      withdraw(stream);
+      while (sent[STREAM_TONE] >= sent[STREAM_GRAM] / 4 + pace_tone_lead && epoch == stream_epoch) @(posedge clk);
+      #(DRIVE);
+    end
+
+    // Starve the partitions of Gram words, or add a random gap
+    idle = stream == STREAM_GRAM && pacing(sent[STREAM_GRAM] / 4) ? pace_gram_idle : gap_length();
+    if (idle > 0) idle_cycles(stream, idle);
+  endtask
+
+  // Drop the segments of older generations once the stream has sent up to the cut
+  function automatic bit cut_reached(input int stream, input segment_t segment);
+    if (segment.generation >= cut_generation[stream] || sent[stream] < cut_after[stream]) return 1'b0;
+    while (segments[stream].size() > 0 && segments[stream][0].generation < cut_generation[stream]) begin
+      void'(segments[stream].pop_front());
+    end
+    return 1'b1;
+  endfunction
+
+  // Send one segment's beats. The valid is withdrawn after every taken beat, and the next offer
+  // raises it again in the same time step, so that no edge sees a beat twice. An abort moves the
+  // epoch on, which ends the segment.
+  task automatic drive_segment(input int stream, input segment_t segment);
+    int beats = beats_of(stream, segment.pass);
+    int epoch = stream_epoch;
+    bit taken;
+
+    // Wait for the decoder's answer
+    if (segment.source >= 0 && passes_out <= segment.source) begin
+      withdraw(stream);
+      while (passes_out <= segment.source && epoch == stream_epoch) @(posedge clk);
+      #(DRIVE);
+      if (epoch == stream_epoch) $display("decoder answers with pass %0d at cycle %0d", segment.source + 1, core_cycle);
+    end
+
+    for (int beat = 0; beat < beats && epoch == stream_epoch; beat++) begin
+      if (cut_reached(stream, segment)) break;
+      wait_turn(stream, epoch);
+      if (epoch != stream_epoch) break;
+      offer(stream, beat_data(stream, segment, beat), segment.tag, fault_last(stream, sent[stream], beat == beats - 1));
+      taken = 1'b0;
+      while (!taken && epoch == stream_epoch) begin
+        @(posedge clk);
+        taken = ready_of(stream);
         #(DRIVE);
-        $display("decoder answers pass %0d at cycle %0d", i, core_cycle);
       end
-
-      for (int b = 0; b < 4 * tones_of(d); b++) begin
-        data = (feedback && i > 0) ? llr_seen_mem[pass_start_beat[i - 1] + b] : llr_in_mem[llr_in_base[d] + b];
-        llr_beat(data, fault_last(STREAM_LLR, llr_sent, b == 4 * tones_of(d) - 1), taken);
-        if (!taken) return;
-        llr_sent++;
+      if (taken) begin
+        withdraw(stream);
+        sent[stream]++;
       end
     end
-    s_llr_tvalid = 1'b0;
   endtask
 
-  // Each driver runs in a process of its own and starts over whenever the sequence asks
-  task automatic start_streams(input int passes[$], input bit feedback);
-    stream_passes = passes;
-    stream_feedback = feedback;
-    stream_abort = 1'b0;
-    tone_sent = 0;
-    gram_sent = 0;
-    llr_sent = 0;
-    stream_starts++;
+  task automatic drive_stream(input int stream);
+    segment_t segment;
+    clk_align();
+    forever begin
+      while (segments[stream].size() == 0) begin
+        @(posedge clk);
+        #(DRIVE);
+      end
+      segment = segments[stream].pop_front();
+      drive_segment(stream, segment);
+    end
   endtask
 
-  initial begin
-    int started;
-    started = 0;
-    forever begin
-      while (stream_starts == started) @(posedge clk);
-      started = stream_starts;
-      drive_tone(stream_passes);
-    end
-  end
+  initial drive_stream(STREAM_TONE);
+  initial drive_stream(STREAM_GRAM);
+  initial drive_stream(STREAM_LLR);
 
-  initial begin
-    int started;
-    started = 0;
-    forever begin
-      while (stream_starts == started) @(posedge clk);
-      started = stream_starts;
-      drive_gram(stream_passes);
+  // Queue the passes on every stream. Passes without prior have no beats on s_llr_.
+  task automatic start_streams(input int passes[$], input logic [7:0] tags[$], input bit feedback,
+                               input int generation);
+    foreach (passes[i]) begin
+      segment_t segment;
+      segment.pass = passes[i];
+      segment.tag = tags[i];
+      segment.source = -1;
+      segment.generation = generation;
+      segments[STREAM_TONE].push_back(segment);
+      segments[STREAM_GRAM].push_back(segment);
+      if (prior_of(passes[i])) begin
+        segment.source = feedback ? source_of(passes, i) : -1;
+        segments[STREAM_LLR].push_back(segment);
+      end
     end
-  end
+  endtask
 
-  initial begin
-    int started;
-    started = 0;
-    forever begin
-      while (stream_starts == started) @(posedge clk);
-      started = stream_starts;
-      drive_llr(stream_passes, stream_feedback);
+  task automatic clear_streams();
+    for (int stream = STREAM_TONE; stream <= STREAM_LLR; stream++) begin
+      segments[stream] = {};
+      sent[stream] = 0;
+      hold_at[stream] = -1;
+      cut_after[stream] = 0;
+      cut_generation[stream] = 0;
     end
-  end
+  endtask
 
-  // Stop every driver and hold each input valid, with random data and no TLAST
+  // Stop every driver and hold each input valid, with random data, the last tag used and no TLAST
   task automatic abort_streams();
-    stream_abort = 1'b1;
+    stream_epoch++;
+    clear_streams();
     repeat (2) @(posedge clk);
     #(DRIVE);
-    s_tone_tdata = random_beat();
-    s_gram_tdata = random_beat();
-    s_llr_tdata = 128'(random_beat());
-    s_tone_tlast = 1'b0;
-    s_gram_tlast = 1'b0;
-    s_llr_tlast = 1'b0;
-    s_tone_tvalid = 1'b1;
-    s_gram_tvalid = 1'b1;
-    s_llr_tvalid = 1'b1;
+    for (int stream = STREAM_TONE; stream <= STREAM_LLR; stream++) offer(stream, random_beat(), next_tag - 8'd1, 1'b0);
   endtask
 
   // Output checker
 
-  task automatic checker_start(input int passes[$]);
+  task automatic checker_start(input int passes[$], input logic [7:0] tags[$]);
     expect_list = passes;
+    expect_tags = tags;
     passes_out = 0;
     beat_in_pass = 0;
     beats_seen = 0;
@@ -731,11 +795,15 @@ module cuscus_teq_tb;
     beats = 4 * tones_of(d);
     if (beat_in_pass == 0) pass_start_beat[passes_out] = beats_seen;
 
-    // Compare data and TLAST
+    // Compare data, tag and TLAST
     expected = llr_out_mem[llr_out_base[d] + beat_in_pass];
     if (m_llr_tdata != expected) begin
       report_error($sformatf("pass %0d symbol %0d beat %0d: m_llr_tdata %h, expected %h", passes_out,
                              beat_in_pass / 4, beat_in_pass % 4, m_llr_tdata, expected));
+    end
+    if (m_llr_tuser != expect_tags[passes_out]) begin
+      report_error($sformatf("pass %0d beat %0d: m_llr_tuser 0x%02h, expected 0x%02h", passes_out, beat_in_pass,
+                             m_llr_tuser, expect_tags[passes_out]));
     end
     if (m_llr_tlast != (beat_in_pass == beats - 1)) begin
       report_error($sformatf("pass %0d beat %0d of %0d: m_llr_tlast is %0d", passes_out, beat_in_pass, beats,
@@ -759,24 +827,42 @@ module cuscus_teq_tb;
     // Check each m_llr_ beat
     if (rst_n && m_llr_tvalid && m_llr_tready) check_llr_beat();
 
-    // Check the stream ports from the first edge of a core reset to the second edge after it
-    if (reset_acted && (!rst_n || release_edges < 2)) begin
-      assert (!(s_tone_tready || s_gram_tready || s_llr_tready))
-      else report_error($sformatf("TREADY high in a core reset: tone %0d gram %0d llr %0d",
-                                  s_tone_tready, s_gram_tready, s_llr_tready));
-      assert (!m_llr_tvalid)
-      else report_error("m_llr_tvalid high in a core reset");
+    // Check the stream ports in a core reset and up to the fourth edge after it, where TREADY rises.
+    // At power-up the first edge is left out, because no flop has seen the reset before it.
+    if (!rst_n) begin
+      if (reset_acted && (s_tone_tready || s_gram_tready || s_llr_tready)) begin
+        report_error($sformatf("TREADY high in a core reset: tone %0d gram %0d llr %0d", s_tone_tready,
+                               s_gram_tready, s_llr_tready));
+      end
+      if (low_edges >= 1 && m_llr_tvalid) report_error("m_llr_tvalid high in a core reset");
+    end else if (reset_acted && high_edges < 4) begin
+      if (s_tone_tready || s_gram_tready || s_llr_tready || m_llr_tvalid) begin
+        report_error($sformatf("edge %0d after the core reset: TREADY tone %0d gram %0d llr %0d, m_llr_tvalid %0d",
+                               high_edges + 1, s_tone_tready, s_gram_tready, s_llr_tready, m_llr_tvalid));
+      end
+    end else if (reset_acted && high_edges == 4) begin
+      if (!(s_tone_tready && s_gram_tready && s_llr_tready)) begin
+        report_error($sformatf("TREADY not high after the fourth edge after the core reset: tone %0d gram %0d llr %0d",
+                               s_tone_tready, s_gram_tready, s_llr_tready));
+      end
     end
+    // Count every beat that an input takes
+    if (s_tone_tvalid && s_tone_tready) handshakes[STREAM_TONE]++;
+    if (s_gram_tvalid && s_gram_tready) handshakes[STREAM_GRAM]++;
+    if (s_llr_tvalid && s_llr_tready) handshakes[STREAM_LLR]++;
+
     if (!rst_n) reset_acted <= 1'b1;
-    release_edges <= !rst_n ? 0 : release_edges < 2 ? release_edges + 1 : 2;
+    low_edges <= rst_n ? 0 : low_edges + 1;
+    high_edges <= !rst_n ? 0 : high_edges < 5 ? high_edges + 1 : 5;
 
     // Check that m_llr_ holds a beat until it is taken
     if (rst_n && held_valid) begin
-      assert (m_llr_tvalid && m_llr_tdata == held_data && m_llr_tlast == held_last)
+      assert (m_llr_tvalid && m_llr_tdata == held_data && m_llr_tuser == held_user && m_llr_tlast == held_last)
       else report_error("m_llr_ changed while TVALID was high and TREADY low");
     end
     held_valid <= rst_n && m_llr_tvalid && !m_llr_tready;
     held_data <= m_llr_tdata;
+    held_user <= m_llr_tuser;
     held_last <= m_llr_tlast;
 
     // Apply back-pressure, or hold every result back
@@ -790,7 +876,7 @@ module cuscus_teq_tb;
     if (core_cycle >= watchdog_cycle) begin
       print_errors();
       $display("ERROR: watchdog at cycle %0d, %0d of %0d passes out, tone %0d gram %0d llr %0d beats sent",
-               core_cycle, passes_out, expect_list.size(), tone_sent, gram_sent, llr_sent);
+               core_cycle, passes_out, expect_list.size(), sent[STREAM_TONE], sent[STREAM_GRAM], sent[STREAM_LLR]);
       $display("BENCH FAIL watchdog");
       $finish;
     end
@@ -806,6 +892,7 @@ module cuscus_teq_tb;
   task automatic reset_both();
     rst_n = 1'b0;
     hresetn = 1'b0;
+    clear_streams();
     repeat (8) @(posedge hclk);
 
     // Release hresetn in step with hclk
@@ -832,6 +919,7 @@ module cuscus_teq_tb;
     rst_n = 1'b1;
     wait_core_ready();
     done_expected = 0;
+    drops_expected = '0;
   endtask
 
   // Check every register with a fixed value, and read zero from unmapped addresses
@@ -841,8 +929,8 @@ module cuscus_teq_tb;
     logic [31:0] masks[$] = '{32'hFFFF_FFFF, STATUS_MASK, 32'h7, 32'hFFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
                               32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
                               32'hFFFF_FFFF};
-    logic [31:0] values[$] = '{ID_VALUE, STATUS_IDLE, 32'h0, 32'(done_expected), 32'h0, 32'h0, 32'h0, 32'h0,
-                               32'h0, 32'h0, 32'h0, 32'h0};
+    logic [31:0] values[$] = '{ID_VALUE, STATUS_IDLE | {18'h0, drops_expected, 11'h0}, 32'h0, 32'(done_expected),
+                               32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
     logic [31:0] value;
     bit error;
 
@@ -868,19 +956,30 @@ module cuscus_teq_tb;
     check_registers("idle");
   endtask
 
-  // Rate over whole allocations: core cycles between the last beats of the first and of the
-  // last pass, over the tones of every pass but the first.
-  task automatic report_tone_cycles(input int passes[$]);
-    int tones = tones_in(passes) - tones_of(passes[0]);
-    longint cycles = pass_end_cycle[passes.size() - 1] - pass_end_cycle[0];
-    $display("FIGURE tone_cycles %0.2f", real'(cycles) / real'(tones));
+  task automatic wait_passes();
+    while (passes_out < expect_list.size()) @(posedge clk);
+    repeat (64) @(posedge clk);
+  endtask
+
+  // Rate over whole allocations: core cycles between the last beats of passes first and last, over
+  // the tones of the passes after first. A rate checked against the target that misses it prints
+  // a MISS line and leaves the verdict to the data checks.
+  task automatic report_rate(input string figure, input int passes[$], input int first, input int last,
+                             input bit check);
+    int tones = 0;
+    real rate;
+    for (int i = first + 1; i <= last; i++) tones += tones_of(passes[i]);
+    rate = real'(pass_end_cycle[last] - pass_end_cycle[first]) / real'(tones);
+    $display("FIGURE %s %0.2f", figure, rate);
+    if (check && rate > real'(TONE_CYCLES_TARGET)) $display("MISS %s %0.2f > %0d", figure, rate, TONE_CYCLES_TARGET);
   endtask
 
   // Stream one case through and check every output beat
   task automatic run_case(input string name);
     int passes[$];
+    int more[$];
+    logic [7:0] tags[$];
     bit feedback = name == "twopass";
-    bit measure = name == "workload" || name == "mixed" || name == "small";
 
     // Add gaps on every input and back-pressure on the output. Hold every result back at first, so
     // that the passes behind the first are inverted and wait for the demapper together.
@@ -902,101 +1001,147 @@ module cuscus_teq_tb;
     end
 
     load_case(name, passes);
+
+    // Follow the single allocation with two allocations queued as A1, B1, A2, B2
+    if (name == "twopass") begin
+      load_case("interleave", more);
+      passes = {passes, more};
+    end
+
+    // Add the pass whose spread means saturate
+    if (name == "limits") begin
+      load_case("extremes", more);
+      passes = {passes, more};
+    end
+
+    // The first pass follows power-up with no extra beat on any stream
+    assign_tags(passes, feedback, tags);
     set_watchdog(tones_in(passes));
-    checker_start(passes);
-    start_streams(passes, feedback);
-    push_passes(passes);
-    while (passes_out < passes.size()) @(posedge clk);
-    repeat (64) @(posedge clk);
+    checker_start(passes, tags);
+    start_streams(passes, tags, feedback, 0);
+    push_passes(passes, tags);
+    wait_passes();
     done_expected += passes.size();
     check_idle();
-    if (measure) report_tone_cycles(passes);
+
+    // Report the rates
+    case (name)
+      "workload": report_rate("tone_cycles", passes, 0, passes.size() - 1, 1'b1);
+      "small": report_rate("tone_cycles", passes, 0, passes.size() - 1, 1'b0);
+      "mixed": begin
+        report_rate("tone_cycles", passes, 0, passes.size() - 1, 1'b0);
+        report_rate("mixed_tone_cycles", passes, 0, 4, 1'b1);
+        report_rate("mixed_48_tone_cycles", passes, 4, 6, 1'b1);
+      end
+      "twopass": report_rate("second_pass_tone_cycles", passes, passes.size() - 4, passes.size() - 1, 1'b1);
+      default: ;
+    endcase
+  endtask
+
+  // Interrupted allocations
+
+  // Stream and push the eight allocations of the reset case. Hold the Gram stream halfway through the
+  // fifth and wait until the tone stream has sent all of it, with the last three still queued.
+  task automatic start_interrupted(input int passes[$], output logic [7:0] tags[$]);
+    int tone_end = 0;
+    int gram_half;
+    longint give_up;
+    logic [31:0] status;
+
+    for (int i = 0; i < 5; i++) tone_end += tones_of(passes[i]);
+    gram_half = 4 * (tone_end - tones_of(passes[4])) + 2 * tones_of(passes[4]);
+    assign_tags(passes, 1'b0, tags);
+    set_watchdog(2 * tones_in(passes));
+    checker_start(passes, tags);
+    hold_at[STREAM_GRAM] = gram_half;
+    start_streams(passes, tags, 1'b0, 0);
+    push_passes(passes, tags);
+
+    // Wait for the tone stream to finish the fifth allocation
+    give_up = core_cycle + 20000;
+    while ((sent[STREAM_GRAM] < gram_half || sent[STREAM_TONE] < tone_end) && core_cycle < give_up) @(posedge clk);
+    if (sent[STREAM_TONE] < tone_end) begin
+      report_error($sformatf("tone stream stopped at beat %0d of %0d with the Gram stream held at beat %0d",
+                             sent[STREAM_TONE], tone_end, sent[STREAM_GRAM]));
+    end
+    reg_read(ADDR_STATUS, status);
+    if (status[2:0] != 3'd3) report_error($sformatf("STATUS reads 0x%08h, expected three queued descriptors", status));
+    $display("interrupting: %0d passes out, tone beat %0d, Gram beat %0d, LLR beat %0d, %0d queued", passes_out,
+             sent[STREAM_TONE], sent[STREAM_GRAM], sent[STREAM_LLR], status[2:0]);
+  endtask
+
+  // Keep offering the old beats for STALE_BEATS beats past the given ones, then the new generation
+  task automatic cut_streams(input int tone_beat, input int gram_beat, input int llr_beat);
+    cut_after[STREAM_TONE] = tone_beat + STALE_BEATS;
+    cut_after[STREAM_GRAM] = gram_beat + STALE_BEATS;
+    cut_after[STREAM_LLR] = llr_beat + STALE_BEATS;
+    for (int stream = STREAM_TONE; stream <= STREAM_LLR; stream++) cut_generation[stream] = 1;
+    hold_at[STREAM_GRAM] = -1;
   endtask
 
   // Core reset alone
 
-  // Push the two passes of the reset case in turn, with no stream data yet, until three
-  // descriptors wait in the queue. The core holds the ones it has taken, and the count of
-  // those comes back in taken.
-  task automatic fill_queue(input int passes[$], output int taken);
-    int single[$];
-    logic [31:0] status = '0;
-    int pushed = 0;
-    while (status[2:0] != 3'd3 && pushed < 8) begin
-      single = {passes[pushed % 2]};
-      push_passes(single);
-      pushed++;
-      repeat (32) @(posedge hclk);
-      reg_read(ADDR_STATUS, status);
-    end
-    if (status[2:0] != 3'd3) report_error($sformatf("STATUS reads 0x%08h after %0d pushes", status, pushed));
-    taken = pushed - 3;
-    $display("%0d descriptors pushed, %0d taken by the core, 3 queued", pushed, taken);
-  endtask
-
-  // Stream until the first pass is half in
-  task automatic start_interrupted(input int passes[$], input int streamed[$]);
-    set_watchdog(8 * tones_in(passes));
-    checker_start(streamed);
-    start_streams(streamed, 1'b0);
-    while (tone_sent < tones_of(passes[0]) / 2) @(posedge clk);
-    $display("interrupting the first pass after %0d tones", tone_sent);
-  endtask
-
   task automatic run_rst_core();
-    int reset_case[$];
-    int first[$];
-    int taken;
+    int passes[$];
+    int resent[$];
+    logic [7:0] tags[$];
+    logic [7:0] new_tags[$];
     logic [31:0] ignored;
     bit error;
 
-    load_case("reset", reset_case);
-    fill_queue(reset_case, taken);
-    first.push_back(reset_case[0]);
-    start_interrupted(reset_case, first);
+    load_case("reset", passes);
+    start_interrupted(passes, tags);
 
-    // Reset the core in mid-allocation
-    assert_core_reset();
-    reg_write(ADDR_DESC_LO, desc_mem[reset_case[0]][31:0]);
-    reg_write(ADDR_DESC_HI, desc_mem[reset_case[0]][63:32]);
+    // Reset the core with every input still offering the old beats
+    clk_align();
+    rst_n = 1'b0;
+    cut_streams(sent[STREAM_TONE], sent[STREAM_GRAM], sent[STREAM_LLR]);
+    repeat (16) @(posedge clk);
+    wait_status(32'h1F, 32'h00, 64, "core in reset with an empty queue");
+
+    // Send the last three allocations again under new tags, behind the stale beats
+    for (int i = 5; i < passes.size(); i++) resent.push_back(passes[i]);
+    assign_tags(resent, 1'b0, new_tags);
+    checker_start(resent, new_tags);
+    start_streams(resent, new_tags, 1'b0, 1);
 
     // Release rst_n and push in the same hclk cycle, before the release can reach STATUS
-    checker_start(reset_case);
+    reg_write(ADDR_DESC_LO, desc_mem[resent[0]][31:0]);
+    reg_write(ADDR_DESC_HI, desc_hi(resent[0], new_tags[0]));
     ahb_request(1'b1, ADDR_PUSH, 32'h1, RELEASE_CORE);
     ahb_response(ignored, error);
     if (!error) report_error("PUSH in the first hclk cycle after the core reset got no ERROR response");
     reg_check(ADDR_ERROR, 32'h7, {29'h0, ERROR_RESET}, "ERROR after the early PUSH");
     reg_write(ADDR_ERROR, 32'h7);
     wait_core_ready();
+    done_expected = 0;
+    drops_expected = '0;
     check_registers("after the core reset");
+    $display("core reset released, %0d stale beats offered on each stream", STALE_BEATS);
 
-    // Resynchronize the streams and run the reset case
-    start_streams(reset_case, 1'b0);
-    push_passes(reset_case);
-    while (passes_out < reset_case.size()) @(posedge clk);
-    repeat (64) @(posedge clk);
-    done_expected = reset_case.size();
+    // Run the three again
+    push_passes(resent, new_tags);
+    wait_passes();
+    done_expected = resent.size();
+    drops_expected = 3'b111;
     check_idle();
   endtask
 
   // Fabric reset alone
 
   task automatic run_rst_fabric();
-    int reset_case[$];
-    int streamed[$];
-    int last[$];
-    int taken;
-    int next_pass;
+    int passes[$];
+    int resent[$];
+    int rest[$];
+    logic [7:0] tags[$];
+    logic [7:0] new_tags[$];
+    int tone_end = 0;
     logic [31:0] value;
     bit error;
 
-    // The fabric reset clears the queue but not the passes that the core has taken, so those
-    // run first and the two pushed after the reset follow them.
-    load_case("reset", reset_case);
-    fill_queue(reset_case, taken);
-    for (int i = 0; i < taken + 2; i++) streamed.push_back(reset_case[i % 2]);
-    next_pass = streamed[taken];
-    last.push_back(streamed[taken + 1]);
+    load_case("reset", passes);
+    start_interrupted(passes, tags);
+    for (int i = 0; i < 5; i++) tone_end += tones_of(passes[i]);
 
     // Set an ERROR bit for the fabric reset to clear
     reg_write(ADDR_DESC_LO, 32'h0000_000D);
@@ -1005,16 +1150,25 @@ module cuscus_teq_tb;
     if (!error) report_error("PUSH with 13 tones got no ERROR response");
     reg_check(ADDR_ERROR, 32'h7, {29'h0, ERROR_SIZE}, "ERROR before the fabric reset");
 
-    start_interrupted(reset_case, streamed);
-
-    // Reset the fabric side in mid-allocation
+    // Reset the fabric side. The fifth allocation was taken, so the sender finishes it, and then
+    // offers the stale beats of the sixth before the three are sent again.
+    cut_streams(tone_end, 4 * tone_end, 4 * tone_end);
     hclk_align();
     hresetn = 1'b0;
     repeat (8) @(posedge hclk);
+    for (int i = 5; i < passes.size(); i++) resent.push_back(passes[i]);
+    assign_tags(resent, 1'b0, new_tags);
+    expect_list = expect_list[0:4];
+    expect_tags = expect_tags[0:4];
+    foreach (resent[i]) begin
+      expect_list.push_back(resent[i]);
+      expect_tags.push_back(new_tags[i]);
+    end
+    start_streams(resent, new_tags, 1'b0, 1);
 
     // Release hresetn and use the registers from the first hclk cycle on
-    ahb_request(1'b1, ADDR_DESC_LO, desc_mem[next_pass][31:0], RELEASE_FABRIC);
-    ahb_request(1'b1, ADDR_DESC_HI, desc_mem[next_pass][63:32], RELEASE_NONE);
+    ahb_request(1'b1, ADDR_DESC_LO, desc_mem[resent[0]][31:0], RELEASE_FABRIC);
+    ahb_request(1'b1, ADDR_DESC_HI, desc_hi(resent[0], new_tags[0]), RELEASE_NONE);
     ahb_request(1'b1, ADDR_PUSH, 32'h1, RELEASE_NONE);
     ahb_request(1'b0, ADDR_DESC_LO, 32'h0, RELEASE_NONE);
     ahb_request(1'b0, ADDR_DESC_HI, 32'h0, RELEASE_NONE);
@@ -1026,11 +1180,11 @@ module cuscus_teq_tb;
     ahb_response(value, error);
     if (error) report_error("PUSH right after the fabric reset got an ERROR response");
     ahb_response(value, error);
-    if (error || (value & DESC_LO_MASK) != desc_mem[next_pass][31:0]) begin
+    if (error || (value & DESC_LO_MASK) != desc_mem[resent[0]][31:0]) begin
       report_error($sformatf("DESC_LO reads 0x%08h after the fabric reset", value));
     end
     ahb_response(value, error);
-    if (error || (value & DESC_HI_MASK) != desc_mem[next_pass][63:32]) begin
+    if (error || (value & DESC_HI_MASK) != desc_hi(resent[0], new_tags[0])) begin
       report_error($sformatf("DESC_HI reads 0x%08h after the fabric reset", value));
     end
     ahb_response(value, error);
@@ -1039,13 +1193,15 @@ module cuscus_teq_tb;
                              value));
     end
     reg_check(ADDR_ERROR, 32'h7, 32'h0, "ERROR after the fabric reset");
-    $display("fabric reset released, new descriptor pushed");
+    $display("fabric reset released, first of three pushed again under tag 0x%02h", new_tags[0]);
 
-    // Finish the running pass and the reset case
-    push_passes(last);
-    while (passes_out < streamed.size()) @(posedge clk);
-    repeat (64) @(posedge clk);
-    done_expected = streamed.size();
+    // Push the other two and run everything out
+    for (int i = 1; i < resent.size(); i++) rest.push_back(resent[i]);
+    new_tags.delete(0);
+    push_passes(rest, new_tags);
+    wait_passes();
+    done_expected = expect_list.size();
+    drops_expected = 3'b111;
     check_idle();
   endtask
 
@@ -1057,6 +1213,7 @@ module cuscus_teq_tb;
     logic [31:0] patterns[$] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'h1234_5678};
     int bad_sizes[$] = '{0, 11, 13, 60, 100, 193, 255};
     int good_sizes[$] = '{12, 24, 36, 48, 72, 96, 108, 144, 192};
+    int held_before [4];
     logic [31:0] status;
     logic [31:0] value;
     bit error;
@@ -1157,8 +1314,19 @@ module cuscus_teq_tb;
     reg_write(ADDR_DESC_LO, 32'h0000_000C);
     push_refused(ERROR_RESET, "PUSH in core reset");
     reg_check(ADDR_STATUS, 32'h1F, 32'h0, "queue during the core reset");
+    held_before = handshakes;
     release_core_reset();
     check_registers("after the core reset");
+
+    // Check that each input buffer took two of the held beats and holds them with no descriptor
+    repeat (64) @(posedge clk);
+    for (int stream = STREAM_TONE; stream <= STREAM_LLR; stream++) begin
+      if (handshakes[stream] - held_before[stream] != 2) begin
+        report_error($sformatf("stream %0d took %0d beats with no descriptor, expected 2", stream,
+                               handshakes[stream] - held_before[stream]));
+      end
+    end
+    $display("each input took 2 beats ahead of any descriptor");
   endtask
 
   // TLAST checks
@@ -1167,13 +1335,16 @@ module cuscus_teq_tb;
   // must still come out exactly, and the fault shows in its STATUS bit.
   task automatic tlast_fault(input int pass, input int stream, input int beat, input string what);
     int passes[$];
+    logic [7:0] tags[$];
     int bit_index = 7 + stream;
     passes.push_back(pass);
+    assign_tags(passes, 1'b0, tags);
     fault_stream = stream;
     fault_beat = beat;
-    checker_start(passes);
-    start_streams(passes, 1'b0);
-    push_passes(passes);
+    checker_start(passes, tags);
+    clear_streams();
+    start_streams(passes, tags, 1'b0, 0);
+    push_passes(passes, tags);
     while (passes_out < passes.size()) @(posedge clk);
     wait_status(32'h0700, 32'(1) << bit_index, 64, what);
     $display("%s seen", what);
@@ -1182,10 +1353,13 @@ module cuscus_teq_tb;
 
   task automatic run_tlast();
     int passes[$];
+    int first[$];
+    logic [7:0] tags[$];
     int last_tone;
 
     load_case("reset", passes);
-    set_watchdog(8 * tones_in(passes));
+    first.push_back(passes[0]);
+    set_watchdog(8 * tones_in(first));
     last_tone = tones_of(passes[0]) - 1;
 
     // Tone stream without TLAST on the last beat
@@ -1199,7 +1373,7 @@ module cuscus_teq_tb;
     hresetn = 1'b1;
     reg_check(ADDR_STATUS, 32'h0100, 32'h0100, "s_tone_ TLAST mismatch after a fabric reset");
 
-    // Gram stream with TLAST on the first beat
+    // Gram stream with TLAST on the first beat, after the held beats of the reset are dropped
     assert_core_reset();
     release_core_reset();
     check_registers("after the core reset");
@@ -1211,15 +1385,17 @@ module cuscus_teq_tb;
     check_registers("after the core reset");
     tlast_fault(passes[0], STREAM_LLR, 4 * tones_of(passes[0]) - 1, "s_llr_ TLAST mismatch");
 
-    // Recover and run the case exactly
+    // Recover and run the pass exactly
     assert_core_reset();
     release_core_reset();
-    checker_start(passes);
-    start_streams(passes, 1'b0);
-    push_passes(passes);
-    while (passes_out < passes.size()) @(posedge clk);
-    repeat (64) @(posedge clk);
-    done_expected = passes.size();
+    assign_tags(first, 1'b0, tags);
+    checker_start(first, tags);
+    clear_streams();
+    start_streams(first, tags, 1'b0, 0);
+    push_passes(first, tags);
+    wait_passes();
+    done_expected = first.size();
+    drops_expected = 3'b111;
     check_idle();
   endtask
 

@@ -48,6 +48,7 @@ echo "run_bench: built in $(echo "$(date +%s.%N) - $start" | bc | xargs printf '
 # Run
 passed=0
 failed=0
+misses=()
 total_start=$(date +%s.%N)
 for plusargs in "${runs[@]}"; do
   name=$(echo "${plusargs#+}" | sed 's/ +/,/g')
@@ -61,9 +62,18 @@ for plusargs in "${runs[@]}"; do
   else
     failed=$((failed + 1))
   fi
-  grep '^FIGURE' "$log" | sed "s/^/  /"
+  grep -e '^FIGURE' -e '^MISS' "$log" | sed "s/^/  /"
+  while read -r line; do
+    misses+=("$name: $line")
+  done < <(grep '^MISS' "$log")
   printf '%-16s %6s s  %s\n' "$name" "$seconds" "$last"
 done
 echo "run_bench: all runs took $(echo "$(date +%s.%N) - $total_start" | bc | xargs printf '%.1f') s"
+
+# List the rates that miss the target, which do not fail a run
+echo "run_bench: ${#misses[@]} rate misses"
+for line in "${misses[@]}"; do
+  echo "  $line"
+done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

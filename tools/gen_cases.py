@@ -100,8 +100,16 @@ Runs
    * - ``stalls``
      - Three 36-tone passes with prior. The testbench adds random back-pressure.
    * - ``reset``
-     - Two 24-tone passes with prior, run after a reset that interrupts an earlier allocation made of
-       the same vectors
+     - Eight different 24-tone allocations with prior. The reset runs interrupt them and send the last
+       three again under new tags. The TLAST run uses the first.
+   * - ``interleave``
+     - Two 192-tone allocations A and B queued as A1, B1, A2, B2. The second passes take the extrinsic
+       LLRs of the first passes as their a priori LLRs, and the testbench runs them after ``twopass``
+       with the same decoder model.
+   * - ``extremes``
+     - One 24-tone pass whose a priori LLRs are saturated and the same on every symbol, positive on
+       some layers and negative on the others, so that the spread means saturate in tone 0. The
+       testbench runs it after ``limits``.
 """
 
 
@@ -142,11 +150,32 @@ def run_list(rng):
 
     twopass_mods = random_mods(rng)
     runs["twopass"] = [dict(size=96, mods=twopass_mods, prior=False),
-                       dict(size=96, mods=twopass_mods, prior=True, feedback=True)]
+                       dict(size=96, mods=twopass_mods, prior=True, source=0)]
 
     runs["stalls"] = [dict(size=36, mods=random_mods(rng), prior=True) for _ in range(3)]
 
+    # Eight different allocations, so that one paired with another's beats cannot pass. The modulations
+    # after the first two are fixed to keep the draws of the runs above unchanged.
     runs["reset"] = [dict(size=24, mods=random_mods(rng), prior=True) for _ in range(2)]
+    runs["reset"] += [dict(size=24, mods=mods, prior=True) for mods in (
+        [1, 1, 1, 1, 1, 1, 1, 1],
+        [3, 0, 3, 0, 3, 0, 3, 0],
+        [2, 2, 2, 2, 0, 0, 0, 0],
+        [0, 3, 1, 2, 2, 1, 3, 0],
+        [3, 3, 3, 3, 3, 3, 3, 3],
+        [1, 2, 1, 2, 1, 2, 1, 2],
+    )]
+
+    # Fixed modulations here keep the draws of the runs above unchanged
+    interleave_mods = ([3, 2, 1, 0, 3, 2, 1, 0], [0, 1, 2, 3, 3, 3, 2, 2])
+    runs["interleave"] = [dict(size=192, mods=interleave_mods[0], prior=False),
+                          dict(size=192, mods=interleave_mods[1], prior=False),
+                          dict(size=192, mods=interleave_mods[0], prior=True, source=0),
+                          dict(size=192, mods=interleave_mods[1], prior=True, source=1)]
+
+    # Priors of full confidence, the same on every symbol, gather each layer's spread mean in tone 0
+    runs["extremes"] = [dict(size=24, mods=[3, 0, 1, 2, 3, 0, 1, 2], prior=True,
+                             constant_prior=[127, -128, 127, -128, -128, 127, -128, 127])]
 
     return runs
 
@@ -155,19 +184,25 @@ def run_list(rng):
 
 def make_run(rng, passes):
     files = {"desc": [], "tone": [], "gram": [], "llr_in": [], "llr_out": []}
-    previous = None
+    done = []
 
     for spec in passes:
-        if spec.get("feedback"):
-            alloc = previous["alloc"]
-            llr_in = previous["llr_out"]
+        source = spec.get("source")
+        if source is not None:
+            alloc = done[source]["alloc"]
+            llr_in = done[source]["llr_out"]
         else:
             alloc = channel.allocation(rng, spec["size"], spec["mods"], snr_db=spec.get("snr_db"),
                                        noise_lsb=spec.get("noise_lsb"),
                                        collinear=spec.get("collinear", False),
                                        field63=spec.get("field63", False))
             llr_in = None
-            if spec["prior"]:
+            if "constant_prior" in spec:
+                llrs = np.zeros((spec["size"], 8, 8), dtype=np.int64)
+                for k, mod in enumerate(spec["mods"]):
+                    llrs[:, k, :channel.BITS_PER_SYMBOL[mod]] = spec["constant_prior"][k]
+                llr_in = streams.pack_llr(llrs, spec["mods"])
+            elif spec["prior"]:
                 llrs = channel.prior_llrs(rng, alloc["bits"], spec["mods"],
                                           saturate=spec.get("saturate", []))
                 llr_in = streams.pack_llr(llrs, spec["mods"])
@@ -182,7 +217,7 @@ def make_run(rng, passes):
         if spec["prior"]:
             files["llr_in"] += llr_in
         files["llr_out"] += llr_out
-        previous = {"alloc": alloc, "llr_out": llr_out}
+        done.append({"alloc": alloc, "llr_out": llr_out})
 
     return files
 

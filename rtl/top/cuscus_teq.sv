@@ -10,21 +10,25 @@ module cuscus_teq (
   /* verilator lint_on SYNCASYNCNET */
 
   input  logic [255:0] s_tone_tdata,
+  input  logic [7:0]   s_tone_tuser,
   input  logic         s_tone_tvalid,
   output logic         s_tone_tready,
   input  logic         s_tone_tlast,
 
   input  logic [255:0] s_gram_tdata,
+  input  logic [7:0]   s_gram_tuser,
   input  logic         s_gram_tvalid,
   output logic         s_gram_tready,
   input  logic         s_gram_tlast,
 
   input  logic [127:0] s_llr_tdata,
+  input  logic [7:0]   s_llr_tuser,
   input  logic         s_llr_tvalid,
   output logic         s_llr_tready,
   input  logic         s_llr_tlast,
 
   output logic [127:0] m_llr_tdata,
+  output logic [7:0]   m_llr_tuser,
   output logic         m_llr_tvalid,
   input  logic         m_llr_tready,
   output logic         m_llr_tlast,
@@ -58,33 +62,35 @@ module cuscus_teq (
   /* verilator lint_on SYNCASYNCNET */
 
   logic          push;
-  logic [40:0]   push_data;
+  logic [48:0]   push_data;
   logic [2:0]    queue_count;
   logic          queue_full;
   logic          core_ready;
   logic          queue_valid;
   logic          queue_ready;
-  logic [40:0]   queue_data;
+  logic [48:0]   queue_data;
   logic [15:0]   done_gray;
   logic [2:0]    tlast_error;
+  logic [2:0]    tag_drop;
 
-  logic          tone_ready;
-  logic          gram_ready;
-  logic          llr_ready;
-  logic          slice_llr_valid;
-  logic          slice_llr_ready;
-  logic [127:0]  slice_llr_data;
-  logic          slice_llr_last;
+  logic          buffer_llr_valid;
+  logic          buffer_llr_ready;
+  logic [127:0]  buffer_llr_data;
+  logic [7:0]    buffer_llr_tag;
+  logic          buffer_llr_last;
 
   logic          ingest_desc_valid;
   logic          ingest_desc_ready;
   logic          sched_desc_valid;
   logic          sched_desc_ready;
-  logic [40:0]   desc;
+  logic [48:0]   desc;
   logic          alloc_done;
   logic          tone_tlast_error;
   logic          gram_tlast_error;
   logic          llr_tlast_error;
+  logic          tone_tag_drop;
+  logic          gram_tag_drop;
+  logic          llr_tag_drop;
 
   logic [27:0]   loaded_count;
   logic [27:0]   done_count;
@@ -118,6 +124,7 @@ module cuscus_teq (
   logic [7:0]    softmap_size;
   logic [15:0]   softmap_mods;
   logic [7:0]    softmap_base;
+  logic [7:0]    softmap_tag;
   logic          softmap_busy;
   logic          softmap_done;
   logic [95:0]   softmap_v;
@@ -182,6 +189,7 @@ module cuscus_teq (
   logic [15:0]   demap_mods;
   logic [7:0]    demap_base;
   logic [191:0]  demap_dsum;
+  logic [7:0]    demap_tag;
   logic          demap_busy;
   logic          demap_done;
   logic          demap_ce;
@@ -215,8 +223,8 @@ module cuscus_teq (
   logic gram_port_rst_n;
   logic llr_port_rst_n;
 
-  // Give each TREADY gate a reset flop of its own near its port: the core reset's tree is too slow for
-  // the ports' output budgets, and the ports sit on three edges of the top
+  // Give each TREADY flop a clear of its own near its port, since the ports sit on three edges of the top.
+  // The third stage releases it one edge after the core reset, so that no beat enters a buffer in reset.
   teq_reset_sync #(.STAGES(3)) u_tone_port_reset_sync (
     .clk         (clk),
     .async_rst_n (rst_n),
@@ -238,11 +246,6 @@ module cuscus_teq (
     .sync_rst_n  (llr_port_rst_n)
   );
 
-  // Drop every TREADY as soon as the core reset is asserted, not one edge later
-  assign s_tone_tready = tone_ready && tone_port_rst_n;
-  assign s_gram_tready = gram_ready && gram_port_rst_n;
-  assign s_llr_tready  = llr_ready && llr_port_rst_n;
-
   // Fabric registers and descriptor queue
   teq_ahb_regs u_ahb_regs (
     .hclk          (hclk),
@@ -262,10 +265,12 @@ module cuscus_teq (
     .queue_full    (queue_full),
     .core_ready    (core_ready),
     .tlast_error   (tlast_error),
+    .tag_drop      (tag_drop),
     .done_gray     (done_gray)
   );
 
   assign tlast_error = {llr_tlast_error, gram_tlast_error, tone_tlast_error};
+  assign tag_drop    = {llr_tag_drop, gram_tag_drop, tone_tag_drop};
 
   teq_desc_fifo u_desc_fifo (
     .hclk       (hclk),
@@ -301,17 +306,22 @@ module cuscus_teq (
   teq_ingest u_ingest (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .tone_port_rst_n  (tone_port_rst_n),
+    .gram_port_rst_n  (gram_port_rst_n),
     .s_tone_tdata     (s_tone_tdata),
+    .s_tone_tuser     (s_tone_tuser),
     .s_tone_tvalid    (s_tone_tvalid),
-    .s_tone_tready    (tone_ready),
+    .s_tone_tready    (s_tone_tready),
     .s_tone_tlast     (s_tone_tlast),
     .s_gram_tdata     (s_gram_tdata),
+    .s_gram_tuser     (s_gram_tuser),
     .s_gram_tvalid    (s_gram_tvalid),
-    .s_gram_tready    (gram_ready),
+    .s_gram_tready    (s_gram_tready),
     .s_gram_tlast     (s_gram_tlast),
     .desc_valid       (ingest_desc_valid),
     .desc_ready       (ingest_desc_ready),
     .desc_size        (desc[7:0]),
+    .desc_tag         (desc[48:41]),
     .done_count       (done_count),
     .loaded_count     (loaded_count),
     .load_valid       (load_valid),
@@ -320,7 +330,9 @@ module cuscus_teq (
     .load_word        (load_word),
     .load_data        (load_data),
     .tone_tlast_error (tone_tlast_error),
-    .gram_tlast_error (gram_tlast_error)
+    .gram_tlast_error (gram_tlast_error),
+    .tone_tag_drop    (tone_tag_drop),
+    .gram_tag_drop    (gram_tag_drop)
   );
 
   // Scheduler and bank switch
@@ -334,6 +346,7 @@ module cuscus_teq (
     .softmap_start     (softmap_start),
     .softmap_size      (softmap_size),
     .softmap_mods      (softmap_mods),
+    .softmap_tag       (softmap_tag),
     .softmap_base      (softmap_base),
     .softmap_busy      (softmap_busy),
     .softmap_done      (softmap_done),
@@ -368,6 +381,7 @@ module cuscus_teq (
     .demap_mods        (demap_mods),
     .demap_base        (demap_base),
     .demap_dsum        (demap_dsum),
+    .demap_tag         (demap_tag),
     .demap_busy        (demap_busy),
     .demap_done        (demap_done),
     .owner_transform_a (owner_transform_a),
@@ -428,16 +442,17 @@ module cuscus_teq (
     .bank_rdata        (bank_rdata)
   );
 
-  // Register the a priori LLR stream at the port
-  teq_stream_slice #(.WIDTH(129)) u_llr_slice (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .in_valid  (s_llr_tvalid),
-    .in_ready  (llr_ready),
-    .in_data   ({s_llr_tlast, s_llr_tdata}),
-    .out_valid (slice_llr_valid),
-    .out_ready (slice_llr_ready),
-    .out_data  ({slice_llr_last, slice_llr_data})
+  // Buffer the a priori LLR stream at the port
+  teq_ingest_buffer #(.WIDTH(137)) u_llr_buffer (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .port_rst_n (llr_port_rst_n),
+    .in_valid   (s_llr_tvalid),
+    .in_ready   (s_llr_tready),
+    .in_data    ({s_llr_tuser, s_llr_tlast, s_llr_tdata}),
+    .out_valid  (buffer_llr_valid),
+    .out_ready  (buffer_llr_ready),
+    .out_data   ({buffer_llr_tag, buffer_llr_last, buffer_llr_data})
   );
 
   // Soft mapper
@@ -448,15 +463,18 @@ module cuscus_teq (
     .size            (softmap_size),
     .mods            (softmap_mods),
     .base            (softmap_base),
+    .tag             (softmap_tag),
     .busy            (softmap_busy),
     .done            (softmap_done),
     .v               (softmap_v),
     .w               (softmap_w),
-    .s_llr_tdata     (slice_llr_data),
-    .s_llr_tvalid    (slice_llr_valid),
-    .s_llr_tready    (slice_llr_ready),
-    .s_llr_tlast     (slice_llr_last),
+    .s_llr_tdata     (buffer_llr_data),
+    .s_llr_tuser     (buffer_llr_tag),
+    .s_llr_tvalid    (buffer_llr_valid),
+    .s_llr_tready    (buffer_llr_ready),
+    .s_llr_tlast     (buffer_llr_last),
     .llr_tlast_error (llr_tlast_error),
+    .llr_tag_drop    (llr_tag_drop),
     .bank_ce         (softmap_ce),
     .bank_we         (softmap_we),
     .bank_addr       (softmap_addr),
@@ -562,6 +580,14 @@ module cuscus_teq (
     .m_llr_tready (m_llr_tready),
     .m_llr_tlast  (m_llr_tlast)
   );
+
+  // Hold the pass's tag for its m_llr_ beats. The demapper takes a job only
+  // after the last beat of the previous one has left.
+  always_ff @(posedge clk) begin
+    if (demap_start) begin
+      m_llr_tuser <= demap_tag;
+    end
+  end
 
   // Transform banks
   teq_bank u_bank0 (

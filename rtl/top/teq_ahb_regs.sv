@@ -13,11 +13,12 @@ module teq_ahb_regs (
   output logic        ahb_hresp,
   output logic [31:0] ahb_hrdata,
   output logic        push,
-  output logic [40:0] push_data,
+  output logic [48:0] push_data,
   input  logic [2:0]  queue_count,
   input  logic        queue_full,
   input  logic        core_ready,
   input  logic [2:0]  tlast_error,
+  input  logic [2:0]  tag_drop,
   input  logic [15:0] done_gray
 );
 
@@ -37,6 +38,7 @@ module teq_ahb_regs (
   logic        prior;
   logic [15:0] noise_var;
   logic [15:0] mods;
+  logic [7:0]  tag;
   logic [2:0]  error_flags;
   logic        core_ready_sync;
   logic        size_ok;
@@ -44,7 +46,7 @@ module teq_ahb_regs (
   logic [2:0]  push_fault;
   logic        reject;
   logic        write_ok;
-  logic [2:0]  tlast_sync;
+  logic [5:0]  stream_sync;
   logic [15:0] done_gray_sync;
   logic [15:0] done_count;
 
@@ -105,6 +107,7 @@ module teq_ahb_regs (
       prior     <= 1'b0;
       noise_var <= '0;
       mods      <= '0;
+      tag       <= '0;
     end else if (write_ok) begin
       if (phase_addr == AddrDescLo) begin
         size      <= ahb_hwdata[7:0];
@@ -113,6 +116,7 @@ module teq_ahb_regs (
       end
       if (phase_addr == AddrDescHi) begin
         mods <= ahb_hwdata[15:0];
+        tag  <= ahb_hwdata[23:16];
       end
     end
   end
@@ -130,16 +134,16 @@ module teq_ahb_regs (
 
   // Append the descriptor
   assign push      = push_phase && !reject;
-  assign push_data = {mods, noise_var, prior, size};
+  assign push_data = {tag, mods, noise_var, prior, size};
 
   // Synchronize the core status. The synchronizers are held clear while the
   // core is in reset, so that DONE reads zero across the reset jump of its
   // Gray count instead of a torn value.
-  teq_sync #(.WIDTH(3)) u_tlast_sync (
+  teq_sync #(.WIDTH(6)) u_stream_sync (
     .clk      (hclk),
     .rst_n    (core_ready),
-    .async_in (tlast_error),
-    .sync_out (tlast_sync)
+    .async_in ({tag_drop, tlast_error}),
+    .sync_out (stream_sync)
   );
 
   teq_sync #(.WIDTH(16)) u_done_sync (
@@ -161,10 +165,10 @@ module teq_ahb_regs (
     ahb_hrdata = '0;
     case (phase_addr)
       AddrId:     ahb_hrdata = 32'h5445_5101;
-      AddrStatus: ahb_hrdata = {21'd0, tlast_sync, 3'd0, core_ready_sync, queue_full, queue_count};
+      AddrStatus: ahb_hrdata = {18'd0, stream_sync, 3'd0, core_ready_sync, queue_full, queue_count};
       AddrError:  ahb_hrdata = {29'd0, error_flags};
       AddrDescLo: ahb_hrdata = {noise_var, 7'd0, prior, size};
-      AddrDescHi: ahb_hrdata = {16'd0, mods};
+      AddrDescHi: ahb_hrdata = {8'd0, tag, mods};
       AddrDone:   ahb_hrdata = {16'd0, done_count};
       default:    ahb_hrdata = '0;
     endcase

@@ -44,25 +44,30 @@ module teq_demap (
   logic [7:0]   base_q;
   logic [191:0] dsum_q;
 
-  logic [1:0]   round;
+  logic         round;
   logic [1:0]   issue_index;
   logic         divider_load;
-  logic         divider_busy [2];
-  logic [22:0]  ratio [2];
-  logic [2:0]   setup_layer;
+  logic         divider_busy [4];
+  logic [22:0]  ratio [4];
 
   logic         read_want;
   logic         word_valid;
-  logic [3:0]   dim_index;
+  logic [1:0]   beat_index;
   logic [7:0]   read_index;
   logic         granted;
   logic         capture;
-  logic [2:0]   select_layer;
 
   logic         advance;
   logic         beat_valid;
   logic [127:0] beat_data;
   logic         beat_last;
+  logic         push;
+  logic         pop;
+  logic         queue_full;
+  logic         write_pointer;
+  logic         read_pointer;
+  logic [127:0] queue_data [2];
+  logic         queue_last [2];
 
   assign busy = state != STATE_IDLE;
 
@@ -83,18 +88,17 @@ module teq_demap (
     end
   end
 
-  // Divide two layers at a time, then pass each ratio twice through the multiplier, in layer order.
-  // The stream starts once the last setup product has reached its ring.
+  // Divide four layers at a time, then form the slopes and steps of each pair of layers in one pass of
+  // the four lanes. The stream starts once the last setup products have reached their rings.
   assign divider_load = state == STATE_SETUP && phase == PHASE_LOAD;
-  assign setup_layer = {round, issue_index[1]};
 
-  for (genvar d = 0; d < 2; d++) begin : g_divider
+  for (genvar d = 0; d < 4; d++) begin : g_divider
     teq_demap_divider u_divider (
       .clk   (clk),
       .rst_n (rst_n),
       .load  (divider_load),
       .size  (size_q),
-      .dsum  (dsum_q[24*{round, 1'(d)} +: 24]),
+      .dsum  (dsum_q[24*{round, 2'(d)} +: 24]),
       .busy  (divider_busy[d]),
       .ratio (ratio[d])
     );
@@ -105,7 +109,7 @@ module teq_demap (
     if (!rst_n) begin
       state <= STATE_IDLE;
       phase <= PHASE_LOAD;
-      round <= 2'd0;
+      round <= 1'b0;
       issue_index <= 2'd0;
       done <= 1'b0;
     end else begin
@@ -115,7 +119,7 @@ module teq_demap (
           if (start) begin
             state <= STATE_SETUP;
             phase <= PHASE_LOAD;
-            round <= 2'd0;
+            round <= 1'b0;
           end
         end
         STATE_SETUP: begin
@@ -131,9 +135,10 @@ module teq_demap (
             end
             PHASE_ISSUE: begin
               issue_index <= issue_index + 2'd1;
-              if (issue_index == 2'd3) begin
-                round <= round + 2'd1;
-                if (round == 2'd3) begin
+              if (issue_index[0]) begin
+                round <= !round;
+                issue_index <= 2'd0;
+                if (round) begin
                   phase <= PHASE_DRAIN;
                 end else begin
                   phase <= PHASE_LOAD;
@@ -157,7 +162,7 @@ module teq_demap (
     end
   end
 
-  // Read one symbol word ahead, replacing it only when its last dimension leaves
+  // Read one symbol word ahead, replacing it only when its last beat leaves
   assign bank_ce = read_want && (!word_valid || advance);
   assign bank_we = 1'b0;
   assign bank_addr = base_q + read_index;
@@ -168,25 +173,25 @@ module teq_demap (
     if (!rst_n) begin
       read_want <= 1'b0;
       word_valid <= 1'b0;
-      dim_index <= 4'd0;
+      beat_index <= 2'd0;
       read_index <= 8'd0;
     end else if (state == STATE_SETUP) begin
       read_want <= phase == PHASE_DRAIN && issue_index == 2'd3;
       word_valid <= 1'b0;
-      dim_index <= 4'd0;
+      beat_index <= 2'd0;
       read_index <= 8'd0;
     end else begin
       if (capture) begin
-        dim_index <= dim_index + 4'd1;
+        beat_index <= beat_index + 2'd1;
       end
       if (granted) begin
         word_valid <= 1'b1;
-      end else if (capture && dim_index == 4'd15) begin
+      end else if (capture && beat_index == 2'd3) begin
         word_valid <= 1'b0;
       end
       if (granted) begin
         read_want <= 1'b0;
-      end else if (capture && dim_index == 4'd14 && read_index != size_q) begin
+      end else if (capture && beat_index == 2'd2 && read_index != size_q) begin
         read_want <= 1'b1;
       end
       if (granted) begin
@@ -195,48 +200,73 @@ module teq_demap (
     end
   end
 
-  // Pick one dimension of the word
-  assign select_layer = dim_index[3:1];
-
+  // Demap the two layers of one beat each cycle
   teq_demap_datapath u_datapath (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .advance     (advance),
-    .in_valid    (state == STATE_STREAM && word_valid),
-    .in_symbol   (bank_rdata[32*select_layer + 16*dim_index[0] +: 16]),
-    .in_odd      (dim_index[1]),
-    .in_imag     (dim_index[0]),
-    .in_code     (mods_q[2*select_layer +: 2]),
-    .in_final    (dim_index == 4'd15 && read_index == size_q),
-    .setup_valid (state == STATE_SETUP && phase == PHASE_ISSUE),
-    .setup_step  (issue_index[0]),
-    .setup_code  (mods_q[2*setup_layer +: 2]),
-    .setup_ratio (ratio[issue_index[1]]),
-    .beat_valid  (beat_valid),
-    .beat_data   (beat_data),
-    .beat_last   (beat_last)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .advance      (advance),
+    .in_valid     (state == STATE_STREAM && word_valid),
+    .in_symbols   (bank_rdata[64*beat_index +: 64]),
+    .in_codes     (mods_q[4*beat_index +: 4]),
+    .in_final     (beat_index == 2'd3 && read_index == size_q),
+    .setup_valid  (state == STATE_SETUP && phase == PHASE_ISSUE),
+    .setup_codes  (mods_q[8*round + 4*issue_index[0] +: 4]),
+    .setup_ratios (issue_index[0] ? {ratio[3], ratio[2]} : {ratio[1], ratio[0]}),
+    .beat_valid   (beat_valid),
+    .beat_data    (beat_data),
+    .beat_last    (beat_last)
   );
 
-  // Hold the pipeline while a finished beat waits for the register. The hold depends on flops only,
-  // so that TREADY from the far decoder reaches no more than the output register.
-  assign advance = !(beat_valid && m_llr_tvalid);
+  // Queue the finished beats in two entries and hold the pipeline while both are occupied. The hold
+  // depends on flops only, so that TREADY from the far decoder reaches no more than the queue's
+  // pointer and flags.
+  assign advance = !queue_full;
+  assign push = beat_valid && !queue_full;
+  assign pop = m_llr_tvalid && m_llr_tready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_llr_tvalid <= 1'b0;
-      m_llr_tlast <= 1'b0;
-    end else if (beat_valid && !m_llr_tvalid) begin
-      m_llr_tvalid <= 1'b1;
-      m_llr_tlast <= beat_last;
-    end else if (m_llr_tready) begin
-      m_llr_tvalid <= 1'b0;
+      queue_full <= 1'b0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+    end else begin
+      if (push && !pop) begin
+        m_llr_tvalid <= 1'b1;
+        queue_full <= m_llr_tvalid;
+      end else if (pop && !push) begin
+        m_llr_tvalid <= queue_full;
+        queue_full <= 1'b0;
+      end
+      if (push) begin
+        write_pointer <= !write_pointer;
+      end
+      if (pop) begin
+        read_pointer <= !read_pointer;
+      end
+    end
+  end
+
+  // Reset the TLAST entries, which reach the port from reset on
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (!rst_n) begin
+        queue_last[i] <= 1'b0;
+      end else if (push && write_pointer == 1'(i)) begin
+        queue_last[i] <= beat_last;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (beat_valid && !m_llr_tvalid) begin
-      m_llr_tdata <= beat_data;
+    for (int i = 0; i < 2; i++) begin
+      if (push && write_pointer == 1'(i)) begin
+        queue_data[i] <= beat_data;
+      end
     end
   end
+
+  assign m_llr_tdata = queue_data[read_pointer];
+  assign m_llr_tlast = queue_last[read_pointer];
 
 endmodule

@@ -6,19 +6,16 @@ module teq_demap_datapath (
   input  logic               advance,
 
   input  logic               in_valid,
-  input  logic signed [15:0] in_symbol,
-  input  logic               in_odd,
-  input  logic               in_imag,
-  input  logic        [1:0]  in_code,
+  input  logic        [63:0] in_symbols,
+  input  logic        [3:0]  in_codes,
   input  logic               in_final,
 
   input  logic               setup_valid,
-  input  logic               setup_step,
-  input  logic        [1:0]  setup_code,
-  input  logic        [22:0] setup_ratio,
+  input  logic        [3:0]  setup_codes,
+  input  logic        [45:0] setup_ratios,
 
   output logic               beat_valid,
-  output logic        [127:0] beat_data,
+  output logic       [127:0] beat_data,
   output logic               beat_last
 );
 
@@ -27,48 +24,44 @@ module teq_demap_datapath (
   localparam logic [1:0] MODE_STEP = 2'd2;
   localparam logic [1:0] MODE_STEP_QPSK = 2'd3;
 
-  // Tags of the stream stages, index 1 to 9
+  // Lanes 0 and 1 take the real and imaginary parts of the even layer, lanes 2 and 3 those of the odd one
   logic              valid [1:9];
-  logic              odd   [1:9];
-  logic              imag  [1:9];
-  logic [1:0]        code  [1:9];
   logic              last  [1:9];
-
   logic              setup [1:4];
-  logic [1:0]        mode  [1:4];
+  logic [1:0]        code  [2][1:9];
+  logic [1:0]        mode  [4][1:4];
 
-  logic [21:0]        slope_ring [8];
-  logic [15:0]        step_ring  [8];
+  logic [21:0]        slope_ring [2][4];
+  logic [15:0]        step_ring  [2][4];
 
-  logic signed [15:0] operand_a;
-  logic        [22:0] operand_b;
-  logic signed [15:0] stage1_a;
-  logic        [23:0] stage1_b;
-  logic signed [22:0] partial [4];
-  logic signed [28:0] round_constant;
-  logic signed [28:0] sum_low;
-  logic signed [28:0] sum_high;
-  logic signed [16:0] low_shifted;
-  logic        [14:0] lower_sum;
-  logic        [13:0] lower;
-  logic               carry;
-  logic signed [14:0] upper_high;
-  logic signed [2:0]  upper_low;
-  logic signed [14:0] upper;
-  logic signed [28:0] product;
-  logic signed [21:0] result;
+  logic        [1:0]  setup_code [2];
+  logic        [22:0] setup_ratio [2];
+  logic signed [15:0] operand_a [4];
+  logic        [22:0] operand_b [4];
+  logic        [1:0]  mode_now [4];
+  logic signed [15:0] stage1_a [4];
+  logic        [23:0] stage1_b [4];
+  logic signed [22:0] partial [4][4];
+  logic signed [28:0] round_constant [4];
+  logic signed [28:0] sum_low [4];
+  logic signed [28:0] sum_high [4];
+  logic signed [16:0] low_shifted [4];
+  logic        [14:0] lower_sum [4];
+  logic        [13:0] lower [4];
+  logic               carry [4];
+  logic signed [14:0] upper_high [4];
+  logic signed [2:0]  upper_low [4];
+  logic signed [14:0] upper [4];
+  logic signed [28:0] product [4];
+  logic signed [21:0] result [4];
 
-  logic signed [20:0] lambda [5:8];
-  logic        [15:0] step   [5:8];
-  logic signed [7:0]  llr0   [6:9];
-  logic signed [7:0]  llr1   [7:9];
-  logic signed [7:0]  llr2   [8:9];
-  logic signed [7:0]  llr3;
-
-  logic        [31:0] dimension_bytes;
-  logic        [63:0] gather_even;
-  logic        [31:0] gather_odd_real;
-  logic               fourth;
+  logic signed [20:0] lambda [4][5:8];
+  logic        [15:0] step   [2][5:7];
+  logic signed [7:0]  llr0   [4][6:9];
+  logic signed [7:0]  llr1   [4][7:9];
+  logic signed [7:0]  llr2   [4][8:9];
+  logic signed [7:0]  llr3   [4];
+  logic        [31:0] lane_bytes [4];
 
   // Round to Q(8,2) and saturate
   function automatic logic signed [7:0] saturate(input logic signed [20:0] value);
@@ -115,209 +108,212 @@ module teq_demap_datapath (
   // Tags
   always_ff @(posedge clk) begin
     if (advance) begin
-      odd[1] <= in_odd;
-      imag[1] <= in_imag;
-      code[1] <= in_code;
       last[1] <= in_final;
       for (int s = 2; s <= 9; s++) begin
-        odd[s] <= odd[s-1];
-        imag[s] <= imag[s-1];
-        code[s] <= code[s-1];
         last[s] <= last[s-1];
       end
-      for (int s = 2; s <= 4; s++) begin
-        mode[s] <= mode[s-1];
+      for (int k = 0; k < 2; k++) begin
+        code[k][1] <= in_codes[2*k +: 2];
+        for (int s = 2; s <= 9; s++) begin
+          code[k][s] <= code[k][s-1];
+        end
+      end
+      for (int d = 0; d < 4; d++) begin
+        mode[d][1] <= mode_now[d];
+        for (int s = 2; s <= 4; s++) begin
+          mode[d][s] <= mode[d][s-1];
+        end
       end
     end
   end
 
-  // Choose the operands, a symbol times its layer's slope or a setup product
+  // Choose the operands: a symbol times its layer's slope, or in setup the slope and the step of
+  // each layer of the pair
+  for (genvar k = 0; k < 2; k++) begin : g_setup
+    assign setup_code[k] = setup_codes[2*k +: 2];
+    assign setup_ratio[k] = setup_ratios[23*k +: 23];
+  end
+
   always_comb begin
-    if (!setup_valid) begin
-      operand_a = in_symbol;
-      operand_b = {1'b0, slope_ring[0]};
-    end else if (!setup_step) begin
-      case (setup_code)
-        2'd0: operand_a = 16'sd23170;
-        2'd1: operand_a = 16'sd10362;
-        2'd2: operand_a = 16'sd5056;
-        default: operand_a = 16'sd2513;
-      endcase
-      operand_b = setup_ratio;
-    end else begin
-      case (setup_code)
-        2'd0: operand_a = 16'sd16384;
-        2'd1: operand_a = 16'sd26214;
-        2'd2: operand_a = 16'sd6242;
-        default: operand_a = 16'sd1542;
-      endcase
-      operand_b = setup_ratio - 23'd4096;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      if (!setup_valid) begin
-        mode[1] <= MODE_LLR;
-      end else if (!setup_step) begin
-        mode[1] <= MODE_SLOPE;
-      end else if (setup_code == 2'd0) begin
-        mode[1] <= MODE_STEP_QPSK;
-      end else begin
-        mode[1] <= MODE_STEP;
+    for (int d = 0; d < 4; d++) begin
+      operand_a[d] = in_symbols[16*d +: 16];
+      operand_b[d] = {1'b0, slope_ring[d/2][0]};
+      mode_now[d] = MODE_LLR;
+      if (setup_valid && d % 2 == 0) begin
+        case (setup_code[d/2])
+          2'd0: operand_a[d] = 16'sd23170;
+          2'd1: operand_a[d] = 16'sd10362;
+          2'd2: operand_a[d] = 16'sd5056;
+          default: operand_a[d] = 16'sd2513;
+        endcase
+        operand_b[d] = setup_ratio[d/2];
+        mode_now[d] = MODE_SLOPE;
+      end else if (setup_valid) begin
+        case (setup_code[d/2])
+          2'd0: operand_a[d] = 16'sd16384;
+          2'd1: operand_a[d] = 16'sd26214;
+          2'd2: operand_a[d] = 16'sd6242;
+          default: operand_a[d] = 16'sd1542;
+        endcase
+        operand_b[d] = setup_ratio[d/2] - 23'd4096;
+        mode_now[d] = setup_code[d/2] == 2'd0 ? MODE_STEP_QPSK : MODE_STEP;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      stage1_a <= operand_a;
-      stage1_b <= {1'b0, operand_b};
+      for (int d = 0; d < 4; d++) begin
+        stage1_a[d] <= operand_a[d];
+        stage1_b[d] <= {1'b0, operand_b[d]};
+      end
     end
   end
 
   // Multiply in four 6-bit slices of the unsigned operand
   always_ff @(posedge clk) begin
     if (advance) begin
-      for (int i = 0; i < 4; i++) begin
-        partial[i] <= stage1_a * signed'({1'b0, stage1_b[6*i +: 6]});
+      for (int d = 0; d < 4; d++) begin
+        for (int i = 0; i < 4; i++) begin
+          partial[d][i] <= stage1_a[d] * signed'({1'b0, stage1_b[d][6*i +: 6]});
+        end
       end
     end
   end
 
   // Add the slices in pairs, with the rounding constant of each mode in the low pair
   always_comb begin
-    case (mode[2])
-      MODE_LLR: round_constant = 29'sd131072;
-      MODE_SLOPE: round_constant = 29'sd16384;
-      MODE_STEP: round_constant = 29'sd8388608;
-      default: round_constant = 29'sd1048576;
-    endcase
+    for (int d = 0; d < 4; d++) begin
+      case (mode[d][2])
+        MODE_LLR: round_constant[d] = 29'sd131072;
+        MODE_SLOPE: round_constant[d] = 29'sd16384;
+        MODE_STEP: round_constant[d] = 29'sd8388608;
+        default: round_constant[d] = 29'sd1048576;
+      endcase
+    end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      sum_low <= 29'(partial[0]) + 29'(partial[1] * 8'sd64) + round_constant;
-      sum_high <= 29'(partial[2]) + 29'(partial[3] * 8'sd64);
+      for (int d = 0; d < 4; d++) begin
+        sum_low[d] <= 29'(partial[d][0]) + 29'(partial[d][1] * 8'sd64) + round_constant[d];
+        sum_high[d] <= 29'(partial[d][2]) + 29'(partial[d][3] * 8'sd64);
+      end
     end
   end
 
   // Add the pairs above bit 12 in two parts, since the high pair has no bits below it
-  assign low_shifted = 17'(sum_low >>> 12);
-  assign lower_sum = 15'(low_shifted[13:0]) + 15'(sum_high[13:0]);
+  for (genvar d = 0; d < 4; d++) begin : g_split
+    assign low_shifted[d] = 17'(sum_low[d] >>> 12);
+    assign lower_sum[d] = 15'(low_shifted[d][13:0]) + 15'(sum_high[d][13:0]);
+  end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      lower <= lower_sum[13:0];
-      carry <= lower_sum[14];
-      upper_high <= sum_high[28:14];
-      upper_low <= low_shifted[16:14];
+      for (int d = 0; d < 4; d++) begin
+        lower[d] <= lower_sum[d][13:0];
+        carry[d] <= lower_sum[d][14];
+        upper_high[d] <= sum_high[d][28:14];
+        upper_low[d] <= low_shifted[d][16:14];
+      end
     end
   end
-
-  assign upper = upper_high + 15'(upper_low) + 15'(carry);
-  assign product = {upper, lower};
 
   // Drop the fraction of each mode, from bit 12 of the product
-  always_comb begin
-    case (mode[4])
-      MODE_LLR: result = 22'(product >>> 6);
-      MODE_SLOPE: result = 22'(product >>> 3);
-      MODE_STEP: result = 22'(product >>> 12);
-      default: result = 22'(product >>> 9);
-    endcase
-  end
+  for (genvar d = 0; d < 4; d++) begin : g_result
+    assign upper[d] = upper_high[d] + 15'(upper_low[d]) + 15'(carry[d]);
+    assign product[d] = {upper[d], lower[d]};
 
-  // Keep the slopes and the steps in rings of layers. Setup fills them in layer order, and each
-  // ring turns by one layer after the imaginary part of a layer has read its head.
-  always_ff @(posedge clk) begin
-    if (advance && setup[4] && mode[4] == MODE_SLOPE) begin
-      for (int k = 0; k < 7; k++) begin
-        slope_ring[k] <= slope_ring[k+1];
-      end
-      slope_ring[7] <= result;
-    end else if (advance && in_valid && in_imag) begin
-      for (int k = 0; k < 7; k++) begin
-        slope_ring[k] <= slope_ring[k+1];
-      end
-      slope_ring[7] <= slope_ring[0];
+    always_comb begin
+      case (mode[d][4])
+        MODE_LLR: result[d] = 22'(product[d] >>> 6);
+        MODE_SLOPE: result[d] = 22'(product[d] >>> 3);
+        MODE_STEP: result[d] = 22'(product[d] >>> 12);
+        default: result[d] = 22'(product[d] >>> 9);
+      endcase
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && setup[4] && mode[4] != MODE_SLOPE) begin
-      for (int k = 0; k < 7; k++) begin
-        step_ring[k] <= step_ring[k+1];
+  // Keep the slopes and the steps in rings of layer pairs. Setup fills them in pair order, and each
+  // ring turns by one pair when a beat reads its head.
+  for (genvar k = 0; k < 2; k++) begin : g_ring
+    always_ff @(posedge clk) begin
+      if (advance && setup[4]) begin
+        for (int i = 0; i < 3; i++) begin
+          slope_ring[k][i] <= slope_ring[k][i+1];
+        end
+        slope_ring[k][3] <= result[2*k];
+      end else if (advance && in_valid) begin
+        for (int i = 0; i < 3; i++) begin
+          slope_ring[k][i] <= slope_ring[k][i+1];
+        end
+        slope_ring[k][3] <= slope_ring[k][0];
       end
-      step_ring[7] <= result[15:0];
-    end else if (advance && valid[4] && imag[4]) begin
-      for (int k = 0; k < 7; k++) begin
-        step_ring[k] <= step_ring[k+1];
+    end
+
+    always_ff @(posedge clk) begin
+      if (advance && setup[4]) begin
+        for (int i = 0; i < 3; i++) begin
+          step_ring[k][i] <= step_ring[k][i+1];
+        end
+        step_ring[k][3] <= result[2*k+1][15:0];
+      end else if (advance && valid[4]) begin
+        for (int i = 0; i < 3; i++) begin
+          step_ring[k][i] <= step_ring[k][i+1];
+        end
+        step_ring[k][3] <= step_ring[k][0];
       end
-      step_ring[7] <= step_ring[0];
     end
   end
 
-  // Fold the magnitude once a stage, with the step at weight 2^(B-j)
+  // Fold the magnitude once a stage, with the step of the lane's layer at weight 2^(B-j)
   always_ff @(posedge clk) begin
     if (advance) begin
-      lambda[5] <= result[20:0];
-      step[5] <= step_ring[0];
-      lambda[6] <= fold(step[5], code[5], lambda[5]);
-      step[6] <= step[5];
-      llr0[6] <= saturate(lambda[5]);
-      lambda[7] <= fold(step[6], code[6] - 2'd1, lambda[6]);
-      step[7] <= step[6];
-      llr0[7] <= llr0[6];
-      llr1[7] <= saturate(lambda[6]);
-      lambda[8] <= fold(step[7], 2'd1, lambda[7]);
-      llr0[8] <= llr0[7];
-      llr1[8] <= llr1[7];
-      llr2[8] <= saturate(lambda[7]);
-      llr0[9] <= llr0[8];
-      llr1[9] <= llr1[8];
-      llr2[9] <= llr2[8];
-      llr3 <= saturate(lambda[8]);
-    end
-  end
-
-  // Place the LLRs of one dimension in slots 2j or 2j+1, zero beyond the modulation's bits
-  always_comb begin
-    dimension_bytes[7:0] = llr0[9];
-    dimension_bytes[15:8] = code[9] >= 2'd1 ? llr1[9] : 8'd0;
-    dimension_bytes[23:16] = code[9] >= 2'd2 ? llr2[9] : 8'd0;
-    dimension_bytes[31:24] = code[9] == 2'd3 ? llr3 : 8'd0;
-  end
-
-  assign fourth = odd[9] && imag[9];
-
-  // Gather the dimensions. The real and imaginary bytes take separate branches: a part-select at a
-  // variable offset reads as a shift by a negative amount once Yosys has read it, and Verilator
-  // zeroes that in the sign-off run.
-  always_ff @(posedge clk) begin
-    if (advance && valid[9] && !fourth) begin
-      for (int j = 0; j < 4; j++) begin
-        if (!odd[9] && !imag[9]) begin
-          gather_even[16*j +: 8] <= dimension_bytes[8*j +: 8];
-        end else if (!odd[9]) begin
-          gather_even[16*j + 8 +: 8] <= dimension_bytes[8*j +: 8];
-        end else begin
-          gather_odd_real[8*j +: 8] <= dimension_bytes[8*j +: 8];
-        end
+      for (int k = 0; k < 2; k++) begin
+        step[k][5] <= step_ring[k][0];
+        step[k][6] <= step[k][5];
+        step[k][7] <= step[k][6];
+      end
+      for (int d = 0; d < 4; d++) begin
+        lambda[d][5] <= result[d][20:0];
+        lambda[d][6] <= fold(step[d/2][5], code[d/2][5], lambda[d][5]);
+        llr0[d][6] <= saturate(lambda[d][5]);
+        lambda[d][7] <= fold(step[d/2][6], code[d/2][6] - 2'd1, lambda[d][6]);
+        llr0[d][7] <= llr0[d][6];
+        llr1[d][7] <= saturate(lambda[d][6]);
+        lambda[d][8] <= fold(step[d/2][7], 2'd1, lambda[d][7]);
+        llr0[d][8] <= llr0[d][7];
+        llr1[d][8] <= llr1[d][7];
+        llr2[d][8] <= saturate(lambda[d][7]);
+        llr0[d][9] <= llr0[d][8];
+        llr1[d][9] <= llr1[d][8];
+        llr2[d][9] <= llr2[d][8];
+        llr3[d] <= saturate(lambda[d][8]);
       end
     end
   end
 
-  // Hand over a beat with its fourth dimension
+  // Zero the bytes beyond the modulation's bits
   always_comb begin
-    beat_data[63:0] = gather_even;
-    for (int j = 0; j < 4; j++) begin
-      beat_data[64 + 16*j +: 8] = gather_odd_real[8*j +: 8];
-      beat_data[72 + 16*j +: 8] = dimension_bytes[8*j +: 8];
+    for (int d = 0; d < 4; d++) begin
+      lane_bytes[d][7:0] = llr0[d][9];
+      lane_bytes[d][15:8] = code[d/2][9] >= 2'd1 ? llr1[d][9] : 8'd0;
+      lane_bytes[d][23:16] = code[d/2][9] >= 2'd2 ? llr2[d][9] : 8'd0;
+      lane_bytes[d][31:24] = code[d/2][9] == 2'd3 ? llr3[d] : 8'd0;
     end
   end
 
-  assign beat_valid = valid[9] && fourth;
+  // Place bit a_j of the real part in slot 2j and that of the imaginary part in slot 2j+1
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      for (int j = 0; j < 4; j++) begin
+        beat_data[64*k + 16*j +: 8] = lane_bytes[2*k][8*j +: 8];
+        beat_data[64*k + 16*j + 8 +: 8] = lane_bytes[2*k+1][8*j +: 8];
+      end
+    end
+  end
+
+  assign beat_valid = valid[9];
   assign beat_last = last[9];
 
 endmodule

@@ -5,12 +5,12 @@ module teq_desc_dispatch (
   input  logic        rst_n,
   input  logic        queue_valid,
   output logic        queue_ready,
-  input  logic [40:0] queue_data,
+  input  logic [48:0] queue_data,
   output logic        ingest_desc_valid,
   input  logic        ingest_desc_ready,
   output logic        sched_desc_valid,
   input  logic        sched_desc_ready,
-  output logic [40:0] desc,
+  output logic [48:0] desc,
   input  logic        alloc_done,
   output logic [15:0] done_gray
 );

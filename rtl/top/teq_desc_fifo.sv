@@ -6,13 +6,13 @@ module teq_desc_fifo (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        push,
-  input  logic [40:0] push_data,
+  input  logic [48:0] push_data,
   output logic [2:0]  count,
   output logic        full,
   output logic        core_ready,
   output logic        pop_valid,
   input  logic        pop_ready,
-  output logic [40:0] pop_data
+  output logic [48:0] pop_data
 );
 
   logic        fabric_rst_n;
@@ -27,7 +27,7 @@ module teq_desc_fifo (
   logic [2:0]  read_gray_sync;
   logic [2:0]  read_bin_sync;
   logic [2:0]  write_gray_sync;
-  logic [40:0] entry [4];
+  logic [48:0] entry [4];
 
   // Bring each reset into the other domain, asserted and released on the
   // receiving clock, so that every pointer bit of a half clears on one edge

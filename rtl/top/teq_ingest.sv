@@ -3,17 +3,22 @@
 module teq_ingest (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         tone_port_rst_n,
+  input  logic         gram_port_rst_n,
   input  logic [255:0] s_tone_tdata,
+  input  logic [7:0]   s_tone_tuser,
   input  logic         s_tone_tvalid,
   output logic         s_tone_tready,
   input  logic         s_tone_tlast,
   input  logic [255:0] s_gram_tdata,
+  input  logic [7:0]   s_gram_tuser,
   input  logic         s_gram_tvalid,
   output logic         s_gram_tready,
   input  logic         s_gram_tlast,
   input  logic         desc_valid,
   output logic         desc_ready,
   input  logic [7:0]   desc_size,
+  input  logic [7:0]   desc_tag,
   input  logic [27:0]  done_count,
   output logic [27:0]  loaded_count,
   output logic [3:0]   load_valid,
@@ -22,25 +27,32 @@ module teq_ingest (
   output logic [1:0]   load_word,
   output logic [255:0] load_data,
   output logic         tone_tlast_error,
-  output logic         gram_tlast_error
+  output logic         gram_tlast_error,
+  output logic         tone_tag_drop,
+  output logic         gram_tag_drop
 );
 
   logic         tone_valid;
   logic         tone_pop;
   logic [255:0] tone_data;
+  logic [7:0]   tone_tag;
   logic         tone_last;
   logic         gram_valid;
   logic         gram_pop;
   logic [255:0] gram_data;
+  logic [7:0]   gram_tag;
   logic         gram_last;
 
   logic         alloc_valid;
   logic [7:0]   last_index;
+  logic [7:0]   alloc_tag;
   logic [7:0]   tone_index;
   logic [7:0]   gram_index;
   logic [1:0]   gram_word;
   logic         tone_finished;
   logic         gram_finished;
+  logic         tone_match;
+  logic         gram_match;
   logic         tone_drop;
   logic         gram_drop;
 
@@ -63,26 +75,28 @@ module teq_ingest (
   logic [3:0]   send_part;
 
   // Buffer each stream
-  teq_ingest_buffer #(.WIDTH(257)) u_tone_buffer (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (s_tone_tvalid),
-    .in_ready  (s_tone_tready),
-    .in_data   ({s_tone_tlast, s_tone_tdata}),
-    .out_valid (tone_valid),
-    .out_ready (tone_pop),
-    .out_data  ({tone_last, tone_data})
+  teq_ingest_buffer #(.WIDTH(265)) u_tone_buffer (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .port_rst_n (tone_port_rst_n),
+    .in_valid   (s_tone_tvalid),
+    .in_ready   (s_tone_tready),
+    .in_data    ({s_tone_tuser, s_tone_tlast, s_tone_tdata}),
+    .out_valid  (tone_valid),
+    .out_ready  (tone_pop),
+    .out_data   ({tone_tag, tone_last, tone_data})
   );
 
-  teq_ingest_buffer #(.WIDTH(257)) u_gram_buffer (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (s_gram_tvalid),
-    .in_ready  (s_gram_tready),
-    .in_data   ({s_gram_tlast, s_gram_tdata}),
-    .out_valid (gram_valid),
-    .out_ready (gram_pop),
-    .out_data  ({gram_last, gram_data})
+  teq_ingest_buffer #(.WIDTH(265)) u_gram_buffer (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .port_rst_n (gram_port_rst_n),
+    .in_valid   (s_gram_tvalid),
+    .in_ready   (s_gram_tready),
+    .in_data    ({s_gram_tuser, s_gram_tlast, s_gram_tdata}),
+    .out_valid  (gram_valid),
+    .out_ready  (gram_pop),
+    .out_data   ({gram_tag, gram_last, gram_data})
   );
 
   // Measure how far each stream runs ahead of the results
@@ -113,18 +127,26 @@ module teq_ingest (
   assign tone_at_end = tone_index == last_index;
   assign gram_at_end = (gram_index == last_index) && (gram_word == 2'd3);
 
-  assign tone_want = tone_valid && !tone_drop && alloc_valid && !tone_finished
+  assign tone_want = tone_valid && alloc_valid && !tone_finished
                   && tone_room[tone_part] && !load_valid[tone_part];
-  assign gram_want = gram_valid && !gram_drop && alloc_valid && !gram_finished
+  assign gram_want = gram_valid && alloc_valid && !gram_finished
                   && gram_room[gram_part] && !load_valid[gram_part];
 
-  // Give the Gram stream the bus first, since its four words a tone set the rate
-  assign send_gram = gram_want;
-  assign send_tone = tone_want && !gram_want;
+  // Match each head beat against the allocation's tag
+  assign tone_match = tone_tag == alloc_tag;
+  assign gram_match = gram_tag == alloc_tag;
+  assign tone_drop  = tone_valid && alloc_valid && !tone_finished && !tone_match;
+  assign gram_drop  = gram_valid && alloc_valid && !gram_finished && !gram_match;
 
-  // Pop sent beats, and every beat while dropping
-  assign tone_pop = send_tone || (tone_valid && tone_drop);
-  assign gram_pop = send_gram || (gram_valid && gram_drop);
+  // Give the Gram stream the bus first, since its four words a tone set the rate.
+  // The bus select leaves out the tag match to keep the compare off the wide
+  // data mux, so a tone beat also waits while a Gram beat is dropped.
+  assign send_gram = gram_want && gram_match;
+  assign send_tone = tone_want && tone_match && !gram_want;
+
+  // Pop sent beats and dropped beats
+  assign tone_pop = send_tone || tone_drop;
+  assign gram_pop = send_gram || gram_drop;
 
   // Decode the partition loaded
   always_comb begin
@@ -149,6 +171,7 @@ module teq_ingest (
   always_ff @(posedge clk) begin
     if (desc_valid && desc_ready) begin
       last_index <= desc_size - 8'd1;
+      alloc_tag  <= desc_tag;
     end
   end
 
@@ -157,8 +180,8 @@ module teq_ingest (
     if (!rst_n) begin
       tone_index       <= '0;
       tone_finished    <= 1'b0;
-      tone_drop        <= 1'b1;
       tone_tlast_error <= 1'b0;
+      tone_tag_drop    <= 1'b0;
     end else begin
       if (desc_valid && desc_ready) begin
         tone_index    <= '0;
@@ -167,11 +190,11 @@ module teq_ingest (
         tone_index    <= tone_index + 8'd1;
         tone_finished <= tone_at_end;
       end
-      if (tone_valid && tone_drop && tone_last) begin
-        tone_drop <= 1'b0;
-      end
       if (send_tone && (tone_last != tone_at_end)) begin
         tone_tlast_error <= 1'b1;
+      end
+      if (tone_drop) begin
+        tone_tag_drop <= 1'b1;
       end
     end
   end
@@ -182,8 +205,8 @@ module teq_ingest (
       gram_index       <= '0;
       gram_word        <= '0;
       gram_finished    <= 1'b0;
-      gram_drop        <= 1'b1;
       gram_tlast_error <= 1'b0;
+      gram_tag_drop    <= 1'b0;
     end else begin
       if (desc_valid && desc_ready) begin
         gram_index    <= '0;
@@ -196,11 +219,11 @@ module teq_ingest (
         end
         gram_finished <= gram_at_end;
       end
-      if (gram_valid && gram_drop && gram_last) begin
-        gram_drop <= 1'b0;
-      end
       if (send_gram && (gram_last != gram_at_end)) begin
         gram_tlast_error <= 1'b1;
+      end
+      if (gram_drop) begin
+        gram_tag_drop <= 1'b1;
       end
     end
   end
@@ -255,8 +278,8 @@ module teq_ingest (
 
   always_ff @(posedge clk) begin
     load_kind <= send_tone;
-    load_data <= send_tone ? tone_data : gram_data;
-    if (send_tone) begin
+    load_data <= gram_want ? gram_data : tone_data;
+    if (!gram_want) begin
       load_slot <= tone_count[tone_part][5:0];
       load_word <= 2'd0;
     end else begin

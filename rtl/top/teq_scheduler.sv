@@ -7,11 +7,12 @@ module teq_scheduler (
 
   input  logic         sched_desc_valid,
   output logic         sched_desc_ready,
-  input  logic [40:0]  desc,
+  input  logic [48:0]  desc,
 
   output logic         softmap_start,
   output logic [7:0]   softmap_size,
   output logic [15:0]  softmap_mods,
+  output logic [7:0]   softmap_tag,
   output logic [7:0]   softmap_base,
   input  logic         softmap_busy,
   input  logic         softmap_done,
@@ -50,6 +51,7 @@ module teq_scheduler (
   output logic [15:0]  demap_mods,
   output logic [7:0]   demap_base,
   output logic [191:0] demap_dsum,
+  output logic [7:0]   demap_tag,
   input  logic         demap_busy,
   input  logic         demap_done,
 
@@ -65,6 +67,7 @@ module teq_scheduler (
   // Work queue entries
   logic [7:0]   entry_size [4];
   logic [15:0]  entry_mods [4];
+  logic [7:0]   entry_tag [4];
   logic [15:0]  entry_noise [4];
   logic [3:0]   entry_prior;
   logic [191:0] entry_values [4];
@@ -241,7 +244,7 @@ module teq_scheduler (
     logic         desc_clk;
     logic         values_clk;
     logic         take_dsum;
-    logic [40:0]  fields;
+    logic [48:0]  fields;
     logic [191:0] values;
 
     teq_icg u_desc_gate (
@@ -259,6 +262,7 @@ module teq_scheduler (
     assign entry_prior[e] = fields[8];
     assign entry_noise[e] = fields[24:9];
     assign entry_mods[e] = fields[40:25];
+    assign entry_tag[e] = fields[48:41];
 
     // Keep v and w until the distributor starts, then dsum until the demapper starts
     assign take_dsum = collect_done && collect_next[1:0] == 2'(e);
@@ -379,6 +383,7 @@ module teq_scheduler (
 
   assign softmap_size = entry_size[map_entry];
   assign softmap_mods = entry_mods[map_entry];
+  assign softmap_tag = entry_tag[map_entry];
 
   // Start the transform, inverse first
   always_ff @(posedge clk) begin
@@ -482,5 +487,6 @@ module teq_scheduler (
   assign demap_size = entry_size[demap_entry];
   assign demap_mods = entry_mods[demap_entry];
   assign demap_dsum = entry_values[demap_entry];
+  assign demap_tag = entry_tag[demap_entry];
 
 endmodule

@@ -4,168 +4,47 @@ module teq_softmap_finish (
   input  logic         clk,
   input  logic         rst_n,
 
-  input  logic         start,
+  input  logic         clear,
+  input  logic         add,
+  input  logic         last,
+  input  logic [41:0]  symbol_variance,
   input  logic [7:0]   size,
   input  logic [15:0]  mods,
-  input  logic [28:0]  head,
-  output logic         take,
 
   output logic [95:0]  v,
   output logic [95:0]  w,
   output logic         complete
 );
 
-  logic        divide_busy;
-  logic [2:0]  divide_layer;
-  logic [3:0]  divide_count;
-  logic        divide_end;
-  logic [1:0]  code;
-  logic [14:0] product_now;
-  logic [14:0] product;
-  logic [18:0] remainder;
-  logic [9:0]  numerator_low;
-  logic [17:0] shifted;
-  logic [16:0] divisor;
-  logic [9:0]  quotient;
-  logic        overflow;
-  logic        round_up;
-  logic [10:0] rounded;
-  logic [10:0] variance;
+  logic [7:0]  codes [2];
+  logic [47:0] ring_v [2];
+  logic [47:0] ring_w [2];
+  logic        ring_complete [2];
 
-  logic        root_busy;
-  logic [2:0]  root_layer;
-  logic [3:0]  root_count;
-  logic [21:0] operand;
-  logic [12:0] root_remainder;
-  logic [14:0] root_shifted;
-  logic [12:0] trial;
-  logic [10:0] root;
-  logic        root_fits;
-
-  assign code = mods[2*divide_layer +: 2];
-  assign divide_end = divide_busy && divide_count == 4'd14;
-
-  // Multiply M by the scaled energy 128, 160, 168 or 170 of the layer
-  assign product_now = 15'({size, 7'd0})
-                     + (code >= 2'd1 ? 15'({size, 5'd0}) : 15'd0)
-                     + (code >= 2'd2 ? 15'({size, 3'd0}) : 15'd0)
-                     + (code == 2'd3 ? 15'({size, 1'd0}) : 15'd0);
-
-  // Take the head of the ring of sums when loading
-  assign take = divide_busy && divide_count == 4'd1;
-
-  // Step through the layers, 15 cycles each
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      divide_busy <= 1'b0;
-      divide_layer <= 3'd0;
-      divide_count <= 4'd0;
-    end else if (start) begin
-      divide_busy <= 1'b1;
-      divide_layer <= 3'd0;
-      divide_count <= 4'd0;
-    end else if (divide_busy) begin
-      if (divide_end) begin
-        divide_count <= 4'd0;
-        divide_layer <= divide_layer + 3'd1;
-        divide_busy <= divide_layer != 3'd7;
-      end else begin
-        divide_count <= divide_count + 4'd1;
-      end
+  // Even layers in one ring, odd layers in the other, each with its own divider and square root
+  for (genvar r = 0; r < 2; r++) begin : g_ring
+    for (genvar i = 0; i < 4; i++) begin : g_code
+      assign codes[r][2*i +: 2] = mods[4*i + 2*r +: 2];
+      assign v[24*i + 12*r +: 12] = ring_v[r][12*i +: 12];
+      assign w[24*i + 12*r +: 12] = ring_w[r][12*i +: 12];
     end
+
+    teq_softmap_ring u_ring (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .clear           (clear),
+      .add             (add),
+      .last            (last),
+      .symbol_variance (symbol_variance[21*r +: 21]),
+      .size            (size),
+      .codes           (codes[r]),
+      .v               (ring_v[r]),
+      .w               (ring_w[r]),
+      .complete        (ring_complete[r])
+    );
   end
 
-  // Divide the sum by 4 M N' one bit at a time. The quotient only matters below 1024, so the sum is
-  // first compared at 2^10 and then brought in one bit a step, which keeps every compare at 18 bits.
-  assign shifted = {remainder[16:0], numerator_low[9]};
-  assign rounded = 11'(quotient) + 11'(round_up);
-
-  always_ff @(posedge clk) begin
-    if (divide_busy) begin
-      case (divide_count)
-        4'd0: begin
-          product <= product_now;
-        end
-        4'd1: begin
-          remainder <= head[28:10];
-          numerator_low <= head[9:0];
-          divisor <= {product, 2'd0};
-        end
-        4'd2: begin
-          overflow <= remainder >= 19'(divisor);
-        end
-        4'd13: begin
-          round_up <= remainder >= 19'({product, 1'b0});
-        end
-        4'd14: begin
-          v <= {1'b0, variance, v[95:12]};
-        end
-        default: begin
-          numerator_low <= {numerator_low[8:0], 1'b0};
-          if (shifted >= 18'(divisor)) begin
-            remainder <= 19'(shifted - 18'(divisor));
-            quotient <= {quotient[8:0], 1'b1};
-          end else begin
-            remainder <= 19'(shifted);
-            quotient <= {quotient[8:0], 1'b0};
-          end
-        end
-      endcase
-    end
-  end
-
-  // Round half up and clamp to [4, 1024]
-  always_comb begin
-    if (overflow) begin
-      variance = 11'd1024;
-    end else if (rounded < 11'd4) begin
-      variance = 11'd4;
-    end else begin
-      variance = rounded;
-    end
-  end
-
-  // Take the square root of 1024 v two operand bits a step
-  assign root_shifted = {root_remainder, operand[21:20]};
-  assign trial = {root, 2'b01};
-  assign root_fits = 15'(root_shifted) >= 15'(trial);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      root_busy <= 1'b0;
-      root_count <= 4'd0;
-      complete <= 1'b0;
-    end else begin
-      complete <= root_busy && root_count == 4'd10 && root_layer == 3'd7;
-      if (divide_end) begin
-        root_busy <= 1'b1;
-        root_count <= 4'd0;
-      end else if (root_busy) begin
-        root_count <= root_count + 4'd1;
-        root_busy <= root_count != 4'd10;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (divide_end) begin
-      root_layer <= divide_layer;
-      operand <= {1'b0, variance, 10'd0};
-      root_remainder <= 13'd0;
-      root <= 11'd0;
-    end else if (root_busy) begin
-      operand <= {operand[19:0], 2'b00};
-      if (root_fits) begin
-        root_remainder <= 13'(root_shifted - 15'(trial));
-        root <= {root[9:0], 1'b1};
-      end else begin
-        root_remainder <= 13'(root_shifted);
-        root <= {root[9:0], 1'b0};
-      end
-    end
-    if (root_busy && root_count == 4'd10) begin
-      w <= {1'b0, root_fits ? {root[9:0], 1'b1} : {root[9:0], 1'b0}, w[95:12]};
-    end
-  end
+  // Both rings run the same schedule, so they complete together
+  assign complete = ring_complete[0] && ring_complete[1];
 
 endmodule

@@ -36,7 +36,10 @@ mutant any_size top/teq_ahb_regs.sv 's/default: size_ok = 1'"'"'b0;/default: siz
 mutant late_fabric_reset top/teq_ahb_regs.sv 's/  logic \[15:0\] done_count;/  logic [15:0] done_count;\n  logic hresetn_q;\n  always_ff @(posedge hclk) hresetn_q <= hresetn;/;s/phase_valid <= ahb_hready \&\& ahb_hsel \&\& ahb_transfer;/phase_valid <= ahb_hready \&\& ahb_hsel \&\& ahb_transfer \&\& hresetn_q;/' tb_fabric
 mutant no_slot_rule top/teq_ingest.sv 's/tone_room\[p\] <= tone_ahead\[p\] < 7'"'"'d63;/tone_room[p] <= 1'"'"'b1;/' tb_ingest
 mutant no_spacing top/teq_ingest.sv 's/\&\& tone_room\[tone_part\] \&\& !load_valid\[tone_part\];/\&\& tone_room[tone_part];/' tb_ingest
-mutant no_drop top/teq_ingest.sv 's/tone_drop        <= 1'"'"'b1;/tone_drop        <= 1'"'"'b0;/' tb_ingest
+mutant tag_ignored top/teq_ingest.sv 's/assign gram_match = gram_tag == alloc_tag;/assign gram_match = 1'"'"'b1;/' tb_ingest
+mutant drop_after_pass top/teq_ingest.sv 's/assign tone_drop  = tone_valid \&\& alloc_valid \&\& !tone_finished \&\& !tone_match;/assign tone_drop  = tone_valid \&\& alloc_valid \&\& !tone_match;/' tb_ingest
+mutant no_drop_flag top/teq_ingest.sv 's/tone_tag_drop <= 1'"'"'b1;/tone_tag_drop <= 1'"'"'b0;/' tb_ingest
+mutant late_ready_clear top/teq_ingest_buffer.sv 's/always_ff @(posedge clk or negedge port_rst_n) begin/always_ff @(posedge clk) begin/' tb_ingest
 mutant tlast_ignored top/teq_ingest.sv 's/gram_tlast_error <= 1'"'"'b1;/gram_tlast_error <= 1'"'"'b0;/' tb_ingest
 mutant early_loaded top/teq_ingest.sv 's/if (tone_ahead\[p\] < gram_ahead\[p\]) begin/if (tone_ahead[p] > gram_ahead[p]) begin/' tb_ingest
 

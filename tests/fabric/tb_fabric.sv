@@ -33,25 +33,26 @@ module tb_fabric;
   logic        hresp;
   logic [31:0] hrdata;
   logic        push;
-  logic [40:0] push_data;
+  logic [48:0] push_data;
   logic [2:0]  queue_count;
   logic        queue_full;
   logic        core_ready;
   logic        queue_valid;
   logic        queue_ready;
-  logic [40:0] queue_data;
+  logic [48:0] queue_data;
   logic        ingest_valid;
   logic        ingest_ready = 1'b0;
   logic        sched_valid;
   logic        sched_ready = 1'b0;
-  logic [40:0] desc;
+  logic [48:0] desc;
   logic        alloc_done = 1'b0;
   logic [15:0] done_gray;
   logic [2:0]  tlast_error = '0;
+  logic [2:0]  tag_drop = '0;
 
   int          errors = 0;
-  bit [40:0]   ingest_seen [$];
-  bit [40:0]   sched_seen [$];
+  bit [48:0]   ingest_seen [$];
+  bit [48:0]   sched_seen [$];
   bit          consume = 1'b0;
   int          done_pulses = 0;
 
@@ -89,6 +90,7 @@ module tb_fabric;
     .queue_full    (queue_full),
     .core_ready    (core_ready),
     .tlast_error   (tlast_error),
+    .tag_drop      (tag_drop),
     .done_gray     (done_gray)
   );
 
@@ -208,14 +210,14 @@ module tb_fabric;
     check($sformatf("read 0x%03h", addr), data, want);
   endtask
 
-  function automatic bit [40:0] make_desc(input bit [7:0] size, input int tag);
-    return {16'(tag * 16'h1357), 16'(16'h8000 + tag), 1'(tag), size};
+  function automatic bit [48:0] make_desc(input bit [7:0] size, input int tag);
+    return {8'(tag * 37 + 5), 16'(tag * 16'h1357), 16'(16'h8000 + tag), 1'(tag), size};
   endfunction
 
-  task automatic push_desc(input bit [40:0] d, input bit error);
+  task automatic push_desc(input bit [48:0] d, input bit error);
     op_t ops[$];
     ops.push_back('{1'b1, AddrDescLo, {d[24:9], 7'h0, d[8:0]}, 32'h0, 1'b0, 0});
-    ops.push_back('{1'b1, AddrDescHi, {16'h0, d[40:25]}, 32'h0, 1'b0, 0});
+    ops.push_back('{1'b1, AddrDescHi, {8'h0, d[48:25]}, 32'h0, 1'b0, 0});
     ops.push_back('{1'b1, AddrPush, 32'hFFFF_FFFF, 32'h0, 1'b0, 0});
     ahb_run(ops);
     check("descriptor write", ops[0].resp | ops[1].resp, 0);
@@ -231,7 +233,7 @@ module tb_fabric;
   endtask
 
   // Compare what both units took with the expected descriptors
-  task automatic expect_taken(input bit [40:0] want [$]);
+  task automatic expect_taken(input bit [48:0] want [$]);
     repeat (200) @(posedge clk);
     check("ingest descriptor count", ingest_seen.size(), want.size());
     check("scheduler descriptor count", sched_seen.size(), want.size());
@@ -244,7 +246,7 @@ module tb_fabric;
   endtask
 
   // Fill the dispatch register and three queue entries with the core stalled
-  task automatic queue_four(output bit [40:0] d [$], input int base);
+  task automatic queue_four(output bit [48:0] d [$], input int base);
     consume = 1'b0;
     d.delete();
     for (int i = 0; i < 4; i++) begin
@@ -275,7 +277,7 @@ module tb_fabric;
     ahb_write(AddrDescLo, 32'hFFFF_FFFF, 1'b0);
     ahb_write(AddrDescHi, 32'hFFFF_FFFF, 1'b0);
     expect_read(AddrDescLo, 32'hFFFF_01FF);
-    expect_read(AddrDescHi, 32'h0000_FFFF);
+    expect_read(AddrDescHi, 32'h00FF_FFFF);
     ahb_write(AddrStatus, 32'hFFFF_FFFF, 1'b0);
     ahb_write(AddrDone, 32'hFFFF_FFFF, 1'b0);
     expect_read(AddrStatus, 32'h0000_0010);
@@ -288,7 +290,7 @@ module tb_fabric;
     $display("test: back-to-back transfers with no wait state");
     ops.push_back('{1'b1, AddrDescLo, 32'h1234_0130, 32'h0, 1'b0, 0});
     ops.push_back('{1'b0, AddrDescLo, 32'h0, 32'h0, 1'b0, 0});
-    ops.push_back('{1'b1, AddrDescHi, 32'h0000_5A5A, 32'h0, 1'b0, 0});
+    ops.push_back('{1'b1, AddrDescHi, 32'h00A5_5A5A, 32'h0, 1'b0, 0});
     ops.push_back('{1'b0, AddrDescHi, 32'h0, 32'h0, 1'b0, 0});
     ops.push_back('{1'b0, AddrId, 32'h0, 32'h0, 1'b0, 0});
     ahb_run(ops);
@@ -297,13 +299,13 @@ module tb_fabric;
       check($sformatf("transfer %0d response", i), ops[i].resp, 0);
     end
     check("read after write DESC_LO", ops[1].rdata, 32'h1234_0130);
-    check("read after write DESC_HI", ops[3].rdata, 32'h0000_5A5A);
+    check("read after write DESC_HI", ops[3].rdata, 32'h00A5_5A5A);
     check("read ID", ops[4].rdata, 32'h5445_5101);
   endtask
 
   task automatic test_push_rules();
-    bit [40:0] d [$];
-    bit [40:0] extra;
+    bit [48:0] d [$];
+    bit [48:0] extra;
     $display("test: push accepted and rejected for each reason");
     queue_four(d, 1);
     extra = make_desc(8'd96, 9);
@@ -356,8 +358,8 @@ module tb_fabric;
 
   // Reset one domain alone with three entries queued and push at once after release
   task automatic test_fabric_reset();
-    bit [40:0] d [$];
-    bit [40:0] fresh;
+    bit [48:0] d [$];
+    bit [48:0] fresh;
     op_t ops[$];
     $display("test: hresetn alone with three descriptors queued");
     queue_four(d, 20);
@@ -372,7 +374,7 @@ module tb_fabric;
     htrans = 2'b10;
     ops.push_back('{1'b1, AddrDescLo, {fresh[24:9], 7'h0, fresh[8:0]}, 32'h0, 1'b0, 0});
     ops.push_back('{1'b0, AddrDescLo, 32'h0, 32'h0, 1'b0, 0});
-    ops.push_back('{1'b1, AddrDescHi, {16'h0, fresh[40:25]}, 32'h0, 1'b0, 0});
+    ops.push_back('{1'b1, AddrDescHi, {8'h0, fresh[48:25]}, 32'h0, 1'b0, 0});
     ops.push_back('{1'b1, AddrPush, 32'h0, 32'h0, 1'b0, 0});
     ops.push_back('{1'b0, AddrStatus, 32'h0, 32'h0, 1'b0, 0});
     ops.push_back('{1'b0, AddrError, 32'h0, 32'h0, 1'b0, 0});
@@ -391,15 +393,15 @@ module tb_fabric;
   endtask
 
   task automatic test_core_reset();
-    bit [40:0] d [$];
-    bit [40:0] fresh;
+    bit [48:0] d [$];
+    bit [48:0] fresh;
     bit [31:0] status;
     op_t ops[$];
     $display("test: rst_n alone with three descriptors queued");
     queue_four(d, 40);
     fresh = make_desc(8'd36, 51);
     ops.push_back('{1'b1, AddrDescLo, {fresh[24:9], 7'h0, fresh[8:0]}, 32'h0, 1'b0, 0});
-    ops.push_back('{1'b1, AddrDescHi, {16'h0, fresh[40:25]}, 32'h0, 1'b0, 0});
+    ops.push_back('{1'b1, AddrDescHi, {8'h0, fresh[48:25]}, 32'h0, 1'b0, 0});
     ahb_run(ops);
     #0.77;
     rst_n = 1'b0;
@@ -433,7 +435,7 @@ module tb_fabric;
     bit [31:0] last;
     bit [31:0] now;
     int        pulses;
-    $display("test: DONE count and TLAST flags");
+    $display("test: DONE count, TLAST flags and tag drop flags");
     fork
       begin
         for (int i = 0; i < 300; i++) begin
@@ -468,8 +470,15 @@ module tb_fabric;
     tlast_error = 3'b111;
     repeat (4) @(posedge hclk);
     expect_read(AddrStatus, 32'h0000_0710);
+    tag_drop = 3'b110;
+    repeat (4) @(posedge hclk);
+    expect_read(AddrStatus, 32'h0000_3710);
+    tag_drop = 3'b111;
+    repeat (4) @(posedge hclk);
+    expect_read(AddrStatus, 32'h0000_3F10);
     rst_n = 1'b0;
     tlast_error = 3'b000;
+    tag_drop = 3'b000;
     repeat (3) @(posedge hclk);
     rst_n = 1'b1;
     wait_core_ready();

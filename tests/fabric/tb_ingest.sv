@@ -4,22 +4,32 @@ module tb_ingest;
 
   typedef struct {
     bit [255:0] data;
+    bit [7:0]   tag;
     bit         last;
   } beat_t;
 
+  typedef struct {
+    bit [7:0] size;
+    bit [7:0] tag;
+  } desc_t;
+
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
+  logic         port_rst_n;
   logic [255:0] tone_tdata = '0;
+  logic [7:0]   tone_tuser = '0;
   logic         tone_tvalid = 1'b0;
   logic         tone_tready;
   logic         tone_tlast = 1'b0;
   logic [255:0] gram_tdata = '0;
+  logic [7:0]   gram_tuser = '0;
   logic         gram_tvalid = 1'b0;
   logic         gram_tready;
   logic         gram_tlast = 1'b0;
   logic         desc_valid = 1'b0;
   logic         desc_ready;
   logic [7:0]   desc_size = '0;
+  logic [7:0]   desc_tag = '0;
   logic [27:0]  done_count;
   logic [27:0]  loaded_count;
   logic [3:0]   load_valid;
@@ -29,12 +39,14 @@ module tb_ingest;
   logic [255:0] load_data;
   logic         tone_tlast_error;
   logic         gram_tlast_error;
+  logic         tone_tag_drop;
+  logic         gram_tag_drop;
 
   int           errors = 0;
   int           cycle = 0;
   beat_t        tone_source [$];
   beat_t        gram_source [$];
-  bit [7:0]     desc_source [$];
+  desc_t        desc_source [$];
   bit [255:0]   tone_expect [4][$];
   bit [255:0]   gram_expect [4][$];
   int           tone_received [4];
@@ -42,6 +54,7 @@ module tb_ingest;
   int           done [4];
   bit           hold_done = 1'b0;
   int           gap_percent = 30;
+  int           gram_gap_percent = 30;
   int           tone_sent = 0;
   int           gram_sent = 0;
   int           alloc_tag = 0;
@@ -55,21 +68,35 @@ module tb_ingest;
 
   always_ff @(posedge clk) cycle <= cycle + 1;
 
+  // Release the port reset copy one edge after the core reset, as the top does
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_rst_n <= 1'b0;
+    end else begin
+      port_rst_n <= 1'b1;
+    end
+  end
+
   // Design under test
   teq_ingest u_ingest (
     .clk              (clk),
     .rst_n            (rst_n),
+    .tone_port_rst_n  (port_rst_n),
+    .gram_port_rst_n  (port_rst_n),
     .s_tone_tdata     (tone_tdata),
+    .s_tone_tuser     (tone_tuser),
     .s_tone_tvalid    (tone_tvalid),
     .s_tone_tready    (tone_tready),
     .s_tone_tlast     (tone_tlast),
     .s_gram_tdata     (gram_tdata),
+    .s_gram_tuser     (gram_tuser),
     .s_gram_tvalid    (gram_tvalid),
     .s_gram_tready    (gram_tready),
     .s_gram_tlast     (gram_tlast),
     .desc_valid       (desc_valid),
     .desc_ready       (desc_ready),
     .desc_size        (desc_size),
+    .desc_tag         (desc_tag),
     .done_count       (done_count),
     .loaded_count     (loaded_count),
     .load_valid       (load_valid),
@@ -78,7 +105,9 @@ module tb_ingest;
     .load_word        (load_word),
     .load_data        (load_data),
     .tone_tlast_error (tone_tlast_error),
-    .gram_tlast_error (gram_tlast_error)
+    .gram_tlast_error (gram_tlast_error),
+    .tone_tag_drop    (tone_tag_drop),
+    .gram_tag_drop    (gram_tag_drop)
   );
 
   always_comb begin
@@ -92,20 +121,32 @@ module tb_ingest;
     errors++;
   endtask
 
-  // Queue one allocation on both streams and its descriptor
-  task automatic add_alloc(input int size, input int tone_last_at = -1, input int gram_last_at = -1);
+  // Queue one pass on both streams and, unless it was discarded, its descriptor. A second pass of one
+  // allocation keeps the tag.
+  task automatic add_alloc(input int size, input int tone_last_at = -1, input int gram_last_at = -1,
+                           input bit described = 1'b1, input bit same_tag = 1'b0);
     bit [255:0] data;
-    alloc_tag++;
-    desc_source.push_back(8'(size));
+    bit [7:0]   tag;
+    if (!same_tag) begin
+      alloc_tag++;
+    end
+    tag = 8'(alloc_tag);
+    if (described) begin
+      desc_source.push_back('{8'(size), tag});
+    end
     for (int m = 0; m < size; m++) begin
       data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, 16'(alloc_tag), 16'(m)};
-      tone_source.push_back('{data, (tone_last_at < 0) ? (m == size - 1) : (m == tone_last_at)});
-      tone_expect[m % 4].push_back(data);
+      tone_source.push_back('{data, tag, (tone_last_at < 0) ? (m == size - 1) : (m == tone_last_at)});
+      if (described) begin
+        tone_expect[m % 4].push_back(data);
+      end
       for (int word = 0; word < 4; word++) begin
         data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, 16'(alloc_tag), 14'(m), 2'(word)};
-        gram_source.push_back('{data, (gram_last_at < 0) ? (4 * m + word == 4 * size - 1)
-                                                         : (4 * m + word == gram_last_at)});
-        gram_expect[m % 4].push_back(data);
+        gram_source.push_back('{data, tag, (gram_last_at < 0) ? (4 * m + word == 4 * size - 1)
+                                                              : (4 * m + word == gram_last_at)});
+        if (described) begin
+          gram_expect[m % 4].push_back(data);
+        end
       end
     end
   endtask
@@ -115,16 +156,19 @@ module tb_ingest;
     if (!tone_tvalid && tone_source.size() > 0 && $urandom_range(0, 99) >= gap_percent) begin
       tone_tvalid = 1'b1;
       tone_tdata  = tone_source[0].data;
+      tone_tuser  = tone_source[0].tag;
       tone_tlast  = tone_source[0].last;
     end
-    if (!gram_tvalid && gram_source.size() > 0 && $urandom_range(0, 99) >= gap_percent) begin
+    if (!gram_tvalid && gram_source.size() > 0 && $urandom_range(0, 99) >= gram_gap_percent) begin
       gram_tvalid = 1'b1;
       gram_tdata  = gram_source[0].data;
+      gram_tuser  = gram_source[0].tag;
       gram_tlast  = gram_source[0].last;
     end
     if (!desc_valid && desc_source.size() > 0) begin
       desc_valid = 1'b1;
-      desc_size  = desc_source[0];
+      desc_size  = desc_source[0].size;
+      desc_tag   = desc_source[0].tag;
     end
     if (rst_n && !hold_done) begin
       for (int p = 0; p < 4; p++) begin
@@ -155,8 +199,8 @@ module tb_ingest;
   // Check every load beat against the partition it reaches
   always @(posedge clk) begin
     if (!rst_n) begin
-      if (reset_edges > 0 && (tone_tready || gram_tready)) begin
-        fail("TREADY high in reset");
+      if (tone_tready || gram_tready) begin
+        fail($sformatf("TREADY high at reset edge %0d", reset_edges));
       end
       reset_edges++;
     end else begin
@@ -229,10 +273,18 @@ module tb_ingest;
     end
   endtask
 
-  // Clear the model as a core reset clears the partitions and the collector
-  task automatic core_reset(input int cycles);
+  // Clear the model as a core reset clears the partitions and the collector. Beats still at the sources
+  // stay there under their old tags, as at a sender that the reset does not reach.
+  task automatic core_reset(input int cycles, input bit between_edges = 1'b0);
     @(negedge clk);
+    if (between_edges) begin
+      #0.3;
+    end
     rst_n = 1'b0;
+    #0.01;
+    if (tone_tready || gram_tready) begin
+      fail("TREADY high just after the reset's assertion");
+    end
     repeat (cycles) @(negedge clk);
     for (int p = 0; p < 4; p++) begin
       tone_expect[p].delete();
@@ -247,37 +299,41 @@ module tb_ingest;
     rst_n = 1'b1;
   endtask
 
-  // Send one beat with TLAST on each stream to end the drop after reset
-  task automatic flush_streams();
-    tone_source.push_back('{256'h0, 1'b1});
-    gram_source.push_back('{256'h0, 1'b1});
-  endtask
-
-  task automatic check_flags(input bit tone_flag, input bit gram_flag);
+  task automatic check_flags(input bit tone_flag, input bit gram_flag, input bit tone_drop = 1'b0,
+                             input bit gram_drop = 1'b0);
     if (tone_tlast_error !== tone_flag || gram_tlast_error !== gram_flag) begin
       fail($sformatf("TLAST flags %b%b, want %b%b", tone_tlast_error, gram_tlast_error, tone_flag, gram_flag));
+    end
+    if (tone_tag_drop !== tone_drop || gram_tag_drop !== gram_drop) begin
+      fail($sformatf("tag drop flags %b%b, want %b%b", tone_tag_drop, gram_tag_drop, tone_drop, gram_drop));
     end
   endtask
 
   initial begin
     core_reset(5);
 
-    $display("test: drop after power-on reset and distribution over all sizes");
-    tone_source.push_back('{256'h1, 1'b0});
-    tone_source.push_back('{256'h2, 1'b1});
-    gram_source.push_back('{256'h3, 1'b1});
+    $display("test: first pass after power-up with no extra beat, then all sizes");
     foreach (sizes[i]) begin
       add_alloc(sizes[i]);
     end
     drain(40000);
     check_flags(0, 0);
 
+    $display("test: two passes of one allocation under one tag");
+    add_alloc(48);
+    add_alloc(48, -1, -1, 1'b1, 1'b1);
+    add_alloc(12);
+    drain(20000);
+    check_flags(0, 0);
+
     $display("test: back-pressure with sparse streams");
     gap_percent = 80;
+    gram_gap_percent = 80;
     add_alloc(72);
     add_alloc(12);
     drain(20000);
     gap_percent = 0;
+    gram_gap_percent = 0;
     add_alloc(192);
     start_cycle = cycle;
     drain(20000);
@@ -311,7 +367,6 @@ module tb_ingest;
     drain(20000);
     check_flags(1, 0);
     core_reset(3);
-    flush_streams();
 
     $display("test: TLAST mismatch on the Gram stream");
     add_alloc(36, -1, 4 * 36);
@@ -319,15 +374,23 @@ module tb_ingest;
     drain(20000);
     check_flags(0, 1);
     core_reset(3);
-    flush_streams();
 
     $display("test: missing TLAST on both streams");
     add_alloc(48, 48, 4 * 48);
     add_alloc(24);
     drain(20000);
     check_flags(1, 1);
+    core_reset(3);
 
-    $display("test: drop after a core reset in mid-allocation");
+    $display("test: beats of a discarded descriptor dropped by the next pass");
+    add_alloc(36, -1, -1, 1'b0);
+    add_alloc(24);
+    add_alloc(12);
+    drain(20000);
+    check_flags(0, 0, 1, 1);
+    core_reset(3);
+
+    $display("test: core reset with both streams in mid-allocation");
     add_alloc(192);
     tone_sent = 0;
     gram_sent = 0;
@@ -335,12 +398,32 @@ module tb_ingest;
     if (tone_sent == 0 || tone_sent >= 192 || gram_sent == 0 || gram_sent >= 4 * 192) begin
       fail($sformatf("reset not in mid-allocation: %0d tone and %0d Gram beats sent", tone_sent, gram_sent));
     end
-    core_reset(7);
+    core_reset(7, 1'b1);
     check_flags(0, 0);
+    add_alloc(192);
     add_alloc(24);
-    add_alloc(12);
     drain(20000);
-    check_flags(0, 0);
+    check_flags(0, 0, 1, 1);
+    core_reset(3);
+
+    $display("test: core reset with the tone stream one allocation ahead of the Gram stream");
+    gram_gap_percent = 85;
+    tone_sent = 0;
+    gram_sent = 0;
+    add_alloc(48);
+    add_alloc(24);
+    while (!(tone_sent >= 48 && gram_sent >= 8)) begin
+      @(posedge clk);
+    end
+    if (gram_sent >= 4 * 48) begin
+      fail($sformatf("Gram stream not behind: %0d beats sent", gram_sent));
+    end
+    core_reset(4);
+    gram_gap_percent = 30;
+    add_alloc(48);
+    add_alloc(24);
+    drain(20000);
+    check_flags(0, 0, 1, 1);
 
     if (errors == 0) begin
       $display("PASS tb_ingest");

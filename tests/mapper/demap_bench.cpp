@@ -57,7 +57,7 @@ std::string pad(const std::string& hex, size_t digits) {
 
 int main(int argc, char** argv) {
   if (argc < 5) {
-    std::fprintf(stderr, "usage: demap_bench CASES SEED READY_PERCENT GRANT_PERCENT\n");
+    std::fprintf(stderr, "usage: demap_bench CASES SEED READY_PERCENT GRANT_PERCENT [MAX_SYMBOL_CYCLES]\n");
     return 2;
   }
   std::ifstream input(argv[1]);
@@ -68,6 +68,7 @@ int main(int argc, char** argv) {
   std::mt19937 random_source(static_cast<unsigned>(std::atoi(argv[2])));
   unsigned ready_percent = static_cast<unsigned>(std::atoi(argv[3]));
   unsigned grant_percent = static_cast<unsigned>(std::atoi(argv[4]));
+  int max_symbol_cycles = argc > 5 ? std::atoi(argv[5]) : 0;
 
   // Read the jobs
   std::vector<Job> jobs;
@@ -105,6 +106,9 @@ int main(int argc, char** argv) {
   long cycle = 0;
   int failures = 0;
   std::vector<Beat> received;
+  std::vector<long> beat_cycles;
+  std::vector<long> read_cycles;
+  long done_cycle = 0;
   bool done_seen = false;
   bool held = false;
   std::string held_data;
@@ -124,13 +128,18 @@ int main(int argc, char** argv) {
     }
     bool read = top.bank_ce && top.bank_gnt && !top.bank_we;
     unsigned read_address = top.bank_addr;
+    if (read) {
+      read_cycles.push_back(cycle);
+    }
     if (top.m_llr_tvalid && top.m_llr_tready) {
       received.push_back({get_wide(top.m_llr_tdata, 4), static_cast<bool>(top.m_llr_tlast)});
+      beat_cycles.push_back(cycle);
     }
     held = top.m_llr_tvalid && !top.m_llr_tready;
     held_data = get_wide(top.m_llr_tdata, 4);
     if (top.done) {
       done_seen = true;
+      done_cycle = cycle;
     }
     top.clk = 0;
     top.eval();
@@ -161,6 +170,8 @@ int main(int argc, char** argv) {
       bank[word.first] = pad(word.second, 64);
     }
     received.clear();
+    beat_cycles.clear();
+    read_cycles.clear();
     done_seen = false;
 
     while (top.busy) {
@@ -198,6 +209,18 @@ int main(int argc, char** argv) {
       if (received[n].data != pad(expected.data, 32) || received[n].last != expected.last) {
         std::printf("FAIL job %zu beat %zu: %s last %d, expected %s last %d\n", j, n, received[n].data.c_str(),
                     received[n].last, pad(expected.data, 32).c_str(), expected.last);
+        failures++;
+      }
+    }
+    // Measure the time to the first beat and the beat interval
+    if (beat_cycles.size() == 4 * job.size && job.size > 1) {
+      double symbol_cycles = 4.0 * static_cast<double>(beat_cycles.back() - beat_cycles.front()) / (4 * job.size - 1);
+      std::printf("demap_bench: job %zu, first read %ld and first beat %ld cycles after the start, %.2f cycles "
+                  "a symbol, done %ld cycles after the last read\n", j, read_cycles.front() - started,
+                  beat_cycles.front() - started, symbol_cycles, done_cycle - read_cycles.back());
+      if (max_symbol_cycles > 0 && symbol_cycles > max_symbol_cycles) {
+        std::printf("FAIL job %zu: %.2f cycles a symbol, at most %d expected\n", j, symbol_cycles,
+                    max_symbol_cycles);
         failures++;
       }
     }

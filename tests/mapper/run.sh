@@ -21,7 +21,7 @@ for seed in 1 2; do
   "$build/softmap_obj/softmap_bench" "$build/softmap_cases.txt" "$seed" 30
 done
 echo "run: softmap_bench without gaps"
-"$build/softmap_obj/softmap_bench" "$build/softmap_cases.txt" 3 0
+"$build/softmap_obj/softmap_bench" "$build/softmap_cases.txt" 3 0 4
 
 # Demapper
 python3 "$root/tests/mapper/demap_cases.py" --out "$build/demap_cases.txt" --seed 1
@@ -29,7 +29,7 @@ verilator --cc --exe --build --assert -j "$jobs" -O2 -Wno-fatal \
   --top-module teq_demap -Mdir "$build/demap_obj" \
   "$root"/rtl/top/teq_demap*.sv "$root/tests/mapper/demap_bench.cpp" -o demap_bench > "$build/demap_build.log"
 echo "run: demap_bench with ready and grant always high"
-"$build/demap_obj/demap_bench" "$build/demap_cases.txt" 1 100 100
+"$build/demap_obj/demap_bench" "$build/demap_cases.txt" 1 100 100 4
 for seed in 2 3; do
   echo "run: demap_bench seed $seed, back-pressure on m_llr_ and late grants"
   "$build/demap_obj/demap_bench" "$build/demap_cases.txt" "$seed" 40 60

@@ -64,7 +64,7 @@ std::string pad(const std::string& hex, size_t digits) {
 
 int main(int argc, char** argv) {
   if (argc < 3) {
-    std::fprintf(stderr, "usage: softmap_bench CASES SEED [GAP_PERCENT]\n");
+    std::fprintf(stderr, "usage: softmap_bench CASES SEED [GAP_PERCENT [MAX_SYMBOL_CYCLES]]\n");
     return 2;
   }
   std::ifstream input(argv[1]);
@@ -74,6 +74,7 @@ int main(int argc, char** argv) {
   }
   std::mt19937 random_source(static_cast<unsigned>(std::atoi(argv[2])));
   int gap_percent = argc > 3 ? std::atoi(argv[3]) : 30;
+  int max_symbol_cycles = argc > 4 ? std::atoi(argv[4]) : 0;
 
   // Read the jobs
   unsigned drop_beats = 0;
@@ -116,6 +117,8 @@ int main(int argc, char** argv) {
   long cycle = 0;
   int failures = 0;
   std::vector<Word> writes;
+  std::vector<long> write_cycles;
+  long done_cycle = 0;
   bool done_seen = false;
   std::string done_v;
   std::string done_w;
@@ -125,9 +128,11 @@ int main(int argc, char** argv) {
     top.bank_gnt = top.bank_ce;
     if (top.bank_ce && top.bank_we) {
       writes.push_back({top.bank_addr, get_wide(top.bank_wdata, 8)});
+      write_cycles.push_back(cycle);
     }
     if (top.done) {
       done_seen = true;
+      done_cycle = cycle;
       done_v = get_wide(top.v, 3);
       done_w = get_wide(top.w, 3);
     }
@@ -157,34 +162,20 @@ int main(int argc, char** argv) {
   }
   top.rst_n = 1;
 
-  // Send the tail of an allocation cut by the reset, which must be dropped
-  std::printf("softmap_bench: %u beats after reset\n", drop_beats);
-  for (unsigned i = 0; i < drop_beats; i++) {
-    set_wide(top.s_llr_tdata, "5a5a5a5a5a5a5a5a5a5a5a5a5a5a5a5a", 4);
-    top.s_llr_tvalid = 1;
-    top.s_llr_tlast = i + 1 == drop_beats;
-    bool taken = false;
-    while (!taken && cycle < 1000) {
-      if (!top.busy) {
-        fail("busy low before the dropped beats ended");
-      }
-      taken = top.s_llr_tready;
-      tick();
-    }
-    top.s_llr_tvalid = 0;
-    top.s_llr_tlast = 0;
-  }
   for (int i = 0; i < 3; i++) {
     tick();
   }
-  if (top.busy || !writes.empty()) {
-    fail("dropped beats were taken");
+  if (top.busy || top.s_llr_tready || top.llr_tag_drop) {
+    fail("busy, ready or tag drop after reset");
   }
 
   for (size_t j = 0; j < jobs.size(); j++) {
     const Job& job = jobs[j];
-    std::printf("softmap_bench: job %zu, M = %u, mods %04x, base %u\n", j, job.size, job.mods, job.base);
+    unsigned tag = static_cast<unsigned>(j + 1) & 0xff;
+    std::printf("softmap_bench: job %zu, M = %u, mods %04x, base %u, tag %u\n", j, job.size, job.mods, job.base,
+                tag);
     writes.clear();
+    write_cycles.clear();
     done_seen = false;
 
     // Start
@@ -195,8 +186,27 @@ int main(int argc, char** argv) {
     top.size = job.size;
     top.mods = job.mods;
     top.base = job.base;
+    top.tag = tag;
+    long started = cycle;
     tick();
     top.start = 0;
+
+    // Lead the first job with beats of an interrupted allocation under another tag, which must be dropped
+    top.s_llr_tuser = tag ^ 0x80;
+    for (unsigned i = 0; j == 0 && i < drop_beats; i++) {
+      set_wide(top.s_llr_tdata, "5a5a5a5a5a5a5a5a5a5a5a5a5a5a5a5a", 4);
+      top.s_llr_tvalid = 1;
+      top.s_llr_tlast = i + 1 == drop_beats;
+      bool taken = false;
+      while (!taken && cycle < started + 1000) {
+        taken = top.s_llr_tready;
+        tick();
+      }
+    }
+    if (j == 0 && drop_beats > 0 && !top.llr_tag_drop) {
+      fail("no tag drop flagged");
+    }
+    top.s_llr_tuser = tag;
 
     // Send the beats with random gaps
     long limit = cycle + 20000;
@@ -254,6 +264,18 @@ int main(int argc, char** argv) {
     if (static_cast<bool>(top.llr_tlast_error) != job.expect_error) {
       std::printf("FAIL job %zu: llr_tlast_error %d, expected %d\n", j, top.llr_tlast_error, job.expect_error);
       failures++;
+    }
+    // Measure the write interval and the time from the last write to done
+    if (write_cycles.size() == job.size && job.size > 1) {
+      double symbol_cycles = static_cast<double>(write_cycles.back() - write_cycles.front()) / (job.size - 1);
+      long tail = done_cycle - write_cycles.back();
+      std::printf("softmap_bench: job %zu, first write %ld cycles after the start, %.2f cycles a symbol, done %ld "
+                  "cycles after the last write\n", j, write_cycles.front() - started, symbol_cycles, tail);
+      if (max_symbol_cycles > 0 && symbol_cycles > max_symbol_cycles) {
+        std::printf("FAIL job %zu: %.2f cycles a symbol, at most %d expected\n", j, symbol_cycles,
+                    max_symbol_cycles);
+        failures++;
+      }
     }
     std::printf("softmap_bench: job %zu done at cycle %ld, v %s\n", j, cycle, done_v.c_str());
   }

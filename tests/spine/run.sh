@@ -44,8 +44,10 @@ for args in "+run=b192" "+run=mix12" "+run=mix48" \
   run_case $args
 done
 
-# Timing of the units as built: 16 cycles a symbol and 130 to set up, 2M + 14 a pass, 640 in a partition
-units="+symbol_cycles=16 +job_setup=130 +pass_latency=14 +partition_latency=640"
+# Timing of the units as built: 4 cycles a symbol, the mapper's first word after 15 cycles and done 65
+# after its last word, the demapper's first read 59 cycles after its start and done 15 after its last
+# read, 2M + 14 a transform pass, 640 in a partition
+units="+symbol_cycles=4 +map_latency=12 +map_finish=65 +demap_setup=59 +demap_tail=12 +pass_latency=14 +partition_latency=640"
 for args in "+run=b192" "+run=mix12" "+run=mix48" \
             "+run=size +size=12" "+run=size +size=24" "+run=size +size=36" "+run=size +size=48" \
             "+run=size +size=72" "+run=size +size=96" "+run=size +size=108" "+run=size +size=144" \

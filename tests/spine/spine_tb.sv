@@ -9,6 +9,10 @@ module spine_tb;
   int transform_latency;
   int symbol_cycles;
   int job_setup;
+  int map_latency;
+  int map_finish;
+  int demap_setup;
+  int demap_tail;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -488,6 +492,7 @@ module spine_tb;
         while (llr_after[s] >= 0 && demaps_done <= llr_after[s]) begin
           @(negedge clk);
         end
+        repeat (map_latency) @(negedge clk);
         for (int n = 0; n < sizes[s]; n++) begin
           repeat (symbol_cycles - 1) @(negedge clk);
           softmap_ce = 1'b1;
@@ -498,7 +503,7 @@ module spine_tb;
           softmap_ce = 1'b0;
           softmap_we = 1'b0;
         end
-        repeat (job_setup) @(negedge clk);
+        repeat (map_finish) @(negedge clk);
         for (int k = 0; k < 8; k++) begin
           softmap_v[12*k +: 12] = 12'(variance_of(s, k));
           softmap_w[12*k +: 12] = 12'(weight_of(s, k));
@@ -601,7 +606,7 @@ module spine_tb;
           $display("demap: allocation %0d dsum %h, expected %h", s, demap_dsum, expected_dsum(s));
           errors++;
         end
-        repeat (job_setup) @(negedge clk);
+        repeat (demap_setup) @(negedge clk);
         for (int n = 0; n < sizes[s]; n++) begin
           demap_ce = 1'b1;
           demap_addr = demap_base + 8'(n);
@@ -616,6 +621,7 @@ module spine_tb;
           repeat (symbol_cycles - 1) @(negedge clk);
         end
         errors += wrong;
+        repeat (demap_tail) @(negedge clk);
         demap_done = 1'b1;
         @(negedge clk);
         demap_done = 1'b0;
@@ -713,6 +719,18 @@ module spine_tb;
     if (!$value$plusargs("job_setup=%d", job_setup)) begin
       job_setup = 8;
     end
+    if (!$value$plusargs("map_latency=%d", map_latency)) begin
+      map_latency = 0;
+    end
+    if (!$value$plusargs("map_finish=%d", map_finish)) begin
+      map_finish = job_setup;
+    end
+    if (!$value$plusargs("demap_setup=%d", demap_setup)) begin
+      demap_setup = job_setup;
+    end
+    if (!$value$plusargs("demap_tail=%d", demap_tail)) begin
+      demap_tail = 0;
+    end
 
     case (run_name)
       "b192": begin
@@ -766,8 +784,10 @@ module spine_tb;
         $finish;
       end
     endcase
-    $display("run %s: %0d allocations, transform pass 2M + %0d, %0d cycles a symbol and %0d to set up in the mapper and demapper",
-             run_name, count, transform_latency, symbol_cycles, job_setup);
+    $display("run %s: %0d allocations, transform pass 2M + %0d, %0d cycles a symbol in the mapper and demapper",
+             run_name, count, transform_latency, symbol_cycles);
+    $display("run %s: mapper %0d cycles to the first word and %0d from the last word to done, demapper %0d to the first read and %0d more after the last symbol",
+             run_name, map_latency, map_finish, demap_setup, demap_tail);
 
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
