@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through
-it. Each fault below was shown with its failing case, and the plan was fixed before the RTL was written.
-The last column names the test or run that covers the fix. Where that test has not passed yet, the
-project's open items list it. R12 and R13 were found later, by the model's comparison with the
-floating-point per-layer filter.
+The plan's design review worked concrete cases through it before the RTL was written. Each fault below
+was shown with its failing case, and the plan was fixed first. The last column names the test or run that
+covers the fix. Where that test has not passed yet, the project's open items list it. R12 and R13 were
+found later, by the model's comparison with the floating-point per-layer filter, and R14 to R18 by a second
+reading of the plan and the requirements.
 
 .. list-table::
    :header-rows: 1
@@ -44,8 +44,8 @@ floating-point per-layer filter.
        finished descriptors, or replays one and misaligns every later allocation.
      - high
      - Either reset clears both halves through a reset synchronizer in the other domain. Queue writes get
-       an ERROR response until the core is out of reset. TLAST is checked, and after a core reset each
-       input drops beats up to the next TLAST.
+       an ERROR response until the core is out of reset. TLAST is checked, and each input beat carries its
+       allocation's tag (R14), so that beats left over from before a reset are dropped.
      - Bench runs ``rst_core`` and ``rst_fabric``, each with three descriptors queued and a queue write in
        the first ``hclk`` cycle after release.
    * - R5
@@ -102,7 +102,66 @@ floating-point per-layer filter.
        Q(12,9) and beta is Q(12,11). With every layer floored at 24 dB the output error is 26.6 times the
        noise rms and half the LLR signs are wrong. With one layer floored it is 0.86 at 18 dB.
      - high
-     - Open. The pivot path needs more fraction bits or a scale for each row, which changes the partition
-       arithmetic. The specification states the SINR range over which the arithmetic was checked.
+     - Open. A change that widens the diagonal of A and the pivots to Q(20,16) and scales each parameter
+       set's matrix by 4^g is written and passes the model, the partition bench and the top's bench on the
+       branch ``r13-pivot-width``, but it is not in this layout. With it, the weak layer of R16 gives
+       d_1 = 0.4998, and with every layer floored at 24 dB the output error falls to 0.46 of the noise rms,
+       while sign agreement stays at 98.7% against the 99% limit.
      - The model's test ``test_saturated_tracks_float_at_24_db``, marked as an expected failure until the
        fix.
+   * - R14
+     - After a reset the input streams fall out of step with each other and with the descriptors. At
+       power-up the first allocation was dropped up to its TLAST. If ``rst_n`` fell when the tone stream
+       had finished one allocation and the Gram stream was halfway through it, the two streams dropped
+       different amounts, and the next allocations paired one allocation's tones with another's Gram
+       words, unseen by the TLAST check when the sizes are equal. ``hresetn`` cleared queued descriptors
+       but dropped no beats.
+     - high
+     - Each descriptor carries an allocation tag, and every input beat carries its allocation's tag on
+       ``*_tuser``. A stream takes the beats whose tag matches the descriptor that it serves and drops the
+       others, so no rule about TLAST after a reset is needed.
+     - The fabric unit bench's tag, dropped-beat and out-of-step cases; bench runs ``rst_core`` and
+       ``rst_fabric`` with stale beats under old tags ahead of the resent allocations.
+   * - R15
+     - The plan did not say whether tones and Gram words come again for a second pass. If the partitions
+       kept them, A1, B1, A2, B2 at 192 tones would hang, and if the core expected a second copy that the
+       sample buffer never sends, a second pass would take another allocation's data.
+     - medium
+     - Already settled in the interface: both streams carry an allocation's tones and Gram words again for
+       every pass, in descriptor order, and a slot is freed once its pass has read it.
+     - Bench run ``twopass``, which queues A1, B1, A2, B2 of 192 tones and checks every result.
+   * - R16
+     - The v_min floor is lost in the 12-bit matrix. A layer 20 dB below its neighbour at 0 dB SNR has
+       G = 20 LSB, so with v = 2^-8 its part of the diagonal is 0.08 LSB and rounds to zero. Its bias term
+       d then comes out as 0.111 where the per-layer filter gives 0.500.
+     - high
+     - The same change as R13, not yet in the layout.
+     - The model's test ``test_floored_layer_beside_strong_layer``, on the branch with the fix.
+   * - R17
+     - The top's IR drop must carry the current that its M8 and M9 mesh feeds into the partitions, which
+       hold most of the cells and 44 mW of SRAM. A top analysis that sees the partitions as macros without
+       power would leave most of the current out.
+     - medium
+     - The top's sign-off takes each hardened partition's power from the partition's own sign-off run on
+       its workload, SRAMs included, and fails when that run is missing.
+     - The top's sign-off run, ``power`` and ``ir``.
+   * - R18
+     - With 192-tone and 12-tone allocations alternating, a transform that works only one allocation
+       ahead leaves the partitions idle for about 3,500 cycles a pair, about 49 cycles a tone against 32.
+     - high
+     - With the plan's unit timing the spine testbench runs this mix at 32.03 cycles a tone, so the
+       scheduler looks far enough ahead. The cause was the soft mapper and demapper at 16 cycles a
+       symbol, which held the banks four times as long as planned. Both now take
+       4 cycles a symbol, and the mixed sequences are held to 32 cycles a tone as well. 192 with 48 runs at
+       32.00, and 192 with 12 at 32.63, where the partition's 640-cycle result latency is what is left.
+     - Bench run ``mixed`` (``FIGURE mixed_tone_cycles``), and the spine testbench's throughput table.
+   * - R19
+     - The descriptor order A1, B1, A2, B2 leaves the decoder a turnaround in which a pass's LLRs must
+       come back before its second pass is needed. The specification estimates that 192 tones allow 1,536
+       cycles of decoder latency. A spine testbench run with a decoder delay added held 32.00 cycles a tone
+       only up to about 720 cycles with the units' timing (32.01 at 740), and broke between 800 and
+       1,000 cycles with the plan's.
+     - medium
+     - Open. The decoder delay is not yet an option of the committed spine testbench, and the
+       specification marks its latency bound as an estimate that no testbench has checked.
+     - None yet.

@@ -11,8 +11,8 @@ Hand-off views
 
 The views of both levels are written from the routed databases to ``build/handoff/<level>/``, with
 ``<level>`` being ``cuscus_teq`` or ``teq_partition``. The make target that writes them (``make handoff``)
-comes with routing, which neither level has reached yet, so the table gives the planned set. You integrate the ``cuscus_teq`` views. The
-partition's views are used inside the top and are delivered for its sign-off.
+comes with routing, which neither level has reached yet, so the table gives the planned set. You integrate
+the ``cuscus_teq`` views. The partition's views are used inside the top and are delivered for its sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -89,15 +89,18 @@ Clocks and resets
        the block, and you should treat the clocks as asynchronous groups in your analysis.
    * - ``rst_n``
      - Core reset, active low. You may assert and release it at any time. It is synchronized inside the block
-       by two ``clk`` flops.
+       by two ``clk`` flops for the core and by three near each input port for its TREADY, so that TREADY
+       rises one edge after the core leaves reset.
    * - ``hresetn``
      - Fabric reset, active low. Release it in step with ``hclk``, as AHB-Lite requires, because the fabric
        logic uses it directly as a synchronous reset. It is timed as an ``hclk`` input.
 
-The flops have no asynchronous reset, so both clocks must run while a reset is low. The testbench holds a
-reset for at least 16 ``clk`` and 8 ``hclk`` cycles. Each reset also clears the descriptor queue in the other
-domain. After either reset, write the descriptors again once ``STATUS`` [4] shows that the core is out of
-reset.
+Each reset synchronizer is cleared as soon as its reset is asserted, and so are the TREADY flops of the
+three input ports when ``rst_n`` is asserted. Every other flop has a synchronous reset or none, so both
+clocks must run while a reset is low.
+The testbench holds a reset for at least 16 ``clk`` and 8 ``hclk`` cycles. Each reset also clears the
+descriptor queue in the other domain. After either reset, write the descriptors again once ``STATUS`` [4]
+shows that the core is out of reset.
 
 Port budgets
 ------------
@@ -156,9 +159,10 @@ Scan
 ``scan_in`` and ``scan_out`` have 170 bits, one a chain, and each chain has at most 500 flops. Bits 0 to 127
 are the partitions' ``clk`` chains (bits 32p to 32p + 31 for partition p), bits 128 to 167 the top's ``clk``
 chains and bits 168 and 169 its ``hclk`` chains. A chain holds flops of one clock only, and both clocks run
-while shifting. With ``scan_mode`` high the reset synchronizers are bypassed and ``rst_n`` and
-``hresetn`` act directly on the logic. Hold them high during shift and capture unless your patterns test the
-reset paths.
+while shifting. With ``scan_mode`` high the reset synchronizers are bypassed and ``rst_n`` and ``hresetn`` act
+directly on the logic. Hold them high during shift and capture unless your patterns test the reset paths. The
+flops with an asynchronous clear, which are the reset synchronizer stages and the TREADY flop of each input
+port with its twin, are on no chain (see Scan in the specification).
 
 M7 tracks for the SoC's buses
 -----------------------------
@@ -188,17 +192,20 @@ Sample buffer
 -------------
 
 For each descriptor the sample buffer sends the allocation's M matched-filter tones on ``s_tone_`` and its
-4M Gram beats on ``s_gram_``, tones in ascending order, with TLAST on the last beat of each stream. It sends
-z and G again for every pass, including second passes, because the block keeps neither. The two streams are
-independent. The block takes up to 64 tones a partition ahead of the results, and at the sustained rate it
-takes one tone beat and four Gram beats every 32 cycles on average.
+4M Gram beats on ``s_gram_``, tones in ascending order, with TLAST on the last beat of each stream and the
+descriptor's allocation tag on TUSER of every beat. It sends z and G again for every pass, including second
+passes, because the block keeps neither. The two streams are independent. The block takes up to 64 tones a
+partition ahead of the results, and at the sustained rate it takes one tone beat and four Gram beats every 32
+cycles on average.
 
 Decoder
 -------
 
 For each descriptor with the prior bit set the decoder sends 4M a priori LLR beats on ``s_llr_``, with TLAST
 on the last. A descriptor without prior takes no beats. The block sends 4M extrinsic LLR beats on
-``m_llr_`` for every pass, in descriptor order, with TLAST on the last beat of the pass.
+``m_llr_`` for every pass, in descriptor order, with TLAST on the last beat of the pass and the pass's tag
+on ``m_llr_tuser``. The decoder returns its answer on ``s_llr_tuser`` under that tag, which the second pass
+of the allocation carries too.
 
 The block may hold ``s_llr_`` TREADY low while it finishes earlier allocations, and it finishes them only by
 sending their extrinsic LLRs. Keep ``m_llr_`` TREADY independent of whether your ``s_llr_`` beats are being
@@ -206,16 +213,27 @@ taken, to avoid a deadlock. A second pass starts only after the decoder has answ
 partitions idle meanwhile unless other allocations are queued between the two passes (see Order of the
 descriptors).
 
-TLAST and core resets
----------------------
+Tags, TLAST and resets
+----------------------
+
+Keep one 8-bit tag count on your side that advances by one for every allocation and that neither reset
+clears, and write it to ``DESC_HI`` [23:16] with each descriptor. Both passes of an allocation use its tag.
+Each input stream takes the beats under the tag of the descriptor that it serves and drops beats under any
+other tag, which sets a ``STATUS`` bit (11 for ``s_tone_``, 12 for ``s_gram_``, 13 for ``s_llr_``). The rules
+that the tags must keep are given in Allocation tags in Interface.
 
 The block counts the beats of each stream by the descriptor's size. A TLAST on a different beat sets a
 ``STATUS`` bit (8 for ``s_tone_``, 9 for ``s_gram_``, 10 for ``s_llr_``) and the block goes on by count.
-Only a core reset clears those bits, and a core reset is the way to recover the stream alignment.
+Beats that a pass sends beyond its count wait for the next descriptor served on the stream. It drops them
+when it belongs to another allocation, but takes them as its own first beats when it is the same
+allocation's next pass. A pass sent short leaves its stream waiting for beats under its tag while it drops
+the beats of the following allocations. A core reset recovers the streams from either fault, and only a
+core reset clears the ``STATUS`` bits.
 
-After ``rst_n`` is released, each of ``s_tone_``, ``s_gram_`` and ``s_llr_`` drops its beats up to and
-including the first beat with TLAST. This discards the rest of an allocation that the reset interrupted. It
-also applies to the first reset after power-up. A source that was idle at the reset, or was reset with the
-block, must therefore send one beat with TLAST (its data is ignored) before the first beat of a new
-allocation. On ``m_llr_`` a pass that the reset interrupted stops without its TLAST, and the decoder must
-discard that part of the pass.
+After a core reset, and after a fabric reset that discarded queued descriptors, push each interrupted or
+discarded allocation again under a new tag once ``STATUS`` [4] is high, and send its beats again. The beats
+that a source still had in flight under the old tags are dropped when the first new descriptor is served.
+No source sends an extra beat after a reset or after power-up. Ahead of the first descriptor each input
+stream takes up to two beats into its buffer and holds them there. On ``m_llr_`` a pass that a core reset
+interrupted stops without its TLAST, and the decoder must discard that part of the pass. Resets in Interface
+gives what you see at the ports in each case.

@@ -119,12 +119,41 @@ Descriptor order
 ~~~~~~~~~~~~~~~~
 
 A second pass needs the decoder's answer to the first. If you queue it right after its first pass, the
-partitions wait for the allocation's turnaround: the inverse transform, the demapper, the decoder, the
-soft mapper and the forward transform. To avoid this, queue the first passes of other allocations between
-the two passes of an allocation, enough of them to keep the partitions busy through the turnaround and the
-decoder's own latency. With the units' timing below, the turnaround is about 10,000 cycles for a 192-tone
-allocation (four 192-tone passes, in the order A1, B1, C1, D1, A2, B2, C2, D2), about 3,100 cycles for 48
-tones and about 1,450 cycles for 12 tones.
+partitions wait for the allocation's turnaround: the last tone's time in its partition, the inverse
+transform, the demapper, the decoder, the soft mapper and the forward transform. To avoid this, queue the
+first passes of other allocations between the two passes of an allocation, enough of them to keep the
+partitions busy through the turnaround and the decoder's own latency.
+
+The table gives the turnaround with the units' timing below and a decoder that answers at once. It is the
+partition's 640 cycles from the start of the last tone to its result, plus the time from the collector's
+done pulse for the first pass to the done pulse of the second pass's forward transform. That time was read
+from the job trace of the spine testbench (``+run=interleave +trace`` at each size, in the order A1, B1, A2,
+B2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tones
+     - Collector done to forward transform done
+     - Turnaround
+     - One pass at 32 cycles a tone
+   * - 192
+     - 4,876
+     - 5,516
+     - 6,144
+   * - 48
+     - 1,200
+     - 1,840
+     - 1,536
+   * - 12
+     - 404
+     - 1,044
+     - 384
+
+One 192-tone pass between the two passes covers the turnaround, and the order A1, B1, A2, B2 runs at 32.00
+cycles a tone. 48-tone allocations need two passes between them, so A1, B1, A2, B2 runs at 33.17 cycles a
+tone and five first passes ahead of their second passes run at 32.00. 12-tone allocations would need three,
+but they fall short of 32 cycles a tone even without waiting for the decoder (see Throughput).
 
 Throughput
 ~~~~~~~~~~
@@ -136,9 +165,11 @@ ahead of the work queue, and the decoder answers at once. The two columns differ
 
 - Plan timing: the soft mapper and the demapper take 4 cycles a symbol and 8 cycles to set up, a transform
   pass takes 2M + 32 cycles, and a partition returns a result 512 cycles after the tone starts.
-- Units' timing: the soft mapper and the demapper take 16 cycles a symbol and 130 cycles to set up, a
-  transform pass takes 2M + 14 cycles, and a partition returns a result 640 cycles after the tone starts.
-  These are the figures of the units as they are built.
+- Units' timing: the soft mapper and the demapper take 4 cycles a symbol. The soft mapper writes its
+  first word 15 cycles after its start and is done 65 cycles after its last word. The demapper reads its
+  first word 59 cycles after its start and is done 15 cycles after its last read. A transform pass takes
+  2M + 14 cycles, and a partition returns a result 640 cycles after the tone starts. These are the
+  figures of the units as they are built.
 
 A figure is the number of cycles from the end of the second allocation's demapper job to the end of the
 last one, divided by the tones of the allocations after the second. A figure slightly below 32 comes from
@@ -154,55 +185,55 @@ the shorter start-up of the second allocation.
    * - 12 tones, back to back
      - 32
      - 32.26
-     - 40.18
+     - 37.58
    * - 24 tones, back to back
      - 32
      - 32.00
-     - 34.52
+     - 32.00
    * - 36 tones, back to back
      - 32
      - 32.00
-     - 31.93
+     - 32.00
    * - 48 tones, back to back
      - 32
      - 32.00
-     - 31.98
+     - 32.00
    * - 72 tones, back to back
      - 32
      - 32.00
-     - 31.89
+     - 32.00
    * - 96 tones, back to back
      - 24
      - 32.00
-     - 31.88
+     - 32.00
    * - 108 tones, back to back
      - 21
      - 32.00
-     - 31.88
+     - 32.00
    * - 144 tones, back to back
      - 16
      - 32.00
-     - 31.88
+     - 32.00
    * - 192 tones, back to back
      - 12
      - 32.00
-     - 31.87
+     - 32.00
    * - 192 alternating with 12
      - 16
      - 32.03
-     - 39.55
+     - 32.66
    * - 192 alternating with 48
      - 16
      - 32.00
-     - 36.49
+     - 32.00
    * - 12 tones, five first passes, then their second passes
      - 40
      - 32.25
-     - 38.96
+     - 37.58
    * - 48 tones, A1, B1, A2, B2
      - 16
      - 32.26
-     - 40.69
+     - 33.17
    * - 48 tones, five first passes, then their second passes
      - 40
      - not run
@@ -210,7 +241,7 @@ the shorter start-up of the second allocation.
    * - 192 tones, A1, B1, A2, B2
      - 16
      - 32.00
-     - 37.93
+     - 32.00
    * - 192 tones, four first passes, then their second passes
      - 32
      - not run
@@ -218,17 +249,18 @@ the shorter start-up of the second allocation.
    * - 12 tones, A1, A2, B1, B2
      - 4
      - 63.17
-     - 87.67
+     - 71.00
    * - 192 tones, A1, A2, B1, B2
      - 4
      - 45.78
-     - 58.38
+     - 46.08
 
-With the units' timing, small allocations and mixes fall short of 32 cycles a tone because the four banks
-are whole and the soft mapper and the demapper hold a bank for 16M cycles. By a rough count, a 192 and 12
-mix keeps the four banks busy for about 94% of the time that the partitions need, so allocations wait for
-banks. At 12 tones
-the soft mapper and the demapper alone need about 320 of the 384 cycles of each allocation. The
-transform's pass latency matters less: with 2M + 128 cycles a pass and plan timing otherwise, 12-tone
-allocations run at 50.92 cycles a tone, 24-tone allocations at 43.88, and 192 tones alone and the mixes
-with 12 and 48 tones stay at 32.00 to 32.03.
+With the units' timing, only the sequences with 12-tone allocations and the orders that wait for the decoder
+fall short of 32 cycles a tone. At 12 tones the cause is the partition's latency: with results 512 cycles
+after the tone starts and every other unit as built, 12-tone allocations run at 32.24 cycles a tone, 192
+alternating with 12 at 32.03 and 48 tones in the order A1, B1, A2, B2 at 32.40. The set-up of the soft mapper
+and the demapper matters most in that order, where each second pass waits for its first. With the units'
+timing but the soft mapper done 132 cycles after its last word and the demapper reading its first word 109
+cycles after its start, it runs at 33.86 cycles a tone instead of 33.17. The transform's pass latency matters
+less: with 2M + 128 cycles a pass and plan timing otherwise, 12-tone allocations run at 50.92 cycles a tone,
+24-tone allocations at 43.88, and 192 tones alone and the mixes with 12 and 48 tones stay at 32.00 to 32.03.

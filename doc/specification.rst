@@ -340,7 +340,7 @@ Descriptor queue
 ----------------
 
 You start each pass by writing its descriptor to ``DESC_LO`` and ``DESC_HI`` and then writing ``PUSH`` (see
-Interface). The queue holds four descriptors of 41 bits. Its write half runs on ``hclk`` and its read half on
+Interface). The queue holds four descriptors of 49 bits. Its write half runs on ``hclk`` and its read half on
 ``clk``. The two halves exchange 3-bit Gray-coded pointers through two-flop synchronizers, and the entries
 are read on ``clk`` only after the write pointer that covers them has crossed. ``STATUS`` counts the
 descriptors against the synchronized read pointer, and a pop shows there two or three ``hclk`` cycles late.
@@ -359,19 +359,19 @@ each reset alone does. No port accepts a transfer while the logic behind it is i
      - Registers return to their reset values. The write half is cleared and waiting descriptors are lost.
        The first AHB-Lite transfer after ``hresetn`` rises is accepted, because the fabric logic uses
        ``hresetn`` directly as a synchronous reset.
-     - The read half is cleared. Descriptors that the core has already taken run to their end, and
-       ``DONE`` and ``STATUS`` [10:8] keep their values.
+     - The read half is cleared. Descriptors that the core has already taken run to their end and take
+       the beats under their own tags. ``DONE`` and ``STATUS`` [13:8] keep their values.
    * - ``rst_n`` alone
      - The write half is held cleared until the core is out of reset, and waiting descriptors are lost.
        ``STATUS`` [4] is low meanwhile, and a write to ``PUSH`` gets an ERROR response and sets ``ERROR`` [1].
-     - All allocations in progress are abandoned, and the TREADY and TVALID of all streams stay low.
-       ``DONE`` and ``STATUS`` [10:8] are cleared. After release each input stream drops its beats up to and
-       including the next beat with TLAST, so that a half-sent allocation is not taken as the start of the
-       next.
+     - All allocations in progress are abandoned, together with the beats held in the input buffers.
+       Every ``s_*_tready`` goes low at the assertion, because its flop is cleared asynchronously, and
+       ``m_llr_tvalid`` goes low at the next ``clk`` edge. TREADY rises one ``clk`` edge after the core
+       is out of reset. ``DONE`` and ``STATUS`` [13:8] are cleared.
 
-After either reset you push the descriptors again once ``STATUS`` [4] is high. Because the inputs drop
-beats up to a TLAST after a core reset, each source must send a beat with TLAST before the first beat of a new
-allocation, as Integration notes describe.
+After either reset you push the descriptors again once ``STATUS`` [4] is high, under new tags. The beats that
+a source still offers under the old tags are dropped when the first new descriptor is served, so no source
+sends an extra beat after a reset (see Allocation tags in Interface).
 
 Pipeline
 --------
@@ -393,7 +393,9 @@ One pass of an allocation of M tones moves through the units of the top and the 
 7. The inverse transform despreads x~, and the demapper corrects the bias and sends 4M beats of extrinsic
    LLRs on ``m_llr_``.
 
-A pass without prior skips steps 1 and 2. The distributor then sends zero means with v_k = 1.
+A pass without prior skips steps 1 and 2. The distributor then sends zero means with v_k = 1. The ingest
+and the soft mapper take only the beats that carry the descriptor's tag on TUSER, and the demapper's beats
+carry it on ``m_llr_tuser``.
 
 Transform work queue and banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -456,7 +458,9 @@ cycle, so a pass over the 8M values of an allocation takes 2M cycles and a trans
 The soft map and the demap each take 4M cycles, one beat a cycle, in parallel with each other. A pass with
 prior therefore keeps the transform side busy for 2MP + 4M + 2MP = 4M(P + 1) cycles, and a pass without
 prior for 2MP + 4M. The table compares the transform side with the partitions for passes with prior. Pass
-latencies come on top of the transform figures and must fit in the slack.
+latencies come on top of the transform figures and must fit in the slack. So do the set-up times of the
+soft mapper and the demapper as built, 65 cycles from the mapper's last bank word to its done pulse and 59
+cycles from the demapper's start to its first read (see Soft mapper and demapper arithmetic).
 
 .. list-table:: Sustained rate for back-to-back passes with prior
    :header-rows: 1
@@ -544,34 +548,57 @@ with a large one at a base address.
 Bench figures
 ~~~~~~~~~~~~~
 
-The testbench prints ``FIGURE tone_cycles`` for the runs ``workload``, ``mixed`` and ``small``. It counts the
-core cycles from the last ``m_llr_`` beat of the first pass to that of the last pass, over the tones of all
-passes but the first. After its last tone leaves the partitions, an allocation still needs its inverse
-transform and demap, 2MP + 4M cycles. When the first and the last pass differ in size, the figure moves away
-from 32 by the difference of these two times over the tones counted. Pass latencies are left out of the
-estimates below.
+The top-level testbench prints ``FIGURE`` lines for the runs ``workload``, ``mixed`` and ``small``. A figure
+counts the core cycles from the last ``m_llr_`` beat of one pass to that of a later pass, over the tones of
+the passes after the first one counted. After its last tone leaves the partitions, an allocation still
+needs its inverse transform and demap, 2MP + 4M cycles. When the first and the last pass counted differ in
+size, the figure moves away from 32 by the difference of these two times over the tones counted. Pass
+latencies and set-up times are left out of the expected figures below. The last column gives the figures of
+the runs ``workload``, ``mixed`` and ``small`` of ``tb/run_bench.sh`` on the RTL with allocation tags and
+the soft mapper and demapper at 4 cycles a symbol.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
-     - Passes
+   * - Run and figure
+     - Passes counted
      - Tones counted
-     - Expected ``tone_cycles``
-   * - ``workload``
+     - Expected
+     - Bench
+   * - ``workload``, ``tone_cycles``
      - six of 192 tones
      - 960
      - 32.0
-   * - ``mixed``
+     - 32.00
+   * - ``mixed``, ``tone_cycles``
      - 192, 12, 192, 12, 192, 48, 192, 48
      - 696
      - about 29.4 (32 + (480 - 2,304) / 696)
-   * - ``small``
+     - 30.54
+   * - ``mixed``, ``mixed_tone_cycles``
+     - the first five, 192, 12, 192, 12, 192
+     - 408
+     - 32.0
+     - 32.63
+   * - ``mixed``, ``mixed_48_tone_cycles``
+     - the fifth to the seventh, 192, 48, 192
+     - 240
+     - 32.0
+     - 32.00
+   * - ``small``, ``tone_cycles``
      - three each of 12, 72 and 108 tones
      - 564
      - about 34.1 (32 + (1,296 - 96) / 564)
+     - 35.54
 
-The workload run gives the block's figure for the rate of 32 cycles a tone.
+The workload run gives the block's figure for the rate of 32 cycles a tone. The testbench compares the
+``workload`` figure and the two partial ``mixed`` figures with 32. A figure above it prints a ``MISS`` line,
+which ``tb/run_bench.sh`` lists at the end, and leaves the verdict of the run to its data checks. The 192 and
+12 mix misses by 0.63 cycles a tone, and the ``small`` run ends 1.4 cycles a tone above its estimate. Both
+contain 12-tone allocations, which the spine testbench also finds short of 32 cycles a tone with the units'
+timing and within 0.3 of it with results 512 cycles after the tone starts (see Throughput in Scheduling).
+That points to the partition's latency of 640 cycles at 12 tones. The top-level testbench has not been run
+with a shorter latency to confirm it.
 
 Order of the descriptors
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -587,6 +614,10 @@ For two 192-tone allocations A and B, the order A1, B1, A2, B2 keeps the partiti
 most 6,144 - 4,608 = 1,536 cycles (1.8 us). With two allocations between the passes (A1, B1, C1, A2, B2, C2)
 T_dec may be up to 2 x 6,144 - 4,608 = 7,680 cycles (9.0 us). The queue's four entries limit how far ahead
 you can push.
+
+These bounds are estimates from the plan timing. No testbench has checked them, because the decoder of the
+spine testbench answers at once. The turnaround that the spine testbench measures with the units as built is
+given in Descriptor order.
 
 Floorplan and clocking
 ----------------------
@@ -833,6 +864,13 @@ on a separate pair of top-level port bits. ``scan_mode`` bypasses the reset sync
 reset pins act directly on the logic in test. The flow stitches the chains after placement, ordered by
 location, and keeps the first stage of a synchronizer off the end of a chain.
 
+Flops with an asynchronous clear stay off the chains, because the kit has no scan flop with a clear
+(``DFFASRHQNx1`` has no scan twin). They are the stages of the reset synchronizers and six flops at the
+input ports, the TREADY flop and its write-enable twin in each of the three input buffers. In test each of
+those six is cleared directly by ``rst_n``, since ``scan_mode`` bypasses the port's reset copy. The logic
+that feeds only them, the compare of the buffer's next fill count with a full buffer, is not observable in
+scan, so the patterns do not cover faults in it.
+
 .. list-table::
    :header-rows: 1
 
@@ -858,7 +896,8 @@ location, and keeps the first stage of a synchronizer off the end of a chain.
      - 1,000
 
 The partition's synthesized netlist has 14,804 flops, at most 464 a chain, and the top's 17,301 ``clk`` flops
-and 274 ``hclk`` flops (synthesis of this session). At the 100 MHz shift clock a chain
+and 274 ``hclk`` flops. The top's counts come from its synthesis before the allocation tags and the new soft
+mapper and demapper were added, and have not been taken again since. At the 100 MHz shift clock a chain
 of 500 flops loads in 5 us.
 
 Power
