@@ -42,7 +42,7 @@ background() {
   ( "$@" > "$log/$name.log" 2>&1; echo $? > "$log/$name.status" ) &
 }
 
-# Wait for a background step and record it
+# Wait for the background steps and record one
 collect() {
   local name=$1
   wait
@@ -60,6 +60,16 @@ partition_flow() {
     signoff run signoff/teq_partition.toml --early build/teq_partition/5_detail_place.odb --out build/signoff/ci_partition_early
 }
 
+# The own scan shift and reset checks, each seen failing on its fault case, on the placed partition
+own_check_cases() {
+  local netlist=build/checks/teq_partition_placed.v
+  mkdir -p build/checks &&
+    printf 'read_db build/teq_partition/5_detail_place.odb\nwrite_verilog %s\n' $netlist > build/checks/write_netlist.tcl &&
+    openroad -no_init -no_splash -exit build/checks/write_netlist.tcl &&
+    bash tests/cases/scan_shift/run.sh $netlist &&
+    bash tests/cases/reset_sim/run.sh $netlist
+}
+
 top_early() {
   make build/cuscus_teq/1_synth.v THREADS=2 &&
     signoff run signoff/cuscus_teq.toml --early build/cuscus_teq/1_synth.v --out build/signoff/ci_top_early
@@ -67,7 +77,14 @@ top_early() {
 
 rm -f "$log"/*.status
 step cells make cells
-background partition_flow partition_flow
+# The own checks' fault cases need the placed partition, so they follow its flow in the same job
+echo "test: partition_flow started, then own_check_cases"
+(
+  partition_flow > "$log/partition_flow.log" 2>&1
+  echo $? > "$log/partition_flow.status"
+  own_check_cases > "$log/own_check_cases.log" 2>&1
+  echo $? > "$log/own_check_cases.status"
+) &
 step model python3 -m pytest -q model
 step cases python3 tools/gen_cases.py --check
 step lock signoff lock
@@ -77,10 +94,14 @@ step mapper_unit bash tests/mapper/run.sh
 step spine_unit bash tests/spine/run.sh
 step fabric_unit bash tests/fabric/run.sh
 step bench bash tb/run_bench.sh
-step partition_signoff signoff_only signoff/teq_partition.toml build/signoff/ci_partition lock,design,bench,mutants
-step top_signoff signoff_only signoff/cuscus_teq.toml build/signoff/ci_top lock,design,bench,mutants
-step top_early top_early
+background partition_signoff signoff_only signoff/teq_partition.toml build/signoff/ci_partition lock,design,bench,mutants
+background top_signoff signoff_only signoff/cuscus_teq.toml build/signoff/ci_top lock,design,bench,mutants
+background top_early top_early
 collect partition_flow
+collect own_check_cases
+collect partition_signoff
+collect top_signoff
+collect top_early
 
 echo "test: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
