@@ -10,7 +10,7 @@ import streams
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
-RUNS = ["workload", "sizes", "mods", "limits", "mixed", "small", "twopass", "stalls", "reset"]
+RUNS = ["workload", "sizes", "mods", "limits", "mixed", "small", "twopass", "interleave", "stalls", "reset", "extremes"]
 
 
 def read_lines(path):
