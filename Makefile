@@ -2,7 +2,8 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all stage cells synth-partition place-partition synth-top place-top images ci-flow check-floorplan clean-flow FORCE
+PYTHON_EXE ?= python3
+.PHONY: all stage route-partition route-top part-views cells synth-partition place-partition synth-top place-top images ci-flow check-floorplan clean-flow FORCE
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -67,7 +68,9 @@ define openroad_stage
 	@echo "flow: $(1) $(notdir $(basename $(4))) from $(notdir $(3))"
 	@mkdir -p $(dir $(4))
 	LEVEL=$(1) STAGE_IN=$(3) STAGE_OUT=$(4) LEVEL_DIR=$(dir $(4)) \
-	  SLOW_LIBS="$(call corner_libs,SS) $($(1)_MACRO_LIBS)" FAST_LIBS="$(call corner_libs,FF) $($(1)_MACRO_LIBS)" \
+	  SLOW_LIBS="$(call corner_libs,SS) $($(1)_MACRO_LIBS) $($(1)_BLOCK_LIBS_SS)" \
+	  FAST_LIBS="$(call corner_libs,FF) $($(1)_MACRO_LIBS) $($(1)_BLOCK_LIBS_FF)" \
+	  TYPICAL_LIBS="$(call corner_libs,TT) $($(1)_MACRO_LIBS) $($(1)_BLOCK_LIBS_TT)" VIEW_CORNER=$(VIEW_CORNER) \
 	  LEFS="$(STD_LEFS) $($(1)_MACRO_LEFS)" SDC=$(5) \
 	  openroad -threads $(THREADS) -no_init -no_splash -exit $(2) > $(basename $(4)).log 2>&1; \
 	  status=$$?; grep -E "^flow:|ERROR|^Error" $(basename $(4)).log; exit $$status
@@ -104,12 +107,22 @@ $(PART)/1_synth.v: $(PART)/1_synth.key
 4_global_place_SCRIPTS := flow/lib/global_place.tcl flow/lib/scan.tcl
 5_detail_place_SCRIPTS := flow/lib/detail_place.tcl
 5_1_repair_timing_SCRIPTS := flow/lib/repair_timing.tcl
+6_clock_SCRIPTS := flow/lib/clock.tcl flow/lib/clock_tree.tcl
+7_global_route_SCRIPTS := flow/lib/global_route.tcl
+8_detail_route_SCRIPTS := flow/lib/detail_route.tcl
+9_final_SCRIPTS := flow/lib/final.tcl
+10_eco_SCRIPTS := flow/lib/eco.tcl
 
 $(PART)/2_floorplan.key: $(PART)/1_synth.key FORCE
 $(PART)/3_pdn.key: $(PART)/2_floorplan.key FORCE
 $(PART)/4_global_place.key: $(PART)/3_pdn.key FORCE
 $(PART)/5_detail_place.key: $(PART)/4_global_place.key FORCE
 $(PART)/5_1_repair_timing.key: $(PART)/5_detail_place.key FORCE
+$(PART)/6_clock.key: $(PART)/5_1_repair_timing.key FORCE
+$(PART)/7_global_route.key: $(PART)/6_clock.key FORCE
+$(PART)/8_detail_route.key: $(PART)/7_global_route.key FORCE
+$(PART)/9_final.key: $(PART)/8_detail_route.key FORCE
+$(PART)/10_eco.key: $(PART)/9_final.key FORCE
 
 $(PART)/%.key:
 	$(call update_key,$(filter %.key,$^) $($*_SCRIPTS) $(call common_flow,teq_partition))
@@ -124,6 +137,63 @@ $(PART)/5_detail_place.odb: $(PART)/5_detail_place.key | $(PART)/4_global_place.
 	$(call openroad_stage,teq_partition,flow/lib/detail_place.tcl,$(PART)/4_global_place.odb,$@,constraints/teq_partition.func.sdc)
 $(PART)/5_1_repair_timing.odb: $(PART)/5_1_repair_timing.key | $(PART)/5_detail_place.odb
 	$(call openroad_stage,teq_partition,flow/lib/repair_timing.tcl,$(PART)/5_detail_place.odb,$@,constraints/teq_partition.func.sdc)
+$(PART)/6_clock.odb: $(PART)/6_clock.key | $(PART)/5_1_repair_timing.odb
+	$(call openroad_stage,teq_partition,flow/lib/clock.tcl,$(PART)/5_1_repair_timing.odb,$@,constraints/teq_partition.func.sdc)
+$(PART)/7_global_route.odb: $(PART)/7_global_route.key | $(PART)/6_clock.odb
+	$(call openroad_stage,teq_partition,flow/lib/global_route.tcl,$(PART)/6_clock.odb,$@,constraints/teq_partition.func.sdc)
+$(PART)/8_detail_route.odb: $(PART)/8_detail_route.key | $(PART)/7_global_route.odb
+	$(call openroad_stage,teq_partition,flow/lib/detail_route.tcl,$(PART)/7_global_route.odb,$@,constraints/teq_partition.func.sdc)
+$(PART)/9_final.odb: $(PART)/9_final.key | $(PART)/8_detail_route.odb
+	$(call openroad_stage,teq_partition,flow/lib/final.tcl,$(PART)/8_detail_route.odb,$@,constraints/teq_partition.func.sdc)
+$(PART)/10_eco.odb: $(PART)/10_eco.key | $(PART)/9_final.odb
+	$(call openroad_stage,teq_partition,flow/lib/eco.tcl,$(PART)/9_final.odb,$@,constraints/teq_partition.func.sdc)
+
+# Hand-off views of the routed partition: abstract, Liberty at each corner in a session of its own, netlist,
+# parasitics and constraints
+PART_VIEWS := $(PART)/views
+VIEW_CORNERS := SS:slow TT:typical FF:fast
+$(PART_VIEWS)/teq_partition_%.lib: $(PART)/10_eco.odb
+	@mkdir -p $(dir $@)
+	$(MAKE) -s stage LEVEL=teq_partition SCRIPT=flow/lib/views.tcl IN=$< OUT=$@ SDC_FILE=constraints/teq_partition.func.sdc \
+	  VIEW_CORNER=$(patsubst $*:%,%,$(filter $*:%,$(VIEW_CORNERS)))
+
+# The abstract, with every layer up to M6 obstructed, is the same before and after routing, so that the top
+# can be placed while the partition routes
+$(PART_VIEWS)/teq_partition.lef: $(PART)/7_global_route.odb flow/lib/abstract.tcl
+	@mkdir -p $(dir $@)
+	$(MAKE) -s stage LEVEL=teq_partition SCRIPT=flow/lib/abstract.tcl IN=$< OUT=$@ SDC_FILE=constraints/teq_partition.func.sdc
+
+# Timing views after the partition's clock tree, on placement parasitics, for the top's placement alone
+PART_EARLY := $(PART)/early
+$(PART_EARLY)/teq_partition_%.lib: $(PART)/6_clock.odb
+	@mkdir -p $(dir $@)
+	$(MAKE) -s stage LEVEL=teq_partition SCRIPT=flow/lib/early_views.tcl IN=$< OUT=$@ SDC_FILE=constraints/teq_partition.func.sdc \
+	  VIEW_CORNER=$(patsubst $*:%,%,$(filter $*:%,$(VIEW_CORNERS)))
+
+$(PART_VIEWS)/teq_partition.v: $(PART)/10_eco.odb
+	@mkdir -p $(dir $@)
+	cp $(PART)/10_eco.v $@
+	cp $(PART)/10_eco.spef $(PART_VIEWS)/teq_partition.spef
+	cp constraints/teq_partition.func.sdc constraints/teq_partition.shift.sdc $(PART_VIEWS)/
+
+part-views: $(foreach c,SS TT FF,$(PART_VIEWS)/teq_partition_$(c).lib) $(PART_VIEWS)/teq_partition.lef $(PART_VIEWS)/teq_partition.v
+
+# GDS of a routed level, merged with the cells' layouts; the fakeram macros have no layout in the kit
+STD_GDS := $(foreach vt,$(FLAVOURS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+define stream_gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	  --output $(dir $(1))klayout.lyt --lef-files $(TECH_LEF) $(STD_LEFS) $(2) --reference-dir $(dir $(1))
+	GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(3) -rd in_def=$(1) \
+	  -rd in_files="$(STD_GDS) $(4)" -rd seal_file="" -rd out_file=$(basename $(1)).gds \
+	  -rd tech_file=$(dir $(1))klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(basename $(1))_gds.log 2>&1 || { tail -20 $(basename $(1))_gds.log; exit 1; }
+	@grep -E "ERROR|Error" $(basename $(1))_gds.log && exit 1 || echo "flow: wrote $(basename $(1)).gds"
+endef
+
+$(PART)/10_eco.gds: $(PART)/10_eco.odb
+	$(call stream_gds,$(PART)/10_eco.def,$(teq_partition_MACRO_LEFS),teq_partition,)
+
+route-partition: $(PART)/10_eco.gds part-views
 
 synth-partition: $(PART)/1_synth.v
 	$(PYTHON) tools/cell_report.py --approved $(CELLS)/approved.txt $(PART)/1_synth.v
@@ -137,16 +207,17 @@ place-partition: $(PART)/5_1_repair_timing.odb
 
 TOP := $(BUILD)/cuscus_teq
 cuscus_teq_SOURCES ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv) $(wildcard rtl/partition/*.sv)
-PART_ABSTRACT ?= $(PART)/abstract
-cuscus_teq_MACRO_LIBS = $(call MACRO_LIB,fakeram7_256x256) $(PART_ABSTRACT)/teq_partition.lib
-cuscus_teq_MACRO_LEFS = $(PLATFORM)/lef/fakeram7_256x256.lef $(PART_ABSTRACT)/teq_partition.lef
-
-# Write the partition's abstract from its repaired database
-6_abstract_SCRIPTS := flow/lib/abstract.tcl
-$(PART)/6_abstract.key: $(PART)/5_1_repair_timing.key FORCE
-$(PART)/abstract/teq_partition.lef: $(PART)/6_abstract.key | $(PART)/5_1_repair_timing.odb
-	@mkdir -p $(dir $@)
-	$(call openroad_stage,teq_partition,flow/lib/abstract.tcl,$(PART)/5_1_repair_timing.odb,$@,constraints/teq_partition.func.sdc)
+cuscus_teq_MACRO_LIBS = $(call MACRO_LIB,fakeram7_256x256)
+# The top is placed on the partition's views after its clock tree, and has its own tree built and is
+# routed on the routed partition's views
+cuscus_teq_BLOCK_LIBS_SS = $(PART_EARLY)/teq_partition_SS.lib
+cuscus_teq_BLOCK_LIBS_TT = $(PART_EARLY)/teq_partition_TT.lib
+cuscus_teq_BLOCK_LIBS_FF = $(PART_EARLY)/teq_partition_FF.lib
+TOP_ROUTED_STAGES := $(foreach s,6_clock 7_global_route 8_detail_route 9_final 10_eco,$(TOP)/$(s).odb)
+$(TOP_ROUTED_STAGES): private cuscus_teq_BLOCK_LIBS_SS = $(PART_VIEWS)/teq_partition_SS.lib
+$(TOP_ROUTED_STAGES): private cuscus_teq_BLOCK_LIBS_TT = $(PART_VIEWS)/teq_partition_TT.lib
+$(TOP_ROUTED_STAGES): private cuscus_teq_BLOCK_LIBS_FF = $(PART_VIEWS)/teq_partition_FF.lib
+cuscus_teq_MACRO_LEFS = $(PLATFORM)/lef/fakeram7_256x256.lef $(PART_VIEWS)/teq_partition.lef
 
 $(TOP)/1_synth.key: FORCE cells
 	$(call update_key,$(cuscus_teq_SOURCES) flow/lib/synth.tcl $(DONT_USE))
@@ -159,14 +230,20 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.key
 	cp $(TOP)/synth/synth.v $@
 	@grep -E "^ +[0-9]+ .*cells$$" $(TOP)/synth/synth_stat.txt | tail -1 | sed 's/^/flow: cuscus_teq synthesized, /'
 
-$(TOP)/2_floorplan.key: $(TOP)/1_synth.key $(PART_ABSTRACT)/teq_partition.lef FORCE
+$(TOP)/2_floorplan.key: $(TOP)/1_synth.key $(PART_VIEWS)/teq_partition.lef $(foreach c,SS TT FF,$(PART_EARLY)/teq_partition_$(c).lib) FORCE
 $(TOP)/3_pdn.key: $(TOP)/2_floorplan.key FORCE
 $(TOP)/4_global_place.key: $(TOP)/3_pdn.key FORCE
 $(TOP)/5_detail_place.key: $(TOP)/4_global_place.key FORCE
+$(TOP)/5_1_repair_timing.key: $(TOP)/5_detail_place.key FORCE
+$(TOP)/6_clock.key: $(TOP)/5_1_repair_timing.key $(foreach c,SS TT FF,$(PART_VIEWS)/teq_partition_$(c).lib) FORCE
+$(TOP)/7_global_route.key: $(TOP)/6_clock.key FORCE
+$(TOP)/8_detail_route.key: $(TOP)/7_global_route.key FORCE
+$(TOP)/9_final.key: $(TOP)/8_detail_route.key FORCE
+$(TOP)/10_eco.key: $(TOP)/9_final.key FORCE
 
 # The top's floorplan key also covers the content of the partition's views
 $(TOP)/%.key:
-	$(call update_key,$(filter %.key %.lef,$^) $(if $(filter %.lef,$^),$(PART_ABSTRACT)/teq_partition.lib) $($*_SCRIPTS) $(call common_flow,cuscus_teq))
+	$(call update_key,$(filter %.key %.lef %.lib,$^) $($*_SCRIPTS) $(call common_flow,cuscus_teq))
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.key | $(TOP)/1_synth.v
 	$(call openroad_stage,cuscus_teq,flow/lib/floorplan.tcl,$(TOP)/1_synth.v,$@,constraints/cuscus_teq.func.sdc)
@@ -176,6 +253,23 @@ $(TOP)/4_global_place.odb: $(TOP)/4_global_place.key | $(TOP)/3_pdn.odb
 	$(call openroad_stage,cuscus_teq,flow/lib/global_place.tcl,$(TOP)/3_pdn.odb,$@,constraints/cuscus_teq.func.sdc)
 $(TOP)/5_detail_place.odb: $(TOP)/5_detail_place.key | $(TOP)/4_global_place.odb
 	$(call openroad_stage,cuscus_teq,flow/lib/detail_place.tcl,$(TOP)/4_global_place.odb,$@,constraints/cuscus_teq.func.sdc)
+$(TOP)/5_1_repair_timing.odb: $(TOP)/5_1_repair_timing.key | $(TOP)/5_detail_place.odb
+	$(call openroad_stage,cuscus_teq,flow/lib/repair_timing.tcl,$(TOP)/5_detail_place.odb,$@,constraints/cuscus_teq.func.sdc)
+$(TOP)/6_clock.odb: $(TOP)/6_clock.key | $(TOP)/5_1_repair_timing.odb
+	$(call openroad_stage,cuscus_teq,flow/lib/clock.tcl,$(TOP)/5_1_repair_timing.odb,$@,constraints/cuscus_teq.func.sdc)
+$(TOP)/7_global_route.odb: $(TOP)/7_global_route.key | $(TOP)/6_clock.odb
+	$(call openroad_stage,cuscus_teq,flow/lib/global_route.tcl,$(TOP)/6_clock.odb,$@,constraints/cuscus_teq.func.sdc)
+$(TOP)/8_detail_route.odb: $(TOP)/8_detail_route.key | $(TOP)/7_global_route.odb
+	$(call openroad_stage,cuscus_teq,flow/lib/detail_route.tcl,$(TOP)/7_global_route.odb,$@,constraints/cuscus_teq.func.sdc)
+$(TOP)/9_final.odb: $(TOP)/9_final.key | $(TOP)/8_detail_route.odb
+	$(call openroad_stage,cuscus_teq,flow/lib/final.tcl,$(TOP)/8_detail_route.odb,$@,constraints/cuscus_teq.func.sdc)
+$(TOP)/10_eco.odb: $(TOP)/10_eco.key | $(TOP)/9_final.odb
+	$(call openroad_stage,cuscus_teq,flow/lib/eco.tcl,$(TOP)/9_final.odb,$@,constraints/cuscus_teq.func.sdc)
+
+$(TOP)/10_eco.gds: $(TOP)/10_eco.odb $(PART)/10_eco.gds
+	$(call stream_gds,$(TOP)/10_eco.def,$(cuscus_teq_MACRO_LEFS),cuscus_teq,$(PART)/10_eco.gds)
+
+route-top: $(TOP)/10_eco.gds
 
 synth-top: $(TOP)/1_synth.v
 	$(PYTHON) tools/cell_report.py --approved $(CELLS)/approved.txt $(TOP)/1_synth.v
@@ -235,3 +329,24 @@ test:
 own-paths: $(TOP)/5_detail_place.odb
 	$(MAKE) -s stage LEVEL=cuscus_teq SCRIPT=flow/lib/own_paths.tcl IN=$< OUT=$(TOP)/own_paths.odb SDC_FILE=constraints/cuscus_teq.func.sdc
 	grep "^own_paths:" $(TOP)/own_paths.log
+
+# Whole sign-off: both levels to GDS and views, the sign-off runs, partition first, then the project's own
+# checks on the routed levels
+.PHONY: signoff signoff-partition signoff-top routed-checks
+signoff-partition: route-partition
+	signoff run signoff/teq_partition.toml -j $(THREADS) --out build/signoff/teq_partition
+
+signoff-top: route-top signoff-partition
+	signoff run signoff/cuscus_teq.toml -j $(THREADS) --out build/signoff/cuscus_teq
+
+routed-checks: route-partition route-top
+	$(MAKE) -s scan-sim reset-sim
+	$(call check_floorplan,teq_partition,$(PART)/10_eco.odb)
+	$(call check_floorplan,cuscus_teq,$(TOP)/10_eco.odb)
+	$(PYTHON) tools/cell_report.py --approved $(CELLS)/approved.txt $(PART)/10_eco.v
+	$(PYTHON) tools/cell_report.py --approved $(CELLS)/approved.txt $(TOP)/10_eco.v
+
+signoff: signoff-top routed-checks
+
+# The project's own checks of the routed levels
+include mk/checks.mk

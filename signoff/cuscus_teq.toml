@@ -6,8 +6,8 @@ patience = 3
 
 [files]
 synth = "build/cuscus_teq/1_synth.v"
-odb = "build/cuscus_teq/6_final.odb"
-gds = "build/cuscus_teq/6_final.gds"
+odb = "build/cuscus_teq/10_eco.odb"
+gds = "build/cuscus_teq/10_eco.gds"
 
 [[mode]]
 name = "func"
@@ -21,7 +21,7 @@ sdc = ["constraints/cuscus_teq.shift.sdc"]
 [[macro]]
 name = "teq_partition"
 lef = "build/teq_partition/views/teq_partition.lef"
-gds = "build/teq_partition/6_final.gds"
+gds = "build/teq_partition/10_eco.gds"
 lib = { slow = "build/teq_partition/views/teq_partition_SS.lib", typical = "build/teq_partition/views/teq_partition_TT.lib", fast = "build/teq_partition/views/teq_partition_FF.lib" }
 
 # Memories inside the partition, named at both levels
@@ -129,6 +129,53 @@ input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage", "u_tone_port_reset_sync.stage", "u_gram_port_reset_sync.stage", "u_llr_port_reset_sync.stage"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through synchronizers on clk: two stages for the core, and three for each input port's copy, which is released one edge later"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_desc_fifo.u_fabric_reset_sync.stage1"]
+modes = ["func"]
+reason = "fabric reset into the clk half of the descriptor queue, through a reset synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage[1]"]
+modes = ["func"]
+reason = "synchronized core reset into the hclk half of the descriptor queue, through a reset synchronizer on hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_desc_fifo.u_write_pointer_sync.async_in", "u_desc_fifo.read_gray"]
+reason = "descriptor queue write and read pointers, Gray coded, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["done_gray", "u_desc_dispatch.done_count[15]"]
+reason = "completed-descriptor count to the DONE register, Gray coded; its top bit equals the binary count's"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["tone_tlast_error", "gram_tlast_error", "llr_tlast_error", "tone_tag_drop", "gram_tag_drop", "llr_tag_drop"]
+reason = "sticky TLAST mismatch and dropped-beat flags, each held until a core reset, to the STATUS register"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_desc_fifo.entry"]
+to = ["desc"]
+reason = "descriptor words, written in hclk and held until the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "static"
+from = ["u_partition*.eq_data"]
+reason = "the sign bit of each bias term d_k, which is never negative, is a constant output of the partition and has no timing arc in its view"
 
 [power]
 workload = "test=workload"

@@ -5,8 +5,8 @@ design = "designs/teq_partition.json"
 
 [files]
 synth = "build/teq_partition/1_synth.v"
-odb = "build/teq_partition/6_final.odb"
-gds = "build/teq_partition/6_final.gds"
+odb = "build/teq_partition/10_eco.odb"
+gds = "build/teq_partition/10_eco.gds"
 
 [[mode]]
 name = "func"
@@ -31,6 +31,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports and ties scan_out low"
+
+# The bias term d_k lies in [0, 1], so its sign bit is constant
+[[allow]]
+what = "constant_output"
+names = ["eq_data[271]", "eq_data[287]", "eq_data[303]", "eq_data[319]", "eq_data[335]", "eq_data[351]", "eq_data[367]", "eq_data[383]"]
+reason = "the sign bit of each bias term d_k, which the partition never makes negative"
 
 [power]
 workload = "test=workload"

@@ -37,9 +37,36 @@ set block_connects {
 set place_density 0.60
 set tap_distance 25
 
+# Timing repair after placement, on all failing endpoints, within the approved list's SLVT share
+set repair_setup_margin 0
+set repair_tns_percent 100
+set repair_max_utilization 70
+set max_slvt_share 0.25
+
+# Clock tree, LVT buffers. The partitions' clock pins stay on the tree, which counts the insertion delay of
+# their views; the banks are hung on the register tree afterwards.
+set min_clock_layer M4
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_cluster_size 20
+set clock_cluster_diameter 50
+set sram_masters {fakeram7_256x256}
+set sram_clock_pin clk
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_clock_lead 25
+
+set sram_clock_buffer_delay 25
+set sram_clock_wire_delay 0.5
+
+# Hold repair with BUFx2 alone, with the same margin as the partition
+set hold_margin 10
+set hold_excluded_buffers {BUFx3* BUFx4* BUFx5* BUFx6f* BUFx8* BUFx10* BUFx12* BUFx16f* BUFx24* BUFx2_ASAP7_75t_SL}
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7
+set routing_adjustments {M2-M7 0.25}
+set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
 
 # Scan
 set scan_clocks {{clk 128 167} {hclk 168 169}}

@@ -14,6 +14,7 @@ proc load_design {{corners slow}} {
   }
 
   define_corners {*}$corners
+  set ::loaded_corners $corners
   foreach corner $corners {
     foreach lib $::env([string toupper $corner]_LIBS) {
       read_liberty -corner $corner $lib
@@ -299,4 +300,14 @@ proc place_pin_row {names side from to layers} {
 proc save_stage {} {
   write_db $::env(STAGE_OUT)
   puts "flow: wrote $::env(STAGE_OUT)"
+}
+
+# Report hold slack at each loaded corner
+proc report_hold {stage} {
+  foreach corner $::loaded_corners {
+    set wns [sta::worst_slack -corner $corner -min]
+    set tns [sta::total_negative_slack -corner $corner -min]
+    puts [format "flow: %s hold at %s, WNS %.1f ps, TNS %.1f ps" $stage $corner $wns $tns]
+  }
+  report_checks -corner fast -path_delay min -group_path_count 3 -format end
 }

@@ -34,6 +34,25 @@ set repair_tns_percent 100
 set repair_max_utilization 60
 set max_slvt_share 0.25
 
+# Clock tree, LVT buffers, with the SRAMs hung on the register tree afterwards
+set min_clock_layer M4
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_cluster_size 20
+set clock_cluster_diameter 50
+set sram_masters {fakeram_256x128 fakeram7_64x256}
+set sram_clock_pin clk
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_clock_lead 25
+
+set sram_clock_buffer_delay 25
+set sram_clock_wire_delay 0.5
+
+# Hold repair with BUFx2 alone, the approved list's unit-drive buffer, leaving 10 ps for the 4 to 6 ps
+# by which hold inside a block reads worse in flat timing
+set hold_margin 10
+set hold_excluded_buffers {BUFx3* BUFx4* BUFx5* BUFx6f* BUFx8* BUFx10* BUFx12* BUFx16f* BUFx24* BUFx2_ASAP7_75t_SL}
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M6
@@ -41,3 +60,5 @@ set max_routing_layer M6
 # Scan
 set scan_clocks {{clk 0 31}}
 set max_chain_length 500
+set routing_adjustments {M2-M6 0.25}
+set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

@@ -1,0 +1,12 @@
+# Timing view of the partition after its clock tree, at one corner, for the top's placement
+
+source [file join [file dirname [info script]] common.tcl]
+set clock_tree_built 1
+
+# Leave the clock port's driving cell out, as for the final views
+set writing_views 1
+set corner $::env(VIEW_CORNER)
+load_design [list $corner]
+estimate_parasitics -placement
+write_timing_model -library_name [file rootname [file tail $::env(STAGE_OUT)]] -scene $corner $::env(STAGE_OUT)
+puts "flow: wrote $::env(STAGE_OUT) at $corner"

@@ -1,0 +1,54 @@
+# Global routing stage
+
+source [file join [file dirname [info script]] common.tcl]
+set clock_tree_built 1
+load_design {slow fast}
+set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_clock_layer}-${max_routing_layer}
+set_wire_rc -clock -layer M5
+
+# Route with the level's layer adjustments
+foreach {layers adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -congestion_report_file $::env(LEVEL_DIR)/congestion.rpt -congestion_iterations 60 -verbose
+
+# Judge timing on the global routes
+estimate_parasitics -global_routing
+report_setup "global route"
+report_hold "global route"
+
+# Repair on the routed estimates, hold with unit-drive buffers only
+repair_design
+repair_timing -setup -setup_margin $repair_setup_margin -repair_tns $repair_tns_percent -max_iterations 300 \
+  -max_utilization $repair_max_utilization
+set other_buffers [get_lib_cells [lmap name $hold_excluded_buffers {string cat */ $name}]]
+set_dont_use $other_buffers
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+unset_dont_use $other_buffers
+apply_cell_list
+check_slvt_share
+
+# Legalize and reroute what moved
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(LEVEL_DIR)/congestion_repair.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_setup "repaired global route"
+report_hold "repaired global route"
+report_vt_mix "global route"
+report_design_area
+
+# Fill the rows with each flavour's own fill, since the implants differ. ASAP7 has no antenna rules, so
+# there is no antenna repair.
+set fill_masters {}
+foreach cell $filler_cells {
+  foreach flavour {R L SL} {
+    lappend fill_masters [regsub {_R$} $cell _$flavour]
+  }
+}
+filler_placement $fill_masters
+check_placement -verbose
+
+save_stage

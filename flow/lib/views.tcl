@@ -1,0 +1,16 @@
+# Timing view of the routed level at one corner
+
+source [file join [file dirname [info script]] common.tcl]
+set clock_tree_built 1
+
+# Leave the clock port's driving cell out of the SDC, since the view would add it to every arc
+set writing_views 1
+set corner $::env(VIEW_CORNER)
+load_design [list $corner]
+read_spef -corner $corner [file rootname $::env(STAGE_IN)].spef
+
+set lib $::env(STAGE_OUT)
+set name [file rootname [file tail $lib]]
+write_timing_model -library_name $name -scene $corner $lib
+puts "flow: wrote $lib at $corner"
+
