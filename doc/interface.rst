@@ -328,6 +328,9 @@ The top keeps these rules on each partition:
 
 Results leave on ``eq_`` in the order in which the tone beats arrived on ``mean_``.
 
+A beat sampled while ``rst_n`` is low is ignored. The Gram store and the tone staging keep their words
+through a core reset.
+
 Resets
 ------
 

@@ -32,6 +32,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports and ties scan_out low"
 
+# Partition bench: loads offered in reset, stored words kept through it
+[[extra_bench]]
+top = "teq_partition_tb"
+files = ["tb/teq_partition_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reset"]
+
 # The bias term d_k lies in [0, 1], so its sign bit is constant
 [[allow]]
 what = "constant_output"

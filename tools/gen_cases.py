@@ -110,6 +110,36 @@ Runs
      - One 24-tone pass whose a priori LLRs are saturated and the same on every symbol, positive on
        some layers and negative on the others, so that the spread means saturate in tone 0. The
        testbench runs it after ``limits``.
+
+Partition testbench
+-------------------
+
+The folder ``partition_reset`` holds the vectors of ``tb/teq_partition_tb.sv``, which drives
+``teq_partition`` directly. They are written by ``tests/partition/make_cases.py --reset-case`` rather than by
+this script, and ``tests/partition/run.sh`` compares them with that generator. Two eight-tone allocations A
+and B use slots 0 to 7 and one parameter set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Digits
+     - Content
+   * - ``param.hex``
+     - 52
+     - The parameter beat, ``mean_data`` [207:0]
+   * - ``gram.hex``
+     - 64
+     - Four Gram words a tone, A's tones and then B's
+   * - ``tone.hex``
+     - 64
+     - One tone word a tone, in the same order
+   * - ``mean.hex``
+     - 48
+     - The tone beats, ``mean_data`` [191:0]
+   * - ``result.hex``
+     - 96
+     - Expected ``eq_data`` of each tone
 """
 
 

@@ -8,6 +8,12 @@ mkdir -p "$build/bypass"
 echo "writing the cases"
 python3 "$root/tests/partition/make_cases.py" --out "$build/cases"
 
+# Compare the vectors of tb/teq_partition_tb.sv with their generator
+echo "checking tests/cases/partition_reset against its generator"
+python3 "$root/tests/partition/make_cases.py" --reset-case "$build/reset_case"
+diff -r -q "$build/reset_case" "$root/tests/cases/partition_reset" \
+  || { echo "FAIL tests/cases/partition_reset differs from make_cases.py --reset-case"; exit 1; }
+
 # Hold the first pivot back so that a column scaling takes rm straight from the reciprocal unit
 echo "writing a test program that takes the reciprocal bypass"
 python3 "$root/tools/partition_program.py" --hold D0=82 --out "$build/bypass/teq_program.sv" \
