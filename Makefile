@@ -340,7 +340,7 @@ signoff-top: route-top signoff-partition
 	signoff run signoff/cuscus_teq.toml -j $(THREADS) --out build/signoff/cuscus_teq
 
 routed-checks: route-partition route-top
-	$(MAKE) -s scan-sim reset-sim
+	$(MAKE) -s scan-sim reset-sim flat-timing
 	$(call check_floorplan,teq_partition,$(PART)/10_eco.odb)
 	$(call check_floorplan,cuscus_teq,$(TOP)/10_eco.odb)
 	$(PYTHON) tools/cell_report.py --approved $(CELLS)/approved.txt $(PART)/10_eco.v
@@ -349,4 +349,4 @@ routed-checks: route-partition route-top
 signoff: signoff-top routed-checks
 
 # The project's own checks of the routed levels
-include mk/checks.mk
+include mk/checks.mk mk/flat_timing.mk
