@@ -183,6 +183,8 @@ module cuscus_teq_tb;
   int      pace_last_tone = -1;
   int      pace_gram_idle = 0;
   int      pace_tone_lead = 0;
+  int      gram_stop_tone = -1;
+  int      gram_stop_cycles = 0;
   int      fault_stream = STREAM_NONE;
   int      fault_beat = 0;
 
@@ -672,6 +674,13 @@ module cuscus_teq_tb;
     // Starve the partitions of Gram words, or add a random gap
     idle = stream == STREAM_GRAM && pacing(sent[STREAM_GRAM] / 4) ? pace_gram_idle : gap_length();
     if (idle > 0) idle_cycles(stream, idle);
+
+    // Stop the Gram stream once, ahead of its words for one tone
+    if (stream == STREAM_GRAM && sent[STREAM_GRAM] == 4 * gram_stop_tone) begin
+      $display("Gram stream stopped before tone %0d at cycle %0d, tone stream at beat %0d", gram_stop_tone,
+               core_cycle, sent[STREAM_TONE]);
+      idle_cycles(stream, gram_stop_cycles);
+    end
   endtask
 
   // Drop the segments of older generations once the stream has sent up to the cut
@@ -998,6 +1007,12 @@ module cuscus_teq_tb;
       pace_tone_lead = 8;
       $display("Gram stream paced over tones %0d to %0d, tone stream %0d tones ahead", pace_first_tone,
                pace_last_tone, pace_tone_lead);
+
+      // Leave the next tones loaded without their Gram words for longer than a lane takes to start one,
+      // so that the distributor must wait for the Gram words and not only for the tone words. Tone 200
+      // is number 50 of partition 0, which puts bit 5 of every partition's running counts high there.
+      gram_stop_tone = 200;
+      gram_stop_cycles = 600;
     end
 
     load_case(name, passes);

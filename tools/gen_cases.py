@@ -82,7 +82,8 @@ Runs
      - Six 192-tone passes back to back, 256-QAM on every layer, with prior
    * - ``sizes``
      - One pass of each size (12, 24, 36, 48, 72, 96, 108, 144, 192) with mixed modulations. The first
-       three have no prior.
+       three have no prior. The testbench slows the Gram stream over the first 300 tones, with the tone
+       stream up to eight tones ahead, and stops it for 600 cycles before tone 200.
    * - ``mods``
      - Four 48-tone passes with different mixes of modulations across the layers, with prior
    * - ``limits``
