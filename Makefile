@@ -208,12 +208,12 @@ place-partition: $(PART)/5_1_repair_timing.odb
 TOP := $(BUILD)/cuscus_teq
 cuscus_teq_SOURCES ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv) $(wildcard rtl/partition/*.sv)
 cuscus_teq_MACRO_LIBS = $(call MACRO_LIB,fakeram7_256x256)
-# The top is placed on the partition's views after its clock tree, and has its own tree built and is
-# routed on the routed partition's views
+# The top is placed, has its tree built and is routed on the partition's views after its clock tree, so that
+# it can go ahead while the partition routes. Its final timing and its ECO use the routed partition's views.
 cuscus_teq_BLOCK_LIBS_SS = $(PART_EARLY)/teq_partition_SS.lib
 cuscus_teq_BLOCK_LIBS_TT = $(PART_EARLY)/teq_partition_TT.lib
 cuscus_teq_BLOCK_LIBS_FF = $(PART_EARLY)/teq_partition_FF.lib
-TOP_ROUTED_STAGES := $(foreach s,6_clock 7_global_route 8_detail_route 9_final 10_eco,$(TOP)/$(s).odb)
+TOP_ROUTED_STAGES := $(foreach s,9_final 10_eco,$(TOP)/$(s).odb)
 $(TOP_ROUTED_STAGES): private cuscus_teq_BLOCK_LIBS_SS = $(PART_VIEWS)/teq_partition_SS.lib
 $(TOP_ROUTED_STAGES): private cuscus_teq_BLOCK_LIBS_TT = $(PART_VIEWS)/teq_partition_TT.lib
 $(TOP_ROUTED_STAGES): private cuscus_teq_BLOCK_LIBS_FF = $(PART_VIEWS)/teq_partition_FF.lib
@@ -235,10 +235,10 @@ $(TOP)/3_pdn.key: $(TOP)/2_floorplan.key FORCE
 $(TOP)/4_global_place.key: $(TOP)/3_pdn.key FORCE
 $(TOP)/5_detail_place.key: $(TOP)/4_global_place.key FORCE
 $(TOP)/5_1_repair_timing.key: $(TOP)/5_detail_place.key FORCE
-$(TOP)/6_clock.key: $(TOP)/5_1_repair_timing.key $(foreach c,SS TT FF,$(PART_VIEWS)/teq_partition_$(c).lib) FORCE
+$(TOP)/6_clock.key: $(TOP)/5_1_repair_timing.key FORCE
 $(TOP)/7_global_route.key: $(TOP)/6_clock.key FORCE
 $(TOP)/8_detail_route.key: $(TOP)/7_global_route.key FORCE
-$(TOP)/9_final.key: $(TOP)/8_detail_route.key FORCE
+$(TOP)/9_final.key: $(TOP)/8_detail_route.key $(foreach c,SS TT FF,$(PART_VIEWS)/teq_partition_$(c).lib) FORCE
 $(TOP)/10_eco.key: $(TOP)/9_final.key FORCE
 
 # The top's floorplan key also covers the content of the partition's views

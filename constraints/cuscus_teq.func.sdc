@@ -68,7 +68,9 @@ for {set bit 0} {$bit < 170} {incr bit} {
 }
 set_input_delay {*}$core -max 500 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core -max 500 [get_ports $core_scan_out]
+# A chain's last flop sits inside a partition that keeps 891 ps for its own side of the port, so its outputs
+# get 200 ps outside here; the tester reads them only in shift mode, at 100 MHz
+set_output_delay {*}$core -max 200 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$fabric -max 500 [get_ports $fabric_scan_in]
 set_input_delay {*}$fabric -min 0 [get_ports $fabric_scan_in]

@@ -65,7 +65,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.2]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

@@ -40,7 +40,8 @@ set tap_distance 25
 # Timing repair after placement, on all failing endpoints, within the approved list's SLVT share
 set repair_setup_margin 0
 set repair_tns_percent 100
-set repair_max_utilization 70
+# The partitions and banks count as used area and fill most of the core, so the cap is high
+set repair_max_utilization 95
 set max_slvt_share 0.25
 
 # Clock tree, LVT buffers. The partitions' clock pins stay on the tree, which counts the insertion delay of
