@@ -291,14 +291,14 @@ define layout_image
 	@echo "flow: wrote $(2), $$(stat -c %s $(2)) bytes"
 endef
 
-$(IMAGES)/teq_partition_placed.png: $(PART)/5_1_repair_timing.odb
+$(IMAGES)/teq_partition_routed.png: $(PART)/10_eco.odb
 	$(call layout_image,$<,$@,0.06,)
 
 # The M7 reservation's obstructions would cover the top's picture
 $(IMAGES)/cuscus_teq_placed.png: $(TOP)/5_detail_place.odb
 	$(call layout_image,$<,$@,0.1,M7)
 
-images: $(IMAGES)/teq_partition_placed.png $(IMAGES)/cuscus_teq_placed.png
+images: $(IMAGES)/teq_partition_routed.png $(IMAGES)/cuscus_teq_placed.png
 
 # Checks
 

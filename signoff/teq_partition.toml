@@ -2,6 +2,7 @@
 
 include = "signoff/teq_partition.limits.toml"
 design = "designs/teq_partition.json"
+patience = 3
 
 [files]
 synth = "build/teq_partition/1_synth.v"
@@ -44,6 +45,12 @@ plusargs = ["+test=reset"]
 what = "constant_output"
 names = ["eq_data[271]", "eq_data[287]", "eq_data[303]", "eq_data[319]", "eq_data[335]", "eq_data[351]", "eq_data[367]", "eq_data[383]"]
 reason = "the sign bit of each bias term d_k, which the partition never makes negative"
+
+# A parameter beat's bits [223:208] are zero by the interface, and a tone beat's top 32 bits too
+[[allow]]
+what = "unread_input"
+names = ["mean_data[208]", "mean_data[209]", "mean_data[210]", "mean_data[211]", "mean_data[212]", "mean_data[213]", "mean_data[214]", "mean_data[215]", "mean_data[216]", "mean_data[217]", "mean_data[218]", "mean_data[219]", "mean_data[220]", "mean_data[221]", "mean_data[222]", "mean_data[223]"]
+reason = "bits that the mean stream's formats leave zero"
 
 [power]
 workload = "test=workload"

@@ -21,6 +21,21 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "flow: [llength $macro_clocks] SRAM clock pins taken off the tree"
 
+# Take the hardened blocks off the tree too. Balanced against the insertion delay in their views, the
+# registers of the level would sit behind long delay chains, about 730 ps in, where OCV and the corners'
+# spread turn the tree's skew into thousands of hold misses. Each block is fed early instead, from the
+# clock's source through a buffer of its own, so that its registers land near the level's.
+set block_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ni $block_masters} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  lappend block_clocks [list $inst [$iterm getNet]]
+  $iterm disconnect
+}
+puts "flow: [llength $block_clocks] block clock pins taken off the tree"
+
 # Build the register tree with LVT buffers
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
@@ -32,11 +47,20 @@ estimate_parasitics -placement
 # closest to its target, about 25 ps ahead of the registers' mean (R8). The buffer keeps the SRAM's pin
 # and wire off the tree's nets, whose other sinks would be slowed.
 set target [expr {[register_mean_arrival] - $sram_clock_lead}]
-set sram_clock_reach 60
-set sram_clock_delay 60
 foreach entry $macro_clocks {
   lassign $entry inst root
   hang_sram_clock $inst $root $target
+}
+estimate_parasitics -placement
+
+# Feed each block from the clock's source net through a strong buffer beside its pin
+foreach entry $block_clocks {
+  lassign $entry inst root
+  hang_block_clock $inst $root
+}
+if {[llength $block_clocks]} {
+  estimate_parasitics -placement
+  repair_clock_nets
 }
 estimate_parasitics -placement
 

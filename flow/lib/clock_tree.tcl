@@ -106,6 +106,23 @@ proc hang_sram_clock {inst root target} {
   puts [format "flow: %s clocked from %s, whose driver is at %.1f ps, through %s" $name [$best getName] $best_arrival [$buffer getName]]
 }
 
+# Clock a hardened block from the source net of its clock through a buffer beside its clock pin
+proc hang_block_clock {inst root} {
+  set block [ord::get_db_block]
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found px py
+  set name [$inst getName]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_root_buffer] "block_clkbuf_$name"]
+  $buffer setLocation $px [expr {$py - $py % 270}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block "block_clk_$name"]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  [$buffer findITerm A] connect $root
+  $pin connect $output
+  puts "flow: $name clocked from [$root getName] through [$buffer getName]"
+}
+
 # Report each SRAM's clock arrival against the registers' mean at the slow corner
 proc report_sram_clocks {} {
   set mean [register_mean_arrival]

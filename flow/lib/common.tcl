@@ -298,6 +298,8 @@ proc place_pin_row {names side from to layers} {
 }
 
 proc save_stage {} {
+  # Tie the supply pins of the cells added since the grid was built
+  global_connect
   write_db $::env(STAGE_OUT)
   puts "flow: wrote $::env(STAGE_OUT)"
 }

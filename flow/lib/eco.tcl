@@ -66,7 +66,31 @@ dict for {name net} $touched {
 }
 puts "flow: rerouting [dict size $touched] nets"
 global_route -end_incremental
-detailed_route -output_drc $::env(LEVEL_DIR)/eco_drc.rpt -verbose 1
+
+# The router can stop on a pin that has lost its access point next to a new cell, on a net that was not
+# touched. Destroy that net's wires as well and route again.
+for {set attempt 0} {$attempt < 5} {incr attempt} {
+  set route_log ""
+  if {![catch {tee -variable route_log {detailed_route -output_drc $::env(LEVEL_DIR)/eco_drc.rpt -verbose 1}} message]} {
+    break
+  }
+  if {![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+    error $message
+  }
+  set iterm [[ord::get_db_block] findITerm [string map {\\ {}} $pin_name]]
+  if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+    error $message
+  }
+  puts "flow: rerouting [$net getName] as well, for $pin_name"
+  global_route -start_incremental
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+}
+if {$attempt == 5} {
+  utl::error FLW 42 "detailed routing of the ECO still stops on pins without access points"
+}
 puts "flow: detailed route left [detailed_route_num_drvs] violations"
 
 # Fill again, write the level, then extract and time it

@@ -45,8 +45,10 @@ set sram_clock_pin clk
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_clock_lead 25
 
-set sram_clock_buffer_delay 25
-set sram_clock_wire_delay 0.5
+# Feed an SRAM's buffer from a tree net whose driver stands within 60 um, estimating 60 ps through the
+# buffer and its wires
+set sram_clock_reach 60
+set sram_clock_delay 60
 
 # Hold repair with BUFx2 alone, the approved list's unit-drive buffer, leaving 10 ps for the 4 to 6 ps
 # by which hold inside a block reads worse in flat timing
