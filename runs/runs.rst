@@ -1,9 +1,9 @@
 Runs
 ====
 
-Setup slack is at SS with the 5% OCV derates and the locked uncertainty, on placement parasitics with ideal
-clocks. Area is standard cells and macros, and utilization is over the core. Hold, routing overflow and DRC
-need a clock tree and routing, which no run has reached yet.
+Setup slack is at SS with the 5% OCV derates and the locked uncertainty; hold is at SS and FF. Before the
+clock tree the clocks are ideal and the parasitics are placement estimates; after routing they are OpenRCX
+extraction. Area is standard cells and macros, and utilization is over the core.
 
 .. list-table::
    :header-rows: 1
@@ -89,3 +89,57 @@ need a clock tree and routing, which no run has reached yet.
      - not run
      - not run
      - 81.7% of the core with the partitions, 88,445 cells at synthesis
+   * - 2026-12-20-first-full-pass
+     - ``teq_partition``
+     - ``6_clock``
+     - +5.6
+     - 0
+     - +17.8 SS, +7.7 FF
+     - not run
+     - not run
+     - 105,297 cells, 3,317 hold buffers
+   * - 2026-12-20-first-full-pass
+     - ``teq_partition``
+     - ``7_global_route``
+     - -2.4
+     - -4.1
+     - +19.0 SS, +4.9 FF
+     - none on any layer
+     - not run
+     - 105,509 cells
+   * - 2026-12-20-first-full-pass
+     - ``teq_partition``
+     - ``9_final`` (routed, OpenRCX)
+     - +14.4
+     - 0
+     - +4.2 SS, -2.0 FF (TNS -5.7)
+     - none
+     - 0 router violations; LVS passes
+     - 105,509 cells, 49.7% utilization, 657,406 um of wire
+   * - 2026-12-20-first-full-pass
+     - ``cuscus_teq``
+     - ``5_1_repair_timing``
+     - +0.4 (partition's post-tree views)
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 137,108 cells, 120,600 at synthesis
+   * - 2026-12-20-first-full-pass, tree balanced to the partitions' insertion
+     - ``cuscus_teq``
+     - ``6_clock``
+     - -80.1
+     - -631.4
+     - -138.4 SS, -97.5 FF (TNS -111 ns, -124 ns)
+     - not run
+     - not run
+     - 158,387 cells, 19,296 hold buffers
+   * - 2026-12-20-first-full-pass, partitions fed from the source
+     - ``cuscus_teq``
+     - ``6_clock``
+     - -1.1
+     - -2.1
+     - -69.7 SS, -70.7 FF (TNS -17.6 ns, -32.8 ns)
+     - not run
+     - not run
+     - 153,024 cells, 13,950 hold buffers

@@ -6,53 +6,57 @@ a priori LLRs, and returns max-log extrinsic LLRs. It is built for ASAP7 with th
 list at 850 MHz, as a top level `cuscus_teq` with four hardened partitions `teq_partition` and 16 SRAM
 macros. The design is **not signed off**: the table below gives where it stands.
 
-![teq_partition after placement](doc/images/teq_partition_placed.png)
+![teq_partition after routing](doc/images/teq_partition_routed.png)
 
 ![cuscus_teq after placement](doc/images/cuscus_teq_placed.png)
 
+The partition above is routed (M2 to M6, before its timing ECO). The top's picture is from its placement.
+
 ## Targets and results
 
-Setup figures are at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, on placement
-parasitics with ideal clocks: no level has a clock tree or routing yet. Each figure names the run record in
-`runs/` that gave it.
+Setup is at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV and the specification's uncertainty.
+Each figure names the run record in `runs/` that gave it, or the command.
 
 | Target | Specification | Measured | Run | Standing |
 | --- | --- | --- | --- | --- |
-| Core clock, `teq_partition` | 850 MHz, 35 ps setup uncertainty | WNS +11.0 ps, TNS 0 after placement and repair | 2026-12-20-placement | met at placement |
-| Core clock, `cuscus_teq` own paths | 850 MHz | WNS -70.3 ps, TNS -87.3 ps, 2 of 35,529 endpoints failing (`s_llr_tready`, `s_tone_tready`) | 2026-12-20-placement | missed by 10 ps against the -60 ps aim at placement |
-| Paths into the partitions | 850 MHz | not judged: the partition's timing model has no clock tree yet | 2026-12-20-placement | open |
-| Fabric clock | 400 MHz, 75 ps | every `hclk` endpoint met (the top's own endpoints fail only at the two TREADY outputs) | 2026-12-20-placement | met at placement |
-| Hold at FF, 8 ps | no violation | not run (no clock tree) | none | open |
-| Scan chains | at most 500 flops, one clock a chain | partition 32 chains, longest 471; top 40 `clk` chains, longest 440, and 2 `hclk` chains of 137 | 2026-12-20-placement | met at placement |
-| Port budgets | tone and Gram 590 ps, LLRs 650 ps, AHB-Lite 1.0 ns | the SDCs carry them; `signoff --early` passes sdc, constrained and exceptions on the placed partition and top | 2026-12-20-placement | met at placement |
-| Throughput | 32 cycles a tone (back-to-back 192 tones) | 32.00 in the bench's workload run | bench, `FIGURE tone_cycles` | met |
-| Throughput of mixed and small sizes | 32 cycles a tone (R2, R7) | 36.05 for 192/12 and 192/48, 39.17 for 12/72/108 | bench runs `mixed` and `small` | missed |
-| Partition size | 29,000 cells estimated, 58,000 planned | 90,278 cells at synthesis, 100,522 placed | 2026-12-19-first-synthesis | missed, listed |
-| Top size | 18,000 cells estimated, 36,000 planned | 87,488 cells at synthesis | 2026-12-19-first-synthesis | missed, listed |
-| Partition shape and utilization | 3:2, 54% routed | core 238.5 x 159.3 um, 48.4% after placement | 2026-12-20-placement | shape met, utilization open until routing |
+| Core clock, `teq_partition` | 850 MHz, 35 ps setup uncertainty | routed, OpenRCX: setup WNS +14.4 ps, TNS 0 | 2026-12-20-first-full-pass | met in the flow; sign-off figures below |
+| Hold, `teq_partition` | no violation at SS or FF | routed: +4.2 ps at SS, -2.0 ps (TNS -5.7 ps, 8 endpoints) at FF; the ECO that repairs them stopped with DRT-1231 | 2026-12-20-first-full-pass | open |
+| Core clock, `cuscus_teq` | 850 MHz | placed on the partition's post-tree views: +0.4 ps, TNS 0; after its clock tree -67.9 ps before repair | 2026-12-20-first-full-pass | open: the top is not routed |
+| Hold, `cuscus_teq` | no violation at SS or FF | after the second clock tree, before repair: -96.7 ps at SS, -85.1 ps at FF | 2026-12-20-first-full-pass | open |
+| Clock trees | SRAM clocks about 25 ps early (R8), top balanced to the partition (R9) | partition: one Gram SRAM 25.9 ps ahead, the other and the tone staging 115 and 104 ps behind; top: banks within 13 ps of its registers' mean, partitions fed from the clock's source | 2026-12-20-first-full-pass | open |
+| Throughput | 32 cycles a tone (back-to-back 192 tones) | 32.00 | bench run `workload` | met |
+| Throughput of mixed and small sizes | 32 cycles a tone (R2, R7, R18) | 192/48 32.00, second passes A1 B1 A2 B2 32.00, 192/12 32.63, 12/72/108 35.54 | bench runs `mixed`, `twopass`, `small` | 192/12 and small missed, listed |
+| Partition size | 29,000 cells estimated, 58,000 planned | 90,278 at synthesis, 105,509 routed | 2026-12-19-first-synthesis, 2026-12-20-first-full-pass | missed, listed |
+| Top size | 18,000 cells estimated, 36,000 planned | 120,600 at synthesis, 137,108 placed | 2026-12-20-first-full-pass | missed, listed |
+| Partition shape and utilization | 3:2, 54% routed | core 238.5 x 159.3 um, 49.7% routed | `check_floorplan.tcl` on the routed partition | shape met, utilization 4.3 points low |
 | Top shape | 2:1, channels at most 12 um | core 674.5 x 337.5 um, channels 10 um | 2026-12-20-placement | met |
-| M7 reservation | every third track free over the whole outline | 3,536 tracks blocked; no supply wire or via landing on one | 2026-12-20-placement | met at placement |
-| Approved cell list | zero off-list cells, SLVT at most 25% | 0 off-list in the placed partition and the synthesized top (the placed top was not reported); 0% SLVT in both placed levels | 2026-12-20-placement | met at placement, report of the placed top open |
-| Static IR drop | 0.5% partition, 1.5% top | not run | none | open |
-| Signals on M1 to M6 (partition), M7 (top) | routing layers | set in the flow; no routing yet | none | open |
-| DRC, LVS, antennas | clean | not run | none | open |
+| M7 reservation | every third track free over the whole outline | set in the top's grid and checked at placement; the top is not routed | 2026-12-20-placement | met at placement |
+| Approved cell list | zero off-list cells, SLVT at most 25% | routed partition: 0 off-list, SLVT 0.1%; placed top: 1 SLVT cell | `cell_report.py`, flow reports | met |
+| Scan | chains of at most 500 flops, one clock a chain | partition 32 chains, longest 471, all 32 shift in simulation of the routed netlist; top 170 chains in simulation of the placed netlist | `scan_shift.py` | met; six TREADY flops are on no chain (listed) |
+| Reset | no control output unknown after reset | routed partition: 0 unknown; placed top (before the tags): 0 unknown | `reset_sim.py` | met at the partition |
+| Coverage | 90% of lines and branches | 99.39% of lines, 98.72% of branches | `signoff --only coverage` | met |
+| Static IR drop | 0.5% partition, 1.5% top | see the partition's sign-off run | 2026-12-20-first-full-pass | open |
+| DRC, LVS | clean | partition: LVS passes; DRC in the sign-off run | 2026-12-20-first-full-pass | open |
 
 ## Status
 
 The RTL of both levels is complete at full size and passes its self-checking bench bit-exactly against the
-reference model (twelve runs) and the sign-off mutants check (28 of 30 mutants and 16 of 20 control
-mutants caught, with the four survivors explained in `runs/2026-12-20-mutants.rst`). Both levels are
-synthesized on the approved cell list, with scan flops and clock gates in, and placed with their scan
-chains stitched. `signoff run --only lock,design,bench,mutants` passes at both levels, and `signoff run
---early` passes on the placed partition.
+reference model (twelve runs in about 10 s). Since the last record the input streams carry an allocation
+tag (R14), every input TREADY comes straight from a flop at its port, and the soft mapper and demapper run
+at 4 cycles a symbol (R18). The mutants check passes at both levels; the surviving mutants and the
+arguments for each are in the commit history and in `runs/2026-12-20-first-full-pass.rst`.
 
-Open, in the order of the work ahead: clock trees, hold, routing, GDS and the whole sign-off run of each
-level; the partition's timing views after its clock tree, which the top's paths into the partitions need;
-the throughput of mixed and small sizes, which the soft mapper and demapper limit at 16 cycles a symbol;
-the size, which is about three times the plan's estimate at both levels (the open items in
-`signoff/pending`); the precision of a layer at the v_min floor at high SINR (R13 in `doc/design_review.rst`);
-and the partition pins, which are on M4 alone where the plan asks for M4 and M6, because the kit's M4 and
-M6 tracks do not both stay on grid in the mirrored copies.
+`teq_partition` has been taken to GDS: clock tree, global and detailed routing with no violation, OpenRCX
+extraction, its abstract and timing views, and a whole `signoff run`, on the routed database before its
+ECO. `cuscus_teq` is placed and has its clock tree; it is not routed. No RTL freeze is declared: the fix of
+R13 and R16 (the precision of a layer at the v_min floor) is ready on the branch `r13-pivot-width` and
+changes the partition's RTL, so the partition will be laid out again with it.
+
+Open, in the order of the work ahead: the top's hold after its clock tree and its routing; the partition's
+ECO (rerouting stopped on a pin that lost its access point; the retry is written but not yet run); the SRAM
+clock lead (R8); the partition's utilization (49.7% against 54%, so the floorplan's growth allowance comes
+down from 1.24 to about 1.14); R13 and R16 in the layout; the size at both levels; the throughput of
+192/12 and small sizes; and the items of `signoff/pending`.
 
 ## Test command
 
@@ -60,11 +64,20 @@ M6 tracks do not both stay on grid in the mirrored copies.
 make test
 ```
 
-`make test` runs what CI runs (`.ci/run` installs pytest and calls it): the model's tests, the check of
-the committed bench vectors, the unit benches, the top-level bench, `signoff run --only
-lock,design,bench,mutants` at both levels, the partition's flow through global placement with its fault
-cases, `signoff run --early` on the placed partition and on the top's synthesized netlist, and the
-floorplan and scan target check. It ends with a line `N passed, N failed`.
+`make test` runs what CI runs (`.ci/run` installs pytest and calls it): the model's tests, the check of the
+committed bench vectors, the unit benches, the top-level bench, `signoff run --only
+lock,design,bench,mutants` at both levels, the partition's flow through placement with its fault cases and
+the floorplan and scan target check, the fault cases of the scan shift and reset simulations on the placed
+partition, and `signoff run --early` on the placed partition and on the top's synthesized netlist. It ends
+with a line `N passed, N failed`.
+
+`make signoff` builds both levels to GDS and their views, runs `signoff run` whole on the partition and then
+on the top, and runs the project's own checks: the scan shift and four-state reset simulations
+(`tools/scan_shift.py`, `tools/reset_sim.py`), flat timing across the hierarchy (`tools/flat_timing.sh`),
+the floorplan, utilization, M7 and scan targets (`tools/check_floorplan.tcl`) and the cell-list report with
+its Vt mix (`tools/cell_report.py`). Each own check fails when it cannot run, and each has a fault case that
+it is seen to fail on (`tests/cases/`). This session ran the partition's part of it; the top is not routed
+yet, so the top's sign-off run and the flat timing have not run.
 
 ## Tools
 
@@ -81,11 +94,12 @@ The project needs these installed tools, and builds with them from its own check
 | Folder | Contents |
 | --- | --- |
 | `rtl/` | SystemVerilog: `partition/`, `top/`, `common/` (clock gate and synchronizer wrappers), `macros/` (plain-overwrite SRAM models for simulation) |
-| `tb/` | the self-checking top-level bench and its runner |
+| `tb/` | the self-checking top-level bench and its runner, and the partition's reset bench |
 | `model/` | the bit-accurate model and the floating-point per-layer filter, with their tests |
-| `tests/` | unit benches, generated bench vectors (`tests/cases/`) and the flow's fault cases |
+| `tests/` | unit benches, generated bench vectors (`tests/cases/`) and the fault cases of the flow and the own checks |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | the Tcl flow library (`flow/lib/`) and the setup and floorplan of each level, driven by the `Makefile` |
+| `mk/` | make targets of the own checks of the routed levels |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
