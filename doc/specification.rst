@@ -769,12 +769,19 @@ Each rail's bumps stand 40 um apart on a square grid, and the two rails are offs
 pads sit at the crossings of each rail's M8 and M9 straps, VSS from (18.36, 10.36) um and VDD from
 (38.36, 30.36) um in die coordinates, 153 VSS and 128 VDD pads in all.
 
+The top's analysis must carry the partitions' current. Each partition counts with its own power, SRAMs
+included, from the partition's sign-off run on its workload, drawn at its M6 straps, so the top's run needs
+that run and cannot pass without it.
+
 Clock trees
 ~~~~~~~~~~~
 
 The partition builds its ``clk`` tree itself. The top's tree feeds the spine registers, the four banks and the
 four partition clock pins. It is balanced to the routed partition's measured insertion delay at both the SS
-and the FF corner. The partition's timing views are written one corner a session from an SDC without a
+and the FF corner. The partitions' clock pins do not wait behind the top's tree: each is fed from the clock's
+source through a buffer of its own, so that it leads the top's registers by about the partition's insertion
+delay. Delaying the top's registers to match the partitions instead would put them some 730 ps in, behind
+delay chains, where OCV and the corners' spread break hold. The partition's timing views are written one corner a session from an SDC without a
 driving cell on the clock, because a driving cell adds about 25 ps to each arc and would hide hold
 violations at the top. The ``hclk`` tree stays in the north end of the spine. Clock gates are the kit's ICG
 cells behind ``teq_icg``, and each synchronizer is a wrapper of plain flip-flops.
