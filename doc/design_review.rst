@@ -136,7 +136,8 @@ reading of the plan and the requirements.
        d then comes out as 0.111 where the per-layer filter gives 0.500.
      - high
      - The same change as R13, not yet in the layout.
-     - The model's test ``test_floored_layer_beside_strong_layer``, on the branch with the fix.
+     - The model's test ``test_floored_layer_beside_strong_layer``, an expected failure on this RTL and
+       passing on the branch with the fix.
    * - R17
      - The top's IR drop must carry the current that its M8 and M9 mesh feeds into the partitions, which
        hold most of the cells and 44 mW of SRAM. A top analysis that sees the partitions as macros without

@@ -262,3 +262,60 @@ def test_zero_over_zero_without_floor():
     print(f"  fixed d_1 at v = 0: {d_fixed[0]:.4f}, at v = 2^-8: {d_fixed[4]:.4f}")
     assert d_fixed[0] < 0.5
     assert abs(d_fixed[4] - d_layer[0]) < 0.02
+
+
+# R16: the floored layer's share of the diagonal rounds away in the 12-bit matrix, so d_1 comes out near
+# 0.11; the fix widens the pivot path and is not in this RTL yet
+@pytest.mark.xfail(strict=True, reason="R16: a floored layer's part of the diagonal rounds away in Q(12,9)")
+def test_floored_layer_beside_strong_layer():
+    print("partition: a floored layer 20 dB below its neighbour at 0 dB SNR")
+    rng = np.random.default_rng(13)
+    tones = 16
+
+    # Layer 0 at 2000 LSB and v = 1, layer 1 at 20 LSB and v = 2^-8, the rest at 512 LSB
+    diagonal = np.array([2000, 20] + [512] * 6) / 512
+    gram = np.zeros((tones, 8, 8), dtype=complex)
+    for m in range(tones):
+        noise = 0.01 * (rng.standard_normal((8, 8)) + 1j * rng.standard_normal((8, 8)))
+        coupling = np.triu(noise, 1) * np.sqrt(np.outer(diagonal, diagonal))
+        gram[m] = np.diag(diagonal) + coupling + coupling.conj().T
+    fields = gram_fields(gram)
+    v = np.array([1024, 4] + [1024] * 6)
+    w = np.floor(np.sqrt(1024 * v)).astype(np.int64)
+    s2 = 20 << 7
+
+    # Send QPSK through the channel, with the mean of layer 1 known
+    symbols = ((1 - 2 * rng.integers(0, 2, (tones, 8))) + 1j * (1 - 2 * rng.integers(0, 2, (tones, 8))))
+    symbols = symbols / np.sqrt(2)
+    noise = np.array([np.linalg.cholesky(gram[m]) @ (rng.standard_normal(8) + 1j * rng.standard_normal(8))
+                      for m in range(tones)]) * np.sqrt(s2 / 65536 / 2)
+    z = np.einsum("tkj,tj->tk", gram, symbols) + noise
+    means = np.zeros((tones, 8), dtype=complex)
+    means[:, 1] = symbols[:, 1]
+    inputs = {
+        "fields": fields,
+        "z": np.stack([quantize(z.real, 9, 16), quantize(z.imag, 9, 16)], -1),
+        "x": np.stack([quantize(means.real, 10, 12), quantize(means.imag, 10, 12)], -1),
+        "v": v, "w": w, "s2": s2,
+    }
+    out = run_fixed(inputs)
+
+    # Compare with the per-layer filter on the quantized inputs
+    gram_q, z_q, x_q, _, s2_q = fixed_to_float(inputs)
+    xhat = np.zeros((tones, 8), dtype=complex)
+    d_float = np.zeros((tones, 8))
+    for m in range(tones):
+        xhat[m], d_float[m] = per_layer_filter(gram_q[m], z_q[m], x_q[m], v / 1024, s2_q)
+    d = out["d"] / 16384
+    xt = (out["xt"][..., 0] + 1j * out["xt"][..., 1]) / 4096
+    print(f"  d_1 fixed {d[:, 1].min():.4f} to {d[:, 1].max():.4f}, float {d_float[:, 1].mean():.4f}")
+    print(f"  max |d error| over all layers {np.abs(d - d_float).max():.4f}")
+    assert np.all(np.abs(d_float[:, 1] - 0.5) < 0.01)
+    assert np.abs(d - d_float).max() < 0.02
+
+    # Hold x~ of the floored layer to the chain's tolerance, as a fraction of the filter's noise rms
+    # d (1 - d). Its weighted residual w_1 r_1 keeps only a few LSB of Q(12,9) while g is 0.
+    noise_rms = np.sqrt(np.mean(d_float[:, 1] * (1 - d_float[:, 1])))
+    xt_error = np.sqrt(np.mean(np.abs(xt[:, 1] - xhat[:, 1]) ** 2)) / noise_rms
+    print(f"  x~_1 error {xt_error:.2f} of the noise rms")
+    assert xt_error <= 0.6
