@@ -93,7 +93,51 @@ tree takes the partitions' clock pins off the tree as well and feeds each from t
 through a BUFx16f beside its pin, so that the top's own tree keeps its natural depth and the partitions'
 registers land near the top's.
 
-Sign-off and own checks
------------------------
+The second tree put the top's registers at 481.6 ps mean at SS and the partitions' clock pins at 85.6 ps.
+Setup repaired to -1.1 ps and hold improved to -69.7 ps at SS and -70.7 ps at FF (TNS -17.6 and -32.8 ns),
+with 13,950 BUFx2 added before repair stopped at its buffer limit. The worst hold paths are scan hops into SI
+pins (``u_softmap.beat_data[51]``, ``u_llr_buffer.entry[1][20]``) between branches of the top's own tree
+about 70 ps apart. The chains are stitched by location after placement, before the tree exists, so a hop can
+join two branches. The next steps are to stitch again by clock branch after the tree, and to balance the
+gated branches of the top's tree more closely. The top was in global routing, still removing overflow after
+twelve extra passes, when the session's runs were stopped; it is not routed.
 
-The sections below are filled from the runs of this session.
+Sign-off of the partition
+-------------------------
+
+``signoff run`` ran whole on the partition's routed database before its ECO (``9_final``), since the ECO
+stopped: its reroute of 82 nets hit ``DRT-1231`` (a pin without an access point, on a net it had not
+touched) five minutes in. The configuration pointed at that database and its GDS; otherwise it is the one
+committed. Checks that had finished when this record was written:
+
+.. code-block:: text
+
+   PASS  lock, design, crossings, equiv, lvs, bench, coverage, macros, parasitics, corners, power, placement
+   OPEN  size         1 of 2 items passed
+   FAIL  structure    16 unread inputs not listed: mean_data[208] ... (now listed)
+   FAIL  grid         336522 supply pins are on no net of their kind (global_connect ...)
+   FAIL  electrical   slew/func/SS: 13590 pins over; worst scan_enable_buffer_171/A 4.983 ns (at most 0.32)
+   FAIL  slack        hold/func/FF: -0.002078 ns, scan_in[14] to g_lane[2].u_lane.base_im_q[29]$_DFF_P_/SI;
+                      5 of 30658 endpoints miss
+   ERROR ir           the current of input13551 ... cannot be counted, since their supply pins are on no
+                      supply net
+
+Setup passed in both modes at every corner. The routing, drc, rtl, gatesim, mutants, clocks, sdc,
+constrained and exceptions checks had not finished when the session's runs were stopped (about an hour in,
+with the router's checker on its third tile). The misses by class:
+
+- Flow: cells added after the power grid (port, repair, clock and hold buffers, fill) were never tied to
+  the supply nets, which fails grid and stops ir. Every stage now runs ``global_connect`` before it saves.
+- Flow: the scan enable is fanned out by 16 buffers before placement, and the flow never repairs that net
+  because case analysis holds it constant, so its buffers see slews of about 5 ns. It needs a repaired tree
+  with the case analysis lifted for that step.
+- Timing: five hold misses of at most 2.1 ps at FF on scan inputs, which the ECO was to repair.
+- Configuration: the mean stream's zero bits were not listed as unread inputs; they are now.
+
+The own checks ran on the same routed netlist: the scan shift simulation shifts all 32 chains after exactly
+their lengths (215 s), the four-state reset simulation finds no unknown control output or valid flop (43 s),
+the cell-list report finds 0 off-list instances and 57 SLVT cells (0.1%), and the floorplan and scan target
+check passes everything but utilization, 49.7% against 54% within two points.
+
+Not run this session: the top's routing, its sign-off run, the flat timing across the hierarchy (it needs the
+routed top), the partition's views from an ECO'd database, and ``make signoff`` from a clean checkout.

@@ -19,10 +19,10 @@ Each figure names the run record in `runs/` that gave it, or the command.
 
 | Target | Specification | Measured | Run | Standing |
 | --- | --- | --- | --- | --- |
-| Core clock, `teq_partition` | 850 MHz, 35 ps setup uncertainty | routed, OpenRCX: setup WNS +14.4 ps, TNS 0 | 2026-12-20-first-full-pass | met in the flow; sign-off figures below |
-| Hold, `teq_partition` | no violation at SS or FF | routed: +4.2 ps at SS, -2.0 ps (TNS -5.7 ps, 8 endpoints) at FF; the ECO that repairs them stopped with DRT-1231 | 2026-12-20-first-full-pass | open |
-| Core clock, `cuscus_teq` | 850 MHz | placed on the partition's post-tree views: +0.4 ps, TNS 0; after its clock tree -67.9 ps before repair | 2026-12-20-first-full-pass | open: the top is not routed |
-| Hold, `cuscus_teq` | no violation at SS or FF | after the second clock tree, before repair: -96.7 ps at SS, -85.1 ps at FF | 2026-12-20-first-full-pass | open |
+| Core clock, `teq_partition` | 850 MHz, 35 ps setup uncertainty | routed, OpenRCX: setup WNS +14.4 ps, TNS 0; sign-off: setup passes in both modes at every corner | 2026-12-20-first-full-pass | met |
+| Hold, `teq_partition` | no violation at SS or FF | sign-off: 1 endpoint at SS (-1.06 ps) and 5 at FF (-2.08 ps), scan inputs to SI pins; the ECO that repairs them stopped with DRT-1231 | 2026-12-20-first-full-pass | open |
+| Core clock, `cuscus_teq` | 850 MHz | placed on the partition's post-tree views: +0.4 ps, TNS 0; after its clock tree and repair -1.1 ps | 2026-12-20-first-full-pass | open: the top is not routed |
+| Hold, `cuscus_teq` | no violation at SS or FF | after the second clock tree and 13,950 hold buffers: -69.7 ps at SS, -70.7 ps at FF (TNS -17.6 and -32.8 ns) | 2026-12-20-first-full-pass | open |
 | Clock trees | SRAM clocks about 25 ps early (R8), top balanced to the partition (R9) | partition: one Gram SRAM 25.9 ps ahead, the other and the tone staging 115 and 104 ps behind; top: banks within 13 ps of its registers' mean, partitions fed from the clock's source | 2026-12-20-first-full-pass | open |
 | Throughput | 32 cycles a tone (back-to-back 192 tones) | 32.00 | bench run `workload` | met |
 | Throughput of mixed and small sizes | 32 cycles a tone (R2, R7, R18) | 192/48 32.00, second passes A1 B1 A2 B2 32.00, 192/12 32.63, 12/72/108 35.54 | bench runs `mixed`, `twopass`, `small` | 192/12 and small missed, listed |
@@ -35,8 +35,8 @@ Each figure names the run record in `runs/` that gave it, or the command.
 | Scan | chains of at most 500 flops, one clock a chain | partition 32 chains, longest 471, all 32 shift in simulation of the routed netlist; top 170 chains in simulation of the placed netlist | `scan_shift.py` | met; six TREADY flops are on no chain (listed) |
 | Reset | no control output unknown after reset | routed partition: 0 unknown; placed top (before the tags): 0 unknown | `reset_sim.py` | met at the partition |
 | Coverage | 90% of lines and branches | 99.39% of lines, 98.72% of branches | `signoff --only coverage` | met |
-| Static IR drop | 0.5% partition, 1.5% top | see the partition's sign-off run | 2026-12-20-first-full-pass | open |
-| DRC, LVS | clean | partition: LVS passes; DRC in the sign-off run | 2026-12-20-first-full-pass | open |
+| Static IR drop | 0.5% partition, 1.5% top | partition: could not run, since cells added after the grid had their supply pins on no net (fixed in the flow, not rerun); top: not run | 2026-12-20-first-full-pass | open |
+| DRC, LVS, electrical | clean | partition: LVS passes and the router leaves no violation; the kit's DRC deck had not finished when the run was stopped; the scan enable's buffers see 4.98 ns of slew (13,590 pins over) | 2026-12-20-first-full-pass | open |
 
 ## Status
 
@@ -47,8 +47,10 @@ at 4 cycles a symbol (R18). The mutants check passes at both levels; the survivi
 arguments for each are in the commit history and in `runs/2026-12-20-first-full-pass.rst`.
 
 `teq_partition` has been taken to GDS: clock tree, global and detailed routing with no violation, OpenRCX
-extraction, its abstract and timing views, and a whole `signoff run`, on the routed database before its
-ECO. `cuscus_teq` is placed and has its clock tree; it is not routed. No RTL freeze is declared: the fix of
+extraction, its abstract, and `signoff run` on the whole configuration, on the routed database before its
+ECO. Of that run, lock, design, bench, coverage, equiv, crossings, placement, macros, parasitics, corners,
+power and LVS passed; grid, structure, electrical and slack failed and ir could not run, each listed in
+`signoff/pending` with its figure; the rest had not finished when the session's runs were stopped. `cuscus_teq` is placed and has its clock tree; it is not routed. No RTL freeze is declared: the fix of
 R13 and R16 (the precision of a layer at the v_min floor) is ready on the branch `r13-pivot-width` and
 changes the partition's RTL, so the partition will be laid out again with it.
 
