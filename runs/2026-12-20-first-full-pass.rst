@@ -112,7 +112,8 @@ committed. Checks that had finished when this record was written:
 
 .. code-block:: text
 
-   PASS  lock, design, crossings, equiv, lvs, bench, coverage, macros, parasitics, corners, power, placement
+   PASS  lock, design, crossings, equiv, lvs, bench, coverage, macros, parasitics, corners, power, placement,
+         exceptions, constrained, clocks, sdc
    OPEN  size         1 of 2 items passed
    FAIL  structure    16 unread inputs not listed: mean_data[208] ... (now listed)
    FAIL  grid         336522 supply pins are on no net of their kind (global_connect ...)
@@ -122,9 +123,9 @@ committed. Checks that had finished when this record was written:
    ERROR ir           the current of input13551 ... cannot be counted, since their supply pins are on no
                       supply net
 
-Setup passed in both modes at every corner. The routing, drc, rtl, gatesim, mutants, clocks, sdc,
-constrained and exceptions checks had not finished when the session's runs were stopped (about an hour in,
-with the router's checker on its third tile). The misses by class:
+Setup passed in both modes at every corner. The routing, drc, rtl, gatesim and mutants checks had not
+finished when the session's runs were stopped (about an hour in, with the router's checker on its third
+tile). The misses by class:
 
 - Flow: cells added after the power grid (port, repair, clock and hold buffers, fill) were never tied to
   the supply nets, which fails grid and stops ir. Every stage now runs ``global_connect`` before it saves.

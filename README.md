@@ -49,8 +49,9 @@ arguments for each are in the commit history and in `runs/2026-12-20-first-full-
 `teq_partition` has been taken to GDS: clock tree, global and detailed routing with no violation, OpenRCX
 extraction, its abstract, and `signoff run` on the whole configuration, on the routed database before its
 ECO. Of that run, lock, design, bench, coverage, equiv, crossings, placement, macros, parasitics, corners,
-power and LVS passed; grid, structure, electrical and slack failed and ir could not run, each listed in
-`signoff/pending` with its figure; the rest had not finished when the session's runs were stopped. `cuscus_teq` is placed and has its clock tree; it is not routed. No RTL freeze is declared: the fix of
+power, LVS, clocks, sdc, constrained and exceptions passed; grid, structure, electrical and slack failed
+and ir could not run, each listed in `signoff/pending` with its figure; routing, drc, rtl, gatesim and
+mutants had not finished when the session's runs were stopped. `cuscus_teq` is placed and has its clock tree; it is not routed. No RTL freeze is declared: the fix of
 R13 and R16 (the precision of a layer at the v_min floor) is ready on the branch `r13-pivot-width` and
 changes the partition's RTL, so the partition will be laid out again with it.
 
