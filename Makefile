@@ -107,7 +107,7 @@ $(PART)/1_synth.v: $(PART)/1_synth.key
 4_global_place_SCRIPTS := flow/lib/global_place.tcl flow/lib/scan.tcl
 5_detail_place_SCRIPTS := flow/lib/detail_place.tcl
 5_1_repair_timing_SCRIPTS := flow/lib/repair_timing.tcl
-6_clock_SCRIPTS := flow/lib/clock.tcl flow/lib/clock_tree.tcl
+6_clock_SCRIPTS := flow/lib/clock.tcl flow/lib/clock_tree.tcl flow/lib/scan.tcl
 7_global_route_SCRIPTS := flow/lib/global_route.tcl
 8_detail_route_SCRIPTS := flow/lib/detail_route.tcl
 9_final_SCRIPTS := flow/lib/final.tcl
@@ -157,9 +157,9 @@ $(PART_VIEWS)/teq_partition_%.lib: $(PART)/10_eco.odb
 	$(MAKE) -s stage LEVEL=teq_partition SCRIPT=flow/lib/views.tcl IN=$< OUT=$@ SDC_FILE=constraints/teq_partition.func.sdc \
 	  VIEW_CORNER=$(patsubst $*:%,%,$(filter $*:%,$(VIEW_CORNERS)))
 
-# The abstract, with every layer up to M6 obstructed, is the same before and after routing, so that the top
-# can be placed while the partition routes
-$(PART_VIEWS)/teq_partition.lef: $(PART)/7_global_route.odb flow/lib/abstract.tcl
+# The abstract, with every layer up to M6 obstructed, is the same from the power grid on, since the pins and
+# grid pins are placed by then, so that the top can be placed while the partition is built
+$(PART_VIEWS)/teq_partition.lef: $(PART)/3_pdn.odb flow/lib/abstract.tcl
 	@mkdir -p $(dir $@)
 	$(MAKE) -s stage LEVEL=teq_partition SCRIPT=flow/lib/abstract.tcl IN=$< OUT=$@ SDC_FILE=constraints/teq_partition.func.sdc
 

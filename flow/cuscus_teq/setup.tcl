@@ -56,13 +56,16 @@ set sram_clock_pin clk
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_clock_lead 25
 
-# Feed an SRAM's buffer from a tree net whose driver stands within 60 um, estimating 60 ps through the
-# buffer and its wires
-set sram_clock_reach 60
+# Feed an SRAM's buffer from a tree net whose driver stands within 150 um, first estimating 60 ps through
+# the buffer and its wires, then measuring it, for up to three rounds or until within 10 ps of the target
+set sram_clock_reach 150
 set sram_clock_delay 60
+set sram_clock_rounds 3
+set sram_clock_tolerance 10
 
 # Hold repair with BUFx2 alone, with the same margin as the partition
 set hold_margin 10
+set hold_max_buffer_percent 40
 set hold_excluded_buffers {BUFx3* BUFx4* BUFx5* BUFx6f* BUFx8* BUFx10* BUFx12* BUFx16f* BUFx24* BUFx2_ASAP7_75t_SL}
 
 # Routing
@@ -74,3 +77,6 @@ set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R D
 # Scan
 set scan_clocks {{clk 128 167} {hclk 168 169}}
 set max_chain_length 500
+
+# Stitch the chains again after the clock tree, in buckets of 15 ps of clock arrival, latest first
+set scan_restitch_bucket 15

@@ -1,4 +1,4 @@
-# Abstract of the partition for the top, from its routed-to-be database
+# Abstract of the partition for the top, from its power grid on
 
 source [file join [file dirname [info script]] common.tcl]
 read_lef $::env(TECH_LEF)

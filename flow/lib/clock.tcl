@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_lib clock_tree.tcl]
+source [file join $flow_lib scan.tcl]
 load_design {slow fast}
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_clock_layer}-${max_routing_layer}
 
@@ -47,11 +48,7 @@ estimate_parasitics -placement
 # closest to its target, about 25 ps ahead of the registers' mean (R8). The buffer keeps the SRAM's pin
 # and wire off the tree's nets, whose other sinks would be slowed.
 set target [expr {[register_mean_arrival] - $sram_clock_lead}]
-foreach entry $macro_clocks {
-  lassign $entry inst root
-  hang_sram_clock $inst $root $target
-}
-estimate_parasitics -placement
+hang_sram_clocks $macro_clocks $target
 
 # Feed each block from the clock's source net through a strong buffer beside its pin
 foreach entry $block_clocks {
@@ -72,6 +69,12 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 estimate_parasitics -placement
 report_sram_clocks
+
+# Stitch the chains again by clock arrival, where the level asks for it
+if {[info exists scan_restitch_bucket]} {
+  restitch_scan_chains $scan_restitch_bucket
+  estimate_parasitics -placement
+}
 report_clock_skew -setup
 report_clock_skew -hold
 report_setup "clock tree"
@@ -88,7 +91,7 @@ check_slvt_share
 # OpenSTA passes no clock through a clock gate whose test enable is held high.
 set other_buffers [get_lib_cells [lmap name $hold_excluded_buffers {string cat */ $name}]]
 set_dont_use $other_buffers
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization -max_buffer_percent $hold_max_buffer_percent
 unset_dont_use $other_buffers
 apply_cell_list
 

@@ -65,16 +65,12 @@ proc tree_nets {root} {
   return $found
 }
 
-# Clock an SRAM through a buffer of its own beside its pin, fed from the tree net whose driver stands near
-# the SRAM and clocks it closest to its target. The estimate is the driver's arrival plus a fixed delay
-# through the buffer and its wires. Only nearby drivers are taken, so that the tree keeps its own timing.
-proc hang_sram_clock {inst root target} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set pin [$inst findITerm $::sram_clock_pin]
-  lassign [$pin getAvgXY] found px py
-  set name [$inst getName]
-
+# Pick the tree net whose driver stands near the SRAM and clocks it closest to its target, estimating the
+# delay from the driver's output to the SRAM's pin. Only nearby drivers are taken, so that the tree keeps its
+# own timing.
+proc nearest_sram_feed {inst root target delay} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[$inst findITerm $::sram_clock_pin] getAvgXY] found px py
   set best ""
   set best_error 1e9
   foreach entry [tree_nets $root] {
@@ -84,26 +80,71 @@ proc hang_sram_clock {inst root target} {
       continue
     }
     set arrival [clock_arrival_at "[$driver getName]/Y"]
-    set error [expr {abs($arrival + $::sram_clock_delay - $target)}]
+    set error [expr {abs($arrival + $delay - $target)}]
     if {$error < $best_error} {
-      set best $net
+      set best [list $net $arrival]
       set best_error $error
-      set best_arrival $arrival
     }
   }
   if {$best eq ""} {
-    utl::error FLW 41 "no clock tree net within $::sram_clock_reach um of $name"
+    utl::error FLW 41 "no clock tree net within $::sram_clock_reach um of [$inst getName]"
+  }
+  return $best
+}
+
+# Clock each SRAM through a buffer of its own beside its pin, fed from a nearby tree net. The first pick
+# estimates the delay through the buffer and its wires; each later round measures it per SRAM, since a leaf
+# net near a macro edge carries longer wires than the estimate, and picks again until every SRAM is within
+# the tolerance or the rounds run out.
+proc hang_sram_clocks {macro_clocks target} {
+  set block [ord::get_db_block]
+  set buffers {}
+  set delays {}
+  foreach entry $macro_clocks {
+    lassign $entry inst root
+    set name [string map {. _} [$inst getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::sram_clock_buffer] "sram_clkbuf_$name"]
+    lassign [[$inst findITerm $::sram_clock_pin] getAvgXY] found px py
+    $buffer setLocation $px [expr {$py - $py % 270}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "sram_clk_$name"]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    [$inst findITerm $::sram_clock_pin] connect $output
+    dict set buffers $inst $buffer
+    dict set delays $inst $::sram_clock_delay
   }
 
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::sram_clock_buffer] "sram_clkbuf_[string map {. _} $name]"]
-  $buffer setLocation $px [expr {$py - $py % 270}]
-  $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block "sram_clk_[string map {. _} $name]"]
-  $output setSigType CLOCK
-  [$buffer findITerm Y] connect $output
-  [$buffer findITerm A] connect $best
-  $pin connect $output
-  puts [format "flow: %s clocked from %s, whose driver is at %.1f ps, through %s" $name [$best getName] $best_arrival [$buffer getName]]
+  for {set round 1} {$round <= $::sram_clock_rounds} {incr round} {
+    set feeds {}
+    foreach entry $macro_clocks {
+      lassign $entry inst root
+      lassign [nearest_sram_feed $inst $root $target [dict get $delays $inst]] net arrival
+      set input [[dict get $buffers $inst] findITerm A]
+      if {[$input getNet] ne $net} {
+        if {[$input getNet] ne "NULL"} {
+          $input disconnect
+        }
+        $input connect $net
+      }
+      dict set feeds $inst [list $net $arrival]
+    }
+    estimate_parasitics -placement
+
+    set worst 0.0
+    foreach entry $macro_clocks {
+      set inst [lindex $entry 0]
+      lassign [dict get $feeds $inst] net driver_arrival
+      set arrival [clock_arrival_at "[$inst getName]/$::sram_clock_pin"]
+      set worst [expr {max($worst, abs($arrival - $target))}]
+      dict set delays $inst [expr {$arrival - $driver_arrival}]
+      puts [format "flow: round %d, %s fed from %s (driver at %.1f ps), clock at %.1f ps against %.1f ps" \
+        $round [$inst getName] [$net getName] $driver_arrival $arrival $target]
+    }
+    if {$worst <= $::sram_clock_tolerance} {
+      break
+    }
+  }
 }
 
 # Clock a hardened block from the source net of its clock through a buffer beside its clock pin

@@ -22,6 +22,12 @@ check_constrained $::env(SDC)
 buffer_ports
 estimate_parasitics -placement
 repair_design
+
+# Repair the scan enable's net from its port to the tile buffers as well. The functional mode holds the
+# port by case analysis, and repair skips a constant net, which left 5 ns slews on the tile buffers.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 report_setup "global placement"
 

@@ -7,10 +7,9 @@ set core_aspect 1.5
 set utilization 0.54
 set core_margin 2.16
 
-# Grow the synthesized cell area, scan flops included, by 24% before sizing the core: the clock tree,
-# hold buffers at the SRAM inputs and on scan paths (3,000 to 5,000 cells) and repair, at the top of
-# the 8 to 24% seen from a scan netlist to routing on this kit
-set growth 1.24
+# Grow the synthesized cell area, scan flops included, by 14% before sizing the core, for the clock tree,
+# hold buffers and repair. With 24% the routed partition came out at 49.7% against 54%.
+set growth 1.14
 set macro_halo 2.0
 set macro_channel 12.0
 set macro_orients {MY}
@@ -45,14 +44,17 @@ set sram_clock_pin clk
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_clock_lead 25
 
-# Feed an SRAM's buffer from a tree net whose driver stands within 60 um, estimating 60 ps through the
-# buffer and its wires
-set sram_clock_reach 60
+# Feed an SRAM's buffer from a tree net whose driver stands within 150 um, first estimating 60 ps through
+# the buffer and its wires, then measuring it, for up to three rounds or until within 10 ps of the target
+set sram_clock_reach 150
 set sram_clock_delay 60
+set sram_clock_rounds 3
+set sram_clock_tolerance 10
 
 # Hold repair with BUFx2 alone, the approved list's unit-drive buffer, leaving 10 ps for the 4 to 6 ps
 # by which hold inside a block reads worse in flat timing
 set hold_margin 10
+set hold_max_buffer_percent 20
 set hold_excluded_buffers {BUFx3* BUFx4* BUFx5* BUFx6f* BUFx8* BUFx10* BUFx12* BUFx16f* BUFx24* BUFx2_ASAP7_75t_SL}
 
 # Routing
