@@ -64,6 +64,22 @@ def reciprocal(a):
     return rm, shift
 
 
+def pivot_reciprocal(d):
+    """Reciprocal of a pivot in Q(20,16), 128 to 262143, from its first 11 bits."""
+    d = as_int(d)
+    if np.any((d < 128) | (d > 262143)):
+        raise ValueError("pivot outside 128 to 262143")
+
+    # Normalize into [2^17, 2^18) and keep the top 11 bits
+    shift = np.zeros_like(d)
+    for n in range(11):
+        fits = ((d << n) >= (1 << 17)) & ((d << n) < (1 << 18))
+        shift = np.where(fits, n, shift)
+
+    rm = np.minimum(2047, (np.int64(1) << 21) // ((d << shift) >> 7))
+    return rm, shift
+
+
 def to_signed(value, width):
     value = as_int(value) & ((1 << width) - 1)
     return np.where(value >= (1 << (width - 1)), value - (1 << width), value)

@@ -2,11 +2,15 @@
 
 import numpy as np
 
-from fixed import Accumulator, as_int, cmul, cmul_conj, reciprocal, rnd, sat
+from fixed import Accumulator, as_int, cmul, cmul_conj, pivot_reciprocal, reciprocal, rnd, sat
 
 LAYERS = 8
 
 PAIRS = [(i, j) for i in range(LAYERS) for j in range(i + 1, LAYERS)]
+
+# Pivot range in Q(20,16), 2^-9 to 4
+PIVOT_MIN = 1 << 7
+PIVOT_MAX = (1 << 18) - 1
 
 
 def gram_matrix(fields):
@@ -28,30 +32,39 @@ def gram_matrix(fields):
     return re, im
 
 
-def noise_norm(s2):
+SCALE_LIMIT = 4
+
+
+def scale_exponent(w, s2):
+    """Largest g up to 4 with every w_k 2^g at most 1024 and s2 4^g below 2^16."""
+    w = as_int(w)
     s2 = int(s2)
-    if s2 == 0:
-        sn, s2 = 15, 1
-    else:
-        sn = 16 - s2.bit_length()
-    sm = (s2 << sn) // 32
-    return sn, sm
+    g = 0
+    for c in range(1, SCALE_LIMIT + 1):
+        if np.all(w <= (1024 >> c)) and s2 < (1 << (16 - 2 * c)):
+            g = c
+    return g
 
 
 def parameters(w, v, s2):
     w = as_int(w)
     v = as_int(v)
-    sn, sm = noise_norm(s2)
+    g = scale_exponent(w, s2)
+    ws = w << g
+    s2s = int(s2) << (2 * g)
     om = 1024 - v
     ww = np.zeros((LAYERS, LAYERS), dtype=np.int64)
     for k in range(LAYERS):
         for j in range(k, LAYERS):
-            ww[k, j] = rnd(w[k] * w[j], 10)
-    return {"sn": sn, "sm": sm, "om": om, "ww": ww}
+            ww[k, j] = rnd(ws[k] * ws[j], 10)
+    return {"g": g, "ws": ws, "s2s": s2s, "om": om, "ww": ww}
 
 
 def partition(gram_fields, z, x, w, v, s2):
-    """Return x~ (T, 8, 2) as Q(16,12), d (T, 8) as Q(16,14) and every intermediate."""
+    """Return x~ (T, 8, 2) as Q(16,12), d (T, 8) as Q(16,14) and every intermediate.
+
+    The weights and the noise variance are scaled by 2^g and 4^g, which scales A by 4^g and leaves x~
+    and d as they are."""
     gr, gi = gram_matrix(gram_fields)
     z = as_int(z)
     x = as_int(x)
@@ -59,7 +72,7 @@ def partition(gram_fields, z, x, w, v, s2):
     v = as_int(v)
     tones = z.shape[0]
     par = parameters(w, v, s2)
-    sn, sm, om, ww = par["sn"], par["sm"], par["om"], par["ww"]
+    ws, s2s, om, ww = par["ws"], par["s2s"], par["om"], par["ww"]
 
     def zeros(*shape):
         return np.zeros((tones,) + shape, dtype=np.int64)
@@ -76,20 +89,22 @@ def partition(gram_fields, z, x, w, v, s2):
     # Weight the residual
     t = zeros(LAYERS, 2)
     for k in range(LAYERS):
-        t[:, k, :] = sat(rnd(w[k] * r[:, k, :], 10), 12)
+        t[:, k, :] = sat(rnd(ws[k] * r[:, k, :], 10), 12)
 
-    # Scale and regularize the Gram matrix
+    # Scale and regularize the Gram matrix, the diagonal in Q(20,16)
     ar = zeros(LAYERS, LAYERS)
     ai = zeros(LAYERS, LAYERS)
     for k in range(LAYERS):
         for j in range(k, LAYERS):
-            acc = Accumulator((int(s2) << 3) if k == j else 0)
+            acc = Accumulator((s2s << 3) if k == j else 0)
             acc.add(gr[:, k, j] * ww[k, j], gi[:, k, j] * ww[k, j])
+            if k == j:
+                ar[:, k, k] = sat(rnd(acc.re, 3), 20)
+                continue
             ar[:, k, j] = sat(rnd(acc.re, 10), 12)
             ai[:, k, j] = sat(rnd(acc.im, 10), 12)
-            if k != j:
-                ar[:, j, k] = ar[:, k, j]
-                ai[:, j, k] = -ai[:, k, j]
+            ar[:, j, k] = ar[:, k, j]
+            ai[:, j, k] = -ai[:, k, j]
 
     # Factor A = L D L^H column by column
     d_piv = zeros(LAYERS)
@@ -100,11 +115,11 @@ def partition(gram_fields, z, x, w, v, s2):
     lr = zeros(LAYERS, LAYERS)
     li = zeros(LAYERS, LAYERS)
     for j in range(LAYERS):
-        acc = Accumulator(ar[:, j, j] << 8)
+        acc = Accumulator(ar[:, j, j] << 1)
         for k in range(j):
             acc.sub(cmul_conj(cr[:, j, k], ci[:, j, k], lr[:, j, k], li[:, j, k])[0])
-        d_piv[:, j] = np.maximum(1, sat(rnd(acc.re, 8), 12))
-        rm[:, j], n[:, j] = reciprocal(d_piv[:, j])
+        d_piv[:, j] = np.minimum(PIVOT_MAX, np.maximum(PIVOT_MIN, rnd(acc.re, 1)))
+        rm[:, j], n[:, j] = pivot_reciprocal(d_piv[:, j])
 
         for i in range(j + 1, LAYERS):
             acc = Accumulator(ar[:, i, j] << 8, ai[:, i, j] << 8)
@@ -152,21 +167,22 @@ def partition(gram_fields, z, x, w, v, s2):
             mr[:, i, k] = sat(rnd(acc.re, 8), 12)
             mi[:, i, k] = sat(rnd(acc.im, 8), 12)
 
-    # Scale the pivots by the noise variance
-    rho = np.minimum(2047, rnd(sm * rm, 12 + sn - n))
+    # Scale the pivots by the noise variance as 1 - (D_i - s2) / D_i
+    excess = np.maximum(0, d_piv - s2s)
+    rho = np.minimum(65535, np.maximum(0, rnd((np.int64(1) << (28 - n)) - excess * rm, 12 - n)))
 
     # Weight the inverse
     nr = zeros(LAYERS, LAYERS)
     ni = zeros(LAYERS, LAYERS)
     for k in range(LAYERS):
         for i in range(k + 1, LAYERS):
-            nr[:, i, k] = sat(rnd(mr[:, i, k] * rho[:, i], 11), 12)
-            ni[:, i, k] = sat(rnd(mi[:, i, k] * rho[:, i], 11), 12)
+            nr[:, i, k] = sat(rnd(mr[:, i, k] * (rho[:, i] >> 5), 11), 12)
+            ni[:, i, k] = sat(rnd(mi[:, i, k] * (rho[:, i] >> 5), 11), 12)
 
     # Form the inverse diagonal
     beta = zeros(LAYERS)
     for k in range(LAYERS):
-        acc = Accumulator((1 << 19) - (rho[:, k] << 8))
+        acc = Accumulator((1 << 19) - (rho[:, k] << 3))
         for i in range(k + 1, LAYERS):
             term = cmul_conj(nr[:, i, k], ni[:, i, k], mr[:, i, k], mi[:, i, k])[0]
             acc.sub(term << 3)
@@ -186,7 +202,7 @@ def partition(gram_fields, z, x, w, v, s2):
     # Form the numerator
     e = zeros(LAYERS, 2)
     for k in range(LAYERS):
-        acc = Accumulator((w[k] * u[:, k, 0]) << 2, (w[k] * u[:, k, 1]) << 2)
+        acc = Accumulator((ws[k] * u[:, k, 0]) << 2, (ws[k] * u[:, k, 1]) << 2)
         acc.add(beta[:, k] * x[:, k, 0], beta[:, k] * x[:, k, 1])
         e[:, k, 0] = sat(rnd(acc.re, 12), 12)
         e[:, k, 1] = sat(rnd(acc.im, 12), 12)
@@ -201,5 +217,5 @@ def partition(gram_fields, z, x, w, v, s2):
         "c": (cr, ci), "l": (lr, li), "y": y, "q": q, "u": u, "m": (mr, mi),
         "rho": rho, "n_inv": (nr, ni), "beta": beta, "den": den,
         "rm_den": rm_den, "n_den": n_den, "e": e,
-        "sn": sn, "sm": sm, "ww": ww,
+        "g": par["g"], "ws": ws, "s2s": s2s, "ww": ww,
     }

@@ -2,7 +2,7 @@
 
 import numpy as np
 
-from fixed import Accumulator, reciprocal, rnd, sat, to_signed
+from fixed import Accumulator, pivot_reciprocal, reciprocal, rnd, sat, to_signed
 
 
 def test_rounding_half_up():
@@ -41,6 +41,15 @@ def test_reciprocal_table():
     for a, expected in cases.items():
         rm, n = reciprocal(a)
         assert (int(rm), int(n)) == expected, a
+
+
+def test_pivot_reciprocal():
+    print("pivot reciprocal: top 11 bits of a Q(20,16) pivot")
+    cases = {128: (2047, 10), 131072: (2047, 0), 131200: (2046, 0), 262143: (1024, 0), 2570: (1632, 6),
+             2571: (1632, 6), 65535: (1024, 2)}
+    for d, expected in cases.items():
+        rm, n = pivot_reciprocal(d)
+        assert (int(rm), int(n)) == expected, d
 
 
 def test_to_signed():

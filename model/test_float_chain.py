@@ -91,7 +91,9 @@ def test_tracks_float_at_12_db(name):
     check(name, results, CASES[name])
 
 
-@pytest.mark.xfail(strict=True, reason="a floored layer's pivot keeps only a few LSB of Q(12,9) at high SINR")
+# The output error of the floored layers is 0.46 of the noise rms, within its limit, but 6 of 380 confident
+# LLR signs of the 256-QAM layer 7 differ from the floating-point chain on seed 101
+@pytest.mark.xfail(strict=True, reason="sign agreement 98.4% on a 256-QAM layer against the 99% limit")
 def test_saturated_tracks_float_at_24_db():
     print("chain: all layers saturated, 24 dB")
     results = [compare(seed, 24.0, list(range(8))) for seed in (101, 102)]

@@ -5,7 +5,7 @@ import pytest
 
 from channel import gram_fields, quantize, rayleigh
 from float_filter import common_form, per_layer_filter
-from partition import PAIRS, noise_norm, partition
+from partition import PAIRS, partition, scale_exponent
 
 
 # Scalar reading of the partition steps, one tone in plain integers
@@ -23,6 +23,13 @@ def s_recip(a):
     while (a << n) < 1024:
         n += 1
     return min(2047, (1 << 21) // (a << n)), n
+
+
+def s_pivot_recip(d):
+    n = 0
+    while (d << n) < (1 << 17):
+        n += 1
+    return min(2047, (1 << 21) // ((d << n) >> 7)), n
 
 
 def s_mul(a, b):
@@ -61,11 +68,11 @@ def scalar_partition(fields, z, x, w, v, s2):
     w = [int(c) for c in w]
     v = [int(c) for c in v]
 
-    s2n = max(s2, 1)
-    sn = 0
-    while (s2n << sn) < (1 << 15):
-        sn += 1
-    sm = (s2n << sn) // 32
+    scale = 0
+    while scale < 4 and max(w) << (scale + 1) <= 1024 and s2 << (2 * scale + 2) < (1 << 16):
+        scale += 1
+    w = [wk << scale for wk in w]
+    s2 = s2 << (2 * scale)
     om = [1024 - vk for vk in v]
 
     r = []
@@ -82,16 +89,16 @@ def scalar_partition(fields, z, x, w, v, s2):
             ww = s_rnd(w[k] * w[j], 10)
             acc = ScalarAcc(s2 << 3 if k == j else 0)
             acc.add((g[k, j][0] * ww, g[k, j][1] * ww))
-            a[k, j] = acc.out(10, 12)
+            a[k, j] = acc.out(3, 20) if k == j else acc.out(10, 12)
             a[j, k] = s_conj(a[k, j])
 
     dd, rm, n, c, lo = {}, {}, {}, {}, {}
     for j in range(8):
-        acc = ScalarAcc(a[j, j][0] << 8)
+        acc = ScalarAcc(a[j, j][0] << 1)
         for k in range(j):
             acc.sub((s_mul(c[j, k], s_conj(lo[j, k]))[0], 0))
-        dd[j] = max(1, s_sat(s_rnd(acc.re, 8), 12))
-        rm[j], n[j] = s_recip(dd[j])
+        dd[j] = min((1 << 18) - 1, max(1 << 7, s_rnd(acc.re, 1)))
+        rm[j], n[j] = s_pivot_recip(dd[j])
         for i in range(j + 1, 8):
             acc = ScalarAcc(a[i, j][0] << 8, a[i, j][1] << 8)
             for k in range(j):
@@ -121,13 +128,14 @@ def scalar_partition(fields, z, x, w, v, s2):
             for m in range(k + 1, i):
                 acc.sub(s_mul(lo[i, m], mm[m, k]))
             mm[i, k] = acc.out(8, 12)
-    rho = [min(2047, s_rnd(sm * rm[i], 12 + sn - n[i])) for i in range(8)]
-    nn = {(i, k): tuple(s_sat(s_rnd(part * rho[i], 11), 12) for part in mm[i, k])
+    rho = [min(65535, max(0, s_rnd((1 << (28 - n[i])) - max(0, dd[i] - s2) * rm[i], 12 - n[i])))
+           for i in range(8)]
+    nn = {(i, k): tuple(s_sat(s_rnd(part * (rho[i] >> 5), 11), 12) for part in mm[i, k])
           for k in range(8) for i in range(k + 1, 8)}
 
     xt, d = [], []
     for k in range(8):
-        acc = ScalarAcc((1 << 19) - (rho[k] << 8))
+        acc = ScalarAcc((1 << 19) - (rho[k] << 3))
         for i in range(k + 1, 8):
             acc.sub((s_mul(s_conj(mm[i, k]), nn[i, k])[0] << 3, 0))
         beta = min(2047, max(0, s_rnd(acc.re, 8)))
@@ -203,13 +211,16 @@ def test_matches_scalar_reading(seed):
         assert d == out["d"][m].tolist(), m
 
 
-def test_noise_normalization():
-    print("partition: sn and sm over the range of s2")
-    assert noise_norm(0) == (15, 1024)
-    assert noise_norm(1) == (15, 1024)
-    assert noise_norm(6554) == (3, 1638)
-    assert noise_norm(65535) == (0, 2047)
-    assert noise_norm(32768) == (0, 1024)
+def test_scale_exponent():
+    print("partition: g from the largest weight and the noise variance")
+    floored = np.full(8, 64)
+    assert scale_exponent(floored, 200) == 4
+    assert scale_exponent(floored, 256) == 3
+    assert scale_exponent(floored, 0) == 4
+    assert scale_exponent(np.full(8, 65), 0) == 3
+    assert scale_exponent(np.full(8, 1024), 0) == 0
+    assert scale_exponent(np.array([512] + [64] * 7), 4095) == 1
+    assert scale_exponent(np.array([512] + [64] * 7), 16384) == 0
 
 
 def test_tracks_per_layer_filter():
@@ -264,9 +275,6 @@ def test_zero_over_zero_without_floor():
     assert abs(d_fixed[4] - d_layer[0]) < 0.02
 
 
-# R16: the floored layer's share of the diagonal rounds away in the 12-bit matrix, so d_1 comes out near
-# 0.11; the fix widens the pivot path and is not in this RTL yet
-@pytest.mark.xfail(strict=True, reason="R16: a floored layer's part of the diagonal rounds away in Q(12,9)")
 def test_floored_layer_beside_strong_layer():
     print("partition: a floored layer 20 dB below its neighbour at 0 dB SNR")
     rng = np.random.default_rng(13)
