@@ -91,7 +91,7 @@ def partition(gram_fields, z, x, w, v, s2):
     for k in range(LAYERS):
         t[:, k, :] = sat(rnd(ws[k] * r[:, k, :], 10), 12)
 
-    # Scale and regularize the Gram matrix, the diagonal in Q(20,16)
+    # Scale and regularize the Gram matrix, the diagonal in Q(20,16) within the range of a pivot
     ar = zeros(LAYERS, LAYERS)
     ai = zeros(LAYERS, LAYERS)
     for k in range(LAYERS):
@@ -99,7 +99,7 @@ def partition(gram_fields, z, x, w, v, s2):
             acc = Accumulator((s2s << 3) if k == j else 0)
             acc.add(gr[:, k, j] * ww[k, j], gi[:, k, j] * ww[k, j])
             if k == j:
-                ar[:, k, k] = sat(rnd(acc.re, 3), 20)
+                ar[:, k, k] = np.minimum(PIVOT_MAX, np.maximum(PIVOT_MIN, rnd(acc.re, 3)))
                 continue
             ar[:, k, j] = sat(rnd(acc.re, 10), 12)
             ai[:, k, j] = sat(rnd(acc.im, 10), 12)
@@ -167,9 +167,11 @@ def partition(gram_fields, z, x, w, v, s2):
             mr[:, i, k] = sat(rnd(acc.re, 8), 12)
             mi[:, i, k] = sat(rnd(acc.im, 8), 12)
 
-    # Scale the pivots by the noise variance as 1 - (D_i - s2) / D_i
+    # Scale the pivots by the noise variance, as 1 - (D_i - s2) / D_i where rho_i is above 1/2
     excess = np.maximum(0, d_piv - s2s)
-    rho = np.minimum(65535, np.maximum(0, rnd((np.int64(1) << (28 - n)) - excess * rm, 12 - n)))
+    small = 2 * s2s <= d_piv
+    product = np.where(small, s2s * rm, (np.int64(1) << (28 - n)) - excess * rm)
+    rho = np.minimum(65535, np.maximum(0, rnd(product, 12 - n)))
 
     # Weight the inverse
     nr = zeros(LAYERS, LAYERS)

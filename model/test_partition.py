@@ -89,7 +89,10 @@ def scalar_partition(fields, z, x, w, v, s2):
             ww = s_rnd(w[k] * w[j], 10)
             acc = ScalarAcc(s2 << 3 if k == j else 0)
             acc.add((g[k, j][0] * ww, g[k, j][1] * ww))
-            a[k, j] = acc.out(3, 20) if k == j else acc.out(10, 12)
+            if k == j:
+                a[k, j] = (min((1 << 18) - 1, max(1 << 7, s_rnd(acc.re, 3))), 0)
+            else:
+                a[k, j] = acc.out(10, 12)
             a[j, k] = s_conj(a[k, j])
 
     dd, rm, n, c, lo = {}, {}, {}, {}, {}
@@ -128,8 +131,13 @@ def scalar_partition(fields, z, x, w, v, s2):
             for m in range(k + 1, i):
                 acc.sub(s_mul(lo[i, m], mm[m, k]))
             mm[i, k] = acc.out(8, 12)
-    rho = [min(65535, max(0, s_rnd((1 << (28 - n[i])) - max(0, dd[i] - s2) * rm[i], 12 - n[i])))
-           for i in range(8)]
+    rho = []
+    for i in range(8):
+        if 2 * s2 <= dd[i]:
+            product = s2 * rm[i]
+        else:
+            product = (1 << (28 - n[i])) - max(0, dd[i] - s2) * rm[i]
+        rho.append(min(65535, max(0, s_rnd(product, 12 - n[i]))))
     nn = {(i, k): tuple(s_sat(s_rnd(part * (rho[i] >> 5), 11), 12) for part in mm[i, k])
           for k in range(8) for i in range(k + 1, 8)}
 
