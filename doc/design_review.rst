@@ -102,13 +102,15 @@ reading of the plan and the requirements.
        Q(12,9) and beta is Q(12,11). With every layer floored at 24 dB the output error is 26.6 times the
        noise rms and half the LLR signs are wrong. With one layer floored it is 0.86 at 18 dB.
      - high
-     - Open. A change that widens the diagonal of A and the pivots to Q(20,16) and scales each parameter
-       set's matrix by 4^g is written and passes the model, the partition bench and the top's bench on the
-       branch ``r13-pivot-width``, but it is not in this layout. With it, the weak layer of R16 gives
-       d_1 = 0.4998, and with every layer floored at 24 dB the output error falls to 0.46 of the noise rms,
-       while sign agreement stays at 98.7% against the 99% limit.
-     - The model's test ``test_saturated_tracks_float_at_24_db``, marked as an expected failure until the
-       fix.
+     - Fixed in the RTL, not yet in the layout. Each parameter set scales its weights by 2^g and its noise
+       variance by 4^g, with g up to 4 set by the largest weight and the noise variance, so A is scaled by
+       4^g while x~ and d keep their meaning. The diagonal of A and the pivots are Q(20,16), and rho is
+       Q(16,16), formed as 1 - (D - s2) / D where it is above 1/2. With every layer floored at 24 dB the
+       output error falls to 0.46 of the noise rms, within the 0.6 limit. Sign agreement is 98.4% against
+       the 99% limit, which is still a miss.
+     - The model's test ``test_saturated_tracks_float_at_24_db``, an expected failure on sign agreement
+       only. The partition's unit bench runs every g from 0 to 4 bit-exact, and the top's bench runs the
+       regenerated vectors.
    * - R14
      - After a reset the input streams fall out of step with each other and with the descriptors. At
        power-up the first allocation was dropped up to its TLAST. If ``rst_n`` fell when the tone stream
@@ -135,9 +137,11 @@ reading of the plan and the requirements.
        G = 20 LSB, so with v = 2^-8 its part of the diagonal is 0.08 LSB and rounds to zero. Its bias term
        d then comes out as 0.111 where the per-layer filter gives 0.500.
      - high
-     - The same change as R13, not yet in the layout.
-     - The model's test ``test_floored_layer_beside_strong_layer``, an expected failure on this RTL and
-       passing on the branch with the fix.
+     - The same change as R13, in the RTL but not yet in the layout. The floored layer keeps its share in
+       the Q(20,16) diagonal, and the partition gives d_1 = 0.4998 against 0.4997 from the per-layer
+       filter.
+     - The model's test ``test_floored_layer_beside_strong_layer``, and the partition's unit bench case of a
+       floored layer 20 dB below its neighbour.
    * - R17
      - The top's IR drop must carry the current that its M8 and M9 mesh feeds into the partitions, which
        hold most of the cells and 44 mW of SRAM. A top analysis that sees the partitions as macros without

@@ -136,48 +136,54 @@ error and 99% for sign agreement on the LLRs whose floating-point magnitude is a
    * - none saturated
      - 12 dB
      - 10.5 dB
-     - 0.18
+     - 0.04
      - none
-     - 0.107
+     - 0.105
      - 100%
    * - layer 3 saturated
      - 12 dB
      - 10.7 dB
-     - 0.19
-     - 0.55
-     - 0.305
+     - 0.08
+     - 0.26
+     - 0.151
      - 100%
    * - all layers saturated
      - 12 dB
      - 11.8 dB
      - none
-     - 0.27
-     - 0.134
+     - 0.16
+     - 0.117
      - 100%
    * - all layers saturated
      - 24 dB
      - 23.8 dB
      - none
-     - 26.6
-     - 1.271
-     - 50.5%
+     - 0.46
+     - 0.158
+     - 98.4%
    * - none saturated
      - 24 dB
      - 22.1 dB
-     - 1.05
+     - 0.19
      - none
-     - 0.141
-     - 95.6%
+     - 0.061
+     - 99.7%
 
 In the zero-over-zero case, with G_00 = G_11 = 1, G_01 = 0.5, the other layers independent, s2 = 0.1 and
-v_0 = 0, the per-layer filter gives d_0 = 0.8854. The fixed-point partition gives 0.1249 at v_0 = 0 and 0.8710
+v_0 = 0, the per-layer filter gives d_0 = 0.8854. The fixed-point partition gives 0 at v_0 = 0 and 0.8821
 at v_0 = 2^-8.
 
-The two cases at 24 dB fail their limits, and the model's tests keep them as expected failures. With all
-layers at the floor, a pivot of the factorization is about v_min G_kk + s2, and at 24 dB s2 is also close to
-2^-8. The pivot then holds only about 4 LSB of Q(12,9). With no layer at the floor, the numerator e_k reaches
-the Q(12,10) limit of 2 on about 0.5% of the spread tones. You should therefore treat 12 dB as the SNR at
-which the arithmetic has been checked.
+A layer at the floor beside a strong layer is the hardest case for the pivots. With G_00 = 2000 LSB and
+v_0 = 1, G_11 = 20 LSB and v_1 = 2^-8, the other layers at 512 LSB, weak coupling and s2 = 20 · 2^7 LSB
+(0 dB SNR on layer 1), the per-layer filter gives d_1 = 0.4997 and the partition 0.4998. Layer 1 adds
+v_1 G_11 = 0.08 LSB of Q(12,9) to its diagonal, which a 12-bit A would round away. It is kept by the
+diagonal and the pivots in Q(20,16) and by forming rho_i as 1 - (D_i - s2) / D_i (Scaling of A and the
+pivots).
+
+With every layer at the floor at 24 dB the output error is 0.46 of the noise rms, within its limit, but sign
+agreement on the 256-QAM layer is 98.4% against the 99% limit (6 of 380 confident LLRs on one allocation).
+The model's test of this case is kept as an expected failure. You should treat 12 dB as the SNR at which the
+arithmetic meets every limit, and 24 dB as meeting the output error limits only.
 
 The ports, stream formats, registers and descriptors are given in the Interface document, which goes with
 this specification.
@@ -232,10 +238,11 @@ Inputs of one tone
 
 From each parameter beat the partition also forms, once:
 
-- the normalized noise variance: sn is the number of leading zeros of s2 in 16 bits (sn = 15 and
-  s2 taken as 1 when s2 = 0), and sm = floor((s2 · 2^sn) / 32), so that 1024 <= sm <= 2047;
+- the scale exponent g, the largest integer from 0 to 4 for which every w_k · 2^g is at most 1024 and
+  s2 · 4^g is below 2^16;
+- the scaled weights w'_k = w_k · 2^g, Q(12,10), and the scaled noise variance s2' = s2 · 4^g, Q(16,16);
 - om_k = 1024 - v_k, which is 1 - v_k as Q(12,10);
-- the weight products ww_kj = rnd_10(w_k · w_j) for k <= j, Q(12,10), at most 1024.
+- the weight products ww_kj = rnd_10(w'_k · w'_j) for k <= j, Q(12,10), at most 1024.
 
 A tone that names a parameter set does not start before these are formed.
 
@@ -245,6 +252,28 @@ Reciprocal
 The reciprocal unit takes a positive 12-bit integer a (1 to 2047) and returns the pair (rm, n). n is the
 shift (0 to 10) for which a · 2^n lies in [1024, 2047], and rm = min(2047, floor(2^21 / (a · 2^n))).
 
+A pivot D in Q(20,16) lies in [2^7, 2^18 - 1]. Its reciprocal (rm, n) takes the shift n (0 to 10) for which
+D · 2^n lies in [2^17, 2^18 - 1], and rm = min(2047, floor(2^21 / floor(D · 2^n / 2^7))). Only the first
+11 bits of D enter rm, and n is the same as for a Q(12,9) pivot of the same value.
+
+Scaling of A and the pivots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With every layer at the floor, A = W G W + s2 I is about 2^-8 G + s2 I, so a 12-bit A would keep only a
+few LSB in each pivot. The partition therefore works on the weights w'_k = 2^g w_k and the noise variance
+s2' = 4^g s2, which give A' = 4^g A. The factors L and M do not change, u becomes 2^-g u, and w'_k u'_k equals
+w_k u_k, so x~_k and d_k keep their meaning without a correction step. rho_i = s2' / D'_i is the same as
+s2 / D_i. g is set by the largest weight, so at least one diagonal entry keeps its full range, and by s2, so
+that s2' stays within 16 bits.
+
+g does not help a floored layer beside a strong one, because the strong layer's weight holds g at 0. Its
+share of the diagonal, v_k G_kk, can then be a small part of an LSB of Q(12,9). The diagonal of A and the
+pivots are therefore carried in Q(20,16), within the pivot range of 2^-9 to 4. beta_k of such a layer is
+1 - rho_k with rho_k close to 1, and rho_k computed as s2 rm_k would carry the relative error of rm (about
+2^-10) into the few LSB of beta_k. Where rho_i is above 1/2, step 9 forms it as 1 - (D_i - s2') / D_i, so
+that the error of rm falls on the small difference instead. rho_i is Q(16,16) for the preload of step 11 and
+enters the products of step 10 with its first 11 bits.
+
 Steps
 ~~~~~
 
@@ -252,15 +281,16 @@ Every quantity below is written once and read by later steps only.
 
 1. Residual, for k = 0 to 7: preload z_k · 2^10, subtract G_kj · x_j for j = 0 to 7, and
    r_k = sat_12(rnd_10(acc)), Q(12,9).
-2. Weighted residual: t_k = sat_12(rnd_10(w_k · r_k)), Q(12,9).
-3. Scaling, for k <= j: preload s2 · 2^3 when k = j and zero otherwise, add G_kj · ww_kj, and
+2. Weighted residual: t_k = sat_12(rnd_10(w'_k · r_k)), Q(12,9).
+3. Scaling, for k <= j: preload s2' · 2^3 when k = j and zero otherwise, and add G_kj · ww_kj. The diagonal
+   is A_kk = min(2^18 - 1, max(2^7, rnd_3(acc))), Q(20,16), and every other entry
    A_kj = sat_12(rnd_10(acc)), Q(12,9). A is Hermitian and only k <= j is formed. For i > j, A_ij means
    conj(A_ji).
 4. Factorization A = L D L^H, for j = 0 to 7 in turn:
 
-   a. Pivot: preload A_jj · 2^8, subtract C_jk · conj(L_jk) for k = 0 to j-1 (real part only), and
-      D_j = max(1, sat_12(rnd_8(acc))), Q(12,9).
-   b. (rm_j, n_j) is the reciprocal of D_j.
+   a. Pivot: preload A_jj · 2, subtract C_jk · conj(L_jk) for k = 0 to j-1 (real part only), and
+      D_j = min(2^18 - 1, max(2^7, rnd_1(acc))), Q(20,16).
+   b. (rm_j, n_j) is the pivot reciprocal of D_j.
    c. Column, for i = j+1 to 7: preload A_ij · 2^8, subtract C_ik · conj(L_jk) for k = 0 to j-1, and
       C_ij = sat_12(rnd_8(acc)), Q(12,9).
    d. Scaling of the column, for i = j+1 to 7: L_ij = sat_12(rnd_(13-n_j)(C_ij · rm_j)), Q(12,8).
@@ -272,15 +302,16 @@ Every quantity below is written once and read by later steps only.
    and u_i = sat_12(rnd_8(acc)), Q(12,9).
 8. Inverse of L, for k = 0 to 6 and i = k+1 to 7: preload -(L_ik · 2^8), subtract L_im · M_mk for
    m = k+1 to i-1, and M_ik = sat_12(rnd_8(acc)), Q(12,8).
-9. Scaled pivots: rho_i = min(2047, rnd_(12+sn-n_i)(sm · rm_i)), Q(12,11). rho_i is s2 / D_i.
-10. Weighted inverse, for k < i: N_ik = sat_12(rnd_11(M_ik · rho_i)), Q(12,8).
-11. Inverse diagonal, for k = 0 to 7: preload 2^19 - rho_k · 2^8, subtract
+9. Scaled pivots: P_i = s2' · rm_i when 2 s2' <= D_i, and P_i = 2^(28-n_i) - max(0, D_i - s2') · rm_i
+   otherwise. rho_i = min(2^16 - 1, max(0, rnd_(12-n_i)(P_i))), Q(16,16) unsigned. rho_i is s2 / D_i.
+10. Weighted inverse, for k < i: N_ik = sat_12(rnd_11(M_ik · floor(rho_i / 2^5))), Q(12,8).
+11. Inverse diagonal, for k = 0 to 7: preload 2^19 - rho_k · 2^3, subtract
     Re(conj(M_ik) · N_ik) · 2^3 for i = k+1 to 7, and beta_k = min(2047, max(0, rnd_8(acc))), Q(12,11).
     beta_k is 1 - s2 [A^-1]_kk.
 12. Denominator: preload v_k · 2^11, add om_k · beta_k, and den_k = min(2047, max(8, rnd_10(acc))),
     Q(12,11). (rm'_k, n'_k) is the reciprocal of den_k. Because den_k >= 8, n'_k <= 7.
 13. Bias term: d_k = sat_16(rnd_(7-n'_k)(beta_k · rm'_k)), Q(16,14).
-14. Numerator: preload (w_k · u_k) · 2^2, add beta_k · x_k, and e_k = sat_12(rnd_12(acc)), Q(12,9).
+14. Numerator: preload (w'_k · u_k) · 2^2, add beta_k · x_k, and e_k = sat_12(rnd_12(acc)), Q(12,9).
     The numerator is kept with one integer bit more than the means, because a spread symbol's real or
     imaginary part can exceed 2.
 15. Filtered symbol: x~_k = sat_16(rnd_(7-n'_k)(e_k · rm'_k)), Q(16,12).
