@@ -157,9 +157,11 @@ def build_ops():
         for j in range(k, LAYERS):
             word, g = gram_operand(k, j)
             hold = Operand("HOLD", g.index, conj=g.conj)
+            # Keep the diagonal in Q(20,16), held to the range of a pivot
             pre = Operand("S2") if k == j else None
             a = Op("A%d%d" % (k, j), [Term(hold, Operand("PARAM", pair(k, j) if k != j else 28 + k))],
-                   pre=pre, shift=10, dest="A%d%d" % (k, j))
+                   pre=pre, shift=3 if k == j else 10, clamp="PIVOT" if k == j else "SAT12",
+                   dest="A%d%d" % (k, j))
             template.append(a)
     ops += template
 
@@ -176,7 +178,7 @@ def build_ops():
                               negate=True))
         if not terms:
             terms = [Term(Operand("ZERO"), Operand("HOLD"))]
-        ops.append(Op("D%d" % j, terms, pre=Operand("PD", j, "A%d%d" % (j, j)), shift=8,
+        ops.append(Op("D%d" % j, terms, pre=Operand("PD", j, "A%d%d" % (j, j)), shift=1,
                       clamp="PIVOT", recip=("pivot", j)))
         for i in range(j + 1, LAYERS):
             if j > 0:

@@ -17,7 +17,7 @@ module teq_lane (
   input  logic [3:0]   pivot_n,
   input  logic         rho_write,
   input  logic [2:0]   rho_index,
-  input  logic [10:0]  rho_value,
+  input  logic [15:0]  rho_value,
   input  logic         bias_write,
   input  logic [2:0]   bias_index,
   input  logic [2:0]   bias_n,
@@ -39,6 +39,7 @@ module teq_lane (
   localparam logic [1:0] BYPASS_RECIP = 2'd2;
 
   localparam logic [2:0] PRE_ZERO = 3'd0;
+  localparam logic [2:0] PRE_PD = 3'd1;
   localparam logic [2:0] PRE_Z = 3'd3;
   localparam logic [2:0] PRE_S2 = 3'd4;
   localparam logic [2:0] PRE_RHO = 3'd5;
@@ -116,7 +117,7 @@ module teq_lane (
     .n_value     (n_value),
     .write_bank  (write_bank),
     .write_index (write_index),
-    .write_value ({wb_q[27:16], wb_q[11:0]}),
+    .write_value (wb_q[27:0]),
     .pivot_write (pivot_write),
     .pivot_index (pivot_index),
     .pivot_rm    (recip_rm),
@@ -268,8 +269,12 @@ module teq_lane (
         pre_re = 32'(s2) <<< 3;
         pre_im = '0;
       end
+      PRE_PD: begin
+        pre_re = 32'(pre_file[17:0]) <<< 1;
+        pre_im = '0;
+      end
       PRE_RHO: begin
-        pre_re = 32'h0008_0000 - (32'(pre_file[10:0]) <<< 8);
+        pre_re = 32'h0008_0000 - (32'(pre_file[15:0]) <<< 3);
         pre_im = '0;
       end
       default: begin
@@ -388,13 +393,27 @@ module teq_lane (
     if (clamp == CLAMP_BETA && rounded_re < 33'sd0) begin
       result_re = '0;
     end
-    if (clamp == CLAMP_PIVOT && rounded_re < 33'sd1) begin
-      result_re = 16'sd1;
+  end
+
+  // Hold the diagonal of A and a pivot to 2^-9 up to 4 in Q(20,16), one real value in the whole word
+  logic [17:0] pivot_re;
+
+  always_comb begin
+    if (rounded_re[32]) begin
+      pivot_re = 18'd128;
+    end else if (rounded_re[31:18] != 14'd0) begin
+      pivot_re = 18'h3ffff;
+    end else if (rounded_re[17:7] == 11'd0) begin
+      pivot_re = 18'd128;
+    end else begin
+      pivot_re = rounded_re[17:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (clamp != 3'd0) begin
+    if (clamp == CLAMP_PIVOT) begin
+      wb_q <= {14'd0, pivot_re};
+    end else if (clamp != 3'd0) begin
       wb_q <= {result_im, result_re};
     end
   end

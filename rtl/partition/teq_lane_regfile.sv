@@ -22,7 +22,7 @@ module teq_lane_regfile (
 
   input  logic [2:0]  write_bank,
   input  logic [4:0]  write_index,
-  input  logic [23:0] write_value,
+  input  logic [27:0] write_value,
 
   input  logic        pivot_write,
   input  logic [2:0]  pivot_index,
@@ -31,7 +31,7 @@ module teq_lane_regfile (
 
   input  logic        rho_write,
   input  logic [2:0]  rho_index,
-  input  logic [10:0] rho_value,
+  input  logic [15:0] rho_value,
 
   input  logic        bias_write,
   input  logic [2:0]  bias_index,
@@ -39,7 +39,6 @@ module teq_lane_regfile (
   input  logic [2:0]  bias_n
 );
 
-  localparam logic [2:0] A_PD = 3'd2;
   localparam logic [2:0] A_PP = 3'd3;
   localparam logic [2:0] A_V = 3'd4;
   localparam logic [2:0] A_BETA = 3'd5;
@@ -62,8 +61,8 @@ module teq_lane_regfile (
   localparam logic [2:0] BANK_L = 3'd4;
   localparam logic [2:0] BANK_BETA = 3'd5;
 
-  // A and its diagonal, then C, then M
-  logic [11:0] pd [8];
+  // The diagonal of A in Q(20,16), then A, C and M
+  logic [17:0] pd [8];
   logic [23:0] pp [28];
 
   // r, t, y, q, u and e in turn
@@ -76,7 +75,7 @@ module teq_lane_regfile (
   logic [10:0] beta [8];
   logic [10:0] rm [8];
   logic [3:0]  n [8];
-  logic [10:0] rho [8];
+  logic [15:0] rho [8];
   logic [10:0] rmp [8];
   logic [2:0]  np [8];
 
@@ -123,16 +122,21 @@ module teq_lane_regfile (
     .gated_clk   (result_clk)
   );
 
+  // Take a complex value from the low twelve bits of each half of the write-back word
+  logic [23:0] write_pair;
+
+  assign write_pair = {write_value[27:16], write_value[11:0]};
+
   // Write the P bank
   always_ff @(posedge p_clk) begin
     for (int i = 0; i < 8; i++) begin
       if (write_bank == BANK_PD && write_index == 5'(i)) begin
-        pd[i] <= write_value[11:0];
+        pd[i] <= write_value[17:0];
       end
     end
     for (int i = 0; i < 28; i++) begin
       if (write_bank == BANK_PP && write_index == 5'(i)) begin
-        pp[i] <= write_value;
+        pp[i] <= write_pair;
       end
     end
   end
@@ -141,7 +145,7 @@ module teq_lane_regfile (
   always_ff @(posedge v_clk) begin
     for (int i = 0; i < 8; i++) begin
       if (write_bank == BANK_V && write_index == 5'(i)) begin
-        v[i] <= write_value;
+        v[i] <= write_pair;
       end
     end
   end
@@ -150,7 +154,7 @@ module teq_lane_regfile (
   always_ff @(posedge l_clk) begin
     for (int i = 0; i < 28; i++) begin
       if (write_bank == BANK_L && write_index == 5'(i)) begin
-        l[i] <= write_value;
+        l[i] <= write_pair;
       end
     end
   end
@@ -159,7 +163,7 @@ module teq_lane_regfile (
   always_ff @(posedge result_clk) begin
     for (int i = 0; i < 8; i++) begin
       if (write_bank == BANK_BETA && write_index == 5'(i)) begin
-        beta[i] <= write_value[10:0];
+        beta[i] <= write_pair[10:0];
       end
       if (pivot_write && pivot_index == 3'(i)) begin
         rm[i] <= pivot_rm;
@@ -178,7 +182,6 @@ module teq_lane_regfile (
   // Read operand A
   always_comb begin
     case (a_source)
-      A_PD: a_value = {12'd0, pd[a_index[2:0]]};
       A_PP: a_value = pp[a_index];
       A_V: a_value = v[a_index[2:0]];
       A_BETA: a_value = {13'd0, beta[a_index[2:0]]};
@@ -191,7 +194,7 @@ module teq_lane_regfile (
     case (b_source)
       B_L: b_value = l[b_index];
       B_RM: b_value = {13'd0, rm[b_index[2:0]]};
-      B_RHO: b_value = {13'd0, rho[b_index[2:0]]};
+      B_RHO: b_value = {13'd0, rho[b_index[2:0]][15:5]};
       B_RMP: b_value = {13'd0, rmp[b_index[2:0]]};
       default: b_value = '0;
     endcase
@@ -200,9 +203,9 @@ module teq_lane_regfile (
   // Read the preload
   always_comb begin
     case (pre_source)
-      PRE_PD: pre_value = {12'd0, pd[pre_index]};
+      PRE_PD: pre_value = {6'd0, pd[pre_index]};
       PRE_V: pre_value = v[pre_index];
-      PRE_RHO: pre_value = {13'd0, rho[pre_index]};
+      PRE_RHO: pre_value = {8'd0, rho[pre_index]};
       default: pre_value = '0;
     endcase
   end

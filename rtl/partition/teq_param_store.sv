@@ -14,8 +14,6 @@ module teq_param_store (
 
   output logic [1:0]   ready,
   output logic [31:0]  s2,
-  output logic [21:0]  sm,
-  output logic [7:0]   sn,
   output logic [175:0] v,
   output logic [175:0] om
 );
@@ -23,36 +21,39 @@ module teq_param_store (
   logic [11:0] w [2][8];
   logic [10:0] ww [2][36];
   logic [15:0] noise [2];
-  logic [10:0] sm_q [2];
-  logic [3:0]  sn_q [2];
   logic [10:0] v_q [2][8];
   logic [10:0] om_q [2][8];
 
-  // Normalize the noise variance of the beat
+  // Find the scale exponent g of the beat, the largest up to 4 with every w_k 2^g at most 1024 and
+  // s2 4^g below 2^16. Each limit holds for every smaller g too, so g is the count of limits met.
   logic [15:0] beat_s2;
-  logic [15:0] beat_s2_nonzero;
-  logic [3:0]  beat_sn;
+  logic [4:1]  weight_fits;
+  logic [4:1]  noise_fits;
+  logic [2:0]  beat_g;
 
   assign beat_s2 = beat_data[207:192];
-  assign beat_s2_nonzero = (beat_s2 == 16'd0) ? 16'd1 : beat_s2;
 
   always_comb begin
-    beat_sn = 4'd15;
-    for (int i = 0; i < 16; i++) begin
-      if (beat_s2_nonzero[i]) begin
-        beat_sn = 4'(15 - i);
+    for (int c = 1; c <= 4; c++) begin
+      weight_fits[c] = 1'b1;
+      for (int k = 0; k < 8; k++) begin
+        if (beat_data[12 * k +: 12] > (12'd1024 >> c)) begin
+          weight_fits[c] = 1'b0;
+        end
       end
+      noise_fits[c] = (beat_s2 >> (16 - 2 * c)) == 16'd0;
     end
   end
 
-  // Store the beat with om_k, sm and sn
+  assign beat_g = 3'(weight_fits[1] & noise_fits[1]) + 3'(weight_fits[2] & noise_fits[2])
+                + 3'(weight_fits[3] & noise_fits[3]) + 3'(weight_fits[4] & noise_fits[4]);
+
+  // Store the beat with the weights and the noise variance scaled, and om_k
   always_ff @(posedge clk) begin
     if (beat_valid) begin
-      noise[beat_set] <= beat_s2;
-      sm_q[beat_set] <= 11'((beat_s2_nonzero << beat_sn) >> 5);
-      sn_q[beat_set] <= beat_sn;
+      noise[beat_set] <= beat_s2 << (2 * beat_g);
       for (int k = 0; k < 8; k++) begin
-        w[beat_set][k] <= beat_data[12 * k +: 12];
+        w[beat_set][k] <= beat_data[12 * k +: 12] << beat_g;
         v_q[beat_set][k] <= beat_data[96 + 12 * k +: 11];
         om_q[beat_set][k] <= 11'd1024 - beat_data[96 + 12 * k +: 11];
       end
@@ -191,8 +192,6 @@ module teq_param_store (
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       s2[16 * s +: 16] = noise[s];
-      sm[11 * s +: 11] = sm_q[s];
-      sn[4 * s +: 4] = sn_q[s];
       for (int k = 0; k < 8; k++) begin
         v[88 * s + 11 * k +: 11] = v_q[s][k];
         om[88 * s + 11 * k +: 11] = om_q[s][k];

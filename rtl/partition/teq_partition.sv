@@ -117,8 +117,6 @@ module teq_partition #(
   logic [11:0]  param_value;
   logic [1:0]   param_ready;
   logic [31:0]  s2;
-  logic [21:0]  sm;
-  logic [7:0]   sn;
   logic [175:0] v;
   logic [175:0] om;
 
@@ -133,8 +131,6 @@ module teq_partition #(
     .read_value (param_value),
     .ready      (param_ready),
     .s2         (s2),
-    .sm         (sm),
-    .sn         (sn),
     .v          (v),
     .om         (om)
   );
@@ -235,9 +231,8 @@ module teq_partition #(
     .request_index (recip_index),
     .request_lane  (3'(recip_lane)),
     .request_set   (recip_set),
-    .request_value (wb_value[recip_lane][10:0]),
-    .sm            (sm),
-    .sn            (sn),
+    .request_value (wb_value[recip_lane][17:0]),
+    .s2            (s2),
     .v             (v),
     .om            (om),
     .pivot_valid   (pivot_valid),
@@ -270,7 +265,7 @@ module teq_partition #(
       .pivot_n     (result_n),
       .rho_write   (rho_valid && late_lane == 3'(l)),
       .rho_index   (late_index),
-      .rho_value   (late_value[10:0]),
+      .rho_value   (late_value),
       .bias_write  (bias_valid && result_lane == 3'(l)),
       .bias_index  (result_index),
       .bias_n      (result_n[2:0]),

@@ -9,10 +9,9 @@ module teq_recip (
   input  logic [2:0]   request_index,
   input  logic [2:0]   request_lane,
   input  logic         request_set,
-  input  logic [10:0]  request_value,
+  input  logic [17:0]  request_value,
 
-  input  logic [21:0]  sm,
-  input  logic [7:0]   sn,
+  input  logic [31:0]  s2,
   input  logic [175:0] v,
   input  logic [175:0] om,
 
@@ -85,13 +84,14 @@ module teq_recip (
   endfunction
 
   // Round half up by a variable shift
-  function automatic logic [22:0] round_shift(input logic [21:0] value, input logic [4:0] shift);
-    logic [22:0] partial;
-    if (shift == 5'd0) begin
-      return {1'b0, value};
+  function automatic logic signed [31:0] round_shift(input logic signed [30:0] value,
+                                                     input logic [3:0] shift);
+    logic signed [31:0] partial;
+    if (shift == 4'd0) begin
+      return 32'(value);
     end
-    partial = {1'b0, value} >> (shift - 5'd1);
-    return (partial + 23'd1) >> 1;
+    partial = 32'(value) >>> (shift - 4'd1);
+    return (partial + 32'sd1) >>> 1;
   endfunction
 
   // Bias: multiply om_k by beta_k
@@ -166,7 +166,7 @@ module teq_recip (
     b1_tag.lane <= request_lane;
     b1_tag.index <= request_index;
     b1_tag.set <= request_set;
-    b1_beta <= request_value;
+    b1_beta <= request_value[10:0];
     b2_tag.bias <= b1_tag.bias;
     b2_tag.lane <= b1_tag.lane;
     b2_tag.index <= b1_tag.index;
@@ -179,16 +179,17 @@ module teq_recip (
     b3_beta <= b2_beta;
   end
 
-  // Take a pivot straight from the request, a bias term after its three stages
+  // Take a pivot straight from the request, a bias term after its three stages. A pivot in Q(20,16)
+  // lies in 2^7 to 2^18 - 1, and den_k joins it seven bits up, so both find their first one in bits 17:7.
   tag_t        q1_in_tag;
-  logic [10:0] q1_in;
-  logic [10:0] q1_in_beta;
+  logic [17:0] q1_in;
+  logic [17:0] q1_in_factor;
 
   always_comb begin
     if (b3_tag.valid) begin
       q1_in_tag = b3_tag;
-      q1_in = b3_den;
-      q1_in_beta = b3_beta;
+      q1_in = {b3_den, 7'd0};
+      q1_in_factor = {7'd0, b3_beta};
     end else begin
       q1_in_tag.valid = request_valid & ~request_bias;
       q1_in_tag.bias = 1'b0;
@@ -196,7 +197,7 @@ module teq_recip (
       q1_in_tag.index = request_index;
       q1_in_tag.set = request_set;
       q1_in = request_value;
-      q1_in_beta = '0;
+      q1_in_factor = request_value;
     end
   end
 
@@ -212,13 +213,15 @@ module teq_recip (
   logic [11:0] q1_remainder;
   logic        q1_bits;
   logic [3:0]  q1_n;
-  logic [10:0] q1_beta;
-  logic [10:0] q2_beta;
-  logic [10:0] q3_beta;
-  logic [10:0] q4_beta;
+  logic [17:0] q1_factor;
+  logic [17:0] q2_factor;
+  logic signed [18:0] q3_factor;
+  logic signed [18:0] q4_factor;
+  logic        q3_offset;
+  logic        q4_offset;
 
-  assign q1_shift = leading_zeros(q1_in);
-  assign q1_normal = q1_in << q1_shift;
+  assign q1_shift = leading_zeros(q1_in[17:7]);
+  assign q1_normal = 11'((q1_in << q1_shift) >> 7);
   assign q1_step = divide_step(12'd2048 - {1'b0, q1_normal}, q1_normal);
 
   always_ff @(posedge clk) begin
@@ -226,8 +229,18 @@ module teq_recip (
     q1_remainder <= q1_step[12:1];
     q1_bits <= q1_step[0];
     q1_n <= q1_shift;
-    q1_beta <= q1_in_beta;
+    q1_factor <= q1_in_factor;
   end
+
+  // Take s2 as the factor of a pivot when rho_j is at most 1/2. Above that take s2 - D_j, held at zero
+  // or below, and form rho_j as 1 - (D_j - s2) / D_j to keep the few LSB of beta of a floored layer.
+  logic [15:0]        q2_s2;
+  logic signed [18:0] q2_excess;
+  logic               q2_small;
+
+  assign q2_s2 = s2[16 * q2_tag.set +: 16];
+  assign q2_excess = 19'(q2_s2) - 19'(q2_factor);
+  assign q2_small = {1'b0, q2_s2, 1'b0} <= q2_factor;
 
   // Three quotient bits a stage
   logic [7:1][13:0] q2_multiple;
@@ -253,15 +266,25 @@ module teq_recip (
     q2_remainder <= a_digit[14:3];
     q2_bits <= {q1_bits, a_digit[2:0]};
     q2_n <= q1_n;
-    q2_beta <= q1_beta;
+    q2_factor <= q1_factor;
     q3_multiple <= q2_multiple;
     q3_remainder <= b_digit[14:3];
     q3_bits <= {q2_bits, b_digit[2:0]};
     q3_n <= q2_n;
-    q3_beta <= q2_beta;
+    q3_offset <= ~q2_tag.bias & ~q2_small;
+    if (q2_tag.bias) begin
+      q3_factor <= 19'(q2_factor);
+    end else if (q2_small) begin
+      q3_factor <= 19'(q2_s2);
+    end else if (q2_excess > 19'sd0) begin
+      q3_factor <= '0;
+    end else begin
+      q3_factor <= q2_excess;
+    end
     q4_rm <= {1'b1, q3_bits, c_digit[2:0]};
     q4_n <= q3_n;
-    q4_beta <= q3_beta;
+    q4_factor <= q3_factor;
+    q4_offset <= q3_offset;
   end
 
   always_ff @(posedge clk) begin
@@ -301,25 +324,27 @@ module teq_recip (
   assign result_rm = q4_rm;
   assign result_n = q4_n;
 
-  // Multiply rm by sm for rho, or rm' by beta for d
+  // Multiply rm by s2 for rho, or by s2 - D adding 2^(28-n), or rm' by beta for d, in three partial
+  // products
   tag_t        q5_tag;
   tag_t        q6_tag;
-  logic [10:0] factor;
-  logic [16:0] q5_low;
-  logic [15:0] q5_high;
+  logic signed [17:0] q5_low;
+  logic signed [17:0] q5_middle;
+  logic signed [17:0] q5_high;
+  logic signed [30:0] q5_offset;
   logic [3:0]  q5_n;
-  logic [21:0] q6_product;
+  logic signed [30:0] q6_product;
   logic [3:0]  q6_n;
-  logic [4:0]  q7_shift;
-  logic [22:0] q7_rounded;
-
-  assign factor = q4_tag.bias ? q4_beta : sm[11 * q4_tag.set +: 11];
+  logic [3:0]  q7_shift;
+  logic signed [31:0] q7_rounded;
 
   always_ff @(posedge clk) begin
-    q5_low <= q4_rm * factor[5:0];
-    q5_high <= q4_rm * factor[10:6];
+    q5_low <= $signed({1'b0, q4_rm}) * $signed({1'b0, q4_factor[5:0]});
+    q5_middle <= $signed({1'b0, q4_rm}) * $signed({1'b0, q4_factor[11:6]});
+    q5_high <= $signed({1'b0, q4_rm}) * $signed(q4_factor[18:12]);
+    q5_offset <= q4_offset ? 31'sd1 <<< (5'd28 - 5'(q4_n)) : 31'sd0;
     q5_n <= q4_n;
-    q6_product <= (22'(q5_high) << 6) + 22'(q5_low);
+    q6_product <= q5_offset + (31'(q5_high) <<< 12) + (31'(q5_middle) <<< 6) + 31'(q5_low);
     q6_n <= q5_n;
   end
 
@@ -341,8 +366,8 @@ module teq_recip (
     q6_tag.set <= q5_tag.set;
   end
 
-  // Round rho to 12 + sn - n bits, d to 7 - n' bits
-  assign q7_shift = q6_tag.bias ? 5'd7 - 5'(q6_n) : 5'd12 + 5'(sn[4 * q6_tag.set +: 4]) - 5'(q6_n);
+  // Round rho to 12 - n bits, d to 7 - n' bits
+  assign q7_shift = q6_tag.bias ? 4'd7 - q6_n : 4'd12 - q6_n;
   assign q7_rounded = round_shift(q6_product, q7_shift);
 
   always_ff @(posedge clk) begin
@@ -355,10 +380,14 @@ module teq_recip (
     end
     late_lane <= q6_tag.lane;
     late_index <= q6_tag.index;
-    if (q6_tag.bias) begin
-      late_value <= (q7_rounded > 23'd32767) ? 16'd32767 : q7_rounded[15:0];
+    if (q6_tag.bias && q7_rounded > 32'sd32767) begin
+      late_value <= 16'd32767;
+    end else if (q7_rounded > 32'sd65535) begin
+      late_value <= 16'hffff;
+    end else if (q7_rounded < 32'sd0) begin
+      late_value <= '0;
     end else begin
-      late_value <= (q7_rounded > 23'd2047) ? 16'd2047 : q7_rounded[15:0];
+      late_value <= q7_rounded[15:0];
     end
   end
 

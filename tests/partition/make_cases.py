@@ -120,6 +120,30 @@ def build(seed):
         w, v = weights(rng)
         cases.group("back to back %d" % index, index % 2, alloc, spread_means(rng, 12), w, v,
                     alloc["noise_var"])
+
+    # Every scale exponent g from 1 to 4, set by the largest weight or by the noise variance
+    for g, level in ((1, 256), (2, 64), (3, 16), (4, 4)):
+        alloc = channel.allocation(rng, 4, QPSK, snr_db=24.0)
+        w = np.full(8, np.floor(np.sqrt(1024 * level)).astype(np.int64))
+        v = np.full(8, level)
+        cases.group("v at %d on every layer, g %d" % (level, g), g % 2, alloc, spread_means(rng, 4, 0.99), w, v,
+                    (1 << (16 - 2 * g)) - 1)
+    alloc = channel.allocation(rng, 4, QPSK)
+    cases.group("v at 4 on every layer, g 2 from the noise variance", 0, alloc, spread_means(rng, 4, 0.99),
+                np.full(8, 64), np.full(8, 4), 4095)
+
+    # A floored layer 20 dB below a strong one, whose share of the diagonal needs the wide pivot
+    alloc = channel.allocation(rng, 8, QPSK)
+    diagonal = np.array([2000, 20] + [512] * 6) / 512
+    gram = np.zeros((8, 8, 8), dtype=complex)
+    for m in range(8):
+        noise = 0.01 * (rng.standard_normal((8, 8)) + 1j * rng.standard_normal((8, 8)))
+        coupling = np.triu(noise, 1) * np.sqrt(np.outer(diagonal, diagonal))
+        gram[m] = np.diag(diagonal) + coupling + coupling.conj().T
+    alloc["gram_fields"] = channel.gram_fields(gram)
+    v = np.array([1024, 4] + [1024] * 6)
+    w = np.floor(np.sqrt(1024 * v)).astype(np.int64)
+    cases.group("v at 4 on a layer 20 dB below its neighbour", 1, alloc, spread_means(rng, 8), w, v, 20 << 7)
     return cases
 
 
