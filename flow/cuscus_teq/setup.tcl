@@ -51,16 +51,18 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_cluster_size 20
 set clock_cluster_diameter 50
+set clock_balance_levels 1
 set sram_masters {fakeram7_256x256}
 set sram_clock_pin clk
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_clock_lead 25
 
 # Feed an SRAM's buffer from a tree net whose driver stands within 150 um, first estimating 60 ps through
-# the buffer and its wires, then measuring it, for up to three rounds or until within 10 ps of the target
+# the buffer and its wires, then measuring it, for up to four rounds or until within 10 ps of the target,
+# and keep the best feed
 set sram_clock_reach 150
 set sram_clock_delay 60
-set sram_clock_rounds 3
+set sram_clock_rounds 4
 set sram_clock_tolerance 10
 
 # Hold repair with BUFx2 alone, with the same margin as the partition
@@ -78,5 +80,5 @@ set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R D
 set scan_clocks {{clk 128 167} {hclk 168 169}}
 set max_chain_length 500
 
-# Stitch the chains again after the clock tree, in buckets of 15 ps of clock arrival, latest first
-set scan_restitch_bucket 15
+# Stitch the chains again after the clock tree, in the tree's order
+set scan_restitch 1

@@ -37,9 +37,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "flow: [llength $block_clocks] block clock pins taken off the tree"
 
-# Build the register tree with LVT buffers
+# Build the register tree with LVT buffers, keeping the levels of gated and free branches alike where the
+# level asks for it
+set tree_options {}
+if {$clock_balance_levels} {
+  lappend tree_options -balance_levels
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$tree_options
 repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -70,9 +75,9 @@ read_constraints $::env(SDC)
 estimate_parasitics -placement
 report_sram_clocks
 
-# Stitch the chains again by clock arrival, where the level asks for it
-if {[info exists scan_restitch_bucket]} {
-  restitch_scan_chains $scan_restitch_bucket
+# Stitch the chains again in the tree's order, where the level asks for it
+if {$scan_restitch} {
+  restitch_scan_chains
   estimate_parasitics -placement
 }
 report_clock_skew -setup

@@ -100,6 +100,7 @@ proc hang_sram_clocks {macro_clocks target} {
   set block [ord::get_db_block]
   set buffers {}
   set delays {}
+  set best {}
   foreach entry $macro_clocks {
     lassign $entry inst root
     set name [string map {. _} [$inst getName]]
@@ -136,15 +137,31 @@ proc hang_sram_clocks {macro_clocks target} {
       set inst [lindex $entry 0]
       lassign [dict get $feeds $inst] net driver_arrival
       set arrival [clock_arrival_at "[$inst getName]/$::sram_clock_pin"]
-      set worst [expr {max($worst, abs($arrival - $target))}]
+      set error [expr {abs($arrival - $target)}]
+      set worst [expr {max($worst, $error)}]
       dict set delays $inst [expr {$arrival - $driver_arrival}]
+      if {![dict exists $best $inst] || $error < [lindex [dict get $best $inst] 0]} {
+        dict set best $inst [list $error $net]
+      }
       puts [format "flow: round %d, %s fed from %s (driver at %.1f ps), clock at %.1f ps against %.1f ps" \
         $round [$inst getName] [$net getName] $driver_arrival $arrival $target]
     }
     if {$worst <= $::sram_clock_tolerance} {
-      break
+      return
     }
   }
+
+  # Keep each SRAM's best feed of all rounds
+  foreach entry $macro_clocks {
+    set inst [lindex $entry 0]
+    set net [lindex [dict get $best $inst] 1]
+    set input [[dict get $buffers $inst] findITerm A]
+    if {[$input getNet] ne $net} {
+      $input disconnect
+      $input connect $net
+    }
+  }
+  estimate_parasitics -placement
 }
 
 # Clock a hardened block from the source net of its clock through a buffer beside its clock pin

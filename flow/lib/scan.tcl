@@ -203,69 +203,74 @@ proc buffer_scan_enable {tiles} {
   puts "flow: scan enable fanned out through $count buffers"
 }
 
-# Stitch the chains again once the clock tree is built, so that each hop goes to a flop clocked no later
-# than the one before it, within a bucket of arrival. Placement stitching joins flops of different tree
-# branches, and at the top about 70 ps of skew on direct QN to SI hops left hold repair at its buffer limit.
-# Each band is walked once per bucket, latest bucket first, so that only the hops between buckets are long.
-proc restitch_scan_chains {bucket} {
+# Stitch the chains again once the clock tree is built, in the tree's own order, so that neighbours on a
+# chain share as much of the tree as they can. A hop between flops whose clock paths part near the root
+# carries the OCV derate of both paths, about 50 ps at the top's 500 ps of insertion, and placement
+# stitching left thousands of such hops for hold repair.
+proc restitch_scan_chains {} {
   set block [ord::get_db_block]
-  set flops {}
-  set arrivals {}
-  foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set clock_pin [$inst findITerm CLK]
-    dict lappend flops [clock_port $clock_pin] $inst
-    set net [$clock_pin getNet]
-    if {![dict exists $arrivals $net]} {
-      dict set arrivals $net [clock_arrival_at "[$inst getName]/CLK"]
-    }
-  }
-
   foreach {clock first last} [join $::scan_clocks] {
-    set members [dict get $flops $clock]
+    set members [tree_flops [[$block findBTerm $clock] getNet]]
+    set expected 0
+    foreach inst [$block getInsts] {
+      if {[string match SDFH* [[$inst getMaster] getName]] && [clock_port [$inst findITerm CLK]] eq $clock} {
+        incr expected
+      }
+    }
+    if {[llength $members] != $expected} {
+      utl::error FLW 22 "the $clock tree reaches [llength $members] scan flops of $expected"
+    }
     set chains [expr {$last - $first + 1}]
     set length [expr {([llength $members] + $chains - 1) / $chains}]
-    set by_x [lsort -command compare_x $members]
-    set worst_step 0.0
     for {set chain 0} {$chain < $chains} {incr chain} {
-      set band [lrange $by_x [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-
-      # Group the band by bucket of clock arrival
-      set buckets {}
-      foreach inst $band {
-        set arrival [dict get $arrivals [[$inst findITerm CLK] getNet]]
-        dict lappend buckets [expr {int(floor($arrival / $bucket))}] $inst
-      }
-      set order {}
-      set walk 0
-      foreach key [lsort -integer -decreasing [dict keys $buckets]] {
-        set part [lsort -command compare_y [dict get $buckets $key]]
-        if {$walk % 2} {
-          set part [lreverse $part]
-        }
-        set order [concat $order $part]
-        incr walk
-      }
+      set order [lrange $members [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
 
       # Keep a synchronizer's first stage off the chain's end
       if {[llength $order] > 1 && [regexp {stage1} [[lindex $order end] getName]]} {
         set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
       }
-
-      # Worst rise of clock arrival from one flop to the next
-      for {set index 1} {$index < [llength $order]} {incr index} {
-        set before [dict get $arrivals [[[lindex $order [expr {$index - 1}]] findITerm CLK] getNet]]
-        set after [dict get $arrivals [[[lindex $order $index] findITerm CLK] getNet]]
-        set worst_step [expr {max($worst_step, $after - $before)}]
-      }
       connect_chain $order [expr {$first + $chain}]
     }
-    puts [format "flow: %d %s scan flops stitched again into %d chains by %.0f ps buckets of clock arrival, worst rise along a chain %.1f ps" \
-      [llength $members] $clock $chains $bucket $worst_step]
+    puts "flow: [llength $members] $clock scan flops stitched again in clock tree order into $chains chains of at most $length"
   }
   remove_unloaded_buffers
+}
+
+# Scan flops below a clock net in depth-first order of the tree: each net's own flops by location, then the
+# branches under its buffers and clock gates, nearest first
+proc tree_flops {net} {
+  set flops {}
+  set branches {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      lappend flops $inst
+    } elseif {[string match BUF* $master] || [string match ICG* $master]} {
+      set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+      set child [[$inst findITerm $output] getNet]
+      if {$child ne "NULL"} {
+        lappend branches [list $inst $child]
+      }
+    }
+  }
+  set order [lsort -command compare_y [lsort -command compare_x $flops]]
+  foreach branch [lsort -command compare_branch $branches] {
+    set order [concat $order [tree_flops [lindex $branch 1]]]
+  }
+  return $order
+}
+
+proc compare_branch {a b} {
+  set first [[lindex $a 0] getBBox]
+  set second [[lindex $b 0] getBBox]
+  if {[$first xMin] != [$second xMin]} {
+    return [expr {[$first xMin] - [$second xMin]}]
+  }
+  return [expr {[$first yMin] - [$second yMin]}]
 }
 
 # Remove buffers left driving nothing, and their nets, until none is left

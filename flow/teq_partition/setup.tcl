@@ -39,16 +39,18 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_cluster_size 20
 set clock_cluster_diameter 50
+set clock_balance_levels 0
 set sram_masters {fakeram_256x128 fakeram7_64x256}
 set sram_clock_pin clk
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_clock_lead 25
 
 # Feed an SRAM's buffer from a tree net whose driver stands within 150 um, first estimating 60 ps through
-# the buffer and its wires, then measuring it, for up to three rounds or until within 10 ps of the target
+# the buffer and its wires, then measuring it, for up to four rounds or until within 10 ps of the target,
+# and keep the best feed
 set sram_clock_reach 150
 set sram_clock_delay 60
-set sram_clock_rounds 3
+set sram_clock_rounds 4
 set sram_clock_tolerance 10
 
 # Hold repair with BUFx2 alone, the approved list's unit-drive buffer, leaving 10 ps for the 4 to 6 ps
@@ -64,5 +66,6 @@ set max_routing_layer M6
 # Scan
 set scan_clocks {{clk 0 31}}
 set max_chain_length 500
+set scan_restitch 0
 set routing_adjustments {M2-M6 0.25}
 set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
