@@ -56,13 +56,13 @@ set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max 1000 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
 
-# Scan ports, bits 168 and 169 on the hclk chains
+# Scan ports, bits 170 and 171 on the hclk chains
 set core_scan_in {}
 set core_scan_out {}
 set fabric_scan_in {}
 set fabric_scan_out {}
-for {set bit 0} {$bit < 170} {incr bit} {
-  set domain [expr {$bit < 168 ? "core" : "fabric"}]
+for {set bit 0} {$bit < 172} {incr bit} {
+  set domain [expr {$bit < 170 ? "core" : "fabric"}]
   lappend ${domain}_scan_in "scan_in\[$bit\]"
   lappend ${domain}_scan_out "scan_out\[$bit\]"
 }

@@ -156,9 +156,9 @@ Scan
      - 0
      - ``clk`` and ``hclk``
 
-``scan_in`` and ``scan_out`` have 170 bits, one a chain, and each chain has at most 500 flops. Bits 0 to 127
-are the partitions' ``clk`` chains (bits 32p to 32p + 31 for partition p), bits 128 to 167 the top's ``clk``
-chains and bits 168 and 169 its ``hclk`` chains. A chain holds flops of one clock only, and both clocks run
+``scan_in`` and ``scan_out`` have 172 bits, one a chain, and each chain has at most 500 flops. Bits 0 to 127
+are the partitions' ``clk`` chains (bits 32p to 32p + 31 for partition p), bits 128 to 169 the top's ``clk``
+chains and bits 170 and 171 its ``hclk`` chains. A chain holds flops of one clock only, and both clocks run
 while shifting. With ``scan_mode`` high the reset synchronizers are bypassed and ``rst_n`` and ``hresetn`` act
 directly on the logic. Hold them high during shift and capture unless your patterns test the reset paths. The
 flops with an asynchronous clear, which are the reset synchronizer stages and the TREADY flop of each input

@@ -106,10 +106,10 @@ Every TREADY and ``m_llr_tvalid`` comes straight from a flop.
      - in
      - Scan shift enable and scan test mode. Hold both low in functional operation.
    * - ``scan_in``, ``scan_out``
-     - 170
+     - 172
      - in, out
-     - One bit a scan chain. Bits 32p to 32p+31 serve partition p. Bits 128 to 167 are the top's ``clk``
-       chains and bits 168 and 169 its ``hclk`` chains.
+     - One bit a scan chain. Bits 32p to 32p+31 serve partition p. Bits 128 to 169 are the top's ``clk``
+       chains and bits 170 and 171 its ``hclk`` chains.
 
 Tone beat
 ~~~~~~~~~

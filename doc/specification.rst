@@ -741,19 +741,21 @@ the top is 2 W_p + S wide and 2 H_p + c high, and the 2:1 shape gives the spine 
    * - Quantity
      - Value
    * - channel c
-     - 10 um (the limit is 12 um)
+     - 12 um (the limit)
    * - spine S
-     - 112 + 2 x 10 = 132 um
+     - 112 + 2 x 12 = 136 um
    * - top
-     - 468 x 234 um
+     - 472 x 236 um
 
-The flow applies the same formula to the outline of the partition as built. With the 242.8 x 163.6 um die
-of the partition and c = 10 um, the top's core is 674.5 x 337.5 um and its spine 188.9 um wide.
+The flow applies the same formula to the outline of the partition as built. With the 235.1 x 158.5 um die
+of the partition and c = 12 um, the top's core is 658.0 x 329.1 um and its spine 187.7 um wide.
 
-The west channel carries the tone input from the west edge. At 10 um its mouth offers 208 M4 and 156 M6
-tracks, 364 in all. The 259 signals of ``s_tone_`` fit, but the 518 signals of both sample-buffer streams do
-not, so ``s_gram_`` enters at the north edge. The 262 signals of ``s_llr_`` and ``m_llr_`` enter through the
-east channel in the same way. AHB-Lite, ``s_gram_``, the clocks and the resets enter at the north end of the
+The west channel carries the tone input from the west edge. At 12 um its mouth offers 250 M4 and 187 M6
+tracks, 437 in all. The 267 signals of ``s_tone_`` fit, but the 534 signals of both sample-buffer streams do
+not, so ``s_gram_`` enters at the north edge. The 278 signals of ``s_llr_`` and ``m_llr_`` enter through the
+east channel in the same way. Soft placement blockages keep logic out of both channels, so that only the
+buses and their repeaters use them. With 10 um channels open to placement, the placer filled them with spine
+logic and global routing spilled over the partitions from the channels' mouths (13,854 overflows). AHB-Lite, ``s_gram_``, the clocks and the resets enter at the north end of the
 spine on M5, and the scan ports at its south end.
 
 Spine
@@ -900,7 +902,9 @@ Scan chains hold at most 500 flops and do not mix clocks, because the approved l
 Each partition has 32 chains on its ``scan_in`` and ``scan_out`` ports, and the top brings each chain out
 on a separate pair of top-level port bits. ``scan_mode`` bypasses the reset synchronizers, so that the
 reset pins act directly on the logic in test. The flow stitches the chains after placement, ordered by
-location, and keeps the first stage of a synchronizer off the end of a chain.
+location, and keeps the first stage of a synchronizer off the end of a chain. At the top the chains are
+stitched again once the clock tree is built, in the tree's depth-first order, so that neighbours on a chain
+share most of their clock path and the OCV on the shift hops stays small.
 
 Flops with an asynchronous clear stay off the chains, because the kit has no scan flop with a clear
 (``DFFASRHQNx1`` has no scan twin). They are the stages of the reset synchronizers and six flops at the
@@ -924,18 +928,18 @@ scan, so the patterns do not cover faults in it.
      - 16,000
    * - top
      - ``clk``
-     - 40
-     - 128 to 167
-     - 20,000
+     - 42
+     - 128 to 169
+     - 21,000
    * - top
      - ``hclk``
      - 2
-     - 168 and 169
+     - 170 and 171
      - 1,000
 
-The partition's synthesized netlist has 14,804 flops, at most 464 a chain, and the top's 17,301 ``clk`` flops
-and 274 ``hclk`` flops. The top's counts come from its synthesis before the allocation tags and the new soft
-mapper and demapper were added, and have not been taken again since. At the 100 MHz shift clock a chain
+The partition's synthesized netlist has 15,472 flops, at most 484 a chain, and the top's 20,829 ``clk`` flops,
+at most 496 a chain, and 320 ``hclk`` flops. With 40 chains the top's ``clk`` chains held 521 flops, so the
+top has 42. At the 100 MHz shift clock a chain
 of 500 flops loads in 5 us.
 
 Power

@@ -103,8 +103,8 @@ module cuscus_teq_tb;
 
   logic         scan_en = 1'b0;
   logic         scan_mode = 1'b0;
-  logic [169:0] scan_in = '0;
-  logic [169:0] scan_out;
+  logic [171:0] scan_in = '0;
+  logic [171:0] scan_out;
 
   // The design is the only slave on its bus
   assign ahb_hready = ahb_hreadyout;

@@ -4,7 +4,7 @@ set design cuscus_teq
 
 # Floorplan
 set core_margin 2.16
-set channel 10.0
+set channel 12.0
 set macro_halo 2.0
 set bank_gap 4.0
 set bank_inset 14.0
@@ -77,7 +77,7 @@ set routing_adjustments {M2-M7 0.25}
 set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
 
 # Scan
-set scan_clocks {{clk 128 167} {hclk 168 169}}
+set scan_clocks {{clk 128 169} {hclk 170 171}}
 set max_chain_length 500
 
 # Stitch the chains again after the clock tree, in the tree's order

@@ -52,9 +52,9 @@ module cuscus_teq (
   input  logic         scan_mode,
   // The top's own chains are stitched in by the flow
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [169:0] scan_in,
+  input  logic [171:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [169:0] scan_out
+  output logic [171:0] scan_out
 );
 
   /* verilator lint_off SYNCASYNCNET */
@@ -832,6 +832,6 @@ module cuscus_teq (
   /* verilator lint_on PINCONNECTEMPTY */
 
   // Tie the top's own chains until the flow stitches them
-  assign scan_out[169:128] = '0;
+  assign scan_out[171:128] = '0;
 
 endmodule
