@@ -14,13 +14,16 @@ report_hold "routed"
 
 # Keep the routed level as it is when nothing fails
 set out [file rootname $::env(STAGE_OUT)]
+proc keep_routed_level {} {
+  foreach extension {odb def v spef} {
+    file copy -force [file rootname $::env(STAGE_IN)].$extension [file rootname $::env(STAGE_OUT)].$extension
+  }
+}
 set setup_wns [sta::worst_slack -corner slow -max]
 set hold_wns [tcl::mathfunc::min {*}[lmap corner $::loaded_corners {sta::worst_slack -corner $corner -min}]]
 if {$setup_wns >= 0 && $hold_wns >= 0} {
   puts "flow: no violation on the routed wires, the level is kept as it is"
-  foreach extension {odb def v spef} {
-    file copy -force [file rootname $::env(STAGE_IN)].$extension $out.$extension
-  }
+  keep_routed_level
   exit
 }
 
@@ -67,29 +70,18 @@ dict for {name net} $touched {
 puts "flow: rerouting [dict size $touched] nets"
 global_route -end_incremental
 
-# The router can stop on a pin that has lost its access point next to a new cell, on a net that was not
-# touched. Destroy that net's wires as well and route again.
-for {set attempt 0} {$attempt < 5} {incr attempt} {
-  set route_log ""
-  if {![catch {tee -variable route_log {detailed_route -output_drc $::env(LEVEL_DIR)/eco_drc.rpt -verbose 1}} message]} {
-    break
-  }
-  if {![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+# The router can stop on pins that have lost their access points next to new cells, on nets that were not
+# touched. Rerouting those nets as well turned into a rip-up of the whole partition, so the routed level is
+# then kept without the repair, and its violations stay for sign-off to report.
+set route_log ""
+if {[catch {tee -variable route_log {detailed_route -output_drc $::env(LEVEL_DIR)/eco_drc.rpt -verbose 1}} message]} {
+  if {![regexp {does not have access point} $route_log]} {
     error $message
   }
-  set iterm [[ord::get_db_block] findITerm [string map {\\ {}} $pin_name]]
-  if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
-    error $message
-  }
-  puts "flow: rerouting [$net getName] as well, for $pin_name"
-  global_route -start_incremental
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental
-}
-if {$attempt == 5} {
-  utl::error FLW 42 "detailed routing of the ECO still stops on pins without access points"
+  puts "flow: the ECO's detailed route stopped on pins without access points, the routed level is kept unrepaired"
+  puts [format "flow: kept with setup WNS %.1f ps and hold WNS %.1f ps" $setup_wns $hold_wns]
+  keep_routed_level
+  exit
 }
 puts "flow: detailed route left [detailed_route_num_drvs] violations"
 
