@@ -334,10 +334,10 @@ own-paths: $(TOP)/5_detail_place.odb
 # checks on the routed levels
 .PHONY: signoff signoff-partition signoff-top routed-checks
 signoff-partition: route-partition
-	signoff run signoff/teq_partition.toml -j $(THREADS) --out build/signoff/teq_partition
+	signoff run signoff/teq_partition.toml -j $(THREADS) --record --out build/signoff/teq_partition
 
 signoff-top: route-top signoff-partition
-	signoff run signoff/cuscus_teq.toml -j $(THREADS) --out build/signoff/cuscus_teq
+	signoff run signoff/cuscus_teq.toml -j $(THREADS) --record --out build/signoff/cuscus_teq
 
 routed-checks: route-partition route-top
 	$(MAKE) -s scan-sim reset-sim flat-timing

@@ -747,15 +747,18 @@ the top is 2 W_p + S wide and 2 H_p + c high, and the 2:1 shape gives the spine 
    * - top
      - 472 x 236 um
 
-The flow applies the same formula to the outline of the partition as built. With the 235.1 x 158.5 um die
-of the partition and c = 12 um, the top's core is 658.0 x 329.1 um and its spine 187.7 um wide.
+The flow applies the same formula to the outline of the partition as built. With the 238.4 x 160.4 um die
+of the partition and c = 12 um, the top's core is 665.6 x 332.9 um and its spine 188.8 um wide.
 
 The west channel carries the tone input from the west edge. At 12 um its mouth offers 250 M4 and 187 M6
 tracks, 437 in all. The 267 signals of ``s_tone_`` fit, but the 534 signals of both sample-buffer streams do
 not, so ``s_gram_`` enters at the north edge. The 278 signals of ``s_llr_`` and ``m_llr_`` enter through the
-east channel in the same way. Soft placement blockages keep logic out of both channels, so that only the
-buses and their repeaters use them. With 10 um channels open to placement, the placer filled them with spine
-logic and global routing spilled over the partitions from the channels' mouths (13,854 overflows). AHB-Lite, ``s_gram_``, the clocks and the resets enter at the north end of the
+east channel in the same way. The spine holds the top's cells at about 53% of its free area, so the placer
+also puts about 11,500 cells in the channels, which the plan keeps for the buses and their repeaters. With
+10 um channels global routing then spilled over the partitions from the channels' mouths (13,854 overflows
+after two rounds). With 12 um channels and the top's layers derated by 15% instead of 25%, global routing
+converges without overflow. Placement blockages over the channels, soft or hard, did not change the global
+placer's result. AHB-Lite, ``s_gram_``, the clocks and the resets enter at the north end of the
 spine on M5, and the scan ports at its south end.
 
 Spine

@@ -49,17 +49,8 @@ foreach inst $partitions corner {NW NE SW SE} orient {R0 MY MX R180} {
   puts [format "flow: %s %s at %.3f %.3f %s" [$inst getName] $corner $x $y $orient]
 }
 
-# Keep logic out of the two channels between the north and south partitions, which carry the stream buses.
-# The placer filled them with spine logic, and global routing then spilled over the partitions from their mouths.
-# The blockages are soft, so that repeaters can still be placed there.
 set channel_low [expr {$south + $partition_height}]
 set channel_high [expr {$north}]
-foreach {from to} [list $core_margin [expr {$west + $partition_width}] $east [expr {$core_margin + $core_width}]] {
-  set blockage [odb::dbBlockage_create $block [expr {round($from * $dbu)}] [expr {round($channel_low * $dbu)}] \
-    [expr {round($to * $dbu)}] [expr {round($channel_high * $dbu)}]]
-  $blockage setSoft
-}
-puts [format "flow: channels %.3f um high kept free of logic" [expr {$channel_high - $channel_low}]]
 
 # Place the banks in a 2x2 block in the spine, pin edges facing the transform engine between the columns
 set bank_master [[lindex $banks 0] getMaster]

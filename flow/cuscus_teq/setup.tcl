@@ -73,7 +73,9 @@ set hold_excluded_buffers {BUFx3* BUFx4* BUFx5* BUFx6f* BUFx8* BUFx10* BUFx12* B
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7
-set routing_adjustments {M2-M7 0.25}
+# Derate the top's layers by 15%, not the partition's 25%: at 25% global routing still overflowed 2,679 times
+# around the channels' mouths after two rounds and worked through its extra rounds at about one a minute
+set routing_adjustments {M2-M7 0.15}
 set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
 
 # Scan

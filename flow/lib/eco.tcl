@@ -16,7 +16,11 @@ report_hold "routed"
 set out [file rootname $::env(STAGE_OUT)]
 proc keep_routed_level {} {
   foreach extension {odb def v spef} {
-    file copy -force [file rootname $::env(STAGE_IN)].$extension [file rootname $::env(STAGE_OUT)].$extension
+    set copy [file rootname $::env(STAGE_OUT)].$extension
+    file copy -force [file rootname $::env(STAGE_IN)].$extension $copy
+
+    # Date the copy now, since make would otherwise find it older than its key
+    file mtime $copy [clock seconds]
   }
 }
 set setup_wns [sta::worst_slack -corner slow -max]
