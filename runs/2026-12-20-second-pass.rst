@@ -130,7 +130,30 @@ The placer had filled the 10 um west channel with spine logic, and the tone bus 
 the partitions at the channel's mouth. The channels are now 12 um, the limit. Placement blockages over them
 did not change the global placer's result at all, soft or hard, and the placer diverged in every variant
 (GPL-0324, reverting to a snapshot at 16 to 20% overflow), so the channels stay open to placement and hold
-about 11,500 cells. With 12 um the same two rounds left 2,679 overflows, in the west channel and at the east
-edge's pins.
+about 11,500 cells. A target density of 0.72 instead of 0.60 placed at +2.3 ps instead of -26.2 ps before
+repair, but left as many cells in the channels (12,562), so it was not taken. With 12 um the same two rounds
+left 2,679 overflows, in the west channel and at the east edge's pins.
+
+With the top's layers derated by 25%, the router worked through its extra rounds at about one a minute and
+still had overflow after 42 of them, so that run was stopped. With 15% it converged after its 60 extra rounds,
+with no overflow on any layer (M4 44.6%, M2 39.7%), but the rip-up of those rounds sent some nets on long
+detours:
+
+.. code-block:: text
+
+   flow: global route setup at SS, WNS -2873.9 ps, TNS -149842.3 ps
+   m_llr_tdata[57] (output)             1078.94 3952.83 -2873.89 (VIOLATED)
+
+The same output has +168.5 ps after two rounds of routing, where its path is a flop, four cells and the
+output buffer. The repair after global routing was stopped after 25 minutes, so the top has no routed stage.
+The channels need real relief before the top is routed: keeping the spine's cells out of them, and spreading
+the east edge's 278 pins, which sit 0.044 um apart on M4 and M6.
+
+Own checks and sign-off of the partition
+----------------------------------------
+
+On the routed netlist the scan shift simulation shifts all 32 chains after exactly their lengths (101 s),
+the four-state reset simulation finds no unknown control output or valid flop (22 s), and the cell-list
+report finds 0 off-list instances.
 
 Not run this session: the top's detailed routing, its sign-off run, and the flat timing across the hierarchy.

@@ -40,12 +40,6 @@ files = ["tb/teq_partition_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=reset"]
 
-# The bias term d_k lies in [0, 1], so its sign bit is constant
-[[allow]]
-what = "constant_output"
-names = ["eq_data[271]", "eq_data[287]", "eq_data[303]", "eq_data[319]", "eq_data[335]", "eq_data[351]", "eq_data[367]", "eq_data[383]"]
-reason = "the sign bit of each bias term d_k, which the partition never makes negative"
-
 # A parameter beat's bits [223:208] are zero by the interface, and a tone beat's top 32 bits too
 [[allow]]
 what = "unread_input"

@@ -62,9 +62,11 @@ module cuscus_teq_tb;
 
   // Ports of the design
   logic         clk = 1'b0;
-  logic         rst_n = 1'b0;
+  // Start the resets high, so that the first reset_both makes the falling edge that the asynchronous
+  // clears of the reset synchronizers act on; a level that is low from time zero has no edge
+  logic         rst_n = 1'b1;
   logic         hclk = 1'b0;
-  logic         hresetn = 1'b0;
+  logic         hresetn = 1'b1;
 
   logic [255:0] s_tone_tdata = '0;
   logic [7:0]   s_tone_tuser = '0;

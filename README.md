@@ -10,56 +10,62 @@ macros. The design is **not signed off**: the table below gives where it stands.
 
 ![cuscus_teq after placement](doc/images/cuscus_teq_placed.png)
 
-The partition above is routed (M2 to M6, before its timing ECO). The top's picture is from its placement.
+The partition above is routed on M2 to M6. The top's picture is from its placement, with the partitions in
+the corners, the four banks in the spine and the spine's overflow of cells in the two channels.
 
 ## Targets and results
 
 Setup is at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV and the specification's uncertainty.
-Each figure names the run record in `runs/` that gave it, or the command.
+Each figure names the run record in `runs/` that gave it, or the command. "Sign-off" is the whole
+`signoff run` on the partition in that record.
 
 | Target | Specification | Measured | Run | Standing |
 | --- | --- | --- | --- | --- |
-| Core clock, `teq_partition` | 850 MHz, 35 ps setup uncertainty | routed, OpenRCX: setup WNS +14.4 ps, TNS 0; sign-off: setup passes in both modes at every corner | 2026-12-20-first-full-pass | met |
-| Hold, `teq_partition` | no violation at SS or FF | sign-off: 1 endpoint at SS (-1.06 ps) and 5 at FF (-2.08 ps), scan inputs to SI pins; the ECO that repairs them stopped with DRT-1231 | 2026-12-20-first-full-pass | open |
-| Core clock, `cuscus_teq` | 850 MHz | placed on the partition's post-tree views: +0.4 ps, TNS 0; after its clock tree and repair -1.1 ps | 2026-12-20-first-full-pass | open: the top is not routed |
-| Hold, `cuscus_teq` | no violation at SS or FF | after the second clock tree and 13,950 hold buffers: -69.7 ps at SS, -70.7 ps at FF (TNS -17.6 and -32.8 ns) | 2026-12-20-first-full-pass | open |
-| Clock trees | SRAM clocks about 25 ps early (R8), top balanced to the partition (R9) | partition: one Gram SRAM 25.9 ps ahead, the other and the tone staging 115 and 104 ps behind; top: banks within 13 ps of its registers' mean, partitions fed from the clock's source | 2026-12-20-first-full-pass | open |
+| Core clock, `teq_partition` | 850 MHz, 35 ps setup uncertainty | routed, OpenRCX: setup WNS +6.7 ps, TNS 0; sign-off: setup passes in both modes at every corner | 2026-12-20-second-pass | met |
+| Hold, `teq_partition` | no violation at SS or FF | sign-off: 3 endpoints at FF, worst -6.0 ps, from the `load_data` inputs; the ECO's buffers for them could not be routed (DRT-1231) | 2026-12-20-second-pass | open, listed |
+| Core clock, `cuscus_teq` | 850 MHz | placed +1.3 ps; after its clock tree -45.9 ps; global route converged with detours at -2,873.9 ps before repair | 2026-12-20-second-pass | open: the top is not detail routed |
+| Hold, `cuscus_teq` | no violation at SS or FF | after its tree and 12,955 hold buffers: +15.7 ps at SS, +1.0 ps at FF, on placement parasitics | 2026-12-20-second-pass | met before routing |
+| Clock trees | SRAM clocks about 25 ps early (R8), top balanced to the partition (R9) | partition SRAMs 13.0, 45.8 and 24.6 ps ahead; top banks 9.9 ps ahead to 6.7 ps behind; partitions fed from the clock's source, about 75 ps ahead of the top's registers | 2026-12-20-second-pass | open, listed |
 | Throughput | 32 cycles a tone (back-to-back 192 tones) | 32.00 | bench run `workload` | met |
 | Throughput of mixed and small sizes | 32 cycles a tone (R2, R7, R18) | 192/48 32.00, second passes A1 B1 A2 B2 32.00, 192/12 32.63, 12/72/108 35.54 | bench runs `mixed`, `twopass`, `small` | 192/12 and small missed, listed |
-| Partition size | 29,000 cells estimated, 58,000 planned | 90,278 at synthesis, 105,509 routed | 2026-12-19-first-synthesis, 2026-12-20-first-full-pass | missed, listed |
-| Top size | 18,000 cells estimated, 36,000 planned | 120,600 at synthesis, 137,108 placed | 2026-12-20-first-full-pass | missed, listed |
-| Partition shape and utilization | 3:2, 54% routed | core 238.5 x 159.3 um, 49.7% routed | `check_floorplan.tcl` on the routed partition | shape met, utilization 4.3 points low |
-| Top shape | 2:1, channels at most 12 um | core 674.5 x 337.5 um, channels 10 um | 2026-12-20-placement | met |
-| M7 reservation | every third track free over the whole outline | set in the top's grid and checked at placement; the top is not routed | 2026-12-20-placement | met at placement |
-| Approved cell list | zero off-list cells, SLVT at most 25% | routed partition: 0 off-list, SLVT 0.1%; placed top: 1 SLVT cell | `cell_report.py`, flow reports | met |
-| Scan | chains of at most 500 flops, one clock a chain | partition 32 chains, longest 471, all 32 shift in simulation of the routed netlist; top 170 chains in simulation of the placed netlist | `scan_shift.py` | met; six TREADY flops are on no chain (listed) |
-| Reset | no control output unknown after reset | routed partition: 0 unknown; placed top (before the tags): 0 unknown | `reset_sim.py` | met at the partition |
-| Coverage | 90% of lines and branches | 99.39% of lines, 98.72% of branches | `signoff --only coverage` | met |
-| Static IR drop | 0.5% partition, 1.5% top | partition: could not run, since cells added after the grid had their supply pins on no net (fixed in the flow, not rerun); top: not run | 2026-12-20-first-full-pass | open |
-| DRC, LVS, electrical | clean | partition: LVS passes and the router leaves no violation; the kit's DRC deck had not finished when the run was stopped; the scan enable's buffers see 4.98 ns of slew (13,590 pins over) | 2026-12-20-first-full-pass | open |
+| Partition size | 29,000 cells estimated, 58,000 planned | 93,707 at synthesis, 108,886 routed | 2026-12-20-second-pass | missed, listed |
+| Top size | 18,000 cells estimated, 36,000 planned | 120,602 at synthesis, 150,964 after its tree | 2026-12-20-second-pass | missed, listed |
+| Partition shape and utilization | 3:2, 54% routed | core 234.0 x 156.1 um, 53.3% routed | `check_floorplan.tcl` on the routed partition | met |
+| Top shape | 2:1, channels at most 12 um | core 665.6 x 332.9 um, channels 12.1 um | 2026-12-20-second-pass | met; the channels hold about 11,500 cells (listed) |
+| M7 reservation | every third track free over the whole outline | 3,468 of 10,404 M7 tracks reserved in the top's grid; the top is not routed | 2026-12-20-second-pass | met at placement |
+| Approved cell list | zero off-list cells, SLVT at most 25% | routed partition: 0 off-list, SLVT 0.1% | `cell_report.py` | met at the partition |
+| Scan | chains of at most 500 flops, one clock a chain | partition 32 chains, longest 484, all 32 shift in simulation of the routed netlist; top 42 `clk` chains of at most 496 and 2 `hclk` chains | `scan_shift.py`, 2026-12-20-second-pass | met at the partition; six TREADY flops are on no chain (listed) |
+| Reset | no control output unknown after reset | routed partition: 0 unknown | `reset_sim.py` | met at the partition |
+| Coverage | 90% of lines and branches | sign-off: 98.9% of lines, 98.2% of branches by the bench | 2026-12-20-second-pass | met |
+| Static IR drop | 0.5% partition, 1.5% top | partition, fed at its M6 pins: 0.33% on VDD, 0.36% on VSS; top: not run | 2026-12-20-second-pass | met at the partition |
+| DRC, LVS, electrical | clean | partition: 0 router violations, LVS passes, DRC_PART; 204 pins over the slew limit at SS (worst 0.352 ns against 0.32) and 4 clock pins at 61.9 ps against 60 ps at TT | 2026-12-20-second-pass | open, listed |
 
 ## Status
 
 The RTL of both levels is complete at full size and passes its self-checking bench bit-exactly against the
-reference model (twelve runs in about 10 s). Since the last record the input streams carry an allocation
-tag (R14), every input TREADY comes straight from a flop at its port, and the soft mapper and demapper run
-at 4 cycles a symbol (R18). The mutants check passes at both levels; the surviving mutants and the
-arguments for each are in the commit history and in `runs/2026-12-20-first-full-pass.rst`.
+reference model (twelve runs in about 10 s). The partition's pivots are now Q(20,16) with each parameter
+set scaled by 4^g (R13, R16), which brings a layer at the v_min floor within 0.46 of the noise rms of the
+floating-point filter; sign agreement with every layer floored at 24 dB stays at 98.4% against 99% (listed).
+The top has 172 scan bits, so that its 42 core chains hold at most 496 flops.
 
-`teq_partition` has been taken to GDS: clock tree, global and detailed routing with no violation, OpenRCX
-extraction, its abstract, and `signoff run` on the whole configuration, on the routed database before its
-ECO. Of that run, lock, design, bench, coverage, equiv, crossings, placement, macros, parasitics, corners,
-power, LVS, clocks, sdc, constrained and exceptions passed; grid, structure, electrical and slack failed
-and ir could not run, each listed in `signoff/pending` with its figure; routing, drc, rtl, gatesim and
-mutants had not finished when the session's runs were stopped. `cuscus_teq` is placed and has its clock tree; it is not routed. No RTL freeze is declared: the fix of
-R13 and R16 (the precision of a layer at the v_min floor) is ready on the branch `r13-pivot-width` and
-changes the partition's RTL, so the partition will be laid out again with it.
+**RTL freeze** is declared at commit `e18d2a5`. The routed partition and the placed top in
+`runs/2026-12-20-second-pass.rst` are built from that RTL. Later RTL changes need a reason from a report, a
+review or a failing test.
 
-Open, in the order of the work ahead: the top's hold after its clock tree and its routing; the partition's
-ECO (rerouting stopped on a pin that lost its access point; the retry is written but not yet run); the SRAM
-clock lead (R8); the partition's utilization (49.7% against 54%, so the floorplan's growth allowance comes
-down from 1.24 to about 1.14); R13 and R16 in the layout; the size at both levels; the throughput of
-192/12 and small sizes; and the items of `signoff/pending`.
+`teq_partition` has been taken to GDS again with this RTL: clock tree, global routing without overflow,
+detailed routing with no violation, OpenRCX extraction, its views (abstract, Liberty at each corner written
+one corner a session, netlist, SPEF, SDC) and `signoff run` on the whole configuration with `--record`.
+SIGNOFF_PART_SUMMARY
+
+`cuscus_teq` is placed and has its clock tree. Its hold after the tree now closes, since the chains are
+stitched again in clock tree order; its global routing converges only with the layers derated by 15% and
+then sends some nets on long detours. It is not detail routed, and its sign-off run and the flat timing
+across the hierarchy have not run.
+
+Open, in the order of the work ahead: relief for the top's channels (keep the spine's cells out, spread the
+east edge's pins), the partitions' clock feed balanced to their insertion delay (R9), then the top's routing,
+views, sign-off and flat timing; the partition's last hold endpoints and slews; and the items of
+`signoff/pending`.
 
 ## Test command
 
@@ -79,8 +85,8 @@ on the top, and runs the project's own checks: the scan shift and four-state res
 (`tools/scan_shift.py`, `tools/reset_sim.py`), flat timing across the hierarchy (`tools/flat_timing.sh`),
 the floorplan, utilization, M7 and scan targets (`tools/check_floorplan.tcl`) and the cell-list report with
 its Vt mix (`tools/cell_report.py`). Each own check fails when it cannot run, and each has a fault case that
-it is seen to fail on (`tests/cases/`). This session ran the partition's part of it; the top is not routed
-yet, so the top's sign-off run and the flat timing have not run.
+it is seen to fail on (`tests/cases/`). Only the partition's part of it has run: the top is not routed yet,
+so the top's sign-off run and the flat timing have not run.
 
 ## Tools
 
