@@ -143,3 +143,57 @@ extraction. Area is standard cells and macros, and utilization is over the core.
      - not run
      - not run
      - 153,024 cells, 13,950 hold buffers
+   * - 2026-12-20-second-pass
+     - ``teq_partition``
+     - ``5_1_repair_timing``
+     - +0.3
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 104,005 cells, 93,707 at synthesis
+   * - 2026-12-20-second-pass
+     - ``teq_partition``
+     - ``7_global_route``
+     - -8.1
+     - -31.0
+     - +18.3 SS, -5.2 FF
+     - none on any layer
+     - not run
+     - 108,886 cells, 3,311 + 345 hold buffers
+   * - 2026-12-20-second-pass
+     - ``teq_partition``
+     - ``9_final`` and ``10_eco`` (routed, OpenRCX; the ECO kept the routed level)
+     - +6.7
+     - 0
+     - +6.3 SS, -5.3 FF (TNS -7.3)
+     - none
+     - 0 router violations; sign-off drc and lvs pass
+     - 108,886 cells, 53.3% utilization
+   * - 2026-12-20-second-pass
+     - ``cuscus_teq``
+     - ``5_1_repair_timing``
+     - +1.3
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 137,125 cells, 120,602 at synthesis
+   * - 2026-12-20-second-pass, chains stitched again in tree order
+     - ``cuscus_teq``
+     - ``6_clock``
+     - -45.9
+     - -194.3
+     - +15.7 SS, +1.0 FF
+     - not run
+     - not run
+     - 150,964 cells, 12,955 hold buffers
+   * - 2026-12-20-second-pass, layers derated by 15%
+     - ``cuscus_teq``
+     - ``7_global_route``, stopped in repair
+     - -2,873.9 before repair
+     - -149,842
+     - -46.3 SS, -48.6 FF
+     - none after 60 extra rounds
+     - not run
+     - 2,227,720 um of global routes
