@@ -153,7 +153,40 @@ Own checks and sign-off of the partition
 ----------------------------------------
 
 On the routed netlist the scan shift simulation shifts all 32 chains after exactly their lengths (101 s),
-the four-state reset simulation finds no unknown control output or valid flop (22 s), and the cell-list
-report finds 0 off-list instances.
+the four-state reset simulation finds no unknown control output or valid flop (22 s), the cell-list report
+finds 0 off-list instances and 95 SLVT cells (0.1%), and the floorplan and scan target check passes (53.3%).
+
+``signoff run`` ran whole on the routed partition twice, with ``--record``. The first run failed gatesim,
+because the bench's resets were low from time zero: started from all-ones state, the reset synchronizers'
+asynchronous clears saw no falling edge and acted one clock late, so ``m_llr_tvalid`` was still high at the
+second edge of the power-up reset. The bench now starts its resets high. The first run also found that grid,
+IR and structure pass and that their pending rows and one [[allow]] entry had become stale. The second run,
+on the same layout:
+
+.. code-block:: text
+
+   PASS  structure, grid, design, coverage, bench, crossings, equiv, lvs, parasitics, corners, macros,
+         exceptions, constrained, sdc, gatesim (24 of 24), power, drc, routing, ir, mutants, rtl
+   OPEN  size         fail cells: 93671 cells (at most 87000), buffers and ties aside
+   OPEN  electrical   fail slew/func/SS: 204 pins over; worst g_lane[1].u_lane.u_regfile.pp[14][20]$_DFFE_PP_/SE
+                      0.3516 ns (at most 0.32)
+   OPEN  slack        fail hold/func/FF: -0.006006 ns, load_data[158] to load_data_q[158]$_DFFE_PP_/D;
+                      3 of 31485 endpoints miss
+   OPEN  clocks       fail slew/func/TT: 61.861 ps (at most 60); 4 of 15472 pins over
+   SIGNOFF OPEN teq_partition (not signed off): 23 passed; open: size, slack, clocks, electrical
+
+Setup passes in both modes at every corner. The static IR drop is 0.33% on VDD and 0.36% on VSS, fed at the
+partition's M6 pins. The DRC deck ran on 82 of the die's 408 windows (26,299 markers in 14 rules that stock
+blocks break too are not judged). Mutants: 90.0% killed by the bench, with survivors 9 (a register-file clock
+gate fed an inverted clock), 13 (bit 1 of a lane's ``sum_im_q`` stuck at 1 before its shift) and 29 (bit 16
+of a saturation condition stuck at 1); no test has been written for them yet, and they are listed.
+
+The misses by class:
+
+- Flow: the scan enable's tree is repaired only at placement; later repairs see ``scan_en`` constant, and
+  204 SE pins end 32 ps over the slew limit after routing. The tree's leaves reach 61.9 ps of slew at TT on
+  four clock pins.
+- Flow: the ECO's buffers for the three hold endpoints on ``load_data`` could not be routed.
+- Plan: the partition's size (93,671 cells against 87,000).
 
 Not run this session: the top's detailed routing, its sign-off run, and the flat timing across the hierarchy.

@@ -32,13 +32,13 @@ Each figure names the run record in `runs/` that gave it, or the command. "Sign-
 | Top size | 18,000 cells estimated, 36,000 planned | 120,602 at synthesis, 150,964 after its tree | 2026-12-20-second-pass | missed, listed |
 | Partition shape and utilization | 3:2, 54% routed | core 234.0 x 156.1 um, 53.3% routed | `check_floorplan.tcl` on the routed partition | met |
 | Top shape | 2:1, channels at most 12 um | core 665.6 x 332.9 um, channels 12.1 um | 2026-12-20-second-pass | met; the channels hold about 11,500 cells (listed) |
-| M7 reservation | every third track free over the whole outline | 3,468 of 10,404 M7 tracks reserved in the top's grid; the top is not routed | 2026-12-20-second-pass | met at placement |
+| M7 reservation | every third track free over the whole outline | 3,489 of 10,467 M7 tracks reserved in the top's grid; the top is not routed | 2026-12-20-second-pass | met at placement |
 | Approved cell list | zero off-list cells, SLVT at most 25% | routed partition: 0 off-list, SLVT 0.1% | `cell_report.py` | met at the partition |
 | Scan | chains of at most 500 flops, one clock a chain | partition 32 chains, longest 484, all 32 shift in simulation of the routed netlist; top 42 `clk` chains of at most 496 and 2 `hclk` chains | `scan_shift.py`, 2026-12-20-second-pass | met at the partition; six TREADY flops are on no chain (listed) |
 | Reset | no control output unknown after reset | routed partition: 0 unknown | `reset_sim.py` | met at the partition |
-| Coverage | 90% of lines and branches | sign-off: 98.9% of lines, 98.2% of branches by the bench | 2026-12-20-second-pass | met |
+| Coverage | 90% of lines and branches | sign-off: 98.9% of lines, 98.2% of branches by the bench; mutants 90.0% killed, three survivors listed | 2026-12-20-second-pass | met |
 | Static IR drop | 0.5% partition, 1.5% top | partition, fed at its M6 pins: 0.33% on VDD, 0.36% on VSS; top: not run | 2026-12-20-second-pass | met at the partition |
-| DRC, LVS, electrical | clean | partition: 0 router violations, LVS passes, DRC_PART; 204 pins over the slew limit at SS (worst 0.352 ns against 0.32) and 4 clock pins at 61.9 ps against 60 ps at TT | 2026-12-20-second-pass | open, listed |
+| DRC, LVS, electrical | clean | partition: 0 router violations, LVS and DRC pass (the deck on 82 of 408 windows); 204 pins over the slew limit at SS (worst 0.352 ns against 0.32) and 4 clock pins at 61.9 ps against 60 ps at TT | 2026-12-20-second-pass | open, listed |
 
 ## Status
 
@@ -55,7 +55,10 @@ review or a failing test.
 `teq_partition` has been taken to GDS again with this RTL: clock tree, global routing without overflow,
 detailed routing with no violation, OpenRCX extraction, its views (abstract, Liberty at each corner written
 one corner a session, netlist, SPEF, SDC) and `signoff run` on the whole configuration with `--record`.
-SIGNOFF_PART_SUMMARY
+The run ends `SIGNOFF OPEN teq_partition`: 23 checks pass, among them DRC, LVS, IR drop, equivalence,
+gate-level simulation, coverage and mutants, and four stay open, each listed in `signoff/pending` with its
+figure: size, hold at FF (3 endpoints, worst -6.0 ps), clock slew at TT (4 pins at 61.9 ps against 60) and
+data slew (204 pins at SS, worst 0.352 ns against 0.32).
 
 `cuscus_teq` is placed and has its clock tree. Its hold after the tree now closes, since the chains are
 stitched again in clock tree order; its global routing converges only with the layers derated by 15% and
