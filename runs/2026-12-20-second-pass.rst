@@ -111,7 +111,11 @@ repair, 17 are still scan hops. The rest are data pins: 1,389 in ``u_collect`` (
 clock's source, about 75 ps ahead of the top's registers (their own mean is 350 ps inside, the top's 510.5 ps),
 so the results they send to ``u_collect`` arrive early. Balancing the partitions' feed to their insertion
 delay (R9) is the next fix; it changes the shared clock stage, and so the partition's keys, and was left for
-the next run.
+the next run. One trial, outside the flow, fed each partition's clock pin like an SRAM's, from a tree net up
+to 400 um away through a BUFx4 at the pin, aiming at 137 ps (the registers' mean less the partition's 350 ps).
+It missed by 33 to 266 ps after four measured rounds (170.0, 234.0, 272.8 and 403.0 ps), since the wire from
+a trunk net to the pin dominates. Feeding from the source as now and adding a measured number of buffers
+beside the pin is the next thing to try.
 
 Channels and global routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
