@@ -80,7 +80,7 @@ endef
 stage:
 	$(call openroad_stage,$(LEVEL),$(SCRIPT),$(IN),$(OUT),$(SDC_FILE))
 
-common_flow = flow/lib/common.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(DONT_USE)
+common_flow = flow/lib/common.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(wildcard flow/$(1)/clock.tcl) constraints/$(1).func.sdc constraints/$(1).shift.sdc $(DONT_USE)
 
 # Partition
 

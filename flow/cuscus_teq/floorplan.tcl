@@ -52,12 +52,39 @@ foreach inst $partitions corner {NW NE SW SE} orient {R0 MY MX R180} {
 set channel_low [expr {$south + $partition_height}]
 set channel_high [expr {$north}]
 
+# Keep the two channels between the north and south partitions for routing alone. With rows there, the
+# placer filled them with about 11,500 spine cells, and global routing then overflowed at the west channel's
+# mouth and detoured the stream buses over the partitions. Placement blockages did not move the global
+# placer, so the rows themselves are cut back to the spine wherever they reach into a channel.
+set spine_west [expr {$west + $partition_width}]
+set spine_east [expr {$east}]
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set low [expr {double([$box yMin]) / $dbu}]
+  set high [expr {double([$box yMax]) / $dbu}]
+  if {$high <= $channel_low || $low >= $channel_high} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set from [expr {round($spine_west * $dbu)}]
+  set to [expr {round($spine_east * $dbu)}]
+  set sites [expr {($to - $from) / $site_width}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $from $y $orient HORIZONTAL $sites $site_width
+  incr cut
+}
+puts [format "flow: %d rows cut back to the spine, channels %.3f um high left to routing" $cut \
+  [expr {$channel_high - $channel_low}]]
+
 # Place the banks in a 2x2 block in the spine, pin edges facing the transform engine between the columns
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
-set spine_west [expr {$west + $partition_width}]
-set spine_east [expr {$east}]
 set middle [expr {$core_margin + $core_height / 2}]
 foreach inst $banks corner {NW NE SW SE} orient {MY R0 MY R0} {
   set x [expr {[string index $corner 1] eq "W" ? $spine_west + $bank_inset : $spine_east - $bank_inset - $bank_width}]

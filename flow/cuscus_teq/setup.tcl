@@ -37,6 +37,10 @@ set block_connects {
 set place_density 0.60
 set tap_distance 25
 
+# Global placement's own options beyond timing-driven placement at the density above. The placer reverted
+# to a snapshot at 17.6% overflow on a false divergence, and legalization then packed the spine unevenly.
+set place_options {-disable_revert_if_diverge}
+
 # Timing repair after placement, on all failing endpoints, within the approved list's SLVT share
 set repair_setup_margin 0
 set repair_tns_percent 100
@@ -70,9 +74,15 @@ set hold_margin 10
 set hold_max_buffer_percent 40
 set hold_excluded_buffers {BUFx3* BUFx4* BUFx5* BUFx6f* BUFx8* BUFx10* BUFx12* BUFx16f* BUFx24* BUFx2_ASAP7_75t_SL}
 
+# Repair of slew and capacitance aims 10% inside the limits, since extraction reads the wires heavier
+# than the global routes: with no margin, 204 scan-enable pins came out at up to 0.352 ns against 0.32
+set slew_margin 10
+set cap_margin 10
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7
+set route_congestion_iterations 60
 # Derate the top's layers by 15%, not the partition's 25%: at 25% global routing still overflowed 2,679 times
 # around the channels' mouths after two rounds and worked through its extra rounds at about one a minute
 set routing_adjustments {M2-M7 0.15}

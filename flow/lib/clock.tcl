@@ -66,6 +66,13 @@ if {[llength $block_clocks]} {
 }
 estimate_parasitics -placement
 
+# Then the level's own steps on the tree, where it has them: the top balances its blocks' feed there
+set level_clock_steps [file join $level_flow clock.tcl]
+if {[file exists $level_clock_steps]} {
+  source $level_clock_steps
+  estimate_parasitics -placement
+}
+
 # Keep the tree alone for inspection
 write_db [file rootname $::env(STAGE_OUT)]_tree.odb
 
@@ -99,6 +106,9 @@ set_dont_use $other_buffers
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization -max_buffer_percent $hold_max_buffer_percent
 unset_dont_use $other_buffers
 apply_cell_list
+
+# The hold buffers and the tree's placement load the scan enable's tree again
+repair_scan_enable
 
 # Legalize the new and resized cells
 detailed_placement

@@ -11,7 +11,8 @@ buffer_scan_enable 16
 # Place timing driven at the planned density, reweighting nets once at 30% overflow,
 # since each reweighting repairs the whole netlist virtually
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer}
-global_placement -timing_driven -timing_driven_net_reweight_overflow {30} -density $place_density -pad_left 1 -pad_right 1
+global_placement -timing_driven -timing_driven_net_reweight_overflow {30} -density $place_density -pad_left 1 -pad_right 1 \
+  {*}$place_options
 
 # Stitch the chains and fan out the scan enable again, both by location
 stitch_scan_chains
@@ -23,11 +24,7 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 
-# Repair the scan enable's net from its port to the tile buffers as well. The functional mode holds the
-# port by case analysis, and repair skips a constant net, which left 5 ns slews on the tile buffers.
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+repair_scan_enable
 estimate_parasitics -placement
 report_setup "global placement"
 

@@ -1,6 +1,7 @@
 # Global routing stage
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_lib scan.tcl]
 set clock_tree_built 1
 load_design {slow fast}
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_clock_layer}-${max_routing_layer}
@@ -10,15 +11,17 @@ set_wire_rc -clock -layer M5
 foreach {layers adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-global_route -congestion_report_file $::env(LEVEL_DIR)/congestion.rpt -congestion_iterations 60 -verbose
+global_route -congestion_report_file $::env(LEVEL_DIR)/congestion.rpt -congestion_iterations $route_congestion_iterations -verbose
 
 # Judge timing on the global routes
 estimate_parasitics -global_routing
 report_setup "global route"
 report_hold "global route"
 
-# Repair on the routed estimates, hold with unit-drive buffers only
-repair_design
+# Repair on the routed estimates with a margin on slew and capacitance, since extraction reads the
+# wires heavier, the scan enable's tree as well, and hold with unit-drive buffers only
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_scan_enable
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns $repair_tns_percent -max_iterations 300 \
   -max_utilization $repair_max_utilization
 set other_buffers [get_lib_cells [lmap name $hold_excluded_buffers {string cat */ $name}]]
@@ -33,8 +36,27 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(LEVEL_DIR)/congestion_repair.rpt
 check_placement -verbose
-
 estimate_parasitics -global_routing
+
+# Legalizing and rerouting can leave a few endpoints short of hold again (three input paths at -5.2 ps at
+# FF, which routing kept): repair hold once more on the new routes, at most twice
+for {set round 1} {$round <= 2} {incr round} {
+  set hold_wns [tcl::mathfunc::min {*}[lmap corner $::loaded_corners {sta::worst_slack -corner $corner -min}]]
+  if {$hold_wns >= 0} {
+    break
+  }
+  puts [format "flow: hold repair round %d after legalization, from WNS %.1f ps" $round $hold_wns]
+  global_route -start_incremental
+  set_dont_use $other_buffers
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+  unset_dont_use $other_buffers
+  apply_cell_list
+  detailed_placement
+  global_route -end_incremental
+  check_placement -verbose
+  estimate_parasitics -global_routing
+}
+
 report_setup "repaired global route"
 report_hold "repaired global route"
 report_vt_mix "global route"

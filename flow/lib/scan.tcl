@@ -297,3 +297,12 @@ proc remove_unloaded_buffers {} {
   }
   puts "flow: removed $removed buffers that drove nothing"
 }
+
+# Repair the scan enable's nets from the port to every SE pin. The functional mode holds the port by case
+# analysis and repair skips a constant net: repaired at placement only, the enable's tree reached 5 ns at
+# its tile buffers, and after the clock tree's hold buffers and routing 0.352 ns at SE pins against 0.32.
+proc repair_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+  set_case_analysis 0 [get_ports scan_en]
+}

@@ -27,18 +27,23 @@ set block_masters {}
 set place_density 0.68
 set tap_distance 25
 
+# Global placement's own options beyond timing-driven placement at the density above
+set place_options {}
+
 # Timing repair after placement, on all failing endpoints, within the approved list's SLVT share
 set repair_setup_margin 0
 set repair_tns_percent 100
 set repair_max_utilization 60
 set max_slvt_share 0.25
 
-# Clock tree, LVT buffers, with the SRAMs hung on the register tree afterwards
+# Clock tree, LVT buffers, with the SRAMs hung on the register tree afterwards. Leaf clusters of at most
+# 16 sinks within 40 um: with 20 sinks and 50 um, four register clock pins came out at 61.9 ps of slew at
+# TT against 60.
 set min_clock_layer M4
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_cluster_size 20
-set clock_cluster_diameter 50
+set clock_cluster_size 16
+set clock_cluster_diameter 40
 set clock_balance_levels 0
 set sram_masters {fakeram_256x128 fakeram7_64x256}
 set sram_clock_pin clk
@@ -59,6 +64,11 @@ set hold_margin 10
 set hold_max_buffer_percent 20
 set hold_excluded_buffers {BUFx3* BUFx4* BUFx5* BUFx6f* BUFx8* BUFx10* BUFx12* BUFx16f* BUFx24* BUFx2_ASAP7_75t_SL}
 
+# Repair of slew and capacitance aims 10% inside the limits, since extraction reads the wires heavier
+# than the global routes: with no margin, 204 scan-enable pins came out at up to 0.352 ns against 0.32
+set slew_margin 10
+set cap_margin 10
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M6
@@ -67,5 +77,6 @@ set max_routing_layer M6
 set scan_clocks {{clk 0 31}}
 set max_chain_length 500
 set scan_restitch 0
+set route_congestion_iterations 60
 set routing_adjustments {M2-M6 0.25}
 set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
