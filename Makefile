@@ -152,9 +152,9 @@ $(PART)/10_eco.odb: $(PART)/10_eco.key | $(PART)/9_final.odb
 # parasitics and constraints
 PART_VIEWS := $(PART)/views
 VIEW_CORNERS := SS:slow TT:typical FF:fast
-$(PART_VIEWS)/teq_partition_%.lib: $(PART)/10_eco.odb
+$(PART_VIEWS)/teq_partition_%.lib $(PART_VIEWS)/teq_partition_%.latency: $(PART)/10_eco.odb
 	@mkdir -p $(dir $@)
-	$(MAKE) -s stage LEVEL=teq_partition SCRIPT=flow/lib/views.tcl IN=$< OUT=$@ SDC_FILE=constraints/teq_partition.func.sdc \
+	$(MAKE) -s stage LEVEL=teq_partition SCRIPT=flow/lib/views.tcl IN=$< OUT=$(basename $@).lib SDC_FILE=constraints/teq_partition.func.sdc \
 	  VIEW_CORNER=$(patsubst $*:%,%,$(filter $*:%,$(VIEW_CORNERS)))
 
 # The abstract, with every layer up to M6 obstructed, is the same from the power grid on, since the pins and
@@ -165,9 +165,9 @@ $(PART_VIEWS)/teq_partition.lef: $(PART)/3_pdn.odb flow/lib/abstract.tcl
 
 # Timing views after the partition's clock tree, on placement parasitics, for the top's placement alone
 PART_EARLY := $(PART)/early
-$(PART_EARLY)/teq_partition_%.lib: $(PART)/6_clock.odb
+$(PART_EARLY)/teq_partition_%.lib $(PART_EARLY)/teq_partition_%.latency: $(PART)/6_clock.odb
 	@mkdir -p $(dir $@)
-	$(MAKE) -s stage LEVEL=teq_partition SCRIPT=flow/lib/early_views.tcl IN=$< OUT=$@ SDC_FILE=constraints/teq_partition.func.sdc \
+	$(MAKE) -s stage LEVEL=teq_partition SCRIPT=flow/lib/early_views.tcl IN=$< OUT=$(basename $@).lib SDC_FILE=constraints/teq_partition.func.sdc \
 	  VIEW_CORNER=$(patsubst $*:%,%,$(filter $*:%,$(VIEW_CORNERS)))
 
 $(PART_VIEWS)/teq_partition.v: $(PART)/10_eco.odb
@@ -176,7 +176,7 @@ $(PART_VIEWS)/teq_partition.v: $(PART)/10_eco.odb
 	cp $(PART)/10_eco.spef $(PART_VIEWS)/teq_partition.spef
 	cp constraints/teq_partition.func.sdc constraints/teq_partition.shift.sdc $(PART_VIEWS)/
 
-part-views: $(foreach c,SS TT FF,$(PART_VIEWS)/teq_partition_$(c).lib) $(PART_VIEWS)/teq_partition.lef $(PART_VIEWS)/teq_partition.v
+part-views: $(foreach c,SS TT FF,$(PART_VIEWS)/teq_partition_$(c).lib $(PART_VIEWS)/teq_partition_$(c).latency) $(PART_VIEWS)/teq_partition.lef $(PART_VIEWS)/teq_partition.v
 
 # GDS of a routed level, merged with the cells' layouts; the fakeram macros have no layout in the kit
 STD_GDS := $(foreach vt,$(FLAVOURS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -208,12 +208,13 @@ place-partition: $(PART)/5_1_repair_timing.odb
 TOP := $(BUILD)/cuscus_teq
 cuscus_teq_SOURCES ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv) $(wildcard rtl/partition/*.sv)
 cuscus_teq_MACRO_LIBS = $(call MACRO_LIB,fakeram7_256x256)
-# The top is placed, has its tree built and is routed on the partition's views after its clock tree, so that
-# it can go ahead while the partition routes. Its final timing and its ECO use the routed partition's views.
+# The top is placed on the partition's views after its clock tree, so that it can go ahead while the
+# partition routes. Its clock tree and every later stage use the routed partition's views: the early views'
+# clock latency was 60 ps over the routed partition's, and a tree balanced to them would miss hold.
 cuscus_teq_BLOCK_LIBS_SS = $(PART_EARLY)/teq_partition_SS.lib
 cuscus_teq_BLOCK_LIBS_TT = $(PART_EARLY)/teq_partition_TT.lib
 cuscus_teq_BLOCK_LIBS_FF = $(PART_EARLY)/teq_partition_FF.lib
-TOP_ROUTED_STAGES := $(foreach s,9_final 10_eco,$(TOP)/$(s).odb)
+TOP_ROUTED_STAGES := $(foreach s,6_clock 7_global_route 8_detail_route 9_final 10_eco,$(TOP)/$(s).odb)
 $(TOP_ROUTED_STAGES): private cuscus_teq_BLOCK_LIBS_SS = $(PART_VIEWS)/teq_partition_SS.lib
 $(TOP_ROUTED_STAGES): private cuscus_teq_BLOCK_LIBS_TT = $(PART_VIEWS)/teq_partition_TT.lib
 $(TOP_ROUTED_STAGES): private cuscus_teq_BLOCK_LIBS_FF = $(PART_VIEWS)/teq_partition_FF.lib
@@ -235,15 +236,15 @@ $(TOP)/3_pdn.key: $(TOP)/2_floorplan.key FORCE
 $(TOP)/4_global_place.key: $(TOP)/3_pdn.key FORCE
 $(TOP)/5_detail_place.key: $(TOP)/4_global_place.key FORCE
 $(TOP)/5_1_repair_timing.key: $(TOP)/5_detail_place.key FORCE
-$(TOP)/6_clock.key: $(TOP)/5_1_repair_timing.key FORCE
+$(TOP)/6_clock.key: $(TOP)/5_1_repair_timing.key $(foreach c,SS TT FF,$(PART_VIEWS)/teq_partition_$(c).lib $(PART_VIEWS)/teq_partition_$(c).latency) FORCE
 $(TOP)/7_global_route.key: $(TOP)/6_clock.key FORCE
 $(TOP)/8_detail_route.key: $(TOP)/7_global_route.key FORCE
-$(TOP)/9_final.key: $(TOP)/8_detail_route.key $(foreach c,SS TT FF,$(PART_VIEWS)/teq_partition_$(c).lib) FORCE
+$(TOP)/9_final.key: $(TOP)/8_detail_route.key FORCE
 $(TOP)/10_eco.key: $(TOP)/9_final.key FORCE
 
 # The top's floorplan key also covers the content of the partition's views
 $(TOP)/%.key:
-	$(call update_key,$(filter %.key %.lef %.lib,$^) $($*_SCRIPTS) $(call common_flow,cuscus_teq))
+	$(call update_key,$(filter %.key %.lef %.lib %.latency,$^) $($*_SCRIPTS) $(call common_flow,cuscus_teq))
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.key | $(TOP)/1_synth.v
 	$(call openroad_stage,cuscus_teq,flow/lib/floorplan.tcl,$(TOP)/1_synth.v,$@,constraints/cuscus_teq.func.sdc)

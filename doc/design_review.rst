@@ -4,8 +4,8 @@ Design review
 The plan's design review worked concrete cases through it before the RTL was written. Each fault below
 was shown with its failing case, and the plan was fixed first. The last column names the test or run that
 covers the fix. Where that test has not passed yet, the project's open items list it. R12 and R13 were
-found later, by the model's comparison with the floating-point per-layer filter, and R14 to R18 by a second
-reading of the plan and the requirements.
+found later, by the model's comparison with the floating-point per-layer filter, R14 to R18 by a second
+reading of the plan and the requirements, and R20 by the top's placement and global routing.
 
 .. list-table::
    :header-rows: 1
@@ -170,3 +170,12 @@ reading of the plan and the requirements.
      - Open. The decoder delay is not yet an option of the committed spine testbench, and the
        specification marks its latency bound as an estimate that no testbench has checked.
      - None yet.
+   * - R20
+     - The plan brings ``s_tone_`` in through the west channel and the LLR streams through the east
+       channel. Their 267 and 278 pins nearly fill a 12 um channel's M4 and M6 tracks, sit 240 um from the
+       spine, and pulled the stream logic into the channels: about 11,500 cells there, overflow at the west
+       channel's mouth, and LLR outputs detoured over the partitions in global routing (-2,874 ps).
+     - high
+     - Every port enters at the spine's north or south end on M5, and the channels' rows are cut back to
+       the spine, so the channels carry routing alone.
+     - The floorplan and scan target script (pin sides), and the top's global routing in the run records.

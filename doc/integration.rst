@@ -58,18 +58,14 @@ in Floorplan and clocking. The pins are placed by interface as follows.
    * - Edge
      - Ports
      - Layers
-   * - west
-     - ``s_tone_``, in the channel between the two west partitions
-     - M4, M6
    * - north
-     - ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``ahb_``, ``s_gram_``, over the spine
+     - ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``ahb_``, ``s_gram_``, ``s_tone_``, over the spine
      - M5
-   * - east
-     - ``s_llr_``, ``m_llr_``, in the channel between the two east partitions
-     - M4, M6
    * - south
-     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``, over the spine
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``, ``s_llr_``, ``m_llr_``, over the spine
      - M5
+
+No port enters through the channels between the partitions, which carry routing alone.
 
 The block routes signals on M2 to M7 and carries its power mesh on M8 and M9.
 

@@ -750,16 +750,16 @@ the top is 2 W_p + S wide and 2 H_p + c high, and the 2:1 shape gives the spine 
 The flow applies the same formula to the outline of the partition as built. With the 238.4 x 160.4 um die
 of the partition and c = 12 um, the top's core is 665.6 x 332.9 um and its spine 188.8 um wide.
 
-The west channel carries the tone input from the west edge. At 12 um its mouth offers 250 M4 and 187 M6
-tracks, 437 in all. The 267 signals of ``s_tone_`` fit, but the 534 signals of both sample-buffer streams do
-not, so ``s_gram_`` enters at the north edge. The 278 signals of ``s_llr_`` and ``m_llr_`` enter through the
-east channel in the same way. The spine holds the top's cells at about 53% of its free area, so the placer
-also puts about 11,500 cells in the channels, which the plan keeps for the buses and their repeaters. With
-10 um channels global routing then spilled over the partitions from the channels' mouths (13,854 overflows
-after two rounds). With 12 um channels and the top's layers derated by 15% instead of 25%, global routing
-converges without overflow. Placement blockages over the channels, soft or hard, did not change the global
-placer's result. AHB-Lite, ``s_gram_``, the clocks and the resets enter at the north end of the
-spine on M5, and the scan ports at its south end.
+The channels hold no rows, so they carry routing alone. Every port enters at one of the spine's two ends on
+M5, where each end offers about 3,900 tracks across its 188.8 um: the clocks, the resets, AHB-Lite,
+``s_gram_`` and ``s_tone_`` at the north end (624 pins, about 0.3 um apart), and the scan ports, ``s_llr_`` and
+``m_llr_`` at the south end (624 pins). The plan put ``s_tone_`` in the west channel and the LLR streams in
+the east channel. At 12 um a channel's mouth offers 250 M4 and 187 M6 tracks, which the 267 tone signals or the
+278 LLR signals nearly fill, and their pins, 240 um from the spine, pulled the stream logic into the channels.
+The placer then put about 11,500 cells there, and global routing overflowed at the west channel's mouth and
+detoured the LLR outputs over the partitions (a -2,874 ps path after 60 extra rounds). Placement blockages
+over the channels did not change the global placer's result, so the rows themselves are cut back to the
+spine.
 
 Spine
 ~~~~~
@@ -767,9 +767,9 @@ Spine
 The four transform banks (33.25 x 84 um each) form a 2x2 block at mid-height, 4 um apart vertically and
 mirrored so that their pin edges face the transform engine between the two columns. Across the spine's
 132 um this leaves 14 um on each side for the partitions' bus registers, which sit at the spine edge facing
-their partition, and 37.5 um between the bank columns for the engine. The soft mapper and the demapper sit on
-the east side at mid-height, where the LLR ports enter. AHB-Lite, the register file and the clock-domain
-crossings are at the north end, and the scan ports at the south end.
+their partition, and 37.5 um between the bank columns for the engine. The placer puts the soft mapper and
+the demapper toward the south end, where the LLR ports enter. AHB-Lite, the register file, the clock-domain
+crossings and the tone input are at the north end.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -815,9 +815,14 @@ Clock trees
 The partition builds its ``clk`` tree itself. The top's tree feeds the spine registers, the four banks and the
 four partition clock pins. It is balanced to the routed partition's measured insertion delay at both the SS
 and the FF corner. The partitions' clock pins do not wait behind the top's tree: each is fed from the clock's
-source through a buffer of its own, so that it leads the top's registers by about the partition's insertion
-delay. Delaying the top's registers to match the partitions instead would put them some 730 ps in, behind
-delay chains, where OCV and the corners' spread break hold. The partition's timing views are written one corner a session from an SDC without a
+source through a buffer of its own beside its pin, so that it leads the top's registers by about the
+partition's insertion delay. Delaying the top's registers to match the partitions instead would put them some
+730 ps in, behind delay chains, where OCV and the corners' spread break hold. Fed straight from the source,
+the partitions' registers came out about 75 ps ahead of the top's, so a chain of BUFx4 cells ahead of each
+partition's buffer takes its registers' mean to the top's registers' mean at SS, to within half a stage. The
+partition's insertion delay is the mean clock arrival of its registers in the routed view at SS, which the
+flow writes beside each timing view. The early views, after the partition's clock tree, read it 30 to 55 ps
+longer, so the top's clock tree and every later stage use the routed views. The partition's timing views are written one corner a session from an SDC without a
 driving cell on the clock, because a driving cell adds about 25 ps to each arc and would hide hold
 violations at the top. The ``hclk`` tree stays in the north end of the spine. Clock gates are the kit's ICG
 cells behind ``teq_icg``, and each synchronizer is a wrapper of plain flip-flops.

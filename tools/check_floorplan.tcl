@@ -38,7 +38,7 @@ switch $level {
     set aspect_target 2.0
     set layer_range {M2 M7}
     set pin_rules {
-      {s_tone_* west *} {s_llr_* east *} {m_llr_* east *} {scan_* south *} {* north *}
+      {s_llr_* south *} {m_llr_* south *} {scan_* south *} {* north *}
     }
     set orient_rules {teq_partition {NW R0 NE MY SW MX SE R180} fakeram7_256x256 {W MY E R0}}
   }

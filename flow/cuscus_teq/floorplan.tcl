@@ -95,9 +95,9 @@ foreach inst $banks corner {NW NE SW SE} orient {MY R0 MY R0} {
   puts [format "flow: %s bank %s at %.3f %.3f %s" [$inst getName] $corner $x $y $orient]
 }
 
-# Place pins: tone input through the west channel, LLRs through the east channel,
-# AHB-Lite, the Gram stream, clocks and resets at the spine's north end, scan at its south end
-place_pin_row [ordered_pins {s_tone_}] west $channel_low $channel_high {M4 M6}
-place_pin_row [ordered_pins {s_llr_ m_llr_}] east $channel_low $channel_high {M4 M6}
-place_pin_row [ordered_pins {clk rst_n hclk hresetn ahb_ s_gram_}] north $spine_west $spine_east {M5}
-place_pin_row [ordered_pins {scan_}] south $spine_west $spine_east {M5}
+# Place pins on the spine's two ends: clocks, resets, AHB-Lite and the sample streams at the north end,
+# scan and the LLR streams at the south end. In the channels, 267 tone pins and 278 LLR pins pulled the spine's
+# stream logic into them, the global placer diverged at 14 to 18% overflow, and the buses detoured over the
+# partitions; each end of the spine has room for all of its pins 0.3 um apart.
+place_pin_row [ordered_pins {clk rst_n hclk hresetn ahb_ s_gram_ s_tone_}] north $spine_west $spine_east {M5}
+place_pin_row [ordered_pins {scan_ s_llr_ m_llr_}] south $spine_west $spine_east {M5}

@@ -37,9 +37,10 @@ set block_connects {
 set place_density 0.60
 set tap_distance 25
 
-# Global placement's own options beyond timing-driven placement at the density above. The placer reverted
-# to a snapshot at 17.6% overflow on a false divergence, and legalization then packed the spine unevenly.
-set place_options {-disable_revert_if_diverge}
+# Global placement's own options beyond timing-driven placement at the density above. At the default
+# density step (max_phi_coef 1.05) the placer diverged at 13 to 19% overflow in every variant and reverted to
+# a snapshot, leaving cells where legalization could not reach; at 1.02 it converged to 10%.
+set place_options {-max_phi_coef 1.02}
 
 # Timing repair after placement, on all failing endpoints, within the approved list's SLVT share
 set repair_setup_margin 0
@@ -48,8 +49,9 @@ set repair_tns_percent 100
 set repair_max_utilization 95
 set max_slvt_share 0.25
 
-# Clock tree, LVT buffers. The partitions' clock pins stay on the tree, which counts the insertion delay of
-# their views; the banks are hung on the register tree afterwards.
+# Clock tree, LVT buffers. The partitions' clock pins are taken off the tree and fed from the source through
+# a buffer and a measured delay chain (clock.tcl beside this file); the banks are hung on the register tree
+# afterwards.
 set min_clock_layer M4
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
@@ -68,6 +70,11 @@ set sram_clock_reach 150
 set sram_clock_delay 60
 set sram_clock_rounds 4
 set sram_clock_tolerance 10
+
+# Delay the partitions' clock feed by a chain of these buffers, at most this many, so that their registers
+# meet the top's at SS (R9)
+set block_clock_delay_buffer BUFx4_ASAP7_75t_L
+set block_clock_max_stages 12
 
 # Hold repair with BUFx2 alone, with the same margin as the partition
 set hold_margin 10

@@ -1,6 +1,7 @@
 # Timing view of the partition after its clock tree, at one corner, for the top's placement
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_lib latency.tcl]
 set clock_tree_built 1
 
 # Leave the clock port's driving cell out, as for the final views
@@ -10,3 +11,6 @@ load_design [list $corner]
 estimate_parasitics -placement
 write_timing_model -library_name [file rootname [file tail $::env(STAGE_OUT)]] -scene $corner $::env(STAGE_OUT)
 puts "flow: wrote $::env(STAGE_OUT) at $corner"
+
+# Write the registers' mean clock arrival behind the clock pin beside the view, in ps
+write_clock_latency [file rootname $::env(STAGE_OUT)].latency $corner

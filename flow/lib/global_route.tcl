@@ -38,15 +38,22 @@ global_route -end_incremental -congestion_report_file $::env(LEVEL_DIR)/congesti
 check_placement -verbose
 estimate_parasitics -global_routing
 
-# Legalizing and rerouting can leave a few endpoints short of hold again (three input paths at -5.2 ps at
-# FF, which routing kept): repair hold once more on the new routes, at most twice
-for {set round 1} {$round <= 2} {incr round} {
+# Legalizing and rerouting can leave endpoints short again (three input paths at -5.2 ps of hold at FF,
+# which routing kept, and after a hold round three multiplier paths at -46 ps of setup): repair what
+# fails once more on the new routes, setup before hold, at most three times
+for {set round 1} {$round <= 3} {incr round} {
+  set setup_wns [sta::worst_slack -corner slow -max]
   set hold_wns [tcl::mathfunc::min {*}[lmap corner $::loaded_corners {sta::worst_slack -corner $corner -min}]]
-  if {$hold_wns >= 0} {
+  if {$setup_wns >= 0 && $hold_wns >= 0} {
     break
   }
-  puts [format "flow: hold repair round %d after legalization, from WNS %.1f ps" $round $hold_wns]
+  puts [format "flow: repair round %d after legalization, from setup WNS %.1f ps and hold WNS %.1f ps" \
+    $round $setup_wns $hold_wns]
   global_route -start_incremental
+  if {$setup_wns < 0} {
+    repair_timing -setup -setup_margin $repair_setup_margin -repair_tns $repair_tns_percent -max_iterations 300 \
+      -max_utilization $repair_max_utilization
+  }
   set_dont_use $other_buffers
   repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
   unset_dont_use $other_buffers
@@ -56,6 +63,7 @@ for {set round 1} {$round <= 2} {incr round} {
   check_placement -verbose
   estimate_parasitics -global_routing
 }
+check_slvt_share
 
 report_setup "repaired global route"
 report_hold "repaired global route"

@@ -1,6 +1,7 @@
 # Timing view of the routed level at one corner
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_lib latency.tcl]
 set clock_tree_built 1
 
 # Leave the clock port's driving cell out of the SDC, since the view would add it to every arc
@@ -13,4 +14,7 @@ set lib $::env(STAGE_OUT)
 set name [file rootname [file tail $lib]]
 write_timing_model -library_name $name -scene $corner $lib
 puts "flow: wrote $lib at $corner"
+
+# Write the registers' mean clock arrival behind the clock pin beside the view, in ps, for the top's tree
+write_clock_latency [file rootname $lib].latency $corner
 
