@@ -83,3 +83,68 @@ that waits behind a memory read) that the bench does not have yet.
 
 Not run: gate-level simulation, coverage beyond one early reading (99.2% of lines and 98.4% of branches),
 and any mutant draw other than the default seed.
+
+Partition survivors on the current RTL
+--------------------------------------
+
+The partition's check on the current RTL passed at 90.0% with three survivors of the default draw
+(mutants 9, 13 and 29). One of them now has a test, and the other two change no output.
+
+Mutant 13 holds bit 1 of lane 2's ``sum_im_q`` high ahead of the shift by ``shift_base - n - 1``. That bit
+reaches a result only when the shift is one or none, which happens only for a filtered symbol with n' at 6
+or 7, so a bias denominator below 32. The partition bench's denominators were 1,333 to 2,047 (n' = 0), and
+the top bench's twelve runs gave the same outputs on a hand-made copy of the mutant as on the RTL.
+``tests/partition/make_cases.py --reset-case`` now draws both allocations at 0 dB SNR with layers 1, 3, 5
+and 7 at v = 4, which puts those layers' denominators at 12 to 21. It stops unless every tone has a real
+and an imaginary filtered symbol that the lane shifts by one bit or none on an even e rm', and the vectors
+in ``tests/cases/partition_reset`` were written again. On the mutant copy the ``reset`` run reads the
+imaginary parts of x~ one LSB high in the tones that lane 2 takes, for example x~7 and x~5 of tone 1 (0889
+against 0888 and 0db7 against 0db6):
+
+::
+
+  ERROR: tone 1 at cycle 741: data ...1fb50889000005b4f82e0db7..., expected ...1fb50888000005b4f82e0db6...
+  BENCH FAIL with 6 errors
+
+Mutant 9 clocks lane 0's result-bank gate (beta, rm, n, rho, rm' and n') from the inverted clock. The gate's
+latch then opens while the clock is high, and the bank is written at the falling edge inside the write
+cycle instead of the rising edge that ends it. Address, enable and data all come from flops on ``clk``, so
+the same word is stored half a cycle early. Only a read of that entry taken at the end of its write cycle
+could see the difference. The ROM and the reciprocal unit's fixed latency fix every write and read cycle of
+a tone, and the program's scheduler puts each read of these values at least one cycle after its write. A
+probe saw no result-bank read in its write cycle in any lane, in the partition bench or in the twelve top
+runs (shortest gap one cycle), and the mutant copy's ``eq_valid``, ``eq_slot`` and ``eq_data`` matched the
+RTL's in every cycle of both benches.
+
+Mutant 29 holds lane 0's choice of saturation value for ``total_re`` at the negative end, so only a
+positive overflow of the 32-bit accumulator shows it. Every operand is 12 bits, so a term is below 2^23
+before its shift of up to three, and every chain restarts from its preload. Over the ops of
+``tools/partition_program.py``, whose ROM matches ``teq_program.sv``, the largest possible sum is beta0's
+(a preload of at most 2^19 and seven terms shifted by three), which is 470,286,336 against 2^31. The probe saw
+at most 30,019,592 in any lane over both benches, and the mutant copy's outputs matched in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Vectors
+     - All mutants caught
+     - Control mutants caught
+     - Survivors
+   * - Before
+     - 27 of 30 (90.0%)
+     - 19 of 20
+     - 9, 13, 29 and control 106
+   * - After
+     - 28 of 30 (93.3%)
+     - 19 of 20
+     - 9, 29 and control 106
+
+Both rows come from ``signoff run signoff/teq_partition.toml ... -j 4``: the first with ``--only
+design,bench,mutants`` on a copy of the project with the committed vectors, the second with ``--only
+lock,design,bench,mutants`` on the working tree. The tool still lists 9 and 29. Its proof of 29 ran out of
+time, and its proof of 9, on a model without the register file's state, found a difference there. Mutant
+13 is caught only by the partition bench, which is an extra bench, so the figure that binds at a release
+stays at 90.0%. A top-bench case would need ``tools/gen_cases.py``, which was not changed. Control mutant
+106 (lane 3's beta write enable) survived in both runs, with and without the new vectors, after it had been
+set aside in the run before, because its proof did not finish within the tool's time limit. The top's
+``--only lock,design,bench`` run still passes.
