@@ -80,7 +80,10 @@ endef
 stage:
 	$(call openroad_stage,$(LEVEL),$(SCRIPT),$(IN),$(OUT),$(SDC_FILE))
 
-common_flow = flow/lib/common.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(wildcard flow/$(1)/clock.tcl) constraints/$(1).func.sdc constraints/$(1).shift.sdc $(DONT_USE)
+# A level's own steps for a stage, such as flow/cuscus_teq/clock.tcl for 6_clock
+level_steps = $(if $(filter 6_clock,$(2)),$(wildcard flow/$(1)/clock.tcl))
+
+common_flow = flow/lib/common.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(DONT_USE)
 
 # Partition
 
@@ -125,7 +128,7 @@ $(PART)/9_final.key: $(PART)/8_detail_route.key FORCE
 $(PART)/10_eco.key: $(PART)/9_final.key FORCE
 
 $(PART)/%.key:
-	$(call update_key,$(filter %.key,$^) $($*_SCRIPTS) $(call common_flow,teq_partition))
+	$(call update_key,$(filter %.key,$^) $($*_SCRIPTS) $(call level_steps,teq_partition,$*) $(call common_flow,teq_partition))
 
 $(PART)/2_floorplan.odb: $(PART)/2_floorplan.key | $(PART)/1_synth.v
 	$(call openroad_stage,teq_partition,flow/lib/floorplan.tcl,$(PART)/1_synth.v,$@,constraints/teq_partition.func.sdc)
@@ -244,7 +247,7 @@ $(TOP)/10_eco.key: $(TOP)/9_final.key FORCE
 
 # The top's floorplan key also covers the content of the partition's views
 $(TOP)/%.key:
-	$(call update_key,$(filter %.key %.lef %.lib %.latency,$^) $($*_SCRIPTS) $(call common_flow,cuscus_teq))
+	$(call update_key,$(filter %.key %.lef %.lib %.latency,$^) $($*_SCRIPTS) $(call level_steps,cuscus_teq,$*) $(call common_flow,cuscus_teq))
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.key | $(TOP)/1_synth.v
 	$(call openroad_stage,cuscus_teq,flow/lib/floorplan.tcl,$(TOP)/1_synth.v,$@,constraints/cuscus_teq.func.sdc)

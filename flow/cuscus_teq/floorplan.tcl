@@ -99,5 +99,8 @@ foreach inst $banks corner {NW NE SW SE} orient {MY R0 MY R0} {
 # scan and the LLR streams at the south end. In the channels, 267 tone pins and 278 LLR pins pulled the spine's
 # stream logic into them, the global placer diverged at 14 to 18% overflow, and the buses detoured over the
 # partitions; each end of the spine has room for all of its pins 0.3 um apart.
-place_pin_row [ordered_pins {clk rst_n hclk hresetn ahb_ s_gram_ s_tone_}] north $spine_west $spine_east {M5}
+# The clocks and resets go between the two sample streams, near the middle of the north end, so that the
+# partitions' clock trunks reach the four pins over similar lengths
+set north_pins [concat [ordered_pins {ahb_ s_gram_}] [ordered_pins {clk rst_n hclk hresetn}] [ordered_pins {s_tone_}]]
+place_pin_row $north_pins north $spine_west $spine_east {M5}
 place_pin_row [ordered_pins {scan_ s_llr_ m_llr_}] south $spine_west $spine_east {M5}

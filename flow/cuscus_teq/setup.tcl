@@ -71,10 +71,6 @@ set sram_clock_delay 60
 set sram_clock_rounds 4
 set sram_clock_tolerance 10
 
-# Delay the partitions' clock feed by a chain of these buffers, at most this many, so that their registers
-# meet the top's at SS (R9)
-set block_clock_delay_buffer BUFx4_ASAP7_75t_L
-set block_clock_max_stages 12
 
 # Hold repair with BUFx2 alone, with the same margin as the partition
 set hold_margin 10
