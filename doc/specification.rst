@@ -817,12 +817,15 @@ four partition clock pins. It is balanced to the routed partition's measured ins
 and the FF corner. The partitions' clock pins do not wait behind the top's tree: each is fed from the clock's
 source through a buffer of its own beside its pin, so that it leads the top's registers by about the
 partition's insertion delay. Delaying the top's registers to match the partitions instead would put them some
-730 ps in, behind delay chains, where OCV and the corners' spread break hold. Fed straight from the source,
-the partitions' registers came out about 75 ps ahead of the top's, so a chain of BUFx4 cells ahead of each
-partition's buffer takes its registers' mean to the top's registers' mean at SS, to within half a stage. The
-partition's insertion delay is the mean clock arrival of its registers in the routed view at SS, which the
-flow writes beside each timing view. The early views, after the partition's clock tree, read it 30 to 55 ps
-longer, so the top's clock tree and every later stage use the routed views. The partition's timing views are written one corner a session from an SDC without a
+730 ps in, behind delay chains, where OCV and the corners' spread break hold. Each buffer is fed from the clock port through a trunk of BUFx16f repeaters about 90 um apart,
+down the spine and across to the partition's pin. The south partitions' pins lie about 390 um from the port
+and are reached some 300 ps after it at SS, later than the top's registers less the partition's insertion
+delay, so a chain of BUFx4 cells at the root of the top's register tree holds its registers back to the
+slowest partition, and a chain ahead of each faster partition's buffer brings that partition to the same
+target, to within about half a stage. The partition's insertion delay is the mean clock arrival of its
+registers in the routed view at SS, which the flow writes beside each timing view. The early views, after the
+partition's clock tree, read it 55 to 73 ps longer, so the top's clock tree and every later stage use the
+routed views. The partition's timing views are written one corner a session from an SDC without a
 driving cell on the clock, because a driving cell adds about 25 ps to each arc and would hide hold
 violations at the top. The ``hclk`` tree stays in the north end of the spine. Clock gates are the kit's ICG
 cells behind ``teq_icg``, and each synchronizer is a wrapper of plain flip-flops.
