@@ -302,7 +302,11 @@ $(IMAGES)/teq_partition_routed.png: $(PART)/10_eco.odb
 $(IMAGES)/cuscus_teq_placed.png: $(TOP)/5_detail_place.odb
 	$(call layout_image,$<,$@,0.1,M7)
 
-images: $(IMAGES)/teq_partition_routed.png $(IMAGES)/cuscus_teq_placed.png
+# The top's routed level before its ECO, with the reserved M7 tracks hidden as well
+$(IMAGES)/cuscus_teq_routed.png: $(TOP)/9_final.odb
+	$(call layout_image,$<,$@,0.1,M7)
+
+images: $(IMAGES)/teq_partition_routed.png $(IMAGES)/cuscus_teq_placed.png $(IMAGES)/cuscus_teq_routed.png
 
 # Checks
 

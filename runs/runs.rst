@@ -197,3 +197,48 @@ extraction. Area is standard cells and macros, and utilization is over the core.
      - none after 60 extra rounds
      - not run
      - 2,227,720 um of global routes
+   * - 2026-12-20-third-pass
+     - ``teq_partition``
+     - ``10_eco`` (routed level kept), GDS, views, whole sign-off
+     - +10.8
+     - 0
+     - -4.1 SS, -3.6 FF after extraction; sign-off -4.9 FF
+     - none
+     - 0 router violations; sign-off drc and lvs pass
+     - 109,484 cells
+   * - 2026-12-20-third-pass, ports at the spine's ends
+     - ``cuscus_teq``
+     - ``5_1_repair_timing``
+     - +25.9
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 131,554 cells
+   * - 2026-12-20-third-pass, partitions' feed balanced
+     - ``cuscus_teq``
+     - ``6_clock``
+     - +3.8
+     - 0
+     - +7.9 SS, -0.6 FF
+     - not run
+     - not run
+     - 139,579 cells, 6,820 hold buffers
+   * - 2026-12-20-third-pass
+     - ``cuscus_teq``
+     - ``7_global_route``
+     - +0.5
+     - 0
+     - +10.2 SS, +4.8 FF
+     - none
+     - not run
+     - 141,229 cells
+   * - 2026-12-20-third-pass
+     - ``cuscus_teq``
+     - ``9_final``, ECO stopped
+     - -43.9 with the feed nets renamed (the flow's own: -55.3)
+     - -541.5
+     - -0.7 SS, +2.0 FF (the flow's own: -54.4, -47.2)
+     - none
+     - 0 router violations after 1 h 49 min, 47.7 GB at its peak
+     - 141,229 cells, 1,516,454 um of wire

@@ -42,7 +42,9 @@ proc add_feed_stage {iterm master name x y} {
   set stage [odb::dbInst_create $block $master $name]
   $stage setLocation [expr {round($x)}] [expr {round($y - fmod($y, 270))}]
   $stage setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  # Name the net apart from its driver: with both named alike, a SPEF's internal node of the net reads as
+  # a pin of the instance, and read_spef rejects it
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   $iterm disconnect
   [$stage findITerm A] connect $feed
@@ -106,7 +108,7 @@ proc delay_register_tree {root_loads arrival} {
       set stage [odb::dbInst_create $block [[ord::get_db] findMaster $::block_clock_delay_buffer] $name]
       $stage setLocation $x $y
       $stage setPlacementStatus PLACED
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_out]
       $net setSigType CLOCK
       set feed [[lindex $root_loads 0] getNet]
       foreach iterm $root_loads {

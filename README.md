@@ -10,8 +10,12 @@ macros. The design is **not signed off**: the table below gives where it stands.
 
 ![cuscus_teq after placement](doc/images/cuscus_teq_placed.png)
 
+![cuscus_teq after detailed routing](doc/images/cuscus_teq_routed.png)
+
 The partition above is routed on M2 to M6. The top's picture is from its placement, with the partitions in
-the corners, the four banks in the spine and the spine's overflow of cells in the two channels.
+the corners, the four banks in the spine, every port at the spine's north and south ends, and the channels
+between the partitions left to routing. The third picture is the routed top before its ECO, with the reserved
+M7 tracks hidden.
 
 ## Targets and results
 
@@ -21,24 +25,25 @@ Each figure names the run record in `runs/` that gave it, or the command. "Sign-
 
 | Target | Specification | Measured | Run | Standing |
 | --- | --- | --- | --- | --- |
-| Core clock, `teq_partition` | 850 MHz, 35 ps setup uncertainty | routed, OpenRCX: setup WNS +6.7 ps, TNS 0; sign-off: setup passes in both modes at every corner | 2026-12-20-second-pass | met |
-| Hold, `teq_partition` | no violation at SS or FF | sign-off: 3 endpoints at FF, worst -6.0 ps, from the `load_data` inputs; the ECO's buffers for them could not be routed (DRT-1231) | 2026-12-20-second-pass | open, listed |
-| Core clock, `cuscus_teq` | 850 MHz | placed +1.3 ps; after its clock tree -45.9 ps; global route converged with detours at -2,873.9 ps before repair | 2026-12-20-second-pass | open: the top is not detail routed |
-| Hold, `cuscus_teq` | no violation at SS or FF | after its tree and 12,955 hold buffers: +15.7 ps at SS, +1.0 ps at FF, on placement parasitics | 2026-12-20-second-pass | met before routing |
-| Clock trees | SRAM clocks about 25 ps early (R8), top balanced to the partition (R9) | partition SRAMs 13.0, 45.8 and 24.6 ps ahead; top banks 9.9 ps ahead to 6.7 ps behind; partitions fed from the clock's source, about 75 ps ahead of the top's registers | 2026-12-20-second-pass | open, listed |
+| Core clock, `teq_partition` | 850 MHz, 35 ps setup uncertainty | routed, OpenRCX: setup WNS +10.8 ps, TNS 0; sign-off: setup passes in both modes at every corner | 2026-12-20-third-pass | met |
+| Hold, `teq_partition` | no violation at SS or FF | sign-off: 2 endpoints at FF (worst -4.9 ps, `load_data[2]`), 1 at SS (-1.0 ps) and 1 at TT (-0.2 ps); the ECO's buffers could not be routed (DRT-1231) | 2026-12-20-third-pass | open, listed |
+| Core clock, `cuscus_teq` | 850 MHz | placed +25.9 ps after repair; after its clock tree +3.8 ps; global route repaired +0.5 ps, no overflow; detail routed with 0 violations, -43.9 ps after extraction (feed nets renamed by hand, see the record) | 2026-12-20-third-pass | open: no ECO yet |
+| Hold, `cuscus_teq` | no violation at SS or FF | after its tree and 6,820 hold buffers +7.9 ps SS, -0.6 ps FF; global route repaired +10.2 / +4.8 ps; routed and extracted -0.7 ps SS (1 endpoint), +2.0 ps FF | 2026-12-20-third-pass | open: no ECO yet |
+| Clock trees | SRAM clocks about 25 ps early (R8), top balanced to the partition (R9) | partition SRAMs 14.4, 46.4 and 29.1 ps ahead; top banks 6.0 to 15.6 ps ahead; partitions' pins within 10 ps of the top's registers' mean less the routed partition's 284.4 ps at SS | 2026-12-20-third-pass | R8 open, listed; R9 met at SS |
+| Flat timing across the hierarchy | no violation at SS or FF | routed top (feed nets renamed by hand) with four routed partitions, func mode: SS setup -43.9 ps (59 endpoints, 22 across the boundary into partitions, worst -21.8 ps), hold -5.2 ps (1 endpoint); boundary hold at least +1.9 ps at SS and FF; FF setup +145.4 ps, hold +1.9 ps; shift mode not run | `tools/flat_timing.sh`, 2026-12-20-third-pass | open, listed |
 | Throughput | 32 cycles a tone (back-to-back 192 tones) | 32.00 | bench run `workload` | met |
 | Throughput of mixed and small sizes | 32 cycles a tone (R2, R7, R18) | 192/48 32.00, second passes A1 B1 A2 B2 32.00, 192/12 32.63, 12/72/108 35.54 | bench runs `mixed`, `twopass`, `small` | 192/12 and small missed, listed |
-| Partition size | 29,000 cells estimated, 58,000 planned | 93,707 at synthesis, 108,886 routed | 2026-12-20-second-pass | missed, listed |
-| Top size | 18,000 cells estimated, 36,000 planned | 120,602 at synthesis, 150,964 after its tree | 2026-12-20-second-pass | missed, listed |
-| Partition shape and utilization | 3:2, 54% routed | core 234.0 x 156.1 um, 53.3% routed | `check_floorplan.tcl` on the routed partition | met |
-| Top shape | 2:1, channels at most 12 um | core 665.6 x 332.9 um, channels 12.1 um | 2026-12-20-second-pass | met; the channels hold about 11,500 cells (listed) |
-| M7 reservation | every third track free over the whole outline | 3,489 of 10,467 M7 tracks reserved in the top's grid; the top is not routed | 2026-12-20-second-pass | met at placement |
-| Approved cell list | zero off-list cells, SLVT at most 25% | routed partition: 0 off-list, SLVT 0.1% | `cell_report.py` | met at the partition |
-| Scan | chains of at most 500 flops, one clock a chain | partition 32 chains, longest 484, all 32 shift in simulation of the routed netlist; top 42 `clk` chains of at most 496 and 2 `hclk` chains | `scan_shift.py`, 2026-12-20-second-pass | met at the partition; six TREADY flops are on no chain (listed) |
-| Reset | no control output unknown after reset | routed partition: 0 unknown | `reset_sim.py` | met at the partition |
-| Coverage | 90% of lines and branches | sign-off: 98.9% of lines, 98.2% of branches by the bench; mutants 90.0% killed, three survivors listed | 2026-12-20-second-pass | met |
-| Static IR drop | 0.5% partition, 1.5% top | partition, fed at its M6 pins: 0.33% on VDD, 0.36% on VSS; top: not run | 2026-12-20-second-pass | met at the partition |
-| DRC, LVS, electrical | clean | partition: 0 router violations, LVS and DRC pass (the deck on 82 of 408 windows); 204 pins over the slew limit at SS (worst 0.352 ns against 0.32) and 4 clock pins at 61.9 ps against 60 ps at TT | 2026-12-20-second-pass | open, listed |
+| Partition size | 29,000 cells estimated, 58,000 planned | 93,707 at synthesis, 109,484 routed | 2026-12-20-third-pass | missed, listed |
+| Top size | 18,000 cells estimated, 36,000 planned | 120,602 at synthesis, 141,229 after global route | 2026-12-20-third-pass | missed, listed |
+| Partition shape and utilization | 3:2, 54% routed | core 234.0 x 156.1 um, 53.3% routed in the second pass | `check_floorplan.tcl` on the second pass's routed partition | met |
+| Top shape | 2:1, channels at most 12 um | core 665.6 x 332.9 um, channels 12.1 um, no rows and no cells in them | 2026-12-20-third-pass | met |
+| M7 reservation | every third track free over the whole outline | 3,489 of 10,467 M7 tracks blocked, no M7 supply wire or via on them; the top routed with the blockages in place | `check_floorplan.tcl` on the routed top | met |
+| Approved cell list | zero off-list cells, SLVT at most 25% | routed partition: 0 off-list, SLVT 0.1% | `cell_report.py` on the third pass's routed partition | met at the partition |
+| Scan | chains of at most 500 flops, one clock a chain | partition 32 chains, longest 484, all 32 shift in simulation of the second pass's routed netlist; top 42 `clk` chains of at most 496 and 2 `hclk` chains | `scan_shift.py`, 2026-12-20-third-pass | met at the partition; six TREADY flops are on no chain (listed) |
+| Reset | no control output unknown after reset | routed partition of the second pass: 0 unknown | `reset_sim.py` | met at the partition |
+| Coverage | 90% of lines and branches | sign-off: 98.9% of lines, 98.2% of branches by the bench; mutants 93.3% killed with the partition bench, 90.0% by the top's bench alone, two survivors shown to change no output (listed) | 2026-12-20-third-pass | met |
+| Static IR drop | 0.5% partition, 1.5% top | partition, fed at its M6 pins: 0.29% on VDD, 0.36% on VSS; top: not run | 2026-12-20-third-pass | met at the partition |
+| DRC, LVS, electrical | clean | partition: 0 router violations, LVS and the DRC deck pass; 22 pins over the slew limit at SS (worst 0.361 ns against 0.32) and 8 clock pins at 61.2 ps against 60 ps at TT | 2026-12-20-third-pass | open, listed |
 
 ## Status
 
@@ -52,23 +57,25 @@ The top has 172 scan bits, so that its 42 core chains hold at most 496 flops.
 `runs/2026-12-20-second-pass.rst` are built from that RTL. Later RTL changes need a reason from a report, a
 review or a failing test.
 
-`teq_partition` has been taken to GDS again with this RTL: clock tree, global routing without overflow,
-detailed routing with no violation, OpenRCX extraction, its views (abstract, Liberty at each corner written
-one corner a session, netlist, SPEF, SDC) and `signoff run` on the whole configuration with `--record`.
-The run ends `SIGNOFF OPEN teq_partition`: 23 checks pass, among them DRC, LVS, IR drop, equivalence,
-gate-level simulation, coverage and mutants, and four stay open, each listed in `signoff/pending` with its
-figure: size, hold at FF (3 endpoints, worst -6.0 ps), clock slew at TT (4 pins at 61.9 ps against 60) and
-data slew (204 pins at SS, worst 0.352 ns against 0.32).
+`teq_partition` has been taken to GDS a third time with this RTL (`runs/2026-12-20-third-pass.rst`): the scan
+enable is repaired after the clock tree and global routing, slew and capacitance repair keep a 10% margin,
+and global routing repairs setup and hold once more after legalization. Its whole `signoff run` ends
+`SIGNOFF OPEN teq_partition`: 23 checks pass, among them DRC, LVS, IR drop, equivalence, gate-level
+simulation, coverage and mutants, and four stay open, each listed in `signoff/pending` with its figure: size,
+hold (2 endpoints at FF, worst -4.9 ps), clock slew at TT (8 pins at 61.2 ps against 60) and data slew (22
+pins, worst 0.361 ns against 0.32).
 
-`cuscus_teq` is placed and has its clock tree. Its hold after the tree now closes, since the chains are
-stitched again in clock tree order; its global routing converges only with the layers derated by 15% and
-then sends some nets on long detours. It is not detail routed, and its sign-off run and the flat timing
-across the hierarchy have not run.
+`cuscus_teq` now brings every port in at the spine's two ends, so that the channels carry routing alone
+(R20), and feeds the partitions' clocks through repeater trunks and measured delay chains balanced to the
+routed partition's insertion delay (R9). It is placed, has its clock tree, and is
+globally and detail routed with no overflow and no router violation. Extracted with the flow's rules, the
+routed top is at -43.9 ps of setup and -0.7 / +2.0 ps of hold at SS / FF. That figure needed 29 clock feed
+nets renamed by hand on a copy of the database, since the flow named them like their drivers and its SPEF
+lost their parasitics; the flow now names them apart, so the top's clock stage and everything after it run
+again next. Its ECO, GDS, views and sign-off run have not run.
 
-Open, in the order of the work ahead: relief for the top's channels (keep the spine's cells out, spread the
-east edge's pins), the partitions' clock feed balanced to their insertion delay (R9), then the top's routing,
-views, sign-off and flat timing; the partition's last hold endpoints and slews; and the items of
-`signoff/pending`.
+Open, in the order of the work ahead: the top's clock stage and routing again with the renamed feed nets, its ECO, GDS, views and whole sign-off run; the partition's last hold endpoints and slews, which need an
+ECO whose detailed route does not stop on DRT-1231; the items of `signoff/pending`.
 
 ## Test command
 
@@ -88,8 +95,10 @@ on the top, and runs the project's own checks: the scan shift and four-state res
 (`tools/scan_shift.py`, `tools/reset_sim.py`), flat timing across the hierarchy (`tools/flat_timing.sh`),
 the floorplan, utilization, M7 and scan targets (`tools/check_floorplan.tcl`) and the cell-list report with
 its Vt mix (`tools/cell_report.py`). Each own check fails when it cannot run, and each has a fault case that
-it is seen to fail on (`tests/cases/`). Only the partition's part of it has run: the top is not routed yet,
-so the top's sign-off run and the flat timing have not run.
+it is seen to fail on (`tests/cases/`). It has not yet run to its end. The partition's part has run, and on the top the
+routing, the floorplan and M7 check, and flat timing in the functional mode on a copy with the feed nets
+renamed; the top's ECO, GDS, views and sign-off run, its scan and reset
+simulations and `make signoff` from a clean checkout have not.
 
 ## Tools
 
