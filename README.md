@@ -35,12 +35,12 @@ Each figure names the run record in `runs/` that gave it, or the command. "Sign-
 | Throughput of mixed and small sizes | 32 cycles a tone (R2, R7, R18) | 192/48 32.00, second passes A1 B1 A2 B2 32.00, 192/12 32.63, 12/72/108 35.54 | bench runs `mixed`, `twopass`, `small` | 192/12 and small missed, listed |
 | Partition size | 29,000 cells estimated, 58,000 planned | 93,707 at synthesis, 109,484 routed | 2026-12-20-third-pass | missed, listed |
 | Top size | 18,000 cells estimated, 36,000 planned | 120,602 at synthesis, 141,229 after global route | 2026-12-20-third-pass | missed, listed |
-| Partition shape and utilization | 3:2, 54% routed | core 234.0 x 156.1 um, 53.3% routed in the second pass | `check_floorplan.tcl` on the second pass's routed partition | met |
+| Partition shape and utilization | 3:2, 54% routed | core 234.0 x 156.1 um, 53.6% routed | `check_floorplan.tcl` on the third pass's routed partition | met |
 | Top shape | 2:1, channels at most 12 um | core 665.6 x 332.9 um, channels 12.1 um, no rows and no cells in them | 2026-12-20-third-pass | met |
 | M7 reservation | every third track free over the whole outline | 3,489 of 10,467 M7 tracks blocked, no M7 supply wire or via on them; the top routed with the blockages in place | `check_floorplan.tcl` on the routed top | met |
 | Approved cell list | zero off-list cells, SLVT at most 25% | routed partition: 0 off-list, SLVT 0.1% | `cell_report.py` on the third pass's routed partition | met at the partition |
-| Scan | chains of at most 500 flops, one clock a chain | partition 32 chains, longest 484, all 32 shift in simulation of the second pass's routed netlist; top 42 `clk` chains of at most 496 and 2 `hclk` chains | `scan_shift.py`, 2026-12-20-third-pass | met at the partition; six TREADY flops are on no chain (listed) |
-| Reset | no control output unknown after reset | routed partition of the second pass: 0 unknown | `reset_sim.py` | met at the partition |
+| Scan | chains of at most 500 flops, one clock a chain | partition 32 chains, longest 484, all 32 shift in simulation of the third pass's routed netlist; top 42 `clk` chains of at most 496 and 2 `hclk` chains, not yet simulated | `scan_shift.py`, `check_floorplan.tcl`, 2026-12-20-third-pass | met at the partition; six TREADY flops are on no chain (listed) |
+| Reset | no control output unknown after reset | routed partition of the third pass: 0 unknown; top not yet simulated | `reset_sim.py` | met at the partition |
 | Coverage | 90% of lines and branches | sign-off: 98.9% of lines, 98.2% of branches by the bench; mutants 93.3% killed with the partition bench, 90.0% by the top's bench alone, two survivors shown to change no output (listed) | 2026-12-20-third-pass | met |
 | Static IR drop | 0.5% partition, 1.5% top | partition, fed at its M6 pins: 0.29% on VDD, 0.36% on VSS; top: not run | 2026-12-20-third-pass | met at the partition |
 | DRC, LVS, electrical | clean | partition: 0 router violations, LVS and the DRC deck pass; 22 pins over the slew limit at SS (worst 0.361 ns against 0.32) and 8 clock pins at 61.2 ps against 60 ps at TT | 2026-12-20-third-pass | open, listed |
@@ -53,8 +53,8 @@ set scaled by 4^g (R13, R16), which brings a layer at the v_min floor within 0.4
 floating-point filter; sign agreement with every layer floored at 24 dB stays at 98.4% against 99% (listed).
 The top has 172 scan bits, so that its 42 core chains hold at most 496 flops.
 
-**RTL freeze** is declared at commit `e18d2a5`. The routed partition and the placed top in
-`runs/2026-12-20-second-pass.rst` are built from that RTL. Later RTL changes need a reason from a report, a
+**RTL freeze** is declared at commit `e18d2a5`. The routed partition and the routed top in
+`runs/2026-12-20-third-pass.rst` are built from that RTL. Later RTL changes need a reason from a report, a
 review or a failing test.
 
 `teq_partition` has been taken to GDS a third time with this RTL (`runs/2026-12-20-third-pass.rst`): the scan
@@ -67,14 +67,14 @@ pins, worst 0.361 ns against 0.32).
 
 `cuscus_teq` now brings every port in at the spine's two ends, so that the channels carry routing alone
 (R20), and feeds the partitions' clocks through repeater trunks and measured delay chains balanced to the
-routed partition's insertion delay (R9). It is placed, has its clock tree, and is
-globally and detail routed with no overflow and no router violation. Extracted with the flow's rules, the
+routed partition's insertion delay (R9). It is placed, has its clock tree, and is globally and detail routed with no overflow and no router violation. Extracted with the flow's rules, the
 routed top is at -43.9 ps of setup and -0.7 / +2.0 ps of hold at SS / FF. That figure needed 29 clock feed
 nets renamed by hand on a copy of the database, since the flow named them like their drivers and its SPEF
 lost their parasitics; the flow now names them apart, so the top's clock stage and everything after it run
 again next. Its ECO, GDS, views and sign-off run have not run.
 
-Open, in the order of the work ahead: the top's clock stage and routing again with the renamed feed nets, its ECO, GDS, views and whole sign-off run; the partition's last hold endpoints and slews, which need an
+Open, in the order of the work ahead: the top's clock stage and routing again with the renamed feed nets,
+its ECO, GDS, views and whole sign-off run; the partition's last hold endpoints and slews, which need an
 ECO whose detailed route does not stop on DRT-1231; the items of `signoff/pending`.
 
 ## Test command
