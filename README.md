@@ -67,8 +67,8 @@ pins, worst 0.361 ns against 0.32).
 
 `cuscus_teq` now brings every port in at the spine's two ends, so that the channels carry routing alone
 (R20), and feeds the partitions' clocks through repeater trunks and measured delay chains balanced to the
-routed partition's insertion delay (R9). It is placed, has its clock tree, and is globally and detail routed with no overflow and no router violation. Extracted with the flow's rules, the
-routed top is at -43.9 ps of setup and -0.7 / +2.0 ps of hold at SS / FF. That figure needed 29 clock feed
+routed partition's insertion delay (R9). It is placed, has its clock tree, and is globally and detail
+routed with no overflow and no router violation. Extracted with the flow's rules, the routed top is at -43.9 ps of setup and -0.7 / +2.0 ps of hold at SS / FF. That figure needed 29 clock feed
 nets renamed by hand on a copy of the database, since the flow named them like their drivers and its SPEF
 lost their parasitics; the flow now names them apart, so the top's clock stage and everything after it run
 again next. Its ECO, GDS, views and sign-off run have not run.
