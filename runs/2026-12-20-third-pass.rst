@@ -156,9 +156,11 @@ after about 1,170 iterations.
      - converged
      - legal; +25.9 ps after repair, 131,554 cells
 
-A trial of that placement through the tree and global routing, on the partition's early views, routed
-without overflow after the first round, at -27.6 ps setup and -4.9 / -10.4 ps hold before repair (the second
-pass: -2,873.9 ps after 60 extra rounds).
+Two trials on the partition's early views took these placements further. The one with the default step, its
+feed not yet balanced, routed globally with no overflow on any layer (M2 at 30.8%) and -57.2 ps of setup
+before repair. This run's placement, with the balanced feed described below, reached -27.6 ps of setup and
+-4.9 / -10.4 ps of hold after global routing, before repair. The second pass had -2,873.9 ps after 60 extra
+rounds.
 
 Clock feed of the partitions (R9)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
