@@ -114,7 +114,7 @@ $(PART)/1_synth.v: $(PART)/1_synth.key
 7_global_route_SCRIPTS := flow/lib/global_route.tcl
 8_detail_route_SCRIPTS := flow/lib/detail_route.tcl
 9_final_SCRIPTS := flow/lib/final.tcl
-10_eco_SCRIPTS := flow/lib/eco.tcl
+10_eco_SCRIPTS := flow/lib/eco.tcl flow/lib/vt_swap.tcl
 
 $(PART)/2_floorplan.key: $(PART)/1_synth.key FORCE
 $(PART)/3_pdn.key: $(PART)/2_floorplan.key FORCE

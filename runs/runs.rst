@@ -242,3 +242,12 @@ extraction. Area is standard cells and macros, and utilization is over the core.
      - none
      - 0 router violations after 1 h 49 min, 47.7 GB at its peak
      - 141,229 cells, 1,516,454 um of wire
+   * - 2026-12-21-fourth-pass
+     - ``teq_partition``
+     - ``10_eco`` with 3 Vt swaps, GDS, views, whole sign-off
+     - +10.8
+     - 0
+     - +1.6 SS, -0.3 FF after extraction; sign-off -1.6 FF (1 endpoint)
+     - none
+     - 0 router violations; sign-off drc and lvs pass
+     - 109,484 cells

@@ -8,7 +8,7 @@ teq_partition,core_area_um2,36523.7
 teq_partition,die_area_um2,38227.5
 teq_partition,excepted_endpoints,0
 teq_partition,exceptions,2
-teq_partition,hold_slack_ns,-0.00494
+teq_partition,hold_slack_ns,-0.001624
 teq_partition,period_ns,1.176
 teq_partition,power_mw,46.8822
 teq_partition,setup_slack_ns,0.010844

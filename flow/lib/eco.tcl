@@ -1,6 +1,7 @@
 # Timing ECO stage on the routed database
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] vt_swap.tcl]
 set clock_tree_built 1
 load_design {slow fast}
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_clock_layer}-${max_routing_layer}
@@ -23,11 +24,59 @@ proc keep_routed_level {} {
     file mtime $copy [clock seconds]
   }
 }
-set setup_wns [sta::worst_slack -corner slow -max]
-set hold_wns [tcl::mathfunc::min {*}[lmap corner $::loaded_corners {sta::worst_slack -corner $corner -min}]]
-if {$setup_wns >= 0 && $hold_wns >= 0} {
+# Hold margin by level: flat timing reads hold inside a partition 4 to 6 ps worse than the partition alone,
+# so the partition keeps 4 ps; the top's own paths keep 2 ps
+set eco_hold_margin [dict get {teq_partition 4 cuscus_teq 2} $level]
+
+# Rerouting rounds by level. In the partition the ECO's detailed route stopped on a new pin without access
+# point (DRT-1231) in every attempt, on scan pins of untouched registers, so the partition takes Vt swaps only
+set eco_route_attempts [dict get {teq_partition 0 cuscus_teq 2} $level]
+
+proc eco_slacks {} {
+  set ::setup_wns [sta::worst_slack -corner slow -max]
+  set ::hold_wns [tcl::mathfunc::min {*}[lmap corner $::loaded_corners {sta::worst_slack -corner $corner -min}]]
+  set ::slew_pins [llength [vt_slew_violators]]
+}
+eco_slacks
+puts [format "flow: routed, setup WNS %.1f ps, hold WNS %.1f ps, %d pins over their slew limit" $setup_wns $hold_wns $slew_pins]
+if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_pins == 0} {
   puts "flow: no violation on the routed wires, the level is kept as it is"
   keep_routed_level
+  exit
+}
+
+# First without new wires: slew, setup, then hold in the functional mode and again with the scan enable held
+# on, since sign-off times shift mode's scan-in paths for hold and the functional constraints leave them untimed
+set ::vt_swaps 0
+vt_swap_slew 3
+vt_swap_setup 0 4
+vt_swap_hold $eco_hold_margin 20 3
+set_case_analysis 1 [get_ports scan_en]
+vt_swap_hold $eco_hold_margin 20 3
+set_case_analysis 0 [get_ports scan_en]
+check_slvt_share
+eco_slacks
+puts [format "flow: after %d Vt swaps, setup WNS %.1f ps, hold WNS %.1f ps, %d pins over their slew limit" \
+  $::vt_swaps $setup_wns $hold_wns $slew_pins]
+
+# Write the level with the swaps: the wires are those of the routed level, and so is its extraction
+if {$::vt_swaps > 0} {
+  save_stage
+  write_def $out.def
+  write_verilog -remove_cells {TAPCELL* FILLER*} $out.v
+  file copy -force [file rootname $::env(STAGE_IN)].spef $out.spef
+} else {
+  keep_routed_level
+}
+if {($setup_wns >= 0 && $hold_wns >= 0 && $slew_pins == 0) || $eco_route_attempts == 0} {
+  report_setup "after the ECO"
+  report_hold "after the ECO"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_vt_mix "after the ECO"
+  report_design_area
+  if {$eco_route_attempts == 0} {
+    puts "flow: no rerouting at this level, the level with the Vt swaps is kept"
+  }
   exit
 }
 
@@ -37,19 +86,42 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair on the extracted parasitics, setup first, then hold with unit-drive buffers
+# Repair what the swaps left on the extracted parasitics: slew and capacitance with the flow's margins, setup,
+# then hold with unit-drive buffers in both modes, as above
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
 if {$setup_wns < 0} {
   repair_timing -setup -setup_margin 0 -max_iterations 200 -max_utilization $repair_max_utilization
 }
 set other_buffers [get_lib_cells [lmap name $hold_excluded_buffers {string cat */ $name}]]
 set_dont_use $other_buffers
-repair_timing -hold -hold_margin 2 -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_utilization
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_utilization
+set_case_analysis 0 [get_ports scan_en]
 unset_dont_use $other_buffers
 apply_cell_list
 check_slvt_share
+
+# Only new and resized cells move: every unchanged cell is locked around the legalization, so that no routed
+# neighbour loses its pin access
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "flow: [llength $locked] unchanged cells locked for the legalization"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Reroute every net on a cell that is new, resized or moved
 set touched {}
@@ -74,18 +146,37 @@ dict for {name net} $touched {
 puts "flow: rerouting [dict size $touched] nets"
 global_route -end_incremental
 
-# The router can stop on pins that have lost their access points next to new cells, on nets that were not
-# touched. Rerouting those nets as well turned into a rip-up of the whole partition, so the routed level is
-# then kept without the repair, and its violations stay for sign-off to report.
-set route_log ""
-if {[catch {tee -variable route_log {detailed_route -output_drc $::env(LEVEL_DIR)/eco_drc.rpt -verbose 1}} message]} {
-  if {![regexp {does not have access point} $route_log]} {
+# The router can stop on a pin that has lost its access point next to a new cell (DRT-1231), on a net that
+# was not touched. That net's wires are destroyed as well and the route runs again, up to the level's number of
+# attempts; if it still stops, the level with the Vt swaps, written above, is kept and its violations stay for
+# sign-off to report.
+set attempt 0
+while 1 {
+  incr attempt
+  set route_log ""
+  if {![catch {tee -variable route_log {detailed_route -output_drc $::env(LEVEL_DIR)/eco_drc.rpt -verbose 1}} message]} {
+    break
+  }
+  if {![regexp {Pin (\S+) does not have access point} "$message\n$route_log" -> pin]} {
     error $message
   }
-  puts "flow: the ECO's detailed route stopped on pins without access points, the routed level is kept unrepaired"
-  puts [format "flow: kept with setup WNS %.1f ps and hold WNS %.1f ps" $setup_wns $hold_wns]
-  keep_routed_level
-  exit
+  if {$attempt >= $eco_route_attempts} {
+    puts "flow: the ECO's detailed route stopped on pins without access points $attempt times, the level with the Vt swaps is kept"
+    puts [format "flow: kept with setup WNS %.1f ps, hold WNS %.1f ps and %d pins over their slew limit" $setup_wns $hold_wns $slew_pins]
+    exit
+  }
+  set iterm [[ord::get_db_block] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    set iterm [[ord::get_db_block] findITerm [string map {\\ {}} $pin]]
+  }
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "flow: the router's pin $pin without access point is not found in the database"
+  }
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "flow: attempt $attempt stopped on pin $pin without access point, net [$net getName] is routed again"
 }
 puts "flow: detailed route left [detailed_route_num_drvs] violations"
 

@@ -1,0 +1,173 @@
+# Threshold-voltage swaps on a routed database
+#
+# The kit's R, L and SL flavours of a cell share one footprint and the same pin shapes, so swapping one for
+# another changes no wire: the routed level needs only new views. The ECO tries these swaps first, and
+# reroutes only for what they leave.
+
+# Off-list cell names, read once
+proc vt_off_list {} {
+  if {![info exists ::vt_off_list]} {
+    set ::vt_off_list {}
+    set handle [open $::env(DONT_USE) r]
+    foreach line [split [read $handle] "\n"] {
+      if {$line ne ""} {
+        dict set ::vt_off_list [lindex [split $line "\t"] 0] 1
+      }
+    }
+    close $handle
+  }
+  return $::vt_off_list
+}
+
+# The swappable cells on a path's data part: combinational standard cells, not the endpoint, not the
+# launching register and nothing on the clock network. A path's pins come from its end back to its start.
+proc vt_path_cells {path_end} {
+  set cells {}
+  set pins [[$path_end path] pins]
+  foreach pin [lrange $pins 1 end] {
+    set inst [$pin instance]
+    if {[sta::is_clock $pin]} {
+      # The launching register's clock pin: the register itself is not swapped
+      set cells [lsearch -all -inline -not -exact $cells [get_full_name $inst]]
+      break
+    }
+    set cell [$inst liberty_cell]
+    if {$cell eq "NULL"} {
+      continue
+    }
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} [get_name $cell]] || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [get_name $cell]]} {
+      continue
+    }
+    set name [get_full_name $inst]
+    if {$name ni $cells} {
+      lappend cells $name
+    }
+  }
+  return $cells
+}
+
+# Swap one instance one flavour faster (+1) or slower (-1); returns 1 when it swapped
+proc vt_step {name direction} {
+  set inst [get_cells $name]
+  set master [get_name [[lindex $inst 0] liberty_cell]]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour]} {
+    return 0
+  }
+  set order {R L SL}
+  set index [expr {[lsearch -exact $order $flavour] + $direction}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return 0
+  }
+  set new $stem[lindex $order $index]
+  if {[dict exists [vt_off_list] $new]} {
+    return 0
+  }
+  set lib_cell [lindex [get_lib_cells -quiet */$new] 0]
+  if {$lib_cell eq ""} {
+    return 0
+  }
+  replace_cell $inst $lib_cell
+  incr ::vt_swaps
+  return 1
+}
+
+# Setup: cells on the failing paths at SS, one flavour faster a round
+proc vt_swap_setup {margin rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set ends [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}]]
+    if {[llength $ends] == 0} {
+      break
+    }
+    set swapped 0
+    set seen {}
+    foreach path_end $ends {
+      foreach name [vt_path_cells $path_end] {
+        if {[dict exists $seen $name]} {
+          continue
+        }
+        dict set seen $name 1
+        incr swapped [vt_step $name 1]
+      }
+    }
+    puts [format "flow: Vt swap for setup, round %d, %d endpoints under %.0f ps, %d cells one flavour faster, WNS now %.1f ps" \
+      $round [llength $ends] $margin $swapped [sta::worst_slack -corner slow -max]]
+    if {$swapped == 0} {
+      break
+    }
+  }
+}
+
+# Hold: cells on the failing paths at each loaded corner, one flavour slower, kept only where setup through the
+# cell at SS stays above the setup margin
+proc vt_swap_hold {margin setup_margin rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set swapped 0
+    set count 0
+    foreach corner $::loaded_corners {
+      set ends [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}]]
+      incr count [llength $ends]
+      foreach path_end $ends {
+        foreach name [vt_path_cells $path_end] {
+          set output [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0]
+          set before [get_property $output slack_max]
+          if {![vt_step $name -1]} {
+            continue
+          }
+          set after [get_property $output slack_max]
+          if {$after < $setup_margin && $after < $before} {
+            vt_step $name 1
+            incr ::vt_swaps -2
+            continue
+          }
+          incr swapped
+        }
+      }
+    }
+    puts [format "flow: Vt swap for hold, round %d, %d endpoints under %.0f ps, %d cells one flavour slower" $round $count $margin $swapped]
+    if {$swapped == 0} {
+      break
+    }
+  }
+}
+
+# Slew: the drivers of pins over their limit, one flavour faster a round
+proc vt_swap_slew {rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set drivers {}
+    foreach pin [vt_slew_violators] {
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        set inst [$driver instance]
+        if {[$inst liberty_cell] ne "NULL" && ![sta::is_clock $driver]} {
+          dict set drivers [get_full_name $inst] 1
+        }
+      }
+    }
+    set swapped 0
+    foreach name [dict keys $drivers] {
+      incr swapped [vt_step $name 1]
+    }
+    puts [format "flow: Vt swap for slew, round %d, %d drivers of pins over the limit, %d one flavour faster" \
+      $round [dict size $drivers] $swapped]
+    if {$swapped == 0} {
+      break
+    }
+  }
+}
+
+# Pins over their Liberty slew limit at each loaded corner, read from the checker's report; a line of the
+# report that is not understood stops the stage
+proc vt_slew_violators {} {
+  set pins {}
+  foreach corner $::loaded_corners {
+    set slew_log ""
+    tee -quiet -variable slew_log [list report_check_types -max_slew -violators -corner $corner]
+    foreach line [split $slew_log "\n"] {
+      if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)} $line -> pin limit slew slack]} {
+        dict set pins $pin 1
+      } elseif {[string trim $line] ne "" && ![regexp {^(max slew|Pin\s+Limit|-+)} [string trim $line]]} {
+        utl::error FLW 40 "slew report line not understood: $line"
+      }
+    }
+  }
+  return [dict keys $pins]
+}
