@@ -275,6 +275,29 @@ $(TOP)/10_eco.gds: $(TOP)/10_eco.odb $(PART)/10_eco.gds
 
 route-top: $(TOP)/10_eco.gds
 
+# Hand-off views of the routed top: abstract, Liberty at each corner in a session of its own, netlist,
+# parasitics and constraints. The top's constraints give every input, the clock ports too, a BUFx4 driving
+# cell, which its Liberty view keeps in every arc from a clock port.
+TOP_VIEWS := $(TOP)/views
+$(TOP_VIEWS)/cuscus_teq_%.lib $(TOP_VIEWS)/cuscus_teq_%.latency: $(TOP)/10_eco.odb
+	@mkdir -p $(dir $@)
+	$(MAKE) -s stage LEVEL=cuscus_teq SCRIPT=flow/lib/views.tcl IN=$< OUT=$(basename $@).lib SDC_FILE=constraints/cuscus_teq.func.sdc \
+	  VIEW_CORNER=$(patsubst $*:%,%,$(filter $*:%,$(VIEW_CORNERS))) \
+	  cuscus_teq_BLOCK_LIBS_SS=$(PART_VIEWS)/teq_partition_SS.lib cuscus_teq_BLOCK_LIBS_TT=$(PART_VIEWS)/teq_partition_TT.lib \
+	  cuscus_teq_BLOCK_LIBS_FF=$(PART_VIEWS)/teq_partition_FF.lib
+
+$(TOP_VIEWS)/cuscus_teq.lef: $(TOP)/10_eco.odb flow/lib/abstract.tcl
+	@mkdir -p $(dir $@)
+	$(MAKE) -s stage LEVEL=cuscus_teq SCRIPT=flow/lib/abstract.tcl IN=$< OUT=$@ SDC_FILE=constraints/cuscus_teq.func.sdc
+
+$(TOP_VIEWS)/cuscus_teq.v: $(TOP)/10_eco.odb
+	@mkdir -p $(dir $@)
+	cp $(TOP)/10_eco.v $@
+	cp $(TOP)/10_eco.spef $(TOP_VIEWS)/cuscus_teq.spef
+	cp constraints/cuscus_teq.func.sdc constraints/cuscus_teq.shift.sdc $(TOP_VIEWS)/
+
+top-views: $(foreach c,SS TT FF,$(TOP_VIEWS)/cuscus_teq_$(c).lib) $(TOP_VIEWS)/cuscus_teq.lef $(TOP_VIEWS)/cuscus_teq.v
+
 synth-top: $(TOP)/1_synth.v
 	$(PYTHON) tools/cell_report.py --approved $(CELLS)/approved.txt $(TOP)/1_synth.v
 
@@ -302,8 +325,8 @@ $(IMAGES)/teq_partition_routed.png: $(PART)/10_eco.odb
 $(IMAGES)/cuscus_teq_placed.png: $(TOP)/5_detail_place.odb
 	$(call layout_image,$<,$@,0.1,M7)
 
-# The top's routed level before its ECO, with the reserved M7 tracks hidden as well
-$(IMAGES)/cuscus_teq_routed.png: $(TOP)/9_final.odb
+# The top's routed level after its ECO, with the reserved M7 tracks hidden as well
+$(IMAGES)/cuscus_teq_routed.png: $(TOP)/10_eco.odb
 	$(call layout_image,$<,$@,0.1,M7)
 
 images: $(IMAGES)/teq_partition_routed.png $(IMAGES)/cuscus_teq_placed.png $(IMAGES)/cuscus_teq_routed.png
@@ -344,7 +367,7 @@ own-paths: $(TOP)/5_detail_place.odb
 signoff-partition: route-partition
 	signoff run signoff/teq_partition.toml -j $(THREADS) --record --out build/signoff/teq_partition
 
-signoff-top: route-top signoff-partition
+signoff-top: route-top top-views signoff-partition
 	signoff run signoff/cuscus_teq.toml -j $(THREADS) --record --out build/signoff/cuscus_teq
 
 routed-checks: route-partition route-top

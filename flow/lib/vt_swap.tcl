@@ -71,59 +71,66 @@ proc vt_step {name direction} {
   return 1
 }
 
+# The swappable cells of every path that find_timing_paths gives for the arguments, gathered before any swap,
+# since a swap invalidates the paths that it returned
+proc vt_failing_cells {args} {
+  set ends [find_timing_paths {*}$args]
+  set cells {}
+  foreach path_end $ends {
+    foreach name [vt_path_cells $path_end] {
+      dict set cells $name 1
+    }
+  }
+  return [list [llength $ends] [dict keys $cells]]
+}
+
 # Setup: cells on the failing paths at SS, one flavour faster a round
 proc vt_swap_setup {margin rounds} {
   for {set round 1} {$round <= $rounds} {incr round} {
-    set ends [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}]]
-    if {[llength $ends] == 0} {
+    lassign [vt_failing_cells -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max [expr {$margin * 1e-12}]] count cells
+    if {$count == 0} {
       break
     }
     set swapped 0
-    set seen {}
-    foreach path_end $ends {
-      foreach name [vt_path_cells $path_end] {
-        if {[dict exists $seen $name]} {
-          continue
-        }
-        dict set seen $name 1
-        incr swapped [vt_step $name 1]
-      }
+    foreach name $cells {
+      incr swapped [vt_step $name 1]
     }
     puts [format "flow: Vt swap for setup, round %d, %d endpoints under %.0f ps, %d cells one flavour faster, WNS now %.1f ps" \
-      $round [llength $ends] $margin $swapped [sta::worst_slack -corner slow -max]]
+      $round $count $margin $swapped [sta::worst_slack -corner slow -max]]
     if {$swapped == 0} {
       break
     }
   }
 }
 
-# Hold: cells on the failing paths at each loaded corner, one flavour slower, kept only where setup through the
-# cell at SS stays above the setup margin
+# Hold: cells on the failing paths at each loaded corner, one flavour slower, only where setup through the
+# cell at SS had at least the setup margin before the round's swaps
 proc vt_swap_hold {margin setup_margin rounds} {
   for {set round 1} {$round <= $rounds} {incr round} {
-    set swapped 0
     set count 0
+    set cells {}
     foreach corner $::loaded_corners {
-      set ends [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}]]
-      incr count [llength $ends]
-      foreach path_end $ends {
-        foreach name [vt_path_cells $path_end] {
-          set output [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0]
-          set before [get_property $output slack_max]
-          if {![vt_step $name -1]} {
-            continue
-          }
-          set after [get_property $output slack_max]
-          if {$after < $setup_margin && $after < $before} {
-            vt_step $name 1
-            incr ::vt_swaps -2
-            continue
-          }
-          incr swapped
-        }
+      lassign [vt_failing_cells -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max [expr {$margin * 1e-12}]] corner_count corner_cells
+      incr count $corner_count
+      foreach name $corner_cells {
+        dict set cells $name 1
       }
     }
-    puts [format "flow: Vt swap for hold, round %d, %d endpoints under %.0f ps, %d cells one flavour slower" $round $count $margin $swapped]
+    set slack {}
+    foreach name [dict keys $cells] {
+      set output [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0]
+      dict set slack $name [get_property $output slack_max]
+    }
+    set swapped 0
+    dict for {name setup} $slack {
+      if {$setup >= $setup_margin} {
+        incr swapped [vt_step $name -1]
+      }
+    }
+    puts [format "flow: Vt swap for hold, round %d, %d endpoints under %.0f ps, %d cells one flavour slower, setup WNS now %.1f ps" \
+      $round $count $margin $swapped [sta::worst_slack -corner slow -max]]
     if {$swapped == 0} {
       break
     }

@@ -25,8 +25,8 @@ Each figure names the run record in `runs/` that gave it, or the command. "Sign-
 
 | Target | Specification | Measured | Run | Standing |
 | --- | --- | --- | --- | --- |
-| Core clock, `teq_partition` | 850 MHz, 35 ps setup uncertainty | routed, OpenRCX: setup WNS +10.8 ps, TNS 0; sign-off: setup passes in both modes at every corner | 2026-12-20-third-pass | met |
-| Hold, `teq_partition` | no violation at SS or FF | sign-off: 2 endpoints at FF (worst -4.9 ps, `load_data[2]`), 1 at SS (-1.0 ps) and 1 at TT (-0.2 ps); the ECO's buffers could not be routed (DRT-1231) | 2026-12-20-third-pass | open, listed |
+| Core clock, `teq_partition` | 850 MHz, 35 ps setup uncertainty | routed, OpenRCX: setup WNS +10.8 ps, TNS 0; sign-off: setup passes in both modes at every corner | 2026-12-21-fourth-pass | met |
+| Hold, `teq_partition` | no violation at SS or FF | sign-off: 1 endpoint at FF at -1.6 ps (`load_data[2]`), SS +4.7 ps, TT +5.2 ps, after the ECO's Vt swaps; a hold buffer needs new wires, which the ECO's detailed route could not route (DRT-1231) | 2026-12-21-fourth-pass | open, listed |
 | Core clock, `cuscus_teq` | 850 MHz | placed +25.9 ps after repair; after its clock tree +3.8 ps; global route repaired +0.5 ps, no overflow; detail routed with 0 violations, -43.9 ps after extraction (feed nets renamed by hand, see the record) | 2026-12-20-third-pass | open: no ECO yet |
 | Hold, `cuscus_teq` | no violation at SS or FF | after its tree and 6,820 hold buffers +7.9 ps SS, -0.6 ps FF; global route repaired +10.2 / +4.8 ps; routed and extracted -0.7 ps SS (1 endpoint), +2.0 ps FF | 2026-12-20-third-pass | open: no ECO yet |
 | Clock trees | SRAM clocks about 25 ps early (R8), top balanced to the partition (R9) | partition SRAMs 14.4, 46.4 and 29.1 ps ahead; top banks 6.0 to 15.6 ps ahead; partitions' pins within 10 ps of the top's registers' mean less the routed partition's 284.4 ps at SS | 2026-12-20-third-pass | R8 open, listed; R9 met at SS |
@@ -38,12 +38,12 @@ Each figure names the run record in `runs/` that gave it, or the command. "Sign-
 | Partition shape and utilization | 3:2, 54% routed | core 234.0 x 156.1 um, 53.6% routed | `check_floorplan.tcl` on the third pass's routed partition | met |
 | Top shape | 2:1, channels at most 12 um | core 665.6 x 332.9 um, channels 12.1 um, no rows and no cells in them | 2026-12-20-third-pass | met |
 | M7 reservation | every third track free over the whole outline | 3,489 of 10,467 M7 tracks blocked, no M7 supply wire or via on them; the top routed with the blockages in place | `check_floorplan.tcl` on the routed top | met |
-| Approved cell list | zero off-list cells, SLVT at most 25% | routed partition: 0 off-list, SLVT 0.1% | `cell_report.py` on the third pass's routed partition | met at the partition |
+| Approved cell list | zero off-list cells, SLVT at most 25% | routed partition: 0 off-list, SLVT 0.1% | `cell_report.py` on the fourth pass's routed partition | met at the partition |
 | Scan | chains of at most 500 flops, one clock a chain | partition 32 chains, longest 484, all 32 shift in simulation of the third pass's routed netlist; top 42 `clk` chains of at most 496 and 2 `hclk` chains, not yet simulated | `scan_shift.py`, `check_floorplan.tcl`, 2026-12-20-third-pass | met at the partition; six TREADY flops are on no chain (listed) |
 | Reset | no control output unknown after reset | routed partition of the third pass: 0 unknown; top not yet simulated | `reset_sim.py` | met at the partition |
 | Coverage | 90% of lines and branches | sign-off: 98.9% of lines, 98.2% of branches by the bench; mutants 93.3% killed with the partition bench, 90.0% by the top's bench alone, two survivors shown to change no output (listed) | 2026-12-20-third-pass | met |
 | Static IR drop | 0.5% partition, 1.5% top | partition, fed at its M6 pins: 0.29% on VDD, 0.36% on VSS; top: not run | 2026-12-20-third-pass | met at the partition |
-| DRC, LVS, electrical | clean | partition: 0 router violations, LVS and the DRC deck pass; 22 pins over the slew limit at SS (worst 0.361 ns against 0.32) and 8 clock pins at 61.2 ps against 60 ps at TT | 2026-12-20-third-pass | open, listed |
+| DRC, LVS, electrical | clean | partition: 0 router violations, LVS and the DRC deck pass; 18 pins over the slew limit at SS (worst 0.351 ns against 0.32) and 22 at FF, and 8 clock pins at 61.2 ps against 60 ps at TT | 2026-12-21-fourth-pass | open, listed |
 
 ## Status
 
