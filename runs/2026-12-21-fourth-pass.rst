@@ -30,9 +30,9 @@ level's extraction still holds:
   20 ps; once in the functional mode and once with ``scan_en`` held at 1, since sign-off times the shift
   mode's scan-in paths for hold and the functional constraints leave them untimed.
 
-The partition then stops there, since its detailed route failed in every attempt. At the top, what the
-swaps leave goes on to the repair with new buffers and the detailed route, with up to two attempts on
-DRT-1231, and the level with the swaps, written before, stays if both stop.
+The stage writes the level with the swaps, and only then may go on to the repair with new cells and the
+detailed route, keeping the swapped level if the route stops. Both levels now stop after the swaps, since
+the detailed route stopped on DRT-1231 in every attempt at both (below).
 
 Partition
 ---------
@@ -94,3 +94,72 @@ loads of ``net9927``, whose BUFx6f is now SLVT. Both need new cells and so new w
 The project's own checks pass on this routed partition: the scan shift simulation (32 of 32 chains shift
 their pattern after exactly their length, 109 s), the four-state reset simulation (0 unknown over 36
 samples) and the cell-list report (0 off-list instances; RVT 8.0%, LVT 92.0%, SLVT 0.1%).
+
+Top
+---
+
+The top was built again from its clock tree on the routed partition's views, with the clock feed nets named
+apart from their drivers (``${name}_out``). The clock stage's figures match the third pass's: the register
+tree held back by 6 buffers from 439.2 to 595.6 ps at SS, the partitions' pins at 315.1, 321.2, 321.4 and
+301.3 ps against 311.2 ps, the banks' clocks 6.0 to 15.6 ps ahead of the registers' mean, 42 ``clk`` chains
+of at most 496 flops and 2 ``hclk`` chains of at most 160.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS SS / FF (ps)
+     - Cells
+     - Notes
+   * - Clock tree, repaired and legalized
+     - +3.8
+     - +7.9 / -0.6
+     - 139,579
+     - as in the third pass
+   * - Global route, before repair
+     - -26.2
+     - -0.4 / -11.5
+     -
+     - no overflow, 1,732,951 um; M2 28.7%, M7 7.8%
+   * - Global route, after one extra round
+     - +1.1
+     - +10.1 / +9.1
+     - 141,296
+     - the extra round started from -11.5 ps setup and -45.0 ps hold
+   * - Detailed route and OpenRCX
+     - -42.8
+     - -11.6 / -6.5
+     - 141,296
+     - 0 violations after 1 h 22 min on 14 threads, 47.8 GB at its peak; TNS -411.7 ps; 188 pins over
+       their slew limit
+
+The detailed route's passes left 35,307, 6,807, 5,178, 202, 8, 1, 1 and 0 violations, with 1,517,184 um of
+wire, 1,539,173 vias and 44,619 um on M7. The peak again passed the machine's 47 GB of memory, and about
+5 GB of the swap file was used. With the feed nets named apart, ``read_spef`` gave no warning on the clock
+feed, and the routed hold figures are real: the worst is ``u_demap.u_datapath.sum_high[2][12]`` at its SI pin
+(-6.5 ps at FF, -11.6 ps at SS), a scan path that the functional mode still times for hold.
+
+The ECO's first run stopped in its hold swaps with an STA assertion (a vector index out of range): the paths
+that ``find_timing_paths`` returned had been used across ``replace_cell``. Each round now gathers its cells
+first; the partition's ECO, run again with that change, gave a byte-identical netlist, DEF and views, so
+the top's stages before its ECO kept their keys.
+
+.. code-block:: text
+
+   flow: routed, setup WNS -42.8 ps, hold WNS -11.6 ps, 188 pins over their slew limit
+   flow: Vt swap for slew, round 1, 53 drivers of pins over the limit, 53 one flavour faster
+   flow: Vt swap for slew, round 2, 19 drivers of pins over the limit, 1 one flavour faster
+   flow: Vt swap for setup, round 1, 23 endpoints under 0 ps, 106 cells one flavour faster, WNS now 0.5 ps
+   flow: Vt swap for hold, round 1, 7 endpoints under 2 ps, 1 cells one flavour slower, setup WNS now 0.5 ps
+   flow: after 161 Vt swaps, setup WNS 0.5 ps, hold WNS -11.6 ps, 100 pins over their slew limit
+
+The swaps alone closed setup. The hold misses left have no combinational cell to slow (a register's output
+straight into the next register's scan input), and 100 slew pins have drivers already at SLVT, so the stage,
+still allowed two routing attempts then, went on to the repair with new cells: 125 slew buffers on 157 nets
+and 35 hold buffers, with 299 nets to route again. Its detailed route stopped on DRT-1231 at the SE pin of
+``u_softmap.u_datapath.g_layer[0].u_layer.g2_s4[0][15]``, a register that the repair had not touched; the
+second attempt had 2,089 violations 60% into its first pass after 10 minutes, against 0 at that point in the
+first, and was stopped. Each further attempt at the top costs 10 to 40 minutes before the router's first
+pass ends, and no attempt had passed at either level, so the top now also takes the swaps only, and its ECO
+ran again from its routed level.

@@ -28,9 +28,11 @@ proc keep_routed_level {} {
 # so the partition keeps 4 ps; the top's own paths keep 2 ps
 set eco_hold_margin [dict get {teq_partition 4 cuscus_teq 2} $level]
 
-# Rerouting rounds by level. In the partition the ECO's detailed route stopped on a new pin without access
-# point (DRT-1231) in every attempt, on scan pins of untouched registers, so the partition takes Vt swaps only
-set eco_route_attempts [dict get {teq_partition 0 cuscus_teq 2} $level]
+# Rerouting rounds by level. The ECO's detailed route stopped on a pin without access point (DRT-1231) in
+# every attempt at both levels, each time on a scan pin of a register that the ECO had not touched (three
+# attempts in the partition, one at the top, whose second had 2,089 violations 60% into its first pass after
+# 10 minutes), so both levels take Vt swaps only until that is solved
+set eco_route_attempts [dict get {teq_partition 0 cuscus_teq 0} $level]
 
 proc eco_slacks {} {
   set ::setup_wns [sta::worst_slack -corner slow -max]
