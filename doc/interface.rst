@@ -152,9 +152,11 @@ order of the LTE modulation mapper (b_0 first). A layer with Q_m bits a symbol u
 Registers
 ---------
 
-The AHB-Lite port decodes ``ahb_haddr[11:0]``. Accesses are 32-bit words. Every transfer completes with no
-wait state, except an ERROR response, which takes the usual two cycles with ``ahb_hreadyout`` low in the
-first. Reads of an address that is not listed return zero. Writes to it are ignored.
+The AHB-Lite port decodes ``ahb_haddr[11:2]``. Accesses are 32-bit words: ``ahb_haddr[1:0]`` and ``ahb_hsize``
+are not read, and neither is ``ahb_htrans[0]``, so a sequential transfer is taken like a non-sequential one.
+Every transfer completes with no wait state, except an ERROR response, which takes the usual two cycles with
+``ahb_hreadyout`` low in the first. Reads of an address that is not listed return zero. Writes to it are
+ignored.
 
 .. list-table::
    :header-rows: 1

@@ -163,3 +163,38 @@ second attempt had 2,089 violations 60% into its first pass after 10 minutes, ag
 first, and was stopped. Each further attempt at the top costs 10 to 40 minutes before the router's first
 pass ends, and no attempt had passed at either level, so the top now also takes the swaps only, and its ECO
 ran again from its routed level.
+
+The ECO's second run, with the swaps only:
+
+.. code-block:: text
+
+   flow: after 161 Vt swaps, setup WNS 0.5 ps, hold WNS -11.6 ps, 100 pins over their slew limit
+   flow: after the ECO setup at SS, WNS 0.5 ps, TNS 0.0 ps
+   flow: after the ECO hold at slow, WNS -11.6 ps, TNS -18.4 ps
+   flow: after the ECO hold at fast, WNS -6.5 ps, TNS -8.4 ps
+   flow: after the ECO, 141296 standard cells, RVT 21705 (15.4%), LVT 119372 (84.5%), SLVT 219 (0.2%)
+   flow: no rerouting at this level, the level with the Vt swaps is kept
+
+The GDS (with the four partitions' GDS merged in) and the top's hand-off views followed: its abstract,
+Liberty at SS, TT and FF each in a session of its own, netlist, SPEF and both modes' SDC. The top's
+registers' mean clock arrival on its routed wires is 567.2 ps at SS, 426.1 ps at TT and 347.2 ps at FF (595.6
+ps at SS after its clock tree, on placement parasitics). The top's constraints give the clock ports the
+same BUFx4 driving cell as every input, so the top's Liberty view carries that cell's delay in its clock
+arcs; the partition's views are written without it.
+
+Own checks of the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Floorplan and scan targets (``tools/check_floorplan.tcl`` on ``10_eco.odb``): pass; core 665.55 x 332.91 um,
+  signals on M2 to M7, every pin on its planned edge and layer, 3,489 M7 tracks blocked, no M7 supply wire or
+  via on a reserved track, 44 chains of at most 496 flops.
+- Cell list (``tools/cell_report.py`` on ``10_eco.v``): 141,296 standard cells, 0 off-list, RVT 15.4%, LVT
+  84.5%, SLVT 0.2%.
+- Scan shift (``tools/scan_shift.py`` on the top's and the partition's routed netlists): 172 of 172 chains (44
+  of the top, 32 in each partition copy) shift their pattern after exactly their length; 1,177 s.
+- Four-state reset (``tools/reset_sim.py``, same netlists): **fails**. ``m_llr_tuser`` is unknown in reset and
+  after release (first at 395 ns and 461 ns); the other 7 control outputs and 101 valid flops are known.
+  Its 8 flops load the pass's tag on ``demap_start`` and have no reset (``rtl/top/cuscus_teq.sv``, the
+  always block after the demapper). The check counts every output but the data buses as control, TUSER
+  included, so this is a miss of the routed top, listed; the fix is a reset on that register at the next
+  synthesis.

@@ -38,6 +38,13 @@ model = ["rtl/macros/fakeram7_64x256.sv"]
 name = "fakeram7_256x256"
 model = ["rtl/macros/fakeram7_256x256.sv"]
 
+# Every AHB-Lite access is a 32-bit word (Interface, Registers): the byte address, the size and the
+# sequential bit of the transfer type carry nothing that the register file uses
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[0]", "ahb_hsize[1]", "ahb_hsize[2]", "ahb_htrans[0]"]
+reason = "word accesses only: the byte address, the transfer size and the sequential bit are not read"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
