@@ -198,3 +198,101 @@ Own checks of the routed top
   always block after the demapper). The check counts every output but the data buses as control, TUSER
   included, so this is a miss of the routed top, listed; the fix is a reset on that register at the next
   synthesis.
+
+Flat timing
+~~~~~~~~~~~
+
+``tools/flat_timing.sh SS FF`` in both modes, on the routed top's netlist and SPEF (``10_eco``) and on the
+partition's sign-off netlist and per-corner SPEF for each of its four copies, on 3 threads beside the top's
+sign-off run, in about 7 to 15 minutes a session. Slack in ps:
+
+.. code-block:: text
+
+   corner mode   scope                   setup WNS      setup TNS failing   hold WNS       hold TNS failing
+   SS     func   flat                        -32.3         -493.7      32      -13.4          -21.9       2
+   SS     func   top                           0.5            0.0       0        6.4            0.0       0
+   SS     func   top->u_partition1           -20.3         -133.9      12       99.2            0.0       0
+   SS     func   top->u_partition3           -32.3         -310.4      17      257.4            0.0       0
+   SS     func   u_partition2->top           787.7            0.0       0        0.6            0.0       0
+   SS     func   u_partition0                 10.8            0.0       0       18.0            0.0       0
+   SS     shift  flat                       8199.1            0.0       0       -7.8           -7.8       1
+   FF     func   flat                        112.9            0.0       0       -2.9           -4.8       4
+   FF     func   top                         425.3            0.0       0       -1.1           -1.9       3
+   FF     func   u_partition0->top           960.6            0.0       0        0.3            0.0       0
+   FF     func   u_partition0                472.8            0.0       0        7.1            0.0       0
+   FF     shift  flat                       8545.6            0.0       0       -0.1           -0.1       1
+
+Hold across the boundary is met at both corners in the functional mode, by at least +0.6 ps at SS and
++0.3 ps at FF (partition outputs into the spine). Setup from the spine into two partitions misses at SS by up
+to 32.3 ps (the worst from ``u_spine3.mean_valid`` to ``u_partition3/mean_data_q[13]``), which the top alone,
+timed through the partition's Liberty view, reads as met: the view's setup at a partition pin is taken
+against the partition's registers' mean clock arrival, while these boundary registers sit early on the
+partition's tree. The flat hold misses are the top's scan-input paths that sign-off also reports (worst
+``scan_in[143]`` to an SI pin, -13.4 ps flat at SS in the functional mode against -7.8 ps in sign-off). All
+four sessions ran (exit 0).
+
+Sign-off of the top
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/cuscus_teq.toml -j 8 --record`` ran whole on the routed top for the first time, beside
+the top's views, own checks and flat timing, against the routed partition's views and GDS:
+
+.. code-block:: text
+
+   OPEN  size         1 of 2 items passed
+         fail cells: 1.2019e+05 cells (at most 54000), buffers and ties aside; 36000 planned
+   FAIL  structure    5 of 6 items passed
+         fail unread_input: 6 unread inputs not listed under [[allow]] what = "unread_input": ahb_haddr[0], ...
+   FAIL  crossings    9 of 10 items passed
+         fail static/u_partition*.eq_data: matches no crossing that an earlier entry has not taken
+   FAIL  electrical   6 of 13 items passed
+         fail slew/func/SS: 94 pins over; worst s_gram_tready$_DFF_PN0_/SETN 0.7345 ns (at most 0.32)
+         fail port_buffers: 11 ports meet logic with no buffer or pad between: scan_out[139], ...
+   FAIL  slack        41 of 45 items passed
+         fail hold/func/SS: -0.007784 ns, scan_in[143] to u_scheduler.entry_values[550]$_DFF_P_/SI; 2 of 45476 endpoints miss
+         fail hold/func/FF: -0.007228 ns, scan_in[168] to u_demap.u_datapath.sum_high[2][12]$_DFFE_PN_/SI; 4 of 45476 endpoints miss
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 1.5561 % (at most 1.5), 10.9 mV at clkbuf_6_35__f_clk_regs (290.466, 204.39)
+         fail drop/VSS: 1.5944 % (at most 1.5), 11.2 mV at clkbuf_4_13_0_clk_regs (379.458, 186.84)
+   FAIL  rtl          4 of 6 items passed
+         fail registers: 48 of 23179 registers' next states differ from the RTL: u_demap.u_datapath.llr2[1][10], ...
+         fail macros: 8 of 3212 macro inputs differ from the RTL: u_bank3.u_macro/addr_in[0], ...
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/TT: 63.014 ps (at most 60), u_collect.g_hold[1].bias[8]$_DFF_P_/CLK; 10 of 21166 pins over
+   PASS  design, bench, placement, grid, coverage, equiv, gatesim, parasitics, corners, power, macros,
+         mutants, lvs, exceptions, constrained, sdc
+
+The ``drc`` and ``routing`` checks were still running (194 of 456 DRC windows done after 47 minutes) when
+this record was written, so the run's verdict line is not yet here, and ``runs/signoff.csv`` has no row of
+this top run yet.
+
+Each miss, by class, with its figure, is in ``signoff/pending``:
+
+- Setup passes at every corner in both modes. Hold misses on six scan-input endpoints (ports or registers
+  straight into an SI pin, with no cell that a swap could slow); they need hold buffers, which the ECO
+  cannot route yet (DRT-1231).
+- Slew: the worst pins are the raw ``rst_n`` net at the reset synchronizers and the port resets at the
+  TREADY flops' SETN pins (0.73 ns); 11 ``scan_out`` ports are driven by logic with no buffer. Clock slew at
+  TT: 10 pins at 63.0 ps. Both need new cells.
+- IR drop at the planned bumps is 1.56% on VDD and 1.59% on VSS against 1.5%, in the spine between the
+  banks: a power-grid change, so a new placement and route.
+- ``rtl``: 48 registers and 8 bank address inputs differ from the RTL in the sign-off's comparison, with 28 RTL
+  and 16 netlist registers unmatched; not traced in this run. The bench passes on the routed netlist
+  (gatesim) and the synthesized netlist matches the routed one (equiv).
+- ``structure``: the six AHB-Lite inputs that word access never reads are now listed under [[allow]] with
+  that reason; ``signoff run --only structure`` then passes (7 of 7, 89 s), and the whole run has not been
+  repeated.
+- ``crossings``: a static entry written for the early views matched nothing on the routed views.
+- Mutants pass (2 of 2), with five control mutants surviving the top's bench, listed.
+
+Next
+----
+
+- An ECO whose detailed route completes: at both levels it stopped on DRT-1231 at scan pins of registers
+  that the ECO did not touch. Until then the hold misses on scan inputs, the reset-net and partition slews
+  and the clock slews at TT stay open.
+- A reset on ``m_llr_tuser`` and a trace of the ``rtl`` differences in the demapper and the bank addresses,
+  both before the next synthesis.
+- Setup from the spine into the partitions in flat timing (-32.3 ps), which the partition's Liberty view
+  does not show: time the top against boundary registers' own clock arrival, or retime those paths.
+- A denser M8 and M9 grid over the spine for the top's IR drop.

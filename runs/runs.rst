@@ -251,3 +251,21 @@ extraction. Area is standard cells and macros, and utilization is over the core.
      - none
      - 0 router violations; sign-off drc and lvs pass
      - 109,484 cells
+   * - 2026-12-21-fourth-pass
+     - ``cuscus_teq``
+     - ``9_final``, from its clock tree again
+     - -42.8
+     - -411.7
+     - -11.6 SS, -6.5 FF
+     - none
+     - 0 router violations after 1 h 22 min on 14 threads, 47.8 GB at its peak
+     - 141,296 cells, 1,517,184 um of wire
+   * - 2026-12-21-fourth-pass
+     - ``cuscus_teq``
+     - ``10_eco`` with 161 Vt swaps, GDS, views, whole sign-off
+     - +0.5; sign-off: setup met at every corner
+     - 0
+     - -11.6 SS, -6.5 FF after extraction; sign-off -7.8 SS, -7.2 FF (scan inputs)
+     - none
+     - 0 router violations; sign-off lvs passes, drc still running
+     - 141,296 cells

@@ -21,29 +21,29 @@ M7 tracks hidden.
 
 Setup is at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV and the specification's uncertainty.
 Each figure names the run record in `runs/` that gave it, or the command. "Sign-off" is the whole
-`signoff run` on the partition in that record.
+`signoff run` on the level in that record.
 
 | Target | Specification | Measured | Run | Standing |
 | --- | --- | --- | --- | --- |
 | Core clock, `teq_partition` | 850 MHz, 35 ps setup uncertainty | routed, OpenRCX: setup WNS +10.8 ps, TNS 0; sign-off: setup passes in both modes at every corner | 2026-12-21-fourth-pass | met |
 | Hold, `teq_partition` | no violation at SS or FF | sign-off: 1 endpoint at FF at -1.6 ps (`load_data[2]`), SS +4.7 ps, TT +5.2 ps, after the ECO's Vt swaps; a hold buffer needs new wires, which the ECO's detailed route could not route (DRT-1231) | 2026-12-21-fourth-pass | open, listed |
-| Core clock, `cuscus_teq` | 850 MHz | placed +25.9 ps after repair; after its clock tree +3.8 ps; global route repaired +0.5 ps, no overflow; detail routed with 0 violations, -43.9 ps after extraction (feed nets renamed by hand, see the record) | 2026-12-20-third-pass | open: no ECO yet |
-| Hold, `cuscus_teq` | no violation at SS or FF | after its tree and 6,820 hold buffers +7.9 ps SS, -0.6 ps FF; global route repaired +10.2 / +4.8 ps; routed and extracted -0.7 ps SS (1 endpoint), +2.0 ps FF | 2026-12-20-third-pass | open: no ECO yet |
+| Core clock, `cuscus_teq` | 850 MHz | routed -42.8 ps; after the ECO's 161 Vt swaps +0.5 ps (flow); sign-off: setup passes at every corner in both modes | 2026-12-21-fourth-pass | met at the top alone; flat timing misses (below) |
+| Hold, `cuscus_teq` | no violation at SS or FF | sign-off: 2 endpoints at SS (worst -7.8 ps) and 4 at FF (worst -7.2 ps), each a port or register straight into a scan input, in both modes | 2026-12-21-fourth-pass | open, listed |
 | Clock trees | SRAM clocks about 25 ps early (R8), top balanced to the partition (R9) | partition SRAMs 14.4, 46.4 and 29.1 ps ahead; top banks 6.0 to 15.6 ps ahead; partitions' pins within 10 ps of the top's registers' mean less the routed partition's 284.4 ps at SS | 2026-12-20-third-pass | R8 open, listed; R9 met at SS |
-| Flat timing across the hierarchy | no violation at SS or FF | routed top (feed nets renamed by hand) with four routed partitions, func mode: SS setup -43.9 ps (59 endpoints, 22 across the boundary into partitions, worst -21.8 ps), hold -5.2 ps (1 endpoint); boundary hold at least +1.9 ps at SS and FF; FF setup +145.4 ps, hold +1.9 ps; shift mode not run | `tools/flat_timing.sh`, 2026-12-20-third-pass | open, listed |
+| Flat timing across the hierarchy | no violation at SS or FF | routed top with four routed partitions, both modes: SS func setup -32.3 ps (29 endpoints from the spine into `u_partition3` and `u_partition1`), hold -13.4 ps SS and -2.9 ps FF on the top's scan inputs; boundary hold met (at least +0.6 ps SS, +0.3 ps FF) | `tools/flat_timing.sh`, 2026-12-21-fourth-pass | open, listed |
 | Throughput | 32 cycles a tone (back-to-back 192 tones) | 32.00 | bench run `workload` | met |
 | Throughput of mixed and small sizes | 32 cycles a tone (R2, R7, R18) | 192/48 32.00, second passes A1 B1 A2 B2 32.00, 192/12 32.63, 12/72/108 35.54 | bench runs `mixed`, `twopass`, `small` | 192/12 and small missed, listed |
 | Partition size | 29,000 cells estimated, 58,000 planned | 93,707 at synthesis, 109,484 routed | 2026-12-20-third-pass | missed, listed |
-| Top size | 18,000 cells estimated, 36,000 planned | 120,602 at synthesis, 141,229 after global route | 2026-12-20-third-pass | missed, listed |
+| Top size | 18,000 cells estimated, 36,000 planned | 120,602 at synthesis, 141,296 routed | 2026-12-21-fourth-pass | missed, listed |
 | Partition shape and utilization | 3:2, 54% routed | core 234.0 x 156.1 um, 53.6% routed | `check_floorplan.tcl` on the third pass's routed partition | met |
 | Top shape | 2:1, channels at most 12 um | core 665.6 x 332.9 um, channels 12.1 um, no rows and no cells in them | 2026-12-20-third-pass | met |
-| M7 reservation | every third track free over the whole outline | 3,489 of 10,467 M7 tracks blocked, no M7 supply wire or via on them; the top routed with the blockages in place | `check_floorplan.tcl` on the routed top | met |
-| Approved cell list | zero off-list cells, SLVT at most 25% | routed partition: 0 off-list, SLVT 0.1% | `cell_report.py` on the fourth pass's routed partition | met at the partition |
-| Scan | chains of at most 500 flops, one clock a chain | partition 32 chains, longest 484, all 32 shift in simulation of the third pass's routed netlist; top 42 `clk` chains of at most 496 and 2 `hclk` chains, not yet simulated | `scan_shift.py`, `check_floorplan.tcl`, 2026-12-20-third-pass | met at the partition; six TREADY flops are on no chain (listed) |
-| Reset | no control output unknown after reset | routed partition of the third pass: 0 unknown; top not yet simulated | `reset_sim.py` | met at the partition |
+| M7 reservation | every third track free over the whole outline | 3,489 of 10,467 M7 tracks blocked, no M7 supply wire or via on them; the top routed with the blockages in place | `check_floorplan.tcl` on the fourth pass's routed top | met |
+| Approved cell list | zero off-list cells, SLVT at most 25% | routed partition: 0 off-list, SLVT 0.1%; routed top: 0 off-list, SLVT 0.2% | `cell_report.py` on the fourth pass's routed levels | met |
+| Scan | chains of at most 500 flops, one clock a chain | partition 32 chains, longest 484; top 42 `clk` chains of at most 496 and 2 `hclk` chains; all 172 chains of the routed top with its four partitions shift in simulation | `scan_shift.py`, `check_floorplan.tcl`, 2026-12-21-fourth-pass | met; six TREADY flops are on no chain (listed) |
+| Reset | no control output unknown after reset | routed partition: 0 unknown; routed top: `m_llr_tuser` unknown in reset and after release, the other 7 control outputs and 101 valid flops known | `reset_sim.py`, 2026-12-21-fourth-pass | met at the partition; open at the top, listed |
 | Coverage | 90% of lines and branches | sign-off: 98.9% of lines, 98.2% of branches by the bench; mutants 93.3% killed with the partition bench, 90.0% by the top's bench alone, two survivors shown to change no output (listed) | 2026-12-20-third-pass | met |
-| Static IR drop | 0.5% partition, 1.5% top | partition, fed at its M6 pins: 0.29% on VDD, 0.36% on VSS; top: not run | 2026-12-20-third-pass | met at the partition |
-| DRC, LVS, electrical | clean | partition: 0 router violations, LVS and the DRC deck pass; 18 pins over the slew limit at SS (worst 0.351 ns against 0.32) and 22 at FF, and 8 clock pins at 61.2 ps against 60 ps at TT | 2026-12-21-fourth-pass | open, listed |
+| Static IR drop | 0.5% partition, 1.5% top | partition, fed at its M6 pins: 0.29% on VDD, 0.36% on VSS; top, fed at its bump points: 1.556% on VDD, 1.594% on VSS | 2026-12-20-third-pass (partition), 2026-12-21-fourth-pass (top) | met at the partition; open at the top, listed |
+| DRC, LVS, electrical | clean | partition: 0 router violations, LVS and the DRC deck pass; 18 pins over the slew limit at SS (worst 0.351 ns against 0.32) and 22 at FF, and 8 clock pins at 61.2 ps against 60 ps at TT. Top: 0 router violations, LVS passes, DRC still running; 94 pins over the slew limit at SS (reset nets worst, 0.735 ns), 11 scan outputs without a port buffer, 10 clock pins at 63.0 ps at TT | 2026-12-21-fourth-pass | open, listed |
 
 ## Status
 
@@ -57,25 +57,32 @@ The top has 172 scan bits, so that its 42 core chains hold at most 496 flops.
 `runs/2026-12-20-third-pass.rst` are built from that RTL. Later RTL changes need a reason from a report, a
 review or a failing test.
 
-`teq_partition` has been taken to GDS a third time with this RTL (`runs/2026-12-20-third-pass.rst`): the scan
-enable is repaired after the clock tree and global routing, slew and capacitance repair keep a 10% margin,
-and global routing repairs setup and hold once more after legalization. Its whole `signoff run` ends
-`SIGNOFF OPEN teq_partition`: 23 checks pass, among them DRC, LVS, IR drop, equivalence, gate-level
-simulation, coverage and mutants, and four stay open, each listed in `signoff/pending` with its figure: size,
-hold (2 endpoints at FF, worst -4.9 ps), clock slew at TT (8 pins at 61.2 ps against 60) and data slew (22
-pins, worst 0.361 ns against 0.32).
+`teq_partition` has been taken to GDS with this RTL a third time (`runs/2026-12-20-third-pass.rst`), and its
+routed level was then given a metal-free ECO (`runs/2026-12-21-fourth-pass.rst`): the kit's R, L and SL
+flavours share footprints and pins, so the ECO swaps flavours for slew, setup and hold before it would add
+any cell, and keeps that level, since its detailed route stopped on DRT-1231 in every attempt. Its whole
+`signoff run` ends `SIGNOFF OPEN teq_partition`: 23 checks pass, among them DRC, LVS, IR drop, equivalence,
+gate-level simulation, coverage and mutants, and four stay open, each listed in `signoff/pending` with its
+figure: size, hold (1 endpoint at FF, -1.6 ps), clock slew at TT (8 pins at 61.2 ps against 60) and data
+slew (18 pins at SS, worst 0.351 ns against 0.32).
 
-`cuscus_teq` now brings every port in at the spine's two ends, so that the channels carry routing alone
-(R20), and feeds the partitions' clocks through repeater trunks and measured delay chains balanced to the
-routed partition's insertion delay (R9). It is placed, has its clock tree, and is globally and detail
-routed with no overflow and no router violation. Extracted with the flow's rules, the routed top is at -43.9 ps of setup and -0.7 / +2.0 ps of hold at SS / FF. That figure needed 29 clock feed
-nets renamed by hand on a copy of the database, since the flow named them like their drivers and its SPEF
-lost their parasitics; the flow now names them apart, so the top's clock stage and everything after it run
-again next. Its ECO, GDS, views and sign-off run have not run.
+`cuscus_teq` brings every port in at the spine's two ends, so that the channels carry routing alone (R20),
+and feeds the partitions' clocks through repeater trunks and measured delay chains balanced to the routed
+partition's insertion delay (R9). In the fourth pass it was built again from its clock tree, detail routed
+with no violation, and given the same metal-free ECO, which took its routed setup from -42.8 ps to +0.5 ps;
+GDS and hand-off views are written. Its first whole `signoff run` (`runs/2026-12-21-fourth-pass.rst`) passes
+setup at every corner in both modes, LVS, equivalence, gate-level simulation, coverage, mutants, power and
+the SDC checks; it misses hold on six scan-input endpoints (worst -7.8 ps), slew on 94 pins (the reset nets
+worst), IR drop (1.59% against 1.5%), clock slew at TT (10 pins at 63.0 ps), the RTL comparison (48
+registers and 8 bank address bits not matched, not yet traced), a stale crossing entry and size; the
+structure check's six unread AHB-Lite inputs are now listed. Its DRC and routing checks were still running
+when this was written. The routed top's scan shift passes on all 172 chains; its reset simulation leaves
+`m_llr_tuser` unknown (listed).
 
-Open, in the order of the work ahead: the top's clock stage and routing again with the renamed feed nets,
-its ECO, GDS, views and whole sign-off run; the partition's last hold endpoints and slews, which need an
-ECO whose detailed route does not stop on DRT-1231; the items of `signoff/pending`.
+Open, in the order of the work ahead: an ECO whose detailed route does not stop on DRT-1231, for the hold
+misses on scan inputs and the slews that need new cells at both levels; a reset on `m_llr_tuser`; setup from
+the spine into the partitions in flat timing; the partition's clock slew at TT; the items of
+`signoff/pending`.
 
 ## Test command
 
@@ -95,10 +102,11 @@ on the top, and runs the project's own checks: the scan shift and four-state res
 (`tools/scan_shift.py`, `tools/reset_sim.py`), flat timing across the hierarchy (`tools/flat_timing.sh`),
 the floorplan, utilization, M7 and scan targets (`tools/check_floorplan.tcl`) and the cell-list report with
 its Vt mix (`tools/cell_report.py`). Each own check fails when it cannot run, and each has a fault case that
-it is seen to fail on (`tests/cases/`). It has not yet run to its end. The partition's part has run, and on the top the
-routing, the floorplan and M7 check, and flat timing in the functional mode on a copy with the feed nets
-renamed; the top's ECO, GDS, views and sign-off run, its scan and reset
-simulations and `make signoff` from a clean checkout have not.
+it is seen to fail on (`tests/cases/`). `make signoff` itself has not yet run to its end in one command
+from a clean checkout. Its parts have run on the build kept from earlier stages, each stage reused only
+where its content key matched: both levels to GDS and views, the partition's whole sign-off run, the top's
+whole sign-off run (DRC and routing checks still running when this was written), and every own check on
+both routed levels (`runs/2026-12-21-fourth-pass.rst`).
 
 ## Tools
 
