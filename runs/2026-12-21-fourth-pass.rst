@@ -260,11 +260,17 @@ the top's views, own checks and flat timing, against the routed partition's view
    FAIL  clocks       14 of 16 items passed
          fail slew/func/TT: 63.014 ps (at most 60), u_collect.g_hold[1].bias[8]$_DFF_P_/CLK; 10 of 21166 pins over
    PASS  design, bench, placement, grid, coverage, equiv, gatesim, parasitics, corners, power, macros,
-         mutants, lvs, exceptions, constrained, sdc
+         mutants, lvs, exceptions, constrained, sdc, routing
+   FAIL  drc          3 of 4 items passed
+         fail rule/V7.M7.EN.1: 5 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (430.99, 29.58) ...
+   FAIL  levels       0 of 1 items passed
+         fail teq_partition: no run of its own has judged this GDS
+   SIGNOFF FAIL cuscus_teq (not signed off): 19 passed; failed: rtl, structure, crossings, ir, drc, slack,
+         clocks, electrical, levels; open: size
 
-The ``drc`` and ``routing`` checks were still running (194 of 456 DRC windows done after 47 minutes) when
-this record was written, so the run's verdict line is not yet here, and ``runs/signoff.csv`` has no row of
-this top run yet.
+The run took 94 minutes, most of it in DRC (456 windows). Routing passes (5 of 5). The ``levels`` failure
+comes from the flow: the make wrote the partition's GDS again after the partition's sign-off run, from an
+identical DEF, and the new file differs in its header. Its 17 figures are in ``runs/signoff.csv``.
 
 Each miss, by class, with its figure, is in ``signoff/pending``:
 
@@ -283,6 +289,9 @@ Each miss, by class, with its figure, is in ``signoff/pending``:
   that reason; ``signoff run --only structure`` then passes (7 of 7, 89 s), and the whole run has not been
   repeated.
 - ``crossings``: a static entry written for the early views matched nothing on the routed views.
+- ``drc``: 5 markers of V7.M7.EN.1 near the die's north and south edges, not yet traced.
+- ``levels``: the partition's GDS was written again after its own run (above); the partition's run is OPEN
+  in any case.
 - Mutants pass (2 of 2), with five control mutants surviving the top's bench, listed.
 
 Next

@@ -267,5 +267,5 @@ extraction. Area is standard cells and macros, and utilization is over the core.
      - 0
      - -11.6 SS, -6.5 FF after extraction; sign-off -7.8 SS, -7.2 FF (scan inputs)
      - none
-     - 0 router violations; sign-off lvs passes, drc still running
+     - 0 router violations; sign-off SIGNOFF FAIL: lvs and routing pass, drc 5 markers (V7.M7.EN.1)
      - 141,296 cells

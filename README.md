@@ -43,7 +43,7 @@ Each figure names the run record in `runs/` that gave it, or the command. "Sign-
 | Reset | no control output unknown after reset | routed partition: 0 unknown; routed top: `m_llr_tuser` unknown in reset and after release, the other 7 control outputs and 101 valid flops known | `reset_sim.py`, 2026-12-21-fourth-pass | met at the partition; open at the top, listed |
 | Coverage | 90% of lines and branches | sign-off: 98.9% of lines, 98.2% of branches by the bench; mutants 93.3% killed with the partition bench, 90.0% by the top's bench alone, two survivors shown to change no output (listed) | 2026-12-20-third-pass | met |
 | Static IR drop | 0.5% partition, 1.5% top | partition, fed at its M6 pins: 0.29% on VDD, 0.36% on VSS; top, fed at its bump points: 1.556% on VDD, 1.594% on VSS | 2026-12-20-third-pass (partition), 2026-12-21-fourth-pass (top) | met at the partition; open at the top, listed |
-| DRC, LVS, electrical | clean | partition: 0 router violations, LVS and the DRC deck pass; 18 pins over the slew limit at SS (worst 0.351 ns against 0.32) and 22 at FF, and 8 clock pins at 61.2 ps against 60 ps at TT. Top: 0 router violations, LVS passes, DRC still running; 94 pins over the slew limit at SS (reset nets worst, 0.735 ns), 11 scan outputs without a port buffer, 10 clock pins at 63.0 ps at TT | 2026-12-21-fourth-pass | open, listed |
+| DRC, LVS, electrical | clean | partition: 0 router violations, LVS and the DRC deck pass; 18 pins over the slew limit at SS (worst 0.351 ns against 0.32) and 22 at FF, and 8 clock pins at 61.2 ps against 60 ps at TT. Top: 0 router violations, LVS and routing pass, DRC 5 markers (V7.M7.EN.1); 94 pins over the slew limit at SS (reset nets worst, 0.735 ns), 11 scan outputs without a port buffer, 10 clock pins at 63.0 ps at TT | 2026-12-21-fourth-pass | open, listed |
 
 ## Status
 
@@ -74,9 +74,9 @@ GDS and hand-off views are written. Its first whole `signoff run` (`runs/2026-12
 setup at every corner in both modes, LVS, equivalence, gate-level simulation, coverage, mutants, power and
 the SDC checks; it misses hold on six scan-input endpoints (worst -7.8 ps), slew on 94 pins (the reset nets
 worst), IR drop (1.59% against 1.5%), clock slew at TT (10 pins at 63.0 ps), the RTL comparison (48
-registers and 8 bank address bits not matched, not yet traced), a stale crossing entry and size; the
-structure check's six unread AHB-Lite inputs are now listed. Its DRC and routing checks were still running
-when this was written. The routed top's scan shift passes on all 172 chains; its reset simulation leaves
+registers and 8 bank address bits not matched, not yet traced), a stale crossing entry, 5 DRC markers (V7.M7.EN.1), the
+levels check (the partition's GDS was written again after its own run) and size, and ends `SIGNOFF FAIL
+cuscus_teq`; the structure check's six unread AHB-Lite inputs are now listed. The routed top's scan shift passes on all 172 chains; its reset simulation leaves
 `m_llr_tuser` unknown (listed).
 
 Open, in the order of the work ahead: an ECO whose detailed route does not stop on DRT-1231, for the hold
@@ -105,7 +105,7 @@ its Vt mix (`tools/cell_report.py`). Each own check fails when it cannot run, an
 it is seen to fail on (`tests/cases/`). `make signoff` itself has not yet run to its end in one command
 from a clean checkout. Its parts have run on the build kept from earlier stages, each stage reused only
 where its content key matched: both levels to GDS and views, the partition's whole sign-off run, the top's
-whole sign-off run (DRC and routing checks still running when this was written), and every own check on
+whole sign-off run, and every own check on
 both routed levels (`runs/2026-12-21-fourth-pass.rst`).
 
 ## Tools
