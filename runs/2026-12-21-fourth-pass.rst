@@ -298,7 +298,7 @@ Outlines
 ~~~~~~~~
 
 From the two sign-off runs of this pass (``runs/signoff.csv``): ``teq_partition`` has a die of 38,227.5 um²
-and a core of 36,523.7 um² (234.0 x 156.1 um, 53.6% used by its cells as routed); ``cuscus_teq`` has a die
+and a core of 36,523.7 um² (234.0 x 156.1 um; 53.6% utilization measured on the third pass's routed partition, whose cells this pass only swapped); ``cuscus_teq`` has a die
 of 225,900 um² and a core of 221,568 um² (665.55 x 332.91 um), with the four partitions in its corners.
 
 Next
