@@ -354,7 +354,7 @@ while that descriptor is served.
        beat under its tag on each stream, so no extra beat is needed before the first allocation.
    * - ``rst_n`` low
      - Every ``s_*_tready`` goes low at the assertion, through a flop cleared asynchronously, and
-       ``m_llr_tvalid`` goes low at the first ``clk`` edge after it. Allocations in progress are abandoned,
+       ``m_llr_tvalid`` goes low and ``m_llr_tuser`` returns to zero at the first ``clk`` edge after it. Allocations in progress are abandoned,
        with the beats held in the input buffers. A pass that was interrupted ends without its remaining
        ``m_llr_`` beats and without its TLAST. Both halves of the descriptor queue are cleared, the fabric
        half through a reset synchronizer on ``hclk``. ``STATUS`` [4] reads low from the first ``hclk``

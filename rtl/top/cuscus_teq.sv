@@ -584,7 +584,9 @@ module cuscus_teq (
   // Hold the pass's tag for its m_llr_ beats. The demapper takes a job only
   // after the last beat of the previous one has left.
   always_ff @(posedge clk) begin
-    if (demap_start) begin
+    if (!core_rst_n) begin
+      m_llr_tuser <= 8'd0;
+    end else if (demap_start) begin
       m_llr_tuser <= demap_tag;
     end
   end
