@@ -41,9 +41,12 @@ module teq_demap_datapath (
   logic        [1:0]  mode_now [4];
   logic signed [15:0] stage1_a [4];
   logic        [23:0] stage1_b [4];
-  logic signed [22:0] partial [4][4];
+  logic [3:0][21:6]   partial0;
+  logic [3:0][21:0]   partial1;
+  logic [3:0][21:0]   partial2;
+  logic [3:0][20:0]   partial3;
   logic signed [28:0] round_constant [4];
-  logic signed [28:0] sum_low [4];
+  logic signed [28:6] sum_low [4];
   logic signed [28:0] sum_high [4];
   logic signed [16:0] low_shifted [4];
   logic        [14:0] lower_sum [4];
@@ -173,12 +176,19 @@ module teq_demap_datapath (
   end
 
   // Multiply in four 6-bit slices of the unsigned operand
+  function automatic logic signed [21:0] slice_product(input logic signed [15:0] a, input logic [5:0] b);
+    return 22'(a) * 22'(signed'({1'b0, b}));
+  endfunction
+
+  // Register only the product bits that reach the sum. The low six bits of slice 0 add to zeros and
+  // carry nothing, and slice 3 has at most five bits, since the top bit of the operand is zero.
   always_ff @(posedge clk) begin
     if (advance) begin
       for (int d = 0; d < 4; d++) begin
-        for (int i = 0; i < 4; i++) begin
-          partial[d][i] <= stage1_a[d] * signed'({1'b0, stage1_b[d][6*i +: 6]});
-        end
+        partial0[d] <= 16'(slice_product(stage1_a[d], stage1_b[d][5:0]) >>> 6);
+        partial1[d] <= slice_product(stage1_a[d], stage1_b[d][11:6]);
+        partial2[d] <= slice_product(stage1_a[d], stage1_b[d][17:12]);
+        partial3[d] <= 21'(slice_product(stage1_a[d], stage1_b[d][23:18]));
       end
     end
   end
@@ -198,15 +208,15 @@ module teq_demap_datapath (
   always_ff @(posedge clk) begin
     if (advance) begin
       for (int d = 0; d < 4; d++) begin
-        sum_low[d] <= 29'(partial[d][0]) + 29'(partial[d][1] * 8'sd64) + round_constant[d];
-        sum_high[d] <= 29'(partial[d][2]) + 29'(partial[d][3] * 8'sd64);
+        sum_low[d] <= 23'(signed'(partial0[d])) + 23'(signed'(partial1[d])) + 23'(round_constant[d] >>> 6);
+        sum_high[d] <= 29'(signed'(partial2[d])) + (29'(signed'(partial3[d])) <<< 6);
       end
     end
   end
 
   // Add the pairs above bit 12 in two parts, since the high pair has no bits below it
   for (genvar d = 0; d < 4; d++) begin : g_split
-    assign low_shifted[d] = 17'(sum_low[d] >>> 12);
+    assign low_shifted[d] = 17'(sum_low[d] >>> 6);
     assign lower_sum[d] = 15'(low_shifted[d][13:0]) + 15'(sum_high[d][13:0]);
   end
 
