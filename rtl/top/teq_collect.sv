@@ -115,14 +115,15 @@ module teq_collect (
     end
   end
 
-  // Hold each result until its turn
+  // Hold each result until its turn. A partition's tones are p, p + 4 and so on, and the scheduler gives
+  // every job a base of zero, so the low two address bits are the partition's index and are not held.
   for (genvar p = 0; p < 4; p++) begin : g_hold
     logic         hold_clk;
     logic [255:0] symbols;
     logic [127:0] bias;
     logic [1:0]   job;
     logic [1:0]   bank_index;
-    logic [7:0]   addr;
+    logic [7:2]   addr;
 
     teq_icg u_hold_gate (
       .clk         (clk),
@@ -136,14 +137,14 @@ module teq_collect (
       bias <= eq_data[384*p+256 +: 128];
       job <= partition_job[p];
       bank_index <= job_bank[partition_job[p]];
-      addr <= job_base[partition_job[p]] + partition_tone[p];
+      addr <= job_base[partition_job[p]][7:2] + partition_tone[p][7:2];
     end
 
     assign held_symbols[p] = symbols;
     assign held_bias[p] = bias;
     assign held_job[p] = job;
     assign held_bank[p] = bank_index;
-    assign held_addr[p] = addr;
+    assign held_addr[p] = {addr, 2'(p)};
   end
 
   // Write one held result a cycle, taking the partitions in turn. A partition's result waits at most
