@@ -101,7 +101,6 @@ module teq_transform (
   logic [2:0]  pass_count;
   logic [15:0] final_constant;
   logic [1:0]  pass_index;
-  logic [1:0]  pass_radix;
   logic [2:0]  pass_radix_value;
   logic [5:0]  pass_span;
   logic [9:0]  pass_step;
@@ -185,7 +184,6 @@ module teq_transform (
   // Load the plan of the next pass, keeping the radices of passes 1 and 2 for the last pass's order
   always_ff @(posedge clk) begin
     if (state == SETUP) begin
-      pass_radix <= next_plan[17:16];
       pass_radix_value <= radix_value(next_plan[17:16]);
       pass_span <= next_plan[15:10];
       pass_step <= next_plan[9:0];
@@ -494,13 +492,15 @@ module teq_transform (
                                : input_buffer[compute_buffer][i][32*lane +: 32];
     end
 
+    // Decode the radix from its value, the one register that holds it. A second register with the plan's
+    // radix code was recoded by synthesis as a one-hot state machine.
     teq_transform_lane u_lane (
       .clk               (clk),
       .scan_en           (scan_en),
       .advance           (advance),
       .inverse           (job_inverse),
-      .radix2            (pass_radix == RADIX2),
-      .radix3            (pass_radix == RADIX3),
+      .radix2            (pass_radix_value == 3'd2),
+      .radix3            (pass_radix_value == 3'd3),
       .output_index      (output_index),
       .x0                (operand[0]),
       .x1                (operand[1]),
