@@ -58,14 +58,14 @@ module teq_demap_datapath (
   logic signed [28:0] product [4];
   logic signed [21:0] result [4];
 
-  logic signed [20:0] lambda [4][5:8];
-  logic        [15:0] step   [2][5:7];
-  logic signed [7:0]  llr0   [4][6:9];
-  logic signed [7:0]  llr1   [4][7:9];
-  // Keep llr2 packed. As an unpacked array, synthesis widens it to two 32-bit words, and its flops lose
-  // the names that the RTL gives them
-  logic [3:0][1:0][7:0] llr2;
-  logic signed [7:0]  llr3   [4];
+  // Keep the fold stages in packed arrays. Synthesis infers unpacked ones as memories and may widen them
+  // to fewer, wider words, and then their flops lose the names that the RTL gives them.
+  logic [3:0][8:5][20:0] lambda;
+  logic [1:0][7:5][15:0] step;
+  logic [3:0][9:6][7:0]  llr0;
+  logic [3:0][9:7][7:0]  llr1;
+  logic [3:0][9:8][7:0]  llr2;
+  logic [3:0][7:0]       llr3;
   logic        [31:0] lane_bytes [4];
 
   // Round to Q(8,2) and saturate
@@ -296,10 +296,10 @@ module teq_demap_datapath (
         lambda[d][8] <= fold(step[d/2][7], 2'd1, lambda[d][7]);
         llr0[d][8] <= llr0[d][7];
         llr1[d][8] <= llr1[d][7];
-        llr2[d][0] <= saturate(lambda[d][7]);
+        llr2[d][8] <= saturate(lambda[d][7]);
         llr0[d][9] <= llr0[d][8];
         llr1[d][9] <= llr1[d][8];
-        llr2[d][1] <= llr2[d][0];
+        llr2[d][9] <= llr2[d][8];
         llr3[d] <= saturate(lambda[d][8]);
       end
     end
@@ -310,7 +310,7 @@ module teq_demap_datapath (
     for (int d = 0; d < 4; d++) begin
       lane_bytes[d][7:0] = llr0[d][9];
       lane_bytes[d][15:8] = code[d/2][9] >= 2'd1 ? llr1[d][9] : 8'd0;
-      lane_bytes[d][23:16] = code[d/2][9] >= 2'd2 ? llr2[d][1] : 8'd0;
+      lane_bytes[d][23:16] = code[d/2][9] >= 2'd2 ? llr2[d][9] : 8'd0;
       lane_bytes[d][31:24] = code[d/2][9] == 2'd3 ? llr3[d] : 8'd0;
     end
   end
