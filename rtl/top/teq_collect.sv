@@ -35,8 +35,8 @@ module teq_collect (
   logic [1:0]   head;
   logic [1:0]   tail;
 
-  logic [1:0]   partition_job [4];
-  logic [7:0]   partition_tone [4];
+  logic [3:0][1:0] partition_job;
+  logic [3:0][7:0] partition_tone;
 
   logic [3:0]   held_valid;
   logic [255:0] held_symbols [4];

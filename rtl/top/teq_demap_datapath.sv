@@ -24,12 +24,14 @@ module teq_demap_datapath (
   localparam logic [1:0] MODE_STEP = 2'd2;
   localparam logic [1:0] MODE_STEP_QPSK = 2'd3;
 
-  // Lanes 0 and 1 take the real and imaginary parts of the even layer, lanes 2 and 3 those of the odd one
-  logic              valid [1:9];
-  logic              last  [1:9];
-  logic              setup [1:4];
-  logic [1:0]        code  [2][1:9];
-  logic [1:0]        mode  [4][1:4];
+  // Lanes 0 and 1 take the real and imaginary parts of the even layer, lanes 2 and 3 those of the odd one.
+  // The stage flags, the tags and the fold stages are packed arrays. Synthesis infers unpacked ones as
+  // memories and may widen them to fewer, wider words, and then their flops lose the names of the RTL.
+  logic [9:1]           valid;
+  logic [9:1]           last;
+  logic [4:1]           setup;
+  logic [1:0][9:1][1:0] code;
+  logic [3:0][4:1][1:0] mode;
 
   logic [21:0]        slope_ring [2][4];
   logic [15:0]        step_ring  [2][4];
@@ -58,8 +60,6 @@ module teq_demap_datapath (
   logic signed [28:0] product [4];
   logic signed [21:0] result [4];
 
-  // Keep the fold stages in packed arrays. Synthesis infers unpacked ones as memories and may widen them
-  // to fewer, wider words, and then their flops lose the names that the RTL gives them.
   logic [3:0][8:5][20:0] lambda;
   logic [1:0][7:5][15:0] step;
   logic [3:0][9:6][7:0]  llr0;
