@@ -36,7 +36,7 @@ module teq_collect (
   logic [1:0]   tail;
 
   logic [3:0][1:0] partition_job;
-  logic [3:0][7:0] partition_tone;
+  logic [3:0][7:2] partition_tone;
 
   logic [3:0]   held_valid;
   logic [255:0] held_symbols [4];
@@ -82,10 +82,11 @@ module teq_collect (
     end
   end
 
-  // Tag each result with its job and tone
+  // Tag each result with its job and tone. A partition's tones are p, p + 4 and so on, so only the bits
+  // above the partition's index are held.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      next_tone[p] = partition_tone[p] + 8'd4;
+      next_tone[p] = {partition_tone[p] + 6'd1, 2'(p)};
     end
   end
 
@@ -93,7 +94,7 @@ module teq_collect (
     if (!rst_n) begin
       for (int p = 0; p < 4; p++) begin
         partition_job[p] <= '0;
-        partition_tone[p] <= 8'(p);
+        partition_tone[p] <= '0;
       end
       held_valid <= '0;
       done_count <= '0;
@@ -104,9 +105,9 @@ module teq_collect (
           done_count[7*p +: 7] <= done_count[7*p +: 7] + 7'd1;
           if (next_tone[p] >= job_size[partition_job[p]]) begin
             partition_job[p] <= partition_job[p] + 2'd1;
-            partition_tone[p] <= 8'(p);
+            partition_tone[p] <= '0;
           end else begin
-            partition_tone[p] <= next_tone[p];
+            partition_tone[p] <= next_tone[p][7:2];
           end
         end else if (write && turn == 2'(p)) begin
           held_valid[p] <= 1'b0;
@@ -115,8 +116,8 @@ module teq_collect (
     end
   end
 
-  // Hold each result until its turn. A partition's tones are p, p + 4 and so on, and the scheduler gives
-  // every job a base of zero, so the low two address bits are the partition's index and are not held.
+  // Hold each result until its turn. The scheduler gives every job a base of zero, so the low two address
+  // bits are the partition's index and are not held either.
   for (genvar p = 0; p < 4; p++) begin : g_hold
     logic         hold_clk;
     logic [255:0] symbols;
@@ -137,7 +138,7 @@ module teq_collect (
       bias <= eq_data[384*p+256 +: 128];
       job <= partition_job[p];
       bank_index <= job_bank[partition_job[p]];
-      addr <= job_base[partition_job[p]][7:2] + partition_tone[p][7:2];
+      addr <= job_base[partition_job[p]][7:2] + partition_tone[p];
     end
 
     assign held_symbols[p] = symbols;
