@@ -25,9 +25,9 @@ module teq_collect (
 );
 
   logic [3:0]   job_valid;
-  logic [7:0]   job_size [4];
-  logic [7:0]   job_base [4];
-  logic [1:0]   job_bank [4];
+  logic [3:0][7:0] job_size;
+  logic [7:0]      job_base [4];
+  logic [3:0][1:0] job_bank;
   logic [7:0]   job_written [4];
   logic [95:0]  job_low [4];
   logic [95:0]  job_high [4];
