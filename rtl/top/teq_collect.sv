@@ -25,9 +25,9 @@ module teq_collect (
 );
 
   logic [3:0]   job_valid;
-  logic [7:0]   job_size [4];
-  logic [7:0]   job_base [4];
-  logic [1:0]   job_bank [4];
+  logic [3:0][7:0] job_size;
+  logic [7:0]      job_base [4];
+  logic [3:0][1:0] job_bank;
   logic [7:0]   job_written [4];
   logic [95:0]  job_low [4];
   logic [95:0]  job_high [4];
@@ -35,8 +35,8 @@ module teq_collect (
   logic [1:0]   head;
   logic [1:0]   tail;
 
-  logic [1:0]   partition_job [4];
-  logic [7:0]   partition_tone [4];
+  logic [3:0][1:0] partition_job;
+  logic [3:0][7:2] partition_tone;
 
   logic [3:0]   held_valid;
   logic [255:0] held_symbols [4];
@@ -82,10 +82,11 @@ module teq_collect (
     end
   end
 
-  // Tag each result with its job and tone
+  // Tag each result with its job and tone. A partition's tones are p, p + 4 and so on, so only the bits
+  // above the partition's index are held.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      next_tone[p] = partition_tone[p] + 8'd4;
+      next_tone[p] = {partition_tone[p] + 6'd1, 2'(p)};
     end
   end
 
@@ -93,7 +94,7 @@ module teq_collect (
     if (!rst_n) begin
       for (int p = 0; p < 4; p++) begin
         partition_job[p] <= '0;
-        partition_tone[p] <= 8'(p);
+        partition_tone[p] <= '0;
       end
       held_valid <= '0;
       done_count <= '0;
@@ -104,9 +105,9 @@ module teq_collect (
           done_count[7*p +: 7] <= done_count[7*p +: 7] + 7'd1;
           if (next_tone[p] >= job_size[partition_job[p]]) begin
             partition_job[p] <= partition_job[p] + 2'd1;
-            partition_tone[p] <= 8'(p);
+            partition_tone[p] <= '0;
           end else begin
-            partition_tone[p] <= next_tone[p];
+            partition_tone[p] <= next_tone[p][7:2];
           end
         end else if (write && turn == 2'(p)) begin
           held_valid[p] <= 1'b0;
@@ -115,14 +116,15 @@ module teq_collect (
     end
   end
 
-  // Hold each result until its turn
+  // Hold each result until its turn. The scheduler gives every job a base of zero, so the low two address
+  // bits are the partition's index and are not held either.
   for (genvar p = 0; p < 4; p++) begin : g_hold
     logic         hold_clk;
     logic [255:0] symbols;
     logic [127:0] bias;
     logic [1:0]   job;
     logic [1:0]   bank_index;
-    logic [7:0]   addr;
+    logic [7:2]   addr;
 
     teq_icg u_hold_gate (
       .clk         (clk),
@@ -136,14 +138,14 @@ module teq_collect (
       bias <= eq_data[384*p+256 +: 128];
       job <= partition_job[p];
       bank_index <= job_bank[partition_job[p]];
-      addr <= job_base[partition_job[p]] + partition_tone[p];
+      addr <= job_base[partition_job[p]][7:2] + partition_tone[p];
     end
 
     assign held_symbols[p] = symbols;
     assign held_bias[p] = bias;
     assign held_job[p] = job;
     assign held_bank[p] = bank_index;
-    assign held_addr[p] = addr;
+    assign held_addr[p] = {addr, 2'(p)};
   end
 
   // Write one held result a cycle, taking the partitions in turn. A partition's result waits at most
