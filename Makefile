@@ -115,6 +115,8 @@ $(PART)/1_synth.v: $(PART)/1_synth.key
 8_detail_route_SCRIPTS := flow/lib/detail_route.tcl
 9_final_SCRIPTS := flow/lib/final.tcl
 10_eco_SCRIPTS := flow/lib/eco.tcl flow/lib/vt_swap.tcl
+# The top's own stage after its clock tree: tie cells, the scan ports and hold on the scan inputs
+6_1_ports_SCRIPTS := flow/cuscus_teq/ports.tcl
 
 $(PART)/2_floorplan.key: $(PART)/1_synth.key FORCE
 $(PART)/3_pdn.key: $(PART)/2_floorplan.key FORCE
@@ -193,7 +195,12 @@ define stream_gds
 	@grep -E "ERROR|Error" $(basename $(1))_gds.log && exit 1 || echo "flow: wrote $(basename $(1)).gds"
 endef
 
-$(PART)/10_eco.gds: $(PART)/10_eco.odb
+# A level's GDS is streamed again only when its DEF's content changes, since each stream has a new header
+# and the top's sign-off must read the GDS that the partition's own run judged
+$(PART)/10_eco_gds.key: $(PART)/10_eco.odb FORCE
+	$(call update_key,$(PART)/10_eco.def)
+
+$(PART)/10_eco.gds: $(PART)/10_eco_gds.key
 	$(call stream_gds,$(PART)/10_eco.def,$(teq_partition_MACRO_LEFS),teq_partition,)
 
 route-partition: $(PART)/10_eco.gds part-views
@@ -217,7 +224,7 @@ cuscus_teq_MACRO_LIBS = $(call MACRO_LIB,fakeram7_256x256)
 cuscus_teq_BLOCK_LIBS_SS = $(PART_EARLY)/teq_partition_SS.lib
 cuscus_teq_BLOCK_LIBS_TT = $(PART_EARLY)/teq_partition_TT.lib
 cuscus_teq_BLOCK_LIBS_FF = $(PART_EARLY)/teq_partition_FF.lib
-TOP_ROUTED_STAGES := $(foreach s,6_clock 7_global_route 8_detail_route 9_final 10_eco,$(TOP)/$(s).odb)
+TOP_ROUTED_STAGES := $(foreach s,6_clock 6_1_ports 7_global_route 8_detail_route 9_final 10_eco,$(TOP)/$(s).odb)
 $(TOP_ROUTED_STAGES): private cuscus_teq_BLOCK_LIBS_SS = $(PART_VIEWS)/teq_partition_SS.lib
 $(TOP_ROUTED_STAGES): private cuscus_teq_BLOCK_LIBS_TT = $(PART_VIEWS)/teq_partition_TT.lib
 $(TOP_ROUTED_STAGES): private cuscus_teq_BLOCK_LIBS_FF = $(PART_VIEWS)/teq_partition_FF.lib
@@ -240,7 +247,8 @@ $(TOP)/4_global_place.key: $(TOP)/3_pdn.key FORCE
 $(TOP)/5_detail_place.key: $(TOP)/4_global_place.key FORCE
 $(TOP)/5_1_repair_timing.key: $(TOP)/5_detail_place.key FORCE
 $(TOP)/6_clock.key: $(TOP)/5_1_repair_timing.key $(foreach c,SS TT FF,$(PART_VIEWS)/teq_partition_$(c).lib $(PART_VIEWS)/teq_partition_$(c).latency) FORCE
-$(TOP)/7_global_route.key: $(TOP)/6_clock.key FORCE
+$(TOP)/6_1_ports.key: $(TOP)/6_clock.key FORCE
+$(TOP)/7_global_route.key: $(TOP)/6_1_ports.key FORCE
 $(TOP)/8_detail_route.key: $(TOP)/7_global_route.key FORCE
 $(TOP)/9_final.key: $(TOP)/8_detail_route.key FORCE
 $(TOP)/10_eco.key: $(TOP)/9_final.key FORCE
@@ -261,8 +269,10 @@ $(TOP)/5_1_repair_timing.odb: $(TOP)/5_1_repair_timing.key | $(TOP)/5_detail_pla
 	$(call openroad_stage,cuscus_teq,flow/lib/repair_timing.tcl,$(TOP)/5_detail_place.odb,$@,constraints/cuscus_teq.func.sdc)
 $(TOP)/6_clock.odb: $(TOP)/6_clock.key | $(TOP)/5_1_repair_timing.odb
 	$(call openroad_stage,cuscus_teq,flow/lib/clock.tcl,$(TOP)/5_1_repair_timing.odb,$@,constraints/cuscus_teq.func.sdc)
-$(TOP)/7_global_route.odb: $(TOP)/7_global_route.key | $(TOP)/6_clock.odb
-	$(call openroad_stage,cuscus_teq,flow/lib/global_route.tcl,$(TOP)/6_clock.odb,$@,constraints/cuscus_teq.func.sdc)
+$(TOP)/6_1_ports.odb: $(TOP)/6_1_ports.key | $(TOP)/6_clock.odb
+	$(call openroad_stage,cuscus_teq,flow/cuscus_teq/ports.tcl,$(TOP)/6_clock.odb,$@,constraints/cuscus_teq.func.sdc)
+$(TOP)/7_global_route.odb: $(TOP)/7_global_route.key | $(TOP)/6_1_ports.odb
+	$(call openroad_stage,cuscus_teq,flow/lib/global_route.tcl,$(TOP)/6_1_ports.odb,$@,constraints/cuscus_teq.func.sdc)
 $(TOP)/8_detail_route.odb: $(TOP)/8_detail_route.key | $(TOP)/7_global_route.odb
 	$(call openroad_stage,cuscus_teq,flow/lib/detail_route.tcl,$(TOP)/7_global_route.odb,$@,constraints/cuscus_teq.func.sdc)
 $(TOP)/9_final.odb: $(TOP)/9_final.key | $(TOP)/8_detail_route.odb
@@ -270,7 +280,10 @@ $(TOP)/9_final.odb: $(TOP)/9_final.key | $(TOP)/8_detail_route.odb
 $(TOP)/10_eco.odb: $(TOP)/10_eco.key | $(TOP)/9_final.odb
 	$(call openroad_stage,cuscus_teq,flow/lib/eco.tcl,$(TOP)/9_final.odb,$@,constraints/cuscus_teq.func.sdc)
 
-$(TOP)/10_eco.gds: $(TOP)/10_eco.odb $(PART)/10_eco.gds
+$(TOP)/10_eco_gds.key: $(TOP)/10_eco.odb FORCE
+	$(call update_key,$(TOP)/10_eco.def)
+
+$(TOP)/10_eco.gds: $(TOP)/10_eco_gds.key $(PART)/10_eco.gds
 	$(call stream_gds,$(TOP)/10_eco.def,$(cuscus_teq_MACRO_LEFS),cuscus_teq,$(PART)/10_eco.gds)
 
 route-top: $(TOP)/10_eco.gds

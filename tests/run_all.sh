@@ -87,6 +87,7 @@ echo "test: partition_flow started, then own_check_cases"
 ) &
 step model python3 -m pytest -q model
 step cases python3 tools/gen_cases.py --check
+step bump_sources python3 tools/bump_sources.py signoff/cuscus_teq.toml --check
 step lock signoff lock
 step partition_unit bash tests/partition/run.sh
 step transform_unit bash tests/transform/run.sh

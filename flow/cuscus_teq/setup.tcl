@@ -17,10 +17,16 @@ set reserved_every 3
 # 0.032 puts the first M7 strap (VSS) on the core's 34th track, the first after a reserved one.
 # The mesh's first straps are VSS, 10.36 um up and 18.36 um in from the die's corner, and VDD follows half
 # a pitch later, so that every 16 um pad of the bump array (17 by 9 VSS, 16 by 8 VDD) lies inside the die.
+# Each rail has two M8 straps 2.0 um wide (the layer's widest) 0.8 um apart in place of one of 1.6 um: with
+# M8 at 0.4 ohm a square, the single straps carried up to 2.1 mA a segment to the spine's clock buffers,
+# and the static drop came to 1.59% against 1.5%.
+# The M7 straps run on to the die's edge. Ended at their outermost M8 strap, their last V7 cuts missed the
+# 11 nm end enclosure (V7.M7.EN.1).
 set grid_pin_layer M9
 set upper_straps {
-  {-layer M7 -width 0.032 -spacing 0.032 -pitch 2.112 -offset 0.032}
-  {-layer M8 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 8.2}
+  {-layer M7 -width 0.032 -spacing 0.032 -pitch 2.112 -offset 0.032 -extend_to_boundary}
+  {-layer M8 -width 2.0 -spacing 18.0 -pitch 40.0 -offset 8.2}
+  {-layer M8 -width 2.0 -spacing 18.0 -pitch 40.0 -offset 11.0}
   {-layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 16.2}
 }
 set upper_connects {
@@ -55,8 +61,10 @@ set max_slvt_share 0.25
 set min_clock_layer M4
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_cluster_size 20
-set clock_cluster_diameter 50
+# Leaves of 16 sinks within 40 um: at 20 within 50, a gated leaf of the result collector spanned 83 um and
+# its far pins came to 63 ps of slew at TT
+set clock_cluster_size 16
+set clock_cluster_diameter 40
 set clock_balance_levels 1
 set sram_masters {fakeram7_256x256}
 set sram_clock_pin clk
@@ -77,10 +85,11 @@ set hold_margin 10
 set hold_max_buffer_percent 40
 set hold_excluded_buffers {BUFx3* BUFx4* BUFx5* BUFx6f* BUFx8* BUFx10* BUFx12* BUFx16f* BUFx24* BUFx2_ASAP7_75t_SL}
 
-# Repair of slew and capacitance aims 10% inside the limits, since extraction reads the wires heavier
-# than the global routes: with no margin, 204 scan-enable pins came out at up to 0.352 ns against 0.32
-set slew_margin 10
-set cap_margin 10
+# Repair of slew and capacitance aims 20% inside the limits, since extraction reads the wires heavier
+# than the global routes: with no margin, 204 scan-enable pins came out at up to 0.352 ns against 0.32, and
+# at 10% 188 pins were over after routing, most of them by under 0.1 ns
+set slew_margin 20
+set cap_margin 20
 
 # Routing
 set min_routing_layer M2
@@ -90,6 +99,12 @@ set route_congestion_iterations 60
 # around the channels' mouths after two rounds and worked through its extra rounds at about one a minute
 set routing_adjustments {M2-M7 0.15}
 set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+
+# Scan ports after the clock tree: a buffer at each port that has none, and hold on the scan inputs repaired
+# 30 ps beyond the margin above, by clock
+set scan_port_buffer BUFx4_ASAP7_75t_L
+set scan_input_hold_margin 30
+set scan_input_clocks {{clk 0 169} {hclk 170 171}}
 
 # Scan
 set scan_clocks {{clk 128 169} {hclk 170 171}}
