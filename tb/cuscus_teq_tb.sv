@@ -42,6 +42,11 @@ module cuscus_teq_tb;
 
   localparam int TONE_CYCLES_TARGET = 32;
 
+  // A pass that waits for the demapper sends its first beat this many cycles after the last beat of the
+  // pass before: the done pulse one cycle after that beat, the next start pulse two cycles later, the
+  // first read 59 cycles after the start and its first beat 11 cycles after the read
+  localparam int DEMAP_TURN = 73;
+
   // Start the tag count near its wrap, so that most runs cross it
   localparam logic [7:0] TAG_START = 8'hFC;
 
@@ -198,6 +203,9 @@ module cuscus_teq_tb;
   int           passes_out = 0;
   int           beat_in_pass = 0;
   int           beats_seen = 0;
+  longint       last_beat_cycle = -1;
+  bit           first_beat_seen = 1'b1;
+  int           turn_min = -1;
   longint       pass_end_cycle  [DESC_DEPTH];
   int           pass_start_beat [DESC_DEPTH];
   logic [127:0] llr_seen_mem    [LLR_DEPTH];
@@ -790,6 +798,9 @@ module cuscus_teq_tb;
     passes_out = 0;
     beat_in_pass = 0;
     beats_seen = 0;
+    last_beat_cycle = -1;
+    first_beat_seen = 1'b1;
+    turn_min = -1;
   endtask
 
   function automatic void check_llr_beat();
@@ -835,8 +846,20 @@ module cuscus_teq_tb;
   endfunction
 
   always @(posedge clk) begin
+    // Time the first beat of each pass from the last beat of the pass before
+    if (rst_n && m_llr_tvalid && !first_beat_seen) begin
+      if (turn_min < 0 || core_cycle - last_beat_cycle < turn_min) turn_min = int'(core_cycle - last_beat_cycle);
+      first_beat_seen = 1'b1;
+    end
+
     // Check each m_llr_ beat
-    if (rst_n && m_llr_tvalid && m_llr_tready) check_llr_beat();
+    if (rst_n && m_llr_tvalid && m_llr_tready) begin
+      if (m_llr_tlast) begin
+        last_beat_cycle = core_cycle;
+        first_beat_seen = 1'b0;
+      end
+      check_llr_beat();
+    end
 
     // Check the stream ports in a core reset and up to the fourth edge after it, where TREADY rises.
     // At power-up the first edge is left out, because no flop has seen the reset before it.
@@ -1040,6 +1063,15 @@ module cuscus_teq_tb;
     wait_passes();
     done_expected += passes.size();
     check_idle();
+
+    // Check the demapper's turnaround on the passes that waited for it
+    if (name == "stalls") begin
+      $display("first beat of a waiting pass %0d cycles after the last beat before it", turn_min);
+      if (turn_min != DEMAP_TURN) begin
+        report_error($sformatf("first beat of a waiting pass %0d cycles after the last beat before it, expected %0d",
+                               turn_min, DEMAP_TURN));
+      end
+    end
 
     // Report the rates
     case (name)
