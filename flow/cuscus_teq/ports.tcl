@@ -38,8 +38,9 @@ set_case_analysis 0 [get_ports scan_mode]
 puts "flow: scan_mode buffered at its port and repaired"
 
 # Buffer the scan outputs that the restitch after the tree moved onto a flop's output. The flop's other loads
-# stay on its own net, and the port moves onto the buffer's. Every port buffer is then kept from the later
-# repairs, which took four of them out of the routed top.
+# stay on its own net, and the port moves onto the buffer's. The net from each port buffer to its port is
+# then kept from the later repairs, which took four port buffers out of the routed top. The buffers
+# themselves stay free, since repair_design buffers the flop's wire up to them.
 set buffer_master [[ord::get_db] findMaster $scan_port_buffer]
 set buffered {}
 foreach port [$block getBTerms] {
@@ -57,7 +58,7 @@ foreach port [$block getBTerms] {
     continue
   }
   if {[string match {BUF*} [[[$driver getInst] getMaster] getName]] && [llength [$net getITerms]] == 1} {
-    [$driver getInst] setDoNotTouch 1
+    $net setDoNotTouch 1
     continue
   }
   set index [regsub -all {[^0-9]} [$port getName] ""]
@@ -69,7 +70,7 @@ foreach port [$block getBTerms] {
   set box [$port getBBox]
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
+  $port_net setDoNotTouch 1
   lappend buffered [$port getName]
 }
 puts "flow: [llength $buffered] scan outputs buffered at their ports: $buffered"
