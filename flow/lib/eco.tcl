@@ -13,9 +13,54 @@ foreach corner $::loaded_corners {
 report_setup "routed"
 report_hold "routed"
 
+# Rename each net that bears a port's name but no longer carries the port. The top's port stage moves a
+# scan output onto its buffer's new net and leaves the flop's net under the port's name, which a netlist
+# reader joins to the port: sign-off then found a loop through each buffer and two drivers on each port.
+proc rename_port_shadows {} {
+  set block [ord::get_db_block]
+  set renamed {}
+  foreach port [$block getBTerms] {
+    set name [$port getName]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$port getNet] eq $net} {
+      continue
+    }
+    set new "[regsub -all {[^A-Za-z0-9]+} $name _]internal"
+    $net rename $new
+    dict set renamed $name $new
+  }
+  puts "flow: [dict size $renamed] nets that bore a port's name renamed"
+  return $renamed
+}
+set renamed_nets [rename_port_shadows]
+
+# Copy the extraction with the renamed nets in its name map, where each net is named once
+proc copy_spef {from to} {
+  if {![dict size $::renamed_nets]} {
+    file copy -force $from $to
+    return
+  }
+  set script [open $to.sed w]
+  dict for {name new} $::renamed_nets {
+    set pattern [string map {[ {\[} ] {\]}} $name]
+    puts $script "s/^\\(\\*\[0-9\]*\\) $pattern\$/\\1 $new/"
+  }
+  close $script
+  exec sed -f $to.sed $from > $to
+  file delete $to.sed
+}
+
 # Keep the routed level as it is when nothing fails
 set out [file rootname $::env(STAGE_OUT)]
 proc keep_routed_level {} {
+  if {[dict size $::renamed_nets]} {
+    set out [file rootname $::env(STAGE_OUT)]
+    save_stage
+    write_def $out.def
+    write_verilog -remove_cells {TAPCELL* FILLER*} $out.v
+    copy_spef [file rootname $::env(STAGE_IN)].spef $out.spef
+    return
+  }
   foreach extension {odb def v spef} {
     set copy [file rootname $::env(STAGE_OUT)].$extension
     file copy -force [file rootname $::env(STAGE_IN)].$extension $copy
@@ -66,7 +111,7 @@ if {$::vt_swaps > 0} {
   save_stage
   write_def $out.def
   write_verilog -remove_cells {TAPCELL* FILLER*} $out.v
-  file copy -force [file rootname $::env(STAGE_IN)].spef $out.spef
+  copy_spef [file rootname $::env(STAGE_IN)].spef $out.spef
 } else {
   keep_routed_level
 }
