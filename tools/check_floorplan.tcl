@@ -254,10 +254,11 @@ if {$level eq "cuscus_teq"} {
   }
 }
 
-# Find the scan flop whose SI a net reaches, directly or through repair buffers
+# Find the scan flop whose SI a net reaches, directly or through repair buffers. Hold repair puts eight
+# buffers ahead of some chains' first flops, so the trace passes through up to 32.
 proc next_scan_flop {net visited} {
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
     set further {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
@@ -265,6 +266,9 @@ proc next_scan_flop {net visited} {
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "SI" && ![dict exists $visited [$inst getName]]} {
           return $inst
+        }
+        if {[[$inst getMaster] isBlock] && [dict size $visited] == 0} {
+          set ::reaches_block 1
         }
         if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
           set output [$inst findITerm Y]
@@ -281,6 +285,7 @@ proc next_scan_flop {net visited} {
 
 # Trace the scan chains from scan_in to scan_out
 set chains 0
+set unreached {}
 set longest 0
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> bit]} {
@@ -289,6 +294,7 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set length 0
   set visited {}
+  set ::reaches_block 0
   while {$net ne "NULL"} {
     set inst [next_scan_flop $net $visited]
     if {$inst eq ""} {
@@ -299,6 +305,9 @@ foreach bterm [$block getBTerms] {
     set net [[$inst findITerm QN] getNet]
   }
   if {$length == 0} {
+    if {!$::reaches_block} {
+      lappend unreached "scan_in\[$bit\]"
+    }
     continue
   }
   incr chains
@@ -306,6 +315,10 @@ foreach bterm [$block getBTerms] {
   if {$length > $max_chain} {
     fail "chain scan_in\[$bit\] holds $length flops, over $max_chain"
   }
+}
+# Once chains are stitched, every scan input feeds a chain of this level or a hardened block's
+if {$chains && [llength $unreached]} {
+  fail "[llength $unreached] scan inputs reach no scan flop and no block: [lrange $unreached 0 4]"
 }
 if {$chains && $longest <= $max_chain} {
   pass "$chains scan chains, the longest $longest flops"
