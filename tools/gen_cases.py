@@ -99,7 +99,9 @@ Runs
        extrinsic LLRs of pass 1. The testbench's decoder model returns them unchanged, and only after
        the last extrinsic LLR of pass 1. Both passes use the same tone and Gram beats.
    * - ``stalls``
-     - Three 36-tone passes with prior. The testbench adds random back-pressure.
+     - Three 36-tone passes with prior. The testbench adds random back-pressure and holds every result
+       back at first, so that the later passes wait for the demapper. It checks that each of them sends
+       its first beat exactly 73 cycles after the last beat of the pass before.
    * - ``reset``
      - Eight different 24-tone allocations with prior. The reset runs interrupt them and send the last
        three again under new tags. The TLAST run uses the first.
