@@ -795,12 +795,12 @@ bumps to the partitions' straps and the spine's cells, since it carries the curr
      - M1 and M2 rails on the cell rows, M5 and M6 straps at a 5.4 um pitch, M4 to M5 vias to the SRAM
        supply pins
    * - top
-     - M9 straps 1.6 um wide at a 40 um pitch for each rail, the two rails 20 um apart. M8 at the same
-       pitch, each rail with two straps 2.0 um wide (the layer's widest) and 0.8 um apart, since M8 carries
-       most of the current from the bumps to the spine. M7 straps one track wide, VSS and VDD on the two free
-       tracks between a pair of reserved ones, every eleventh pair (2.112 um), run from the die's south edge
-       to its north edge and reach the partitions' M6 straps and the spine's M5 and M6 grid. A wider M7
-       strap would need 72 nm of spacing and could not fit between two reserved tracks.
+     - M9 straps 1.6 um wide and M8 straps 2.0 um wide (the layer's widest, since M8 carries most of the
+       current from the bumps), each at a 40 um pitch for each rail, the two rails 20 um apart. M7 straps
+       one track wide, VSS and VDD on the two free tracks between a pair of reserved ones, every eleventh
+       pair (2.112 um), run from the die's south edge to its north edge and reach the partitions' M6 straps
+       and the spine's M5 and M6 grid. A wider M7 strap would need 72 nm of spacing and could not fit
+       between two reserved tracks.
 
 For analysis the top is fed at the SoC's bumps, modelled as feed points on the M9 straps under a 16 um pad.
 Each rail's bumps stand 40 um apart on a square grid, and the two rails are offset by half a pitch. The

@@ -269,3 +269,48 @@ extraction. Area is standard cells and macros, and utilization is over the core.
      - none
      - 0 router violations; sign-off SIGNOFF FAIL: lvs and routing pass, drc 5 markers (V7.M7.EN.1)
      - 141,296 cells
+   * - 2026-12-21-fifth-pass
+     - ``teq_partition``
+     - ``10_eco`` again (identical outputs), GDS streamed again, whole sign-off
+     - +10.8
+     - 0
+     - sign-off -1.6 FF (1 endpoint)
+     - none
+     - sign-off drc and lvs pass; SIGNOFF OPEN, as in the fourth pass
+     - 109,484 cells
+   * - 2026-12-21-fifth-pass
+     - ``cuscus_teq``
+     - ``5_1_repair_timing``, from a new synthesis
+     - +6.9
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 132,391 cells, 120,751 at synthesis
+   * - 2026-12-21-fifth-pass
+     - ``cuscus_teq``
+     - ``7_global_route`` after the new ``6_1_ports`` stage
+     - +0.3
+     - 0
+     - +10.1 SS, +9.7 FF
+     - none, 1,755,370 um
+     - not run
+     - 146,725 cells
+   * - 2026-12-21-fifth-pass
+     - ``cuscus_teq``
+     - ``9_final``
+     - -3.2
+     - -3.2
+     - +14.3 SS, -0.5 FF
+     - none
+     - 0 router violations after 1 h 19 min on 12 threads, 47.8 GB at its peak
+     - 146,725 cells, 1,546,828 um of wire
+   * - 2026-12-21-fifth-pass
+     - ``cuscus_teq``
+     - ``10_eco`` with 62 Vt swaps, GDS, views, whole sign-off
+     - +9.0; sign-off: setup met at every corner
+     - 0
+     - +14.0 SS, -1.6 FF; sign-off -1.6 FF (2 endpoints)
+     - none
+     - 0 router violations; sign-off SIGNOFF FAIL on three stale pending rows: lvs, routing and drc pass
+     - 146,725 cells

@@ -3,19 +3,19 @@ cuscus_teq,bench_mixed_48_tone_cycles,32
 cuscus_teq,bench_mixed_tone_cycles,32.63
 cuscus_teq,bench_second_pass_tone_cycles,32
 cuscus_teq,bench_tone_cycles,32
-cuscus_teq,cell_area_um2,20693.2
+cuscus_teq,cell_area_um2,21180.1
 cuscus_teq,core_area_um2,221568
 cuscus_teq,die_area_um2,225900
-cuscus_teq,excepted_endpoints,1828
+cuscus_teq,excepted_endpoints,1840
 cuscus_teq,exceptions,20
-cuscus_teq,hold_slack_ns,-0.007784
+cuscus_teq,hold_slack_ns,-0.001552
 cuscus_teq,max_delays_ns,13.352
 cuscus_teq,period_ns,1.176
-cuscus_teq,power_mw,76.3716
-cuscus_teq,setup_slack_ns,0.000465
-cuscus_teq,synth_cells,120594
-cuscus_teq,timed_endpoints,91683
-cuscus_teq,wire_length_um,1.51718e+06
+cuscus_teq,power_mw,265.082
+cuscus_teq,setup_slack_ns,0.008961
+cuscus_teq,synth_cells,120743
+cuscus_teq,timed_endpoints,91667
+cuscus_teq,wire_length_um,1.54683e+06
 teq_partition,bench_mixed_48_tone_cycles,32
 teq_partition,bench_mixed_tone_cycles,32.63
 teq_partition,bench_second_pass_tone_cycles,32
