@@ -48,13 +48,14 @@ of the routed views used, is removed.
 
 The new bump feed points were tried first with ``signoff run --only ir`` on the fourth pass's routed top:
 the drop stayed exactly where it was (1.5561% on VDD, 1.5944% on VSS), so the points under a pad do not
-decide it. The sign-off's resistances put M7, M8 and M9 at 0.401 ohm a square, and in its current file
+decide it. That run gave each partition no power (its script lists them at 0 W), and, as the whole run
+below shows, so had the fourth pass's. The sign-off's resistances put M7, M8 and M9 at 0.401 ohm a square, and in its current file
 the M8 segments carried up to 2.1 mA against 0.43 mA on M9, which is why M8 was widened.
 
 Partition
 ---------
 
-The partition kept every stage's key. Its GDS was streamed once more, from the same DEF, under the new
+The partition kept every stage's key up to its ECO. Its GDS was streamed once more, from the same DEF, under the new
 rule, and ``make signoff-partition`` ran its whole sign-off again on that GDS with ``--record``, on 4 cores,
 beside the top's synthesis and placement: ``SIGNOFF OPEN teq_partition``, 23 passed, open size, slack,
 clocks and electrical, every figure as in the fourth pass. Editing the ECO stage (below) made its ECO and
@@ -133,7 +134,12 @@ The routed setup of -42.8 ps in the fourth pass came to -3.2 ps here, and the 18
 The slew swaps took the FF hold from -0.5 to -1.6 ps (``u_collect.g_hold[1].symbols[9]`` at its D pin, and
 ``mean_slot[1]`` at -0.5 ps); the hold swaps found no cell to slow with 20 ps of setup to spare.
 
-The first sign-off run on this level stopped early on what the port stage had left: the flops' nets kept
+The port stage first kept the port buffers themselves from later repairs, and global routing's
+``repair_design`` stopped on RSZ-3006, since it could not buffer a flop's wire up to a buffer so kept; the
+stage now keeps the nets from the buffers to the ports instead, and the run went on from that stage.
+
+The first sign-off run on this level was stopped once structure and equivalence had failed on what the
+port stage had left: the flops' nets kept
 the scan outputs' names once the ports moved onto their new buffers, the written netlist joined each to its
 port, and structure read 35 loops and fighting drivers and equivalence 34 outputs and 519 registers
 different. The ECO stage now renames such nets in the database and in the copied extraction (35 at the
