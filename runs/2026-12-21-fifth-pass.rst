@@ -21,8 +21,9 @@ RTL (the reasons are the fourth pass's reports):
   constant by construction (the two low bits of each held collector address, which are the partition's
   index, and the low bits of a partial product that reach no sum). The datapath's stage arrays are now
   packed, the lanes decode the radix from ``pass_radix_value``, and those constant bits are driven as
-  constants. Every output is unchanged cycle by cycle: the bench's figures match the fourth pass's, and the
-  synthesized netlist has 120,751 cells (120,602 before).
+  constants. The bench passes with every figure of the fourth pass (a bounded check of the old datapath
+  against the new one was too large and was stopped), and the synthesized netlist has 120,751 cells
+  (120,602 before).
 
 Flow, top only (the partition's keys are unchanged):
 

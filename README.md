@@ -56,7 +56,8 @@ The top has 172 scan bits, so that its 42 core chains hold at most 496 flops.
 **RTL freeze** is declared at commit `6f15be1`. The partition's RTL is unchanged since the first freeze at
 `e18d2a5`; the top's changed after it for two reports of the fourth pass: the routed top's reset simulation
 (`m_llr_tuser` had no reset) and the sign-off's RTL comparison (registers that synthesis widened, recoded or
-dropped as constant under the RTL's names). Every output is unchanged cycle by cycle on the bench. Later
+dropped as constant under the RTL's names). The bench passes with the same figures as before; no proof of equivalence between the old and the new RTL
+was finished. Later
 RTL changes need a reason from a report, a review or a failing test.
 
 `teq_partition` has been taken to GDS with this RTL a third time (`runs/2026-12-20-third-pass.rst`), and its
