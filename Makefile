@@ -157,7 +157,7 @@ $(PART)/10_eco.odb: $(PART)/10_eco.key | $(PART)/9_final.odb
 # parasitics and constraints
 PART_VIEWS := $(PART)/views
 VIEW_CORNERS := SS:slow TT:typical FF:fast
-$(PART_VIEWS)/teq_partition_%.lib $(PART_VIEWS)/teq_partition_%.latency: $(PART)/10_eco.odb flow/lib/views.tcl flow/lib/latency.tcl
+$(PART_VIEWS)/teq_partition_%.lib $(PART_VIEWS)/teq_partition_%.latency: $(PART)/10_eco.odb flow/lib/views.tcl flow/lib/latency.tcl flow/teq_partition/views.tcl
 	@mkdir -p $(dir $@)
 	$(MAKE) -s stage LEVEL=teq_partition SCRIPT=flow/lib/views.tcl IN=$< OUT=$(basename $@).lib SDC_FILE=constraints/teq_partition.func.sdc \
 	  VIEW_CORNER=$(patsubst $*:%,%,$(filter $*:%,$(VIEW_CORNERS)))
@@ -170,7 +170,7 @@ $(PART_VIEWS)/teq_partition.lef: $(PART)/3_pdn.odb flow/lib/abstract.tcl
 
 # Timing views after the partition's clock tree, on placement parasitics, for the top's placement alone
 PART_EARLY := $(PART)/early
-$(PART_EARLY)/teq_partition_%.lib $(PART_EARLY)/teq_partition_%.latency: $(PART)/6_clock.odb
+$(PART_EARLY)/teq_partition_%.lib $(PART_EARLY)/teq_partition_%.latency: $(PART)/6_clock.odb flow/lib/early_views.tcl flow/lib/latency.tcl flow/teq_partition/views.tcl
 	@mkdir -p $(dir $@)
 	$(MAKE) -s stage LEVEL=teq_partition SCRIPT=flow/lib/early_views.tcl IN=$< OUT=$(basename $@).lib SDC_FILE=constraints/teq_partition.func.sdc \
 	  VIEW_CORNER=$(patsubst $*:%,%,$(filter $*:%,$(VIEW_CORNERS)))
@@ -377,11 +377,21 @@ own-paths: $(TOP)/5_detail_place.odb
 # Whole sign-off: both levels to GDS and views, the sign-off runs, partition first, then the project's own
 # checks on the routed levels
 .PHONY: signoff signoff-partition signoff-top routed-checks
+# A level's whole run is kept while its report, the tool's version, the configuration and every input that
+# the report lists are unchanged (tools/signoff_current.py); otherwise it runs again and is stamped.
+define signoff_level
+	@if $(PYTHON) tools/signoff_current.py check build/signoff/$(1) build/signoff/$(1).stamp \
+	  signoff/$(1).toml signoff/$(1).limits.toml; then :; else \
+	  signoff run signoff/$(1).toml -j $(THREADS) --record --out build/signoff/$(1) && \
+	  $(PYTHON) tools/signoff_current.py stamp build/signoff/$(1) build/signoff/$(1).stamp \
+	    signoff/$(1).toml signoff/$(1).limits.toml; fi
+endef
+
 signoff-partition: route-partition
-	signoff run signoff/teq_partition.toml -j $(THREADS) --record --out build/signoff/teq_partition
+	$(call signoff_level,teq_partition)
 
 signoff-top: route-top top-views signoff-partition
-	signoff run signoff/cuscus_teq.toml -j $(THREADS) --record --out build/signoff/cuscus_teq
+	$(call signoff_level,cuscus_teq)
 
 routed-checks: route-partition route-top
 	$(MAKE) -s scan-sim reset-sim flat-timing

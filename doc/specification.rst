@@ -795,17 +795,18 @@ bumps to the partitions' straps and the spine's cells, since it carries the curr
      - M1 and M2 rails on the cell rows, M5 and M6 straps at a 5.4 um pitch, M4 to M5 vias to the SRAM
        supply pins
    * - top
-     - M9 straps 1.6 um wide and M8 straps 2.0 um wide (the layer's widest, since M8 carries most of the
-       current from the bumps), each at a 40 um pitch for each rail, the two rails 20 um apart. M7 straps
-       one track wide, VSS and VDD on the two free tracks between a pair of reserved ones, every eleventh
-       pair (2.112 um), run from the die's south edge to its north edge and reach the partitions' M6 straps
-       and the spine's M5 and M6 grid. A wider M7 strap would need 72 nm of spacing and could not fit
-       between two reserved tracks.
+     - M9 straps 2.0 um wide at a 40 um pitch for each rail, the two rails 20 um apart. M8 straps 2.0 um
+       wide (both layers' widest) at a 20 um pitch for each rail, in pairs, VDD 4 um above VSS, the first
+       pair's VSS strap 6.61 um above the die's south edge, so that neither rail's outermost M8 strap lies
+       more than 10.6 um from the die's south or north edge. M7 straps one track wide, VSS and VDD on the
+       two free tracks between a pair of reserved ones, every sixth pair (1.152 um), run from the die's
+       south edge to its north edge and reach the partitions' M6 straps and the spine's M5 and M6 grid. A
+       wider M7 strap would need 72 nm of spacing and could not fit between two reserved tracks.
 
 For analysis the top is fed at the SoC's bumps, modelled as feed points on the M9 straps under a 16 um pad.
 Each rail's bumps stand 40 um apart on a square grid, and the two rails are offset by half a pitch. The
-pads sit at the crossings of each rail's M8 and M9 straps, VSS from (18.36, 10.36) um and VDD from
-(38.36, 30.36) um in die coordinates, 153 VSS and 128 VDD pads in all. A pad lies on its M9 strap over its
+pads sit on each rail's M9 straps, VSS from (18.36, 10.36) um and VDD from (38.36, 30.36) um in die
+coordinates, 153 VSS and 128 VDD pads in all. A pad lies on its M9 strap over its
 whole height, so each pad feeds the strap at five points 3.5 um apart along it, less those beyond the
 strap's end in the top row (748 VSS and 640 VDD points, written by ``tools/bump_sources.py``).
 
@@ -831,7 +832,11 @@ registers in the routed view at SS, which the flow writes beside each timing vie
 partition's clock tree, read it 55 to 73 ps longer, so the top's clock tree and every later stage use the
 routed views. The partition's timing views are written one corner a session from an SDC without a
 driving cell on the clock, because a driving cell adds about 25 ps to each arc and would hide hold
-violations at the top. The ``hclk`` tree stays in the north end of the spine. Clock gates are the kit's ICG
+violations at the top. Every input of the partition's views but the clock carries a 60 ps
+``max_transition``: the views' input constraints are scalars, taken with the partition's SDC driver, a
+BUFx4, at each input, and without a limit the top's repair left its feeds into the partitions unbuffered,
+up to 721 ps of slew at SS on the sixth pass, which the top's own timing cannot see and flat timing
+missed by 57.0 ps. The ``hclk`` tree stays in the north end of the spine. Clock gates are the kit's ICG
 cells behind ``teq_icg``, and each synchronizer is a wrapper of plain flip-flops.
 
 The SRAM clock pins hang on the register tree, driven from a leaf about 25 ps ahead of their registers. The

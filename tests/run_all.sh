@@ -89,6 +89,7 @@ step model python3 -m pytest -q model
 step cases python3 tools/gen_cases.py --check
 step bump_sources python3 tools/bump_sources.py signoff/cuscus_teq.toml --check
 step lock signoff lock
+step signoff_current bash tests/cases/signoff_current/run.sh
 step partition_unit bash tests/partition/run.sh
 step transform_unit bash tests/transform/run.sh
 step mapper_unit bash tests/mapper/run.sh

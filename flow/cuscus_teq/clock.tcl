@@ -176,12 +176,16 @@ proc balance_block_clocks {block_clocks target} {
   }
 }
 
-# Split clock leaves whose pins span more than the given distance (um). The tree builder's clustering overran
+# Split clock nets whose pins span more than the given distance (um). The tree builder's clustering overran
 # its diameter in the collector's holding strip, where one BUFx8 drove 16 clock pins over 82 um and the far
-# pins broke the clock slew limit at TT. Each such leaf is halved at the median along its longer side, and
+# pins broke the clock slew limit at TT. Each such net is halved at the median along its longer side, and
 # its driver is cloned onto the same input net at the far half's centroid, which keeps the tree's levels.
+# The driver stays where the tree builder put it: the sixth pass moved it to its own half's centroid, and
+# the trunk above it then spanned 173.8 um (133.3 um before) with 181.7 ps of slew at TT on a register hung
+# on it. With trunks set, the nets that feed the tree's own buffers are split too, buffer inputs counted
+# among their pins; without, only the leaves, whose pins are all registers' clock pins.
 # The clones are left on the row grid for the stage's detailed placement.
-proc split_wide_leaves {span {rounds 4}} {
+proc split_wide_leaves {span {trunks 0} {rounds 4}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set limit [expr {$span * $dbu}]
@@ -221,16 +225,27 @@ proc split_wide_leaves {span {rounds 4}} {
           continue
         }
         set load [$iterm getInst]
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![[$load getMaster] isBlock]} {
+        if {[[$load getMaster] isBlock]} {
+          set trunk 1
+        } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
           lassign [$iterm getAvgXY] found x y
           lappend sinks [list $iterm $x $y]
         } elseif {[string match sram_clkbuf_* [$load getName]]} {
+          incr others
+        } elseif {$trunks} {
+          lassign [$iterm getAvgXY] found x y
+          lappend sinks [list $iterm $x $y]
           incr others
         } else {
           set trunk 1
         }
       }
-      if {$trunk || [llength $sinks] < 2} {
+      if {$trunks} {
+        # A trunk has a tree buffer among its loads; leaves are the other mode's
+        if {!$others || [llength $sinks] < 2} {
+          continue
+        }
+      } elseif {$trunk || [llength $sinks] < 2} {
         continue
       }
       set xs [lmap sink $sinks {lindex $sink 1}]
@@ -238,7 +253,10 @@ proc split_wide_leaves {span {rounds 4}} {
       set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
       set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
       set extent [expr {max($width, $height)}]
-      set worst [expr {max($worst, double($extent) / $dbu)}]
+      if {double($extent) / $dbu > $worst} {
+        set worst [expr {double($extent) / $dbu}]
+        set worst_net [$net getName]
+      }
       if {$extent > $limit} {
         lappend wide [list $net $driver $sinks $others [expr {$width >= $height ? 1 : 2}]]
       }
@@ -246,7 +264,8 @@ proc split_wide_leaves {span {rounds 4}} {
     if {$round == 0} {
       set worst_before $worst
     }
-    puts [format "flow: clock leaf round %d, %d leaves wider than %.1f um, widest %.1f um" $round [llength $wide] $span $worst]
+    puts [format "flow: clock %s round %d, %d nets wider than %.1f um, widest %.1f um" \
+      [expr {$trunks ? "trunk" : "leaf"}] $round [llength $wide] $span $worst]
     if {![llength $wide] || $round == $rounds} {
       break
     }
@@ -274,7 +293,6 @@ proc split_wide_leaves {span {rounds 4}} {
         expr {abs([lindex $centre 0] - $dx) + abs([lindex $centre 1] - $dy)}
       }]
       set far [expr {[lindex $distances 1] > [lindex $distances 0] ? 1 : 0}]
-      set near [expr {1 - $far}]
 
       # Snap each centroid to a site of its row, the cell's middle on the centroid
       set places {}
@@ -315,13 +333,6 @@ proc split_wide_leaves {span {rounds 4}} {
         $iterm connect $output
       }
 
-      # Move the driver to its own half unless other loads hang on it
-      if {!$others} {
-        lassign [lindex $places $near] x y orient
-        $inst setOrient $orient
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-      }
       puts [format "flow: %s split, %d of its %d clock pins moved to %s" [$net getName] \
         [llength [lindex $groups $far]] [llength $sinks] $name]
       incr split
@@ -329,16 +340,111 @@ proc split_wide_leaves {span {rounds 4}} {
     }
   }
 
-  puts [format "flow: %d clock leaves split, widest leaf spans %.1f um after (%.1f um before), limit %.1f um" \
-    $split $worst $worst_before $span]
+  set kind [expr {$trunks ? "trunk" : "leaf"}]
+  if {$worst > 0} {
+    puts [format "flow: widest clock %s net %s" $kind $worst_net]
+  }
+  puts [format "flow: %d clock %s nets split, widest spans %.1f um after (%.1f um before), limit %.1f um" \
+    $split $kind $worst $worst_before $span]
   if {$worst > $span} {
-    puts "flow: [llength $wide] clock leaves still wider than $span um after $rounds rounds"
+    puts "flow: [llength $wide] clock nets still wider than $span um after $rounds rounds"
   }
   return $split
 }
 
-# Split the wide leaves before the registers' mean is measured
+# Move each leaf driver that stands more than the given distance (um) from the centroid of its clock pins
+# onto that centroid, where the net above it feeds tree buffers alone. The tree builder puts a leaf's
+# buffer at its branch point: in the sixth pass the four scheduler entries' leaves were driven by a BUFx16f
+# about 60 um of wire from their 12 clock pins, which came to 85 to 89 ps of slew at TT against 60 ps. The
+# wire then runs above the buffer, where it loads only buffer inputs; the net above keeps any register on
+# it as it was, so the driver stays where such a net is.
+proc centre_leaf_drivers {reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$reach * $dbu}]
+  set row [lindex [$block getRows] 0]
+  lassign [$row getOrigin] row_x row_y
+  set site_width [[$row getSite] getWidth]
+  set row_height [[$row getSite] getHeight]
+  set orients {}
+  foreach row [$block getRows] {
+    dict set orients [lindex [$row getOrigin] 1] [$row getOrient]
+  }
+  set core [$block getCoreArea]
+  set moved 0
+  set farthest 0.0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match {[BI][UN][FV]*} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    # A leaf: every load a register's clock pin
+    set xs {}
+    set ys {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] isBlock] || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        set leaf 0
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {!$leaf || ![llength $xs]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lassign [$inst getLocation] dx dy
+    set dx [expr {$dx + [$master getWidth] / 2}]
+    set dy [expr {$dy + [$master getHeight] / 2}]
+    set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    if {$distance <= $limit} {
+      continue
+    }
+    # Keep the driver where the net above it has a register on it
+    set input [[$inst findITerm A] getNet]
+    set registers 0
+    foreach iterm [$input getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" && ![[[$iterm getInst] getMaster] isBlock]} {
+        incr registers
+      }
+    }
+    if {$registers} {
+      continue
+    }
+    set x [expr {$cx - [$master getWidth] / 2}]
+    set x [expr {$row_x + round(double($x - $row_x) / $site_width) * $site_width}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {$row_y + (($cy - $row_y) / $row_height) * $row_height}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - $row_height)}]
+    if {[dict exists $orients $y]} {
+      $inst setOrient [dict get $orients $y]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set farthest [expr {max($farthest, double($distance) / $dbu)}]
+    incr moved
+  }
+  puts [format "flow: %d clock leaf drivers moved onto their pins' centroid, the farthest %.1f um away, reach %.1f um" \
+    $moved $farthest $reach]
+}
+
+# Split the wide leaves, centre their drivers, then, in one round, split the trunks over twice the leaves'
+# span, before the registers' mean is measured. Tried on the sixth pass's placement, trunks split round after round climbed the tree, each
+# clone widening the net above it, 25 nets in five rounds with the widest still at 104.2 um
 split_wide_leaves 45
+centre_leaf_drivers 20
+split_wide_leaves 90 1 1
 estimate_parasitics -placement
 
 # Build the trunks, drop the wire buffers left without loads, and find the register tree's root loads

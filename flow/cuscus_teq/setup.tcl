@@ -13,21 +13,26 @@ set reserved_layer M7
 set reserved_every 3
 
 # Power grid: VDD and VSS M7 straps one track wide on the two free tracks between a pair of reserved ones,
-# every eleventh pair, and an M8/M9 mesh at the 40 um bump pitch. A strap's offset is to its centre, so
-# 0.032 puts the first M7 strap (VSS) on the core's 34th track, the first after a reserved one.
-# The mesh's first straps are VSS, 10.36 um up and 18.36 um in from the die's corner, and VDD follows half
-# a pitch later, so that every 16 um pad of the bump array (17 by 9 VSS, 16 by 8 VDD) lies inside the die.
-# M8 runs at half the bump pitch, with straps 2.0 um wide (the layer's widest): with M8 at 0.4 ohm a
-# square, single straps of 1.6 um at 40 um carried up to 2.1 mA a segment to the spine's clock buffers, and
-# the static drop came to 1.59% against 1.5%. A second M8 stripe set in the same grid is dropped by pdngen
-# without a message, so the mesh is one set at a 20 um pitch.
+# every sixth pair, and an M8/M9 mesh. A strap's offset is to its centre, so 0.032 puts the first M7 strap
+# (VSS) on the core's 34th track, the first after a reserved one.
+# M9 runs at the 40 um bump pitch, its first strap VSS 18.36 um in from the die's corner and VDD half a
+# pitch later, so that every 16 um pad of the bump array (17 by 9 VSS, 16 by 8 VDD) lies inside the die.
+# M8 runs at half the bump pitch for each rail, in pairs (VSS, then VDD 4 um above), the first pair 6.61 um
+# up, so that no rail's outermost M8 strap lies more than 10.6 um from the die's edge. M8 and M9 straps are
+# 2.0 um wide, the layers' widest. With M8 at 0.4 ohm a square, single straps of 1.6 um at 40 um carried up
+# to 2.1 mA a segment to the spine's clock buffers, and the static drop came to 1.59% against 1.5%. A second
+# M8 stripe set in the same grid is dropped by pdngen without a message, so the mesh is one set. In the
+# sixth pass, with VDD's M8 straps 10 um above VSS's and its lowest 20.4 um up, the partitions' edge rows
+# at the die's south edge were fed down 12 um of M7 alone and drew 15.5 mV of VDD (2.21%, own IR check with
+# the partitions' power spread), against 7.1 mV along the north edge, 8.6 um above its strap; the M7 straps,
+# then every eleventh pair, are now 1.8 times as dense.
 # The M7 straps run on to the die's edge. Ended at their outermost M8 strap, their last V7 cuts missed the
 # 11 nm end enclosure (V7.M7.EN.1).
 set grid_pin_layer M9
 set upper_straps {
-  {-layer M7 -width 0.032 -spacing 0.032 -pitch 2.112 -offset 0.032 -extend_to_boundary}
-  {-layer M8 -width 2.0 -spacing 8.0 -pitch 20.0 -offset 8.2}
-  {-layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 16.2}
+  {-layer M7 -width 0.032 -spacing 0.032 -pitch 1.152 -offset 0.032 -extend_to_boundary}
+  {-layer M8 -width 2.0 -spacing 2.0 -pitch 20.0 -offset 4.45}
+  {-layer M9 -width 2.0 -spacing 18.0 -pitch 40.0 -offset 16.2}
 }
 set upper_connects {
   {-layers {M6 M7} -cut_pitch 0.078}

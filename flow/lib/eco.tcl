@@ -70,8 +70,10 @@ proc keep_routed_level {} {
   }
 }
 # Hold margin by level: flat timing reads hold inside a partition 4 to 6 ps worse than the partition alone,
-# so the partition keeps 4 ps; the top's own paths keep 2 ps
-set eco_hold_margin [dict get {teq_partition 4 cuscus_teq 2} $level]
+# so the partition keeps 4 ps. The top kept 2 ps until the sixth pass, whose flat timing missed hold at FF
+# by 0.3 ps from u_partition1's eq_data[245] into u_spine1 while the top through the partition's view read
+# no hold slack under +4.3 ps; it keeps 6 ps
+set eco_hold_margin [dict get {teq_partition 4 cuscus_teq 6} $level]
 
 # Rerouting rounds by level. The ECO's detailed route stopped on a pin without access point (DRT-1231) in
 # three attempts in the partition and one at the top, each time on a scan pin of a register that the ECO

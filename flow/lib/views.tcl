@@ -6,6 +6,10 @@ set clock_tree_built 1
 
 # Leave the clock port's driving cell out of the SDC, since the view would add it to every arc
 set writing_views 1
+set level_views [file join $level_flow views.tcl]
+if {[file exists $level_views]} {
+  source $level_views
+}
 set corner $::env(VIEW_CORNER)
 load_design [list $corner]
 read_spef -corner $corner [file rootname $::env(STAGE_IN)].spef
@@ -14,6 +18,9 @@ set lib $::env(STAGE_OUT)
 set name [file rootname [file tail $lib]]
 write_timing_model -library_name $name -scene $corner $lib
 puts "flow: wrote $lib at $corner"
+if {[info exists view_input_max_transition]} {
+  limit_input_transition $lib $view_input_max_transition
+}
 
 # Write the registers' mean clock arrival behind the clock pin beside the view, in ps, for the top's tree
 write_clock_latency [file rootname $lib].latency $corner
