@@ -11,34 +11,37 @@ proc write_clock_latency {path corner} {
   puts [format "flow: registers' mean clock arrival %.1f ps at %s, written to %s" $latency $corner $path]
 }
 
-# Give every input pin of a level's view, the clock pins aside, a transition limit in ps. The view's
-# constraints are scalars, taken with the level's own SDC driver at each input, so they hold for an input
-# slew near that driver's; the limit makes the level above keep its drive within the range where they do.
-proc limit_input_transition {path ps} {
+# Give the named input pins of a level's view a transition limit each, in ps (a dict of pin and limit). The
+# view's constraints are scalars, taken with the level's own SDC driver at each input, so they hold for an
+# input slew near that driver's; a limit makes the level above keep its drive within the range where they
+# do. Every named pin must be found, once, as an input.
+proc limit_input_transition {path limits} {
   set handle [open $path]
   set lines [split [read $handle] "\n"]
   close $handle
   set out {}
-  set count 0
-  set length [llength $lines]
-  for {set i 0} {$i < $length} {incr i} {
-    set line [lindex $lines $i]
+  set found {}
+  set pin ""
+  foreach line $lines {
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
     lappend out $line
-    if {[string trim $line] ne "direction : input;"} {
+    if {[string trim $line] ne "direction : input;" || ![dict exists $limits $pin]} {
       continue
     }
-    if {[string trim [lindex $lines [expr {$i + 1}]]] eq "clock : true;"} {
-      continue
+    if {[dict exists $found $pin]} {
+      utl::error FLW 66 "input pin $pin appears twice in $path"
     }
     regexp {^(\s*)} $line -> indent
-    lappend out "${indent}max_transition : $ps;"
-    incr count
+    lappend out "${indent}max_transition : [dict get $limits $pin];"
+    dict set found $pin 1
   }
-  if {!$count} {
-    utl::error FLW 65 "no input pin in $path to give a transition limit"
+  foreach pin [dict keys $limits] {
+    if {![dict exists $found $pin]} {
+      utl::error FLW 65 "no input pin $pin in $path to give a transition limit"
+    }
   }
   set handle [open $path w]
   puts -nonewline $handle [join $out "\n"]
   close $handle
-  puts "flow: $count input pins of $path limited to a $ps ps transition"
+  puts "flow: [dict size $found] input pins of $path given a transition limit: $limits"
 }
