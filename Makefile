@@ -393,8 +393,12 @@ signoff-partition: route-partition
 signoff-top: route-top top-views signoff-partition
 	$(call signoff_level,cuscus_teq)
 
+# Flat timing reads the top's netlist and its one extraction from the flow, so that it can run beside the
+# top's sign-off run (make -j2 signoff), which empties its folder first; the partition's come from its own
+# sign-off run, one extraction a corner
 routed-checks: route-partition route-top
-	$(MAKE) -s scan-sim reset-sim flat-timing
+	$(MAKE) -s scan-sim reset-sim
+	FLAT_TOP_NETLIST=$(TOP)/10_eco.v FLAT_TOP_SPEF=$(TOP)/10_eco.spef $(MAKE) -s flat-timing
 	$(call check_floorplan,teq_partition,$(PART)/10_eco.odb)
 	$(call check_floorplan,cuscus_teq,$(TOP)/10_eco.odb)
 	$(PYTHON) tools/cell_report.py --approved $(CELLS)/approved.txt $(PART)/10_eco.v

@@ -832,11 +832,14 @@ registers in the routed view at SS, which the flow writes beside each timing vie
 partition's clock tree, read it 55 to 73 ps longer, so the top's clock tree and every later stage use the
 routed views. The partition's timing views are written one corner a session from an SDC without a
 driving cell on the clock, because a driving cell adds about 25 ps to each arc and would hide hold
-violations at the top. Every input of the partition's views but the clock carries a 60 ps
-``max_transition``: the views' input constraints are scalars, taken with the partition's SDC driver, a
-BUFx4, at each input, and without a limit the top's repair left its feeds into the partitions unbuffered,
-up to 721 ps of slew at SS on the sixth pass, which the top's own timing cannot see and flat timing
-missed by 57.0 ps. The ``hclk`` tree stays in the north end of the spine. Clock gates are the kit's ICG
+violations at the top. The views' input constraints are scalars, taken with the partition's SDC driver,
+a BUFx4, at each input, so they hold only for a fast input slew. The two inputs whose net fans out inside
+the partition, ``mean_valid`` (38 loads) and ``scan_en`` (5), carry a 60 ps ``max_transition`` in the views,
+so that the top drives them fast; every other input drives one load, a register or an input buffer, whose
+delay and constraint move by up to about 30 ps over the kit's table range of input slew, 5 to 320 ps (the
+BUFx2 and SDFHx1 tables at SS), and further beyond it; the sixth pass's routed top gave up to 721 ps at SS. A limit on every input costs the top's spine about 1,400 buffers and its
+global routing's timing (seventh pass), and flat timing across the hierarchy is the check of what the
+views leave out. The ``hclk`` tree stays in the north end of the spine. Clock gates are the kit's ICG
 cells behind ``teq_icg``, and each synchronizer is a wrapper of plain flip-flops.
 
 The SRAM clock pins hang on the register tree, driven from a leaf about 25 ps ahead of their registers. The

@@ -350,3 +350,39 @@ extraction. Area is standard cells and macros, and utilization is over the core.
      - none
      - 0 router violations; sign-off SIGNOFF FAIL on the stale slack row alone: DRC, LVS and routing pass; slack passes on a rerun without it
      - 144,561 cells
+   * - 2026-12-21-seventh-pass
+     - ``teq_partition``
+     - whole sign-off repeated on the fourth pass's layout
+     - sign-off: setup met at every corner
+     - 0
+     - sign-off -1.6 FF (1 endpoint)
+     - not run
+     - SIGNOFF OPEN: size, slack, clocks, electrical, as before
+     - 93,671 cells as sign-off counts them
+   * - 2026-12-21-seventh-pass, 60 ps at every partition input
+     - ``cuscus_teq``
+     - ``7_global_route``, stopped in its second repair round
+     - -212.0 before repair, -401.2 when stopped
+     - -17,342.0 before repair
+     - -46.2 SS, -42.1 FF before repair
+     - none, 1,792,900 um
+     - not run
+     - 146,020 cells before global routing
+   * - 2026-12-21-seventh-pass, trial with no limit
+     - ``cuscus_teq``
+     - ``7_global_route``
+     - -50.6 before repair, +0.4 after
+     - 0
+     - +10.4 SS, +10.0 FF
+     - none, 1,749,802 um
+     - not run
+     - 144,626 cells
+   * - 2026-12-21-seventh-pass, 60 ps on ``mean_valid`` and ``scan_en``
+     - ``cuscus_teq``
+     - ``7_global_route``, the committed flow
+     - -52.7 before repair, +0.4 after
+     - 0
+     - +10.8 SS, +9.9 FF
+     - none, 1,756,568 um
+     - not run
+     - 144,717 cells
