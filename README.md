@@ -78,8 +78,8 @@ and a clock stage that splits wide leaves, and taken to GDS: routed setup -45.4 
 swaps, hold +13.2 ps at SS and +4.3 ps at FF, 0 router violations. Its whole `signoff run` passes setup
 and hold at every corner in both modes, port skew, structure, equivalence, the RTL comparison, crossings,
 LVS, routing, gate-level simulation, coverage, mutants, power and the SDC checks. It misses slew on 2 pins
-(0.325 ns against 0.32), clock slew at TT (75 pins at up to 181.7 ps, on a trunk of the collector's gated
-tree that the leaf split lengthened), IR drop (3.27% and 2.86% against 1.5%), size, and the levels check
+(0.325 ns against 0.32), clock slew at TT (75 pins at up to 181.7 ps: one register on a trunk of the collector's gated
+tree, the other 74 on wide or far-driven leaves, as traced in the seventh pass), IR drop (3.27% and 2.86% against 1.5%), size, and the levels check
 while the partition is open. It ends `SIGNOFF FAIL cuscus_teq` only on the pending row of hold and setup,
 which now pass; with that row removed, `signoff run --only slack` on the same level passes (setup +11.5 ps,
 hold +1.7 ps at FF), so the next whole run can end no better than `SIGNOFF OPEN`. The routed top's scan shift passes on all 172 chains and its
@@ -102,8 +102,8 @@ Sign-off's IR analysis gives each supply pin of a hardened partition one node, s
 ir-spread`) stands beside it: it spreads each partition's power along its M6 straps and reads 2.21% on VDD
 and 1.18% on VSS for the sixth pass. VDD missed in that model too, along the die's south edge, where the
 partitions' edge rows hung 12 um of M7 below the lowest VDD M8 strap, so the item is open as a design miss
-and not only as a limit of the tool. With the seventh pass's grid the own check reads 0.91% and 1.04% on
-the sixth pass's cells; sign-off's check has not read that grid, since no top has been routed with it.
+and not only as a limit of the tool. With the seventh pass's grid laid by a probe under the sixth pass's
+cells, the own check reads 0.91% and 1.04%; sign-off's check has not read that grid, since no top has been routed with it.
 
 Open, in the order of the work ahead: the top with the seventh pass's flow through detailed routing and a
 whole sign-off run (global routing's repair rounds and their incremental reroutes, which the first run of
