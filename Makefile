@@ -20,7 +20,12 @@ NLDM := $(PLATFORM)/lib/NLDM
 FLAVOURS := R L SL
 GROUPS := INVBUF SIMPLE AO OA
 
-$(CELLS)/approved.txt $(CELLS)/dont_use.txt &: tools/approved_cells.py
+# The cell list is derived again only when its generator's content changes, so that a fresh checkout, whose
+# files are all new, keeps a build's cell list and every key that covers it
+$(CELLS)/approved.key: FORCE
+	$(call update_key,tools/approved_cells.py)
+
+$(CELLS)/approved.txt $(CELLS)/dont_use.txt &: $(CELLS)/approved.key
 	$(PYTHON) tools/approved_cells.py --lib-dir $(NLDM) --corner SS --out $(CELLS)
 
 $(CELLS)/lib/.unpacked:
@@ -157,20 +162,28 @@ $(PART)/10_eco.odb: $(PART)/10_eco.key | $(PART)/9_final.odb
 # parasitics and constraints
 PART_VIEWS := $(PART)/views
 VIEW_CORNERS := SS:slow TT:typical FF:fast
-$(PART_VIEWS)/teq_partition_%.lib $(PART_VIEWS)/teq_partition_%.latency: $(PART)/10_eco.odb flow/lib/views.tcl flow/lib/latency.tcl flow/teq_partition/views.tcl
+# Each view is keyed, as the stages are, on its scripts' content rather than their dates
+view_scripts = flow/lib/$(1).tcl $(if $(filter abstract,$(1)),,flow/lib/latency.tcl $(wildcard flow/$(2)/views.tcl)) $(filter-out $(DONT_USE),$(call common_flow,$(2)))
+$(PART_VIEWS)/views.key: FORCE
+	$(call update_key,$(call view_scripts,views,teq_partition))
+$(PART_VIEWS)/abstract.key: FORCE
+	$(call update_key,$(call view_scripts,abstract,teq_partition))
+$(PART_VIEWS)/teq_partition_%.lib $(PART_VIEWS)/teq_partition_%.latency: $(PART)/10_eco.odb $(PART_VIEWS)/views.key
 	@mkdir -p $(dir $@)
 	$(MAKE) -s stage LEVEL=teq_partition SCRIPT=flow/lib/views.tcl IN=$< OUT=$(basename $@).lib SDC_FILE=constraints/teq_partition.func.sdc \
 	  VIEW_CORNER=$(patsubst $*:%,%,$(filter $*:%,$(VIEW_CORNERS)))
 
 # The abstract, with every layer up to M6 obstructed, is the same from the power grid on, since the pins and
 # grid pins are placed by then, so that the top can be placed while the partition is built
-$(PART_VIEWS)/teq_partition.lef: $(PART)/3_pdn.odb flow/lib/abstract.tcl
+$(PART_VIEWS)/teq_partition.lef: $(PART)/3_pdn.odb $(PART_VIEWS)/abstract.key
 	@mkdir -p $(dir $@)
 	$(MAKE) -s stage LEVEL=teq_partition SCRIPT=flow/lib/abstract.tcl IN=$< OUT=$@ SDC_FILE=constraints/teq_partition.func.sdc
 
 # Timing views after the partition's clock tree, on placement parasitics, for the top's placement alone
 PART_EARLY := $(PART)/early
-$(PART_EARLY)/teq_partition_%.lib $(PART_EARLY)/teq_partition_%.latency: $(PART)/6_clock.odb flow/lib/early_views.tcl flow/lib/latency.tcl flow/teq_partition/views.tcl
+$(PART_EARLY)/views.key: FORCE
+	$(call update_key,$(call view_scripts,early_views,teq_partition))
+$(PART_EARLY)/teq_partition_%.lib $(PART_EARLY)/teq_partition_%.latency: $(PART)/6_clock.odb $(PART_EARLY)/views.key
 	@mkdir -p $(dir $@)
 	$(MAKE) -s stage LEVEL=teq_partition SCRIPT=flow/lib/early_views.tcl IN=$< OUT=$(basename $@).lib SDC_FILE=constraints/teq_partition.func.sdc \
 	  VIEW_CORNER=$(patsubst $*:%,%,$(filter $*:%,$(VIEW_CORNERS)))
@@ -292,14 +305,18 @@ route-top: $(TOP)/10_eco.gds
 # parasitics and constraints. The top's constraints give every input, the clock ports too, a BUFx4 driving
 # cell, which its Liberty view keeps in every arc from a clock port.
 TOP_VIEWS := $(TOP)/views
-$(TOP_VIEWS)/cuscus_teq_%.lib $(TOP_VIEWS)/cuscus_teq_%.latency: $(TOP)/10_eco.odb flow/lib/views.tcl flow/lib/latency.tcl
+$(TOP_VIEWS)/views.key: FORCE
+	$(call update_key,$(call view_scripts,views,cuscus_teq))
+$(TOP_VIEWS)/abstract.key: FORCE
+	$(call update_key,$(call view_scripts,abstract,cuscus_teq))
+$(TOP_VIEWS)/cuscus_teq_%.lib $(TOP_VIEWS)/cuscus_teq_%.latency: $(TOP)/10_eco.odb $(TOP_VIEWS)/views.key
 	@mkdir -p $(dir $@)
 	$(MAKE) -s stage LEVEL=cuscus_teq SCRIPT=flow/lib/views.tcl IN=$< OUT=$(basename $@).lib SDC_FILE=constraints/cuscus_teq.func.sdc \
 	  VIEW_CORNER=$(patsubst $*:%,%,$(filter $*:%,$(VIEW_CORNERS))) \
 	  cuscus_teq_BLOCK_LIBS_SS=$(PART_VIEWS)/teq_partition_SS.lib cuscus_teq_BLOCK_LIBS_TT=$(PART_VIEWS)/teq_partition_TT.lib \
 	  cuscus_teq_BLOCK_LIBS_FF=$(PART_VIEWS)/teq_partition_FF.lib
 
-$(TOP_VIEWS)/cuscus_teq.lef: $(TOP)/10_eco.odb flow/lib/abstract.tcl
+$(TOP_VIEWS)/cuscus_teq.lef: $(TOP)/10_eco.odb $(TOP_VIEWS)/abstract.key
 	@mkdir -p $(dir $@)
 	$(MAKE) -s stage LEVEL=cuscus_teq SCRIPT=flow/lib/abstract.tcl IN=$< OUT=$@ SDC_FILE=constraints/cuscus_teq.func.sdc
 
