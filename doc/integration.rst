@@ -172,7 +172,7 @@ block's M7 power straps sit between the free tracks.
 Power
 -----
 
-The block's power pins are its M9 straps, VDD and VSS alternating, 1.6 um wide and 20 um apart, so each rail
+The block's power pins are its M9 straps, VDD and VSS alternating, 2.0 um wide and 20 um apart, so each rail
 repeats every 40 um. Static IR drop is analysed with the block fed at your bumps, modelled as feed points on
 the M9 straps under a 16 um pad. Each rail's bumps stand 40 um apart on a square grid over the straps, and the
 two rails are offset by half a pitch. Your bump plan must feed the block at least this densely.

@@ -386,3 +386,21 @@ extraction. Area is standard cells and macros, and utilization is over the core.
      - none, 1,756,568 um
      - not run
      - 144,717 cells
+   * - 2026-12-22-eighth-pass
+     - ``cuscus_teq``
+     - ``9_final``
+     - -60.6
+     - -1,735.4
+     - +6.7 SS, -0.7 FF
+     - none
+     - 0 router violations after 1 h 46 min on 12 threads, 47.8 GB at its peak
+     - 144,717 cells, 1,538,670 um of wire
+   * - 2026-12-22-eighth-pass
+     - ``cuscus_teq``
+     - ``10_eco`` with 273 Vt swaps, GDS, whole sign-off from ``make signoff`` on a clean checkout
+     - +7.3; sign-off: setup met at every corner
+     - 0
+     - +6.7 SS, -0.4 FF; sign-off -0.4 FF (1 endpoint); flat timing -2.3 FF (10 boundary endpoints)
+     - none
+     - 0 router violations; SIGNOFF FAIL on slack (no pending row); DRC, LVS and routing pass; open: size, IR (``tool:``), clocks, electrical, levels
+     - 144,717 cells, 1.204e+05 as sign-off counts them

@@ -15,7 +15,7 @@ macros. The design is **not signed off**: the table below gives where it stands.
 The partition above is routed on M2 to M6. The top's picture is from its placement, with the partitions in
 the corners, the four banks in the spine, every port at the spine's north and south ends, and the channels
 between the partitions left to routing. The third picture is the routed top after its ECO
-(`runs/2026-12-21-sixth-pass.rst`), with the reserved M7 tracks hidden.
+(`runs/2026-12-22-eighth-pass.rst`), with the reserved M7 tracks hidden.
 
 ## Targets and results
 
@@ -27,23 +27,23 @@ Each figure names the run record in `runs/` that gave it, or the command. "Sign-
 | --- | --- | --- | --- | --- |
 | Core clock, `teq_partition` | 850 MHz, 35 ps setup uncertainty | routed, OpenRCX: setup WNS +10.8 ps, TNS 0; sign-off: setup passes in both modes at every corner | 2026-12-21-fourth-pass | met |
 | Hold, `teq_partition` | no violation at SS or FF | sign-off: 1 endpoint at FF at -1.6 ps (`load_data[2]`), SS +4.7 ps, TT +5.2 ps, after the ECO's Vt swaps; a hold buffer needs new wires, which the ECO's detailed route could not route (DRT-1231) | 2026-12-21-fourth-pass | open, listed |
-| Core clock, `cuscus_teq` | 850 MHz | routed -45.4 ps (the banks' write data); after the ECO's 165 Vt swaps +11.5 ps (flow); sign-off: setup passes at every corner in both modes | 2026-12-21-sixth-pass | met at the top alone; flat timing misses (below) |
-| Hold, `cuscus_teq` | no violation at SS or FF | sign-off (`--only slack` rerun): hold passes at every corner in both modes, worst +1.7 ps at FF (flow: +13.2 ps SS, +4.3 ps FF) | 2026-12-21-sixth-pass | met |
-| Clock trees | SRAM clocks about 25 ps early (R8), top balanced to the partition (R9) | partition SRAMs 14.4, 46.4 and 29.1 ps ahead (third pass); top banks 26.9, 6.5, 9.7 and 10.1 ps ahead; partitions' pins at 295.7 to 321.4 ps against 307.3 ps at SS; clock slew at TT missed at the top (below), port skew met | 2026-12-20-third-pass (partition), 2026-12-21-sixth-pass (top) | R8 open, listed; R9 met at SS |
-| Flat timing across the hierarchy | no violation at SS or FF | routed top with four routed partitions, both modes: SS func setup -57.0 ps (48 endpoints in `u_partition0` and `u_partition3`, from the spine's valid flops at a slow input slew that the partition's view does not model); FF hold -0.3 ps (2 endpoints from `u_partition1` into the spine); the reset paths of the fifth pass now meet; shift setup met. A probe of that top read 1,888 of the 2,132 partition input pins over 60 ps, up to 721 ps, which the partition's views did not limit; they now limit `mean_valid` and `scan_en` to 60 ps, on no routed top yet | `tools/flat_timing.sh`, 2026-12-21-sixth-pass; 2026-12-21-seventh-pass | open, listed |
+| Core clock, `cuscus_teq` | 850 MHz | routed -60.6 ps (the banks' write data); after the ECO's 273 Vt swaps +7.3 ps (flow); sign-off: setup passes at every corner in both modes | 2026-12-22-eighth-pass | met at the top alone and in flat timing |
+| Hold, `cuscus_teq` | no violation at SS or FF | sign-off: 1 endpoint at FF at -0.4 ps in both modes (`desc[20]` into the scheduler's entry 1 through one RVT inverter; the ECO swaps no register); flow: +6.7 ps SS, -0.4 ps FF | 2026-12-22-eighth-pass | open, listed |
+| Clock trees | SRAM clocks about 25 ps early (R8), top balanced to the partition (R9) | partition SRAMs 14.4, 46.4 and 29.1 ps ahead (third pass); top banks 34.2, 18.7, 14.7 and 10.5 ps ahead at SS; partitions' pins at 289.7 to 302.6 ps against 282.6 ps at SS and 176.9 to 196.5 ps against 162.3 ps at FF (probe); clock slew at TT missed at the top (below), port skew met | 2026-12-20-third-pass (partition), 2026-12-22-eighth-pass (top) | R8 open, listed; R9 open, listed (flat hold at FF) |
+| Flat timing across the hierarchy | no violation at SS or FF | routed top with four routed partitions, both modes: setup met at SS and FF (worst +1.8 ps, `u_spine3.load_valid` into `u_partition3`; the sixth pass's -57.0 ps from the spine's valid flops is gone with the limit on `mean_valid` and `scan_en` in the partition's views); hold met at SS, missed at FF by 2.3 ps on 10 endpoints from `u_partition1`'s `eq_data` into `u_spine1`, which the top alone reads as met, and the top's own -0.4 ps | `tools/flat_timing.sh` in `make signoff`, 2026-12-22-eighth-pass | open, listed |
 | Throughput | 32 cycles a tone (back-to-back 192 tones) | 32.00 | bench run `workload` | met |
 | Throughput of mixed and small sizes | 32 cycles a tone (R2, R7, R18) | 192/48 32.00, second passes A1 B1 A2 B2 32.00, 192/12 32.63, 12/72/108 35.54 | bench runs `mixed`, `twopass`, `small` | 192/12 and small missed, listed |
 | Partition size | 29,000 cells estimated, 58,000 planned | 93,707 at synthesis, 109,484 routed | 2026-12-20-third-pass | missed, listed |
-| Top size | 18,000 cells estimated, 36,000 planned | 120,801 at synthesis, 144,561 routed | 2026-12-21-sixth-pass | missed, listed |
+| Top size | 18,000 cells estimated, 36,000 planned | 120,801 at synthesis, 144,717 routed | 2026-12-22-eighth-pass | missed, listed |
 | Partition shape and utilization | 3:2, 54% routed | core 234.0 x 156.1 um, 53.6% routed | `check_floorplan.tcl` on the third pass's routed partition | met |
 | Top shape | 2:1, channels at most 12 um | core 665.6 x 332.9 um, channels 12.1 um, no rows and no cells in them | 2026-12-20-third-pass | met |
-| M7 reservation | every third track free over the whole outline | 3,489 of 10,467 M7 tracks blocked, no M7 supply wire or via on them; the top routed with the blockages in place | `check_floorplan.tcl` on the sixth pass's routed top | met |
-| Approved cell list | zero off-list cells, SLVT at most 25% | routed partition: 0 off-list, SLVT 0.1%; routed top: 0 off-list, SLVT 0.1% | `cell_report.py` on the fourth pass's routed partition and the sixth pass's routed top | met |
-| Scan | chains of at most 500 flops, one clock a chain | partition 32 chains, longest 484; top 42 `clk` chains of at most 496 and 2 `hclk` chains; all 172 chains of the routed top with its four partitions shift in simulation | `scan_shift.py`, `check_floorplan.tcl`, 2026-12-21-sixth-pass | met; six TREADY flops are on no chain (listed) |
-| Reset | no control output unknown after reset | routed partition: 0 unknown; routed top: 0 unknown (8 control outputs, 101 valid flops) | `reset_sim.py`, 2026-12-21-fourth-pass (partition), 2026-12-21-sixth-pass (top) | met |
+| M7 reservation | every third track free over the whole outline | 3,489 of 10,467 M7 tracks blocked, no M7 supply wire or via on them; the top routed with the blockages in place | `check_floorplan.tcl` on the eighth pass's routed top | met |
+| Approved cell list | zero off-list cells, SLVT at most 25% | routed partition: 0 off-list, SLVT 0.1%; routed top: 0 off-list, SLVT 0.2% | `cell_report.py` in `make signoff`, 2026-12-22-eighth-pass | met |
+| Scan | chains of at most 500 flops, one clock a chain | partition 32 chains, longest 484; top 42 `clk` chains of at most 496 and 2 `hclk` chains; all 172 chains of the routed top with its four partitions shift in simulation | `scan_shift.py`, `check_floorplan.tcl` in `make signoff`, 2026-12-22-eighth-pass | met; six TREADY flops are on no chain (listed) |
+| Reset | no control output unknown after reset | routed partition: 0 unknown; routed top: 0 unknown (8 control outputs, 101 valid flops) | `reset_sim.py` in `make signoff`, 2026-12-22-eighth-pass | met |
 | Coverage | 90% of lines and branches | sign-off: 98.9% of lines, 98.2% of branches by the bench; mutants 93.3% killed with the partition bench, 90.0% by the top's bench alone, two survivors shown to change no output (listed) | 2026-12-20-third-pass | met |
-| Static IR drop | 0.5% partition, 1.5% top | partition, fed at its M6 pins: 0.29% on VDD, 0.36% on VSS; top, fed at its bumps with the partitions' 46.9 mW each: sign-off 3.27% on VDD, 2.86% on VSS, with each partition's power at the middle of its straps; the project's `ir_spread.sh`, with that power spread along the straps, 2.21% on VDD (along the die's south edge) and 1.18% on VSS. The seventh pass's grid, solved by `ir_spread.sh` on the sixth pass's cells: 0.91% on VDD, 1.04% on VSS, on no routed top yet | 2026-12-20-third-pass (partition), 2026-12-21-sixth-pass (top), 2026-12-21-seventh-pass (new grid) | met at the partition; open at the top, listed |
-| DRC, LVS, electrical | clean | partition: 0 router violations, LVS and the DRC deck pass; 18 pins over the slew limit at SS (worst 0.351 ns against 0.32) and 22 at FF, and 8 clock pins at 61.2 ps against 60 ps at TT (fourth pass). Top: 0 router violations, LVS, routing and the DRC deck pass (no marker in the judged rules); 2 pins over the slew limit at SS (0.325 ns) and 1 at TT; 75 clock pins at up to 181.7 ps at TT | 2026-12-21-fourth-pass (partition), 2026-12-21-sixth-pass (top) | open, listed |
+| Static IR drop | 0.5% partition, 1.5% top | partition, fed at its M6 pins: 0.29% on VDD, 0.36% on VSS; top, fed at its bumps with the partitions' 46.9 mW each: sign-off 2.15% on VDD and 2.40% on VSS, both at a partition's one M1 node to which sign-off's analysis ties the partition's whole power (worst standard cell 1.08% and 0.93%); the project's `ir_spread.sh`, standing in, with each partition's power spread along its M6 strap pins: 1.09% on VDD, 0.93% on VSS | 2026-12-20-third-pass (partition), 2026-12-22-eighth-pass (top) | met at the partition; met at the top by the own check, sign-off's IR open as a `tool:` row |
+| DRC, LVS, electrical | clean | partition: 0 router violations, LVS and the DRC deck pass; 18 pins over the slew limit at SS (worst 0.351 ns against 0.32) and 22 at FF, and 8 clock pins at 61.2 ps against 60 ps at TT (fourth pass). Top: 0 router violations, LVS, routing and the DRC deck pass (no marker in the judged rules); 4 pins over the slew limit at SS (0.366 ns), 2 at TT and 1 at FF; 16 clock pins at up to 91.9 ps at TT | 2026-12-21-fourth-pass (partition), 2026-12-22-eighth-pass (top) | open, listed |
 
 ## Status
 
@@ -72,44 +72,45 @@ at TT (8 pins at 61.2 ps against 60) and data slew (18 pins at SS, worst 0.351 n
 
 `cuscus_teq` brings every port in at the spine's two ends, so that the channels carry routing alone (R20),
 and feeds the partitions' clocks through repeater trunks and measured delay chains balanced to the routed
-partition's insertion delay (R9). In the sixth pass (`runs/2026-12-21-sixth-pass.rst`) it was synthesized
-again with the partitions' reset registered in the spine (R21), given an M8 mesh at half the bump pitch
-and a clock stage that splits wide leaves, and taken to GDS: routed setup -45.4 ps, +11.5 ps after 165 Vt
-swaps, hold +13.2 ps at SS and +4.3 ps at FF, 0 router violations. Its whole `signoff run` passes setup
-and hold at every corner in both modes, port skew, structure, equivalence, the RTL comparison, crossings,
-LVS, routing, gate-level simulation, coverage, mutants, power and the SDC checks. It misses slew on 2 pins
-(0.325 ns against 0.32), clock slew at TT (75 pins at up to 181.7 ps: one register on a trunk of the collector's gated
-tree, the other 74 on wide or far-driven leaves, as traced in the seventh pass), IR drop (3.27% and 2.86% against 1.5%), size, and the levels check
-while the partition is open. It ends `SIGNOFF FAIL cuscus_teq` only on the pending row of hold and setup,
-which now pass; with that row removed, `signoff run --only slack` on the same level passes (setup +11.5 ps,
-hold +1.7 ps at FF), so the next whole run can end no better than `SIGNOFF OPEN`. The routed top's scan shift passes on all 172 chains and its
-reset simulation leaves no control output unknown.
+partition's insertion delay (R9). The sixth pass (`runs/2026-12-21-sixth-pass.rst`) registered the
+partitions' reset in the spine (R21), and the seventh (`runs/2026-12-21-seventh-pass.rst`) changed the
+top's flow for three of its sign-off misses: a power grid with M8 in pairs within 10.6 um of the die's
+south and north edges, M7 straps 1.8 times as dense and M9 2.0 um wide; clock steps that keep a split
+leaf's driver in place, move a far leaf driver onto its pins and split wide trunks once; and a 60 ps
+transition limit in the partition's views at `mean_valid` and `scan_en`, the two inputs that fan out inside
+it (60 ps at every input cost 1,390 more buffers and a global route that did not converge).
 
-The seventh pass (`runs/2026-12-21-seventh-pass.rst`) changed the top's flow for three of those misses and
-has taken the top to global routing with it, not further, so the routed top and every sign-off figure above
-are still the sixth pass's, which the committed flow no longer reproduces. The power grid runs M8 in pairs
-within 10.6 um of the die's south and north edges, with M7 straps 1.8 times as dense and M9 2.0 um wide;
-the clock steps keep a split leaf's driver in place, move a far leaf driver onto its pins and split wide
-trunks once; and the partition's views limit the transition at `mean_valid` and `scan_en`, the two inputs
-that fan out inside it, to 60 ps. A 60 ps limit at every input was tried first: it cost 1,390 more buffers
-at placement, and global routing read setup at -212.0 ps before repair and did not converge in its repair
-rounds, against -50.6 ps with no limit. With the limit on the two inputs alone, the top's global route
-meets setup (+0.4 ps) and hold (+10.8 ps at SS, +9.9 ps at FF) after one extra round, with no overflow;
-detailed routing has not started.
+In the eighth pass (`runs/2026-12-22-eighth-pass.rst`) the top was routed with that flow: detailed routing
+ended with 0 violations, routed setup -60.6 ps, +7.3 ps after 273 Vt swaps, hold +6.7 ps at SS and -0.4 ps
+at FF. `make signoff` then ran from a clean checkout, reusing every stage whose content key matched and
+the partition's whole sign-off run, whose inputs had not changed. The top's whole `signoff run` ends
+`SIGNOFF FAIL cuscus_teq`: it passes setup at every corner in both modes, DRC, LVS, routing, the RTL
+comparison, crossings, equivalence, gate-level simulation, coverage, mutants, power, port skew and the SDC
+checks, and fails the slack check on one hold endpoint at FF (-0.4 ps, `desc[20]` into the scheduler,
+through one RVT inverter), whose pending row had been removed when the sixth pass met hold; it is listed
+again (`cuscus_teq:slack`). It misses slew on 4 pins (0.366 ns against 0.32 at SS), clock slew at TT on
+16 pins (up to 91.9 ps against 60; 75 pins at up to 181.7 ps in the sixth pass, and SLVT drivers on their
+five nets would not clear them), size, IR drop as sign-off models it (below), and the levels check while
+the partition is open. Flat timing across the hierarchy now meets setup everywhere (the sixth pass's
+-57.0 ps is gone) and misses hold at FF by 2.3 ps on 10 paths from `u_partition1`'s `eq_data` into the
+spine. The routed top's scan shift passes on all 172 chains, its reset simulation leaves no control output
+unknown, and its floorplan, M7, scan and cell-list targets pass.
 
-Sign-off's IR analysis gives each supply pin of a hardened partition one node, so a partition's whole
-46.9 mW enters the top's grid at the middle of its straps. The project's own `tools/ir_spread.sh` (`make
-ir-spread`) stands beside it: it spreads each partition's power along its M6 straps and reads 2.21% on VDD
-and 1.18% on VSS for the sixth pass. VDD missed in that model too, along the die's south edge, where the
-partitions' edge rows hung 12 um of M7 below the lowest VDD M8 strap, so the item is open as a design miss
-and not only as a limit of the tool. With the seventh pass's grid laid by a probe under the sixth pass's
-cells, the own check reads 0.91% and 1.04%; sign-off's check has not read that grid, since no top has been routed with it.
+Sign-off's IR analysis sets each hardened partition's whole 46.9 mW on one node on M1 at the partition's
+centre, where the partition draws it through its M6 strap pins along their length. With the seventh
+pass's grid, its worst points are those nodes, 2.15% on VDD and 2.40% on VSS against 1.5%, while its worst
+standard cell reads 1.08% and 0.93%. The project's `tools/ir_spread.sh` (`make ir-spread`) stands in for
+this check: on the same solver, grid, feed points and power, with each partition's power spread over its
+strap pins in pieces of at most 10 um, it reads 1.09% on VDD and 0.93% on VSS, within the limit. The item
+stays open in `signoff/pending` as a `tool:` row. The sixth pass's grid missed in the own model too (VDD
+2.21%), so until this pass the item was a design miss.
 
-Open, in the order of the work ahead: the top with the seventh pass's flow through detailed routing and a
-whole sign-off run (global routing's repair rounds and their incremental reroutes, which the first run of
-that pass could not settle), flat timing with the limited partition views, an ECO whose detailed route
-stays within its patch for the last slew misses at both levels, lane 3's result-bank leaf in the partition,
-and the other items of `signoff/pending`. `make signoff` has not yet run whole from a clean checkout.
+Open, in the order of the work ahead: hold at FF, the top's one endpoint (a launching register one flavour
+slower, +8.6 ps in a probe) and the boundary paths from `eq_data` (a larger minimum output delay on `eq_`
+in the partition, or hold buffers at the spine); clock slew at TT on the collector's and the scheduler's
+wire-bound leaves at the top and lane 3's result-bank leaf in the partition; an ECO whose detailed route
+stays within its patch for the last slew misses at both levels; and the other items of
+`signoff/pending`.
 
 ## Test command
 
@@ -130,15 +131,19 @@ every input that its report lists are unchanged, `tools/signoff_current.py`), an
 (`tools/scan_shift.py`, `tools/reset_sim.py`), flat timing across the hierarchy (`tools/flat_timing.sh`),
 the floorplan, utilization, M7 and scan targets (`tools/check_floorplan.tcl`), the cell-list report with
 its Vt mix (`tools/cell_report.py`), and, after the top's sign-off run, the top's static drop with each
-partition's power spread along its straps (`tools/ir_spread.sh`, standing beside sign-off's IR check, whose
-model gives a partition's supply pin one node). Each own check fails when it cannot run, and each has a
-fault case that it is seen to fail on (`tests/cases/`); those of `ir_spread.sh` need the routed top and its
-sign-off results, so they run in `make signoff` and not in CI. With `-j2`, the own checks of the routed
-levels run beside the top's sign-off run. `make signoff` itself has not yet run to its end in one command
-from a clean checkout. Its parts have run on the build kept from earlier stages, each stage reused only
-where its content key matched: both levels to GDS and views, the partition's whole sign-off run, the top's
-whole sign-off run, and every own check on
-both routed levels (`runs/2026-12-21-fourth-pass.rst`, and for the top `runs/2026-12-21-sixth-pass.rst`).
+partition's power spread along its straps (`tools/ir_spread.sh`, which stands in for sign-off's IR check,
+whose model draws a partition's power through one node; see `cuscus_teq:ir` in `signoff/pending`). Each own
+check fails when it cannot run, and each has a fault case that it is seen to fail on (`tests/cases/`);
+those of `ir_spread.sh` need the routed top and its sign-off results, so they run in `make signoff` and
+not in CI. With `-j2`, the own checks of the routed levels run beside the top's sign-off run.
+
+`make -k -j2 signoff THREADS=8` has run from a clean checkout (commit `5418b3e`, with `build/` pointing at
+the build kept from the earlier stages, so that each stage was reused where its content key matched):
+both levels to GDS and views, the partition's whole sign-off run kept, the top's whole sign-off run, and
+every own check of the routed levels (`runs/2026-12-22-eighth-pass.rst`). The top's run ended `SIGNOFF
+FAIL` (exit 1), so `make` did not start `ir-spread`, which follows it; `tools/ir_spread.sh 1.5` and its
+fault cases then ran by hand on the same build. No run has yet built both levels from an empty build in
+one command; the stages' own runs are recorded in `runs/`.
 
 ## Tools
 
