@@ -123,7 +123,8 @@ resting on 20,000 random cycles rather than a proof. ``runs/signoff.csv`` took t
 
 The slack check fails rather than stays open because the sixth pass's top met hold and its pending row was
 removed; the row is back (``cuscus_teq:slack``) with this run's figure, and ``signoff run --only slack``
-with it SLACK_ONLY. Setup passes at every corner in both modes.
+with it (``--out build/signoff/cuscus_teq_slack9``, on the same layout) reads the check as OPEN, 43 of 45 items,
+with the same figure. Setup passes at every corner in both modes.
 
 ``make`` stopped on the run's exit status, so ``ir-spread``, which follows the top's run, did not start from
 it; ``tools/ir_spread.sh 1.5`` and its fault cases then ran by hand on the same build, as below. Nor was the
