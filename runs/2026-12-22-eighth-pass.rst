@@ -197,15 +197,26 @@ the transition limit on the partition's ``mean_valid`` and ``scan_en``: the wors
 +1.8 ps. Flat hold at FF misses across the boundary again, from ``u_partition1``'s ``eq_data`` outputs into
 ``u_spine1`` (the sixth pass: -0.3 ps, ``eq_data[245]``), where the top alone, through the partition's
 view, reads these paths as met: the top's sign-off run has no hold miss on them, and the top's ECO, whose
-hold margin is 6 ps, finds no cell to swap between the partition's pin and the spine's register.
+hold margin is 6 ps, finds no cell to swap between the partition's pin and the spine's register. In the
+flat report the worst path leaves ``u_partition1``'s ``eq_data[11]`` register, clocked at 328.0 ps, through
+an inverter and the partition's output buffer, and reaches ``u_spine1``'s register, clocked at 388.4 ps,
+with no cell of the top between them; the next two (``eq_data[212]``, -1.7 ps, and ``eq_data[167]``,
+-1.4 ps) already pass one hold buffer of the top's. A probe of the top alone at FF, through the
+partition's routed view, read the ``eq_data[11]`` path at +9.3 ps: the view's arc from ``u_partition1/clk``
+to ``eq_data[11]`` is 243.2 ps after the top's 0.95 early derate (the probe showed that derate applies to
+the view's arc), so 256.0 ps before it, while flat timing takes 230.7 ps from the same pin through the
+partition's clock tree, register, inverter and output buffer (242.8 ps before the derate). A view written
+again without the partition's derates gave a byte-identical arc table, so the derates do not cause the
+13 ps; the view has one delay table an arc for hold and setup alike, and where its extra 13 ps come from
+was not traced. Until it is, the top's 6 ps hold margin does not cover the boundary paths.
 
 What is next
 ------------
 
 - Hold: swap a launching register one flavour slower where its setup allows, for the top's ``desc[20]``
-  path and the partition's ``load_data[2]`` input path's neighbours; for the boundary paths from
-  ``eq_data``, a larger minimum output delay on ``eq_`` in the partition's constraints (now -40 ps), so
-  that the partition pads them itself, or a hold buffer at the spine's inputs.
+  path; for the boundary paths from ``eq_data``, find why the view's arc is 13 ps longer than the flat path,
+  then a larger minimum output delay on ``eq_`` in the partition's constraints (now -40 ps), so that the
+  partition pads them itself, or a larger hold margin at the top on the partitions' outputs.
 - Clock slew at TT: the 16 pins are wire-bound on five nets of the collector's holding trees and the
   scheduler's entries; their leaves need shorter wires (split again, or the registers placed closer to
   their driver).
