@@ -207,8 +207,12 @@ to ``eq_data[11]`` is 243.2 ps after the top's 0.95 early derate (the probe show
 the view's arc), so 256.0 ps before it, while flat timing takes 230.7 ps from the same pin through the
 partition's clock tree, register, inverter and output buffer (242.8 ps before the derate). A view written
 again without the partition's derates gave a byte-identical arc table, so the derates do not cause the
-13 ps; the view has one delay table an arc for hold and setup alike, and where its extra 13 ps come from
-was not traced. Until it is, the top's 6 ps hold margin does not cover the boundary paths.
+13 ps. The partition alone at FF (its routed database and extraction, the view's constraints, 9.19 fF on
+the port) reads the same path at 249.7 ps without derates (237.2 ps with them) for hold and 261.8 ps for
+setup, so about half of the 13 ps lies between the view's one delay table an arc and the partition's own
+hold path, and the rest between the partition alone and flat timing, whose clock and load at the
+partition's pins differ; neither part was traced further. Until they are, the top's 6 ps hold margin does
+not cover the boundary paths.
 
 What is next
 ------------
