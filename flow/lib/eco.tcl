@@ -3,7 +3,9 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] vt_swap.tcl]
 set clock_tree_built 1
-load_design {slow fast}
+
+# The typical corner is loaded for the clock slew, which sign-off limits there
+load_design {slow fast typical}
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_clock_layer}-${max_routing_layer}
 
 # Time on the final stage's extracted wires
@@ -69,11 +71,16 @@ proc keep_routed_level {} {
     file mtime $copy [clock seconds]
   }
 }
-# Hold margin by level: flat timing reads hold inside a partition 4 to 6 ps worse than the partition alone,
-# so the partition keeps 4 ps. The top kept 2 ps until the sixth pass, whose flat timing missed hold at FF
-# by 0.3 ps from u_partition1's eq_data[245] into u_spine1 while the top through the partition's view read
-# no hold slack under +4.3 ps; it keeps 6 ps
+# Hold margin by level on the paths between registers: flat timing reads hold inside a partition 4 to 6 ps
+# worse than the partition alone, so the partition keeps 4 ps. The top kept 2 ps until the sixth pass, whose
+# flat timing missed hold at FF by 0.3 ps from u_partition1's eq_data[245] into u_spine1 while the top
+# through the partition's view read no hold slack under +4.3 ps; it keeps 6 ps. Until the ninth pass the
+# swaps passed the margins to find_timing_paths in seconds, which takes ps, so they worked to 0 ps.
 set eco_hold_margin [dict get {teq_partition 4 cuscus_teq 6} $level]
+
+# Hold margin on the paths from and to ports. The partition's port paths keep their budgets and no more,
+# since a swap on them would change the views that the top is built on; the top keeps its 6 ps there too.
+set eco_port_hold_margin [dict get {teq_partition 0 cuscus_teq 6} $level]
 
 # Rerouting rounds by level. The ECO's detailed route stopped on a pin without access point (DRT-1231) in
 # three attempts in the partition and one at the top, each time on a scan pin of a register that the ECO
@@ -86,28 +93,51 @@ proc eco_slacks {} {
   set ::setup_wns [sta::worst_slack -corner slow -max]
   set ::hold_wns [tcl::mathfunc::min {*}[lmap corner $::loaded_corners {sta::worst_slack -corner $corner -min}]]
   set ::slew_pins [llength [vt_slew_violators]]
+  set ::clock_slew_pins [llength [clock_pins_over 60]]
 }
 eco_slacks
-puts [format "flow: routed, setup WNS %.1f ps, hold WNS %.1f ps, %d pins over their slew limit" $setup_wns $hold_wns $slew_pins]
-if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_pins == 0} {
+puts [format "flow: routed, setup WNS %.1f ps, hold WNS %.1f ps, %d pins over their slew limit, %d clock pins over 60 ps at TT" \
+  $setup_wns $hold_wns $slew_pins $clock_slew_pins]
+if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_pins == 0 && $clock_slew_pins == 0} {
   puts "flow: no violation on the routed wires, the level is kept as it is"
   keep_routed_level
   exit
 }
 
-# First without new wires: slew, setup, then hold in the functional mode and again with the scan enable held
-# on, since sign-off times shift mode's scan-in paths for hold and the functional constraints leave them untimed
+# Register swaps for hold by level. The partition's swaps must leave its boundary timing, and so its views,
+# as they are, since the top is built on them; the top swaps registers wherever no combinational cell is
+# left to slow.
+set eco_register_swaps [dict get {teq_partition 0 cuscus_teq 1} $level]
+
+# Hold margin at the top on the paths from the partitions' outputs. Flat timing of the eighth pass read
+# the worst of them (u_partition1 eq_data[11] into u_spine1) 11.6 ps worse than the top through the
+# partition's view, so those paths keep 14 ps at the top.
+set eco_boundary_hold_margin 14
+
+# First without new wires: clock slew, slew, setup, then hold in the functional mode and again with the
+# scan enable held on, since sign-off times shift mode's scan-in paths for hold and the functional
+# constraints leave them untimed
 set ::vt_swaps 0
+vt_swap_clock_slew 60 2
 vt_swap_slew 3
 vt_swap_setup 0 4
-vt_swap_hold $eco_hold_margin 20 3
+proc eco_swap_hold {} {
+  vt_swap_hold $::eco_port_hold_margin 20 3
+  vt_swap_hold $::eco_hold_margin 20 3 internal
+  if {!$::eco_register_swaps} {
+    return
+  }
+  vt_swap_hold_registers $::eco_hold_margin 20
+  vt_swap_hold_registers $::eco_boundary_hold_margin 20 boundary
+}
+eco_swap_hold
 set_case_analysis 1 [get_ports scan_en]
-vt_swap_hold $eco_hold_margin 20 3
+eco_swap_hold
 set_case_analysis 0 [get_ports scan_en]
 check_slvt_share
 eco_slacks
-puts [format "flow: after %d Vt swaps, setup WNS %.1f ps, hold WNS %.1f ps, %d pins over their slew limit" \
-  $::vt_swaps $setup_wns $hold_wns $slew_pins]
+puts [format "flow: after %d Vt swaps, setup WNS %.1f ps, hold WNS %.1f ps, %d pins over their slew limit, %d clock pins over 60 ps at TT" \
+  $::vt_swaps $setup_wns $hold_wns $slew_pins $clock_slew_pins]
 
 # Write the level with the swaps: the wires are those of the routed level, and so is its extraction
 if {$::vt_swaps > 0} {

@@ -73,8 +73,8 @@ proc vt_step {name direction} {
 
 # The swappable cells of every path that find_timing_paths gives for the arguments, gathered before any swap,
 # since a swap invalidates the paths that it returned
-proc vt_failing_cells {args} {
-  set ends [find_timing_paths {*}$args]
+proc vt_failing_cells {select args} {
+  set ends [vt_selected_paths $select [find_timing_paths {*}$args]]
   set cells {}
   foreach path_end $ends {
     foreach name [vt_path_cells $path_end] {
@@ -84,11 +84,41 @@ proc vt_failing_cells {args} {
   return [list [llength $ends] [dict keys $cells]]
 }
 
+# Paths by kind: all, internal (neither end on a port) or boundary (through a hardened partition's pin).
+# They are picked from an unfiltered search: after a search with -from and -to, the slacks that the timer
+# gave were those of the filtered paths alone (setup WNS read -1419 ps at the top).
+proc vt_selected_paths {select ends} {
+  if {$select eq "all"} {
+    return $ends
+  }
+  set kept {}
+  foreach path_end $ends {
+    set pins [[$path_end path] pins]
+    if {$select eq "internal"} {
+      set keep [expr {![[lindex $pins 0] is_top_level_port] && ![[lindex $pins end] is_top_level_port]}]
+    } elseif {$select eq "boundary"} {
+      set keep 0
+      foreach pin $pins {
+        if {[string match {u_partition[0-9]/*} [get_full_name $pin]]} {
+          set keep 1
+          break
+        }
+      }
+    } else {
+      error "unknown path selection $select"
+    }
+    if {$keep} {
+      lappend kept $path_end
+    }
+  }
+  return $kept
+}
+
 # Setup: cells on the failing paths at SS, one flavour faster a round
 proc vt_swap_setup {margin rounds} {
   for {set round 1} {$round <= $rounds} {incr round} {
-    lassign [vt_failing_cells -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
-      -slack_max [expr {$margin * 1e-12}]] count cells
+    lassign [vt_failing_cells all -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $margin] count cells
     if {$count == 0} {
       break
     }
@@ -105,14 +135,15 @@ proc vt_swap_setup {margin rounds} {
 }
 
 # Hold: cells on the failing paths at each loaded corner, one flavour slower, only where setup through the
-# cell at SS had at least the setup margin before the round's swaps
-proc vt_swap_hold {margin setup_margin rounds} {
+# cell at SS had at least the setup margin before the round's swaps, on the paths that select names.
+# Margins are in ps, the constraints' unit, as find_timing_paths takes them.
+proc vt_swap_hold {margin setup_margin rounds {select all}} {
   for {set round 1} {$round <= $rounds} {incr round} {
     set count 0
     set cells {}
     foreach corner $::loaded_corners {
-      lassign [vt_failing_cells -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 \
-        -slack_max [expr {$margin * 1e-12}]] corner_count corner_cells
+      lassign [vt_failing_cells $select -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $margin] corner_count corner_cells
       incr count $corner_count
       foreach name $corner_cells {
         dict set cells $name 1
@@ -177,4 +208,108 @@ proc vt_slew_violators {} {
     }
   }
   return [dict keys $pins]
+}
+
+# Hold on registers: where no combinational cell is left to slow, the launching register and then the
+# capturing one go one flavour slower. A slower flop of this kit has a longer clock-to-output and a shorter
+# hold time. Each swap stays only if the endpoint's hold slack rises and setup through every pin of the
+# register keeps the setup margin.
+proc vt_register_slack {name} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+proc vt_swap_hold_registers {margin setup_margin {select all}} {
+  set ends {}
+  foreach corner $::loaded_corners {
+    foreach path_end [vt_selected_paths $select [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $margin]] {
+      set end_pin [$path_end pin]
+      set registers {}
+      foreach pin [lrange [[$path_end path] pins] 1 end] {
+        if {[sta::is_clock $pin]} {
+          lappend registers [get_full_name [$pin instance]]
+          break
+        }
+      }
+      lappend registers [get_full_name [$end_pin instance]]
+      dict set ends [get_full_name $end_pin] $registers
+    }
+  }
+
+  set swapped 0
+  dict for {end_pin registers} $ends {
+    foreach name $registers {
+      set before [get_property [get_pins $end_pin] slack_min]
+      if {$before >= $margin} {
+        break
+      }
+      set cell [[lindex [get_cells $name] 0] liberty_cell]
+      if {$cell eq "NULL" || ![regexp {^(DFF|SDF)} [get_name $cell]]} {
+        continue
+      }
+      if {![vt_step $name -1]} {
+        continue
+      }
+      if {[get_property [get_pins $end_pin] slack_min] > $before && [vt_register_slack $name] >= $setup_margin} {
+        incr swapped
+      } else {
+        replace_cell [get_cells $name] $cell
+        incr ::vt_swaps -1
+      }
+    }
+  }
+  puts [format "flow: Vt swap for hold on registers, %d endpoints under %.0f ps, %d registers one flavour slower, setup WNS now %.1f ps" \
+    [dict size $ends] $margin $swapped [sta::worst_slack -corner slow -max]]
+}
+
+# Clock slew: sign-off limits the slew at registers' clock pins at the typical corner. The drivers of the
+# pins over that limit go one flavour faster a round. The candidates are the pins whose worst slew at any
+# loaded corner is over the limit, each then read at the typical corner alone.
+proc clock_pins_over {limit_ps} {
+  set over {}
+  foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
+    if {[get_property $pin slew_max] <= $limit_ps} {
+      continue
+    }
+    set slew_log ""
+    tee -quiet -variable slew_log [list report_slews -scenes typical -digits 2 [get_full_name $pin]]
+    if {![regexp {\^\s+\S+:(-?[0-9.]+)\s+v\s+\S+:(-?[0-9.]+)} $slew_log -> rise fall]} {
+      utl::error FLW 41 "slew report not understood: $slew_log"
+    }
+    if {max($rise, $fall) > $limit_ps} {
+      lappend over $pin
+    }
+  }
+  return $over
+}
+
+proc vt_swap_clock_slew {limit_ps rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set over [clock_pins_over $limit_ps]
+    set drivers {}
+    foreach pin $over {
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        set inst [$driver instance]
+        if {[$inst liberty_cell] ne "NULL"} {
+          dict set drivers [get_full_name $inst] 1
+        }
+      }
+    }
+    set swapped 0
+    foreach name [dict keys $drivers] {
+      incr swapped [vt_step $name 1]
+    }
+    puts [format "flow: Vt swap for clock slew, round %d, %d register clock pins over %.0f ps at TT, %d of their %d drivers one flavour faster" \
+      $round [llength $over] $limit_ps $swapped [dict size $drivers]]
+    if {$swapped == 0} {
+      break
+    }
+  }
 }
