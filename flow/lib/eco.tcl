@@ -82,12 +82,12 @@ set eco_hold_margin [dict get {teq_partition 4 cuscus_teq 6} $level]
 # since a swap on them would change the views that the top is built on; the top keeps its 6 ps there too.
 set eco_port_hold_margin [dict get {teq_partition 0 cuscus_teq 6} $level]
 
-# Rerouting rounds by level. The ECO's detailed route stopped on a pin without access point (DRT-1231) in
-# three attempts in the partition and one at the top, each time on a scan pin of a register that the ECO
-# had not touched. In the sixth pass the top's route of 32 nets passed pin access but worked over the whole
-# die, with 999 violations 90% into its first pass after 15 minutes, and was stopped. Both levels take Vt
-# swaps only until the route is confined to the patch.
-set eco_route_attempts [dict get {teq_partition 0 cuscus_teq 0} $level]
+# Rerouting by level. The ECO's detailed route stopped on a pin without access point (DRT-1231) in
+# three attempts in the partition, each time on a scan pin of a register that the ECO had not touched, and
+# at the top it worked over the whole die, since every net still had its guides. New cells now keep a free
+# site on each side and only the rerouted nets keep guides. The partition stays with Vt swaps, since new
+# cells would change the views that the top is built on.
+set eco_route [dict get {teq_partition 0 cuscus_teq 1} $level]
 
 proc eco_slacks {} {
   set ::setup_wns [sta::worst_slack -corner slow -max]
@@ -148,13 +148,13 @@ if {$::vt_swaps > 0} {
 } else {
   keep_routed_level
 }
-if {($setup_wns >= 0 && $hold_wns >= 0 && $slew_pins == 0) || $eco_route_attempts == 0} {
+if {($setup_wns >= 0 && $hold_wns >= 0 && $slew_pins == 0 && $clock_slew_pins == 0) || !$eco_route} {
   report_setup "after the ECO"
   report_hold "after the ECO"
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   report_vt_mix "after the ECO"
   report_design_area
-  if {$eco_route_attempts == 0} {
+  if {!$eco_route} {
     puts "flow: no rerouting at this level, the level with the Vt swaps is kept"
   }
   exit
@@ -175,15 +175,58 @@ repair_design -slew_margin 5 -cap_margin 5
 if {$setup_wns < 0} {
   repair_timing -setup -setup_margin 0 -max_iterations 200 -max_utilization $repair_max_utilization
 }
-set other_buffers [get_lib_cells [lmap name $hold_excluded_buffers {string cat */ $name}]]
-set_dont_use $other_buffers
-repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_utilization
-set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_utilization
-set_case_analysis 0 [get_ports scan_en]
-unset_dont_use $other_buffers
+if {$hold_wns < 0} {
+  set other_buffers [get_lib_cells [lmap name $hold_excluded_buffers {string cat */ $name}]]
+  set_dont_use $other_buffers
+  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_utilization
+  set_case_analysis 1 [get_ports scan_en]
+  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_utilization
+  set_case_analysis 0 [get_ports scan_en]
+  unset_dont_use $other_buffers
+}
 apply_cell_list
 check_slvt_share
+
+# Clone the driver of each clock net that still has pins over the clock slew limit at TT, onto the same
+# input net, and hang those pins on the clone, placed at their centre. The swaps left only wire-bound
+# leaves there, whose far pins a faster driver does not reach.
+proc clone_clock_drivers {limit_ps} {
+  set block [ord::get_db_block]
+  set by_net {}
+  foreach pin [clock_pins_over $limit_ps] {
+    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set index 0
+  dict for {name pins} $by_net {
+    set driver [[sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]] getFirstOutput]
+    set master [[$driver getInst] getMaster]
+    set input [[[$driver getInst] findITerm A] getNet]
+    set clone [odb::dbInst_create $block $master eco_clock_clone_$index]
+    set net [odb::dbNet_create $block eco_clock_net_$index]
+    $net setSigType CLOCK
+    [$clone findITerm A] connect $input
+    [$clone findITerm Y] connect $net
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    puts "flow: $name: [llength $pins] clock pins over $limit_ps ps moved to [$clone getName] ([$master getName])"
+    incr index
+  }
+}
+if {$clock_slew_pins > 0} {
+  clone_clock_drivers 60
+}
 
 # Only new and resized cells move: every unchanged cell is locked around the legalization, so that no routed
 # neighbour loses its pin access
@@ -199,7 +242,22 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "flow: [llength $locked] unchanged cells locked for the legalization"
+
+# Keep a site free on each side of every new or moved cell, so that no routed neighbour's pin loses its
+# access point to it (DRT-1231)
+set moved {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getMaster] ne "NULL" && ![[$inst getMaster] isBlock]} {
+    lappend moved [$inst getName]
+  }
+}
+if {[llength $moved]} {
+  set_placement_padding -instances $moved -left 1 -right 1
+}
 detailed_placement
+if {[llength $moved]} {
+  set_placement_padding -instances $moved -left 0 -right 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -227,42 +285,24 @@ dict for {name net} $touched {
 puts "flow: rerouting [dict size $touched] nets"
 global_route -end_incremental
 
-# The router can stop on a pin that has lost its access point next to a new cell (DRT-1231), on a net that
-# was not touched. That net's wires are destroyed as well and the route runs again, up to the level's number of
-# attempts; if it still stops, the level with the Vt swaps, written above, is kept and its violations stay for
-# sign-off to report.
-set attempt 0
-while 1 {
-  incr attempt
-  set route_log ""
-  set route_command {detailed_route -output_drc $::env(LEVEL_DIR)/eco_drc.rpt -verbose 1 -droute_end_iter 16}
-  if {![catch {tee -variable route_log $route_command} message]} {
-    break
+# The router takes a net with guides as one to route, and a fresh session finds guides on every net: their
+# track assignment and first pass then cover the whole die. Only the rerouted nets keep theirs.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![dict exists $touched [$net getName]] && [llength [$net getGuides]]} {
+    $net clearGuides
+    incr cleared
   }
-  set pins [regexp -all -inline {Pin \S+ does not have access point} "$message\n$route_log"]
-  if {![llength $pins]} {
-    error $message
-  }
-  if {$attempt >= $eco_route_attempts} {
-    puts "flow: the ECO's detailed route stopped on pins without access points $attempt times, the level with the Vt swaps is kept"
-    puts [format "flow: kept with setup WNS %.1f ps, hold WNS %.1f ps and %d pins over their slew limit" $setup_wns $hold_wns $slew_pins]
-    exit
-  }
-  foreach line [lsort -unique $pins] {
-    regexp {^Pin (\S+) } $line -> pin
-    set iterm [[ord::get_db_block] findITerm $pin]
-    if {$iterm eq "NULL"} {
-      set iterm [[ord::get_db_block] findITerm [string map {\\ {}} $pin]]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "flow: the router's pin $pin without access point is not found in the database"
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "flow: attempt $attempt stopped on pin $pin without access point, net [$net getName] is routed again"
-  }
+}
+puts "flow: guides cleared on $cleared routed nets"
+
+# The router can stop on a pin without access point next to a new cell (DRT-1231). The level with the Vt
+# swaps, written above, is then kept and its violations stay for sign-off to report.
+if {[catch {detailed_route -output_drc $::env(LEVEL_DIR)/eco_drc.rpt -verbose 1 -droute_end_iter 16} message]} {
+  puts "flow: the ECO's detailed route stopped: $message"
+  puts "flow: the level with the Vt swaps is kept"
+  puts [format "flow: kept with setup WNS %.1f ps, hold WNS %.1f ps and %d pins over their slew limit" $setup_wns $hold_wns $slew_pins]
+  exit
 }
 
 # Keep the level with the Vt swaps, written above, unless the new wires are clean. The ECO's route stops
