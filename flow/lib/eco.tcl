@@ -82,12 +82,13 @@ set eco_hold_margin [dict get {teq_partition 4 cuscus_teq 6} $level]
 # since a swap on them would change the views that the top is built on; the top keeps its 6 ps there too.
 set eco_port_hold_margin [dict get {teq_partition 0 cuscus_teq 6} $level]
 
-# Rerouting by level. The ECO's detailed route stopped on a pin without access point (DRT-1231) in
-# three attempts in the partition, each time on a scan pin of a register that the ECO had not touched, and
-# at the top it worked over the whole die, since every net still had its guides. New cells now keep a free
-# site on each side and only the rerouted nets keep guides. The partition stays with Vt swaps, since new
-# cells would change the views that the top is built on.
-set eco_route [dict get {teq_partition 0 cuscus_teq 1} $level]
+# Rerouting by level. The ECO's detailed route stopped on a pin without access point (DRT-1231) in three
+# attempts in the partition, each time on a scan pin of a register that the ECO had not touched. At the top
+# it worked over the whole die: every net still had its guides in a fresh session. With guides kept on the
+# 60 rerouted nets alone (ninth pass), track assignment covered those nets only, but the first pass still
+# walked the whole die, with 769 violations 60% into it, and took all 47 GB and the swap on 12 threads; it
+# was stopped. Both levels take Vt swaps only until the route stays within its patch.
+set eco_route [dict get {teq_partition 0 cuscus_teq 0} $level]
 
 proc eco_slacks {} {
   set ::setup_wns [sta::worst_slack -corner slow -max]
