@@ -81,3 +81,116 @@ killed by the kernel for memory. The ECO is back to swaps only at both levels (`
 This leaves the router's behaviour on a routed database as the open question: whether the violations come
 from existing wires that it does not load once their guides are gone, or from the new wires, was not
 found out, since its DRC report is written only at the end.
+
+Partition sign-off, whole
+-------------------------
+
+``make signoff-partition THREADS=4`` ran ``signoff run`` whole with ``--record`` on the partition with the
+clock leaf swapped, in about 45 minutes. The first such run ended ``SIGNOFF FAIL``: its clock check passed,
+and the check then failed on the pending row ``teq_partition:clocks``, under which nothing failed any
+more. With the row removed the run was repeated:
+
+.. code-block:: text
+
+   OPEN  size         1 of 2 items passed
+         fail cells: 93671 cells (at most 87000), buffers and ties aside; 58000 planned
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 18 pins over; worst _158190_/B 0.3512 ns (at most 0.32)
+   OPEN  slack        34 of 36 items passed
+         fail hold/func/FF: -0.001742 ns (at least 0), load_data[2] to load_data_q[2]$_DFFE_PP_/D
+   PASS  clocks       10 of 10 items passed
+   PASS  lock, placement, structure, design, grid, crossings, equiv, lvs, parasitics, corners, macros,
+         coverage, bench, power, exceptions, constrained, sdc, rtl, ir, routing, gatesim, drc, mutants
+   SIGNOFF OPEN teq_partition (not signed off): 24 passed; open: size, slack, electrical
+
+The hold miss moved from -1.624 to -1.742 ps (``runs/signoff.csv``); the path is the one listed, and the
+only cell that changed is the lane 3 leaf driver, whose input load on the tree above differs slightly
+between flavours. Clock slew at TT passes.
+
+Before the top's whole run, ``signoff run --only slack,clocks,electrical`` on the swapped top (own
+``--out``) read the slack check as PASS (45 of 45, hold +5.97 ps), so the pending row ``cuscus_teq:slack``
+was removed, and clock slew at 14 pins (89.373 ps), whose row was brought up to date.
+
+``make signoff`` from a clean checkout
+--------------------------------------
+
+``make -k -j2 signoff THREADS=8`` ran to its end, exit status 0, from a clean clone of commit ``f9f937a``
+beside the project, with ``build/`` pointing at the kept build. Every flow stage and view was reused by its
+content key, the partition's whole run above was kept by its stamp, and the top's whole run, the own checks
+of the routed levels and ``ir-spread`` ran. The top's run took about 71 minutes, DRC most of it:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   OPEN  size         1 of 2 items passed
+         fail cells: 1.204e+05 cells (at most 54000), buffers and ties aside; 36000 planned
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 4 pins over; worst _146518_/B1 0.3657 ns (at most 0.32), place11361/A 0.3655 ns
+         fail slew/func/TT: 2 pins over; worst scan_out_port_buffer_140/A 0.3507 ns
+         fail slew/func/FF: 1 pins over; worst scan_out_port_buffer_140/A 0.3486 ns (the same in mode shift)
+   PASS  slack        45 of 45 items passed
+   OPEN  ir           0 of 2 items passed
+         fail drop/VDD: 2.1463 % (at most 1.5), 15 mV at u_partition3 (548.532, 83.895)
+         fail drop/VSS: 2.4004 % (at most 1.5), 16.8 mV at u_partition2 (121.338, 84.279)
+   OPEN  clocks       14 of 16 items passed
+         fail slew/func/TT: 89.373 ps (at most 60), u_collect.g_hold[1].symbols[72]$_DFF_P_/CLK; 14 of 21163
+              pins over (the same in mode shift)
+   PASS  lvs, routing, rtl, drc, placement, bench, design, grid, structure, coverage, equiv, crossings,
+         gatesim, macros, parasitics, corners, power, mutants, exceptions, constrained, sdc, goals
+   OPEN  levels       0 of 1 items passed
+         fail teq_partition: build/signoff/teq_partition/report.json says OPEN
+   SIGNOFF OPEN cuscus_teq (not signed off): 24 passed; open: size, ir, clocks, electrical, levels
+
+``runs/signoff.csv`` took both runs' figures: at the top setup +7.29 ps, hold +5.97 ps, 264.81 mW; in the
+partition hold -1.742 ps. Sign-off's IR check also ran alone with 1.6d (``--only ir``) before any change
+of this pass and read the same two figures at the same nodes, so ``cuscus_teq:ir`` stays a ``tool:`` row.
+
+Own checks, from the same ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift (``tools/scan_shift.py``)
+     - PASS at both levels, every chain of the routed top with its four partitions
+   * - Reset simulation (``tools/reset_sim.py``)
+     - PASS at both levels, no control output unknown
+   * - Flat timing (``tools/flat_timing.sh``, SS and FF, both modes)
+     - setup met; hold met at SS; at FF -0.9 ps on 4 endpoints in each mode, ``u_partition1`` into
+       ``u_spine1`` (``eq_data[167]`` -0.91 ps, ``eq_data[212]`` -0.84 ps), against -2.3 ps on 10 in the
+       eighth pass; the partitions alone +7.1 ps, the top alone +6.0 ps
+   * - Floorplan, M7 and scan targets (``tools/check_floorplan.tcl``)
+     - pass at both levels: 3,489 M7 tracks blocked, 44 top chains of at most 496 flops
+   * - Cell list (``tools/cell_report.py``)
+     - 0 off-list at both levels; partition RVT 8.0%, LVT 92.0%, SLVT 0.1%; top RVT 16.6%, LVT 83.2%,
+       SLVT 0.2%
+   * - Spread IR drop (``tools/ir_spread.sh 1.5``)
+     - PASS, VDD 1.09% (``place9179``), VSS 0.93%; its four fault cases caught
+
+The layout pictures were not drawn again: the ECO changed no cell's place or outline, only flavours, so
+they would show the same layout as the eighth pass's.
+
+Misses by class
+---------------
+
+- Size, both levels: the plan's estimates, listed since the first synthesis.
+- Data slew, both levels (partition 18 pins at 0.351 ns, top 4 pins at 0.366 ns): need a stronger driver or
+  a buffer, and so an ECO route, which still works over the whole die.
+- Clock slew at the top (14 pins at 89.4 ps): wire-bound leaves; the clones are written in the ECO and wait
+  for the same route.
+- Hold in the partition (-1.7 ps, ``load_data[2]``): a port path, left alone so that the views stay as the
+  top was built on them.
+- Flat hold at FF (-0.9 ps, 4 boundary endpoints): an own check; the capturing registers are RVT already.
+- IR at the top: a ``tool:`` row; the own spread model passes.
+- Levels: follows the partition.
+
+Next
+----
+
+- Find what the router does with a routed database in a fresh session: read its DRC report on a small
+  patch (the partition's one slew net, ``-droute_end_iter 1``), compare a route in the same session as the
+  detailed route, and try the closing notes' other way, all wires destroyed and every guide kept.
+- Then a partition ECO with hold and slew buffers, new views, and the top again from its clock tree.
+- The boundary hold: a larger minimum output delay on ``eq_`` in the partition, or a faster leaf driver
+  for the spine's capturing registers, whose launched paths have hold to spare.

@@ -404,3 +404,21 @@ extraction. Area is standard cells and macros, and utilization is over the core.
      - none
      - 0 router violations; SIGNOFF FAIL on slack (no pending row); DRC, LVS and routing pass; open: size, IR (``tool:``), clocks, electrical, levels
      - 144,717 cells, 1.204e+05 as sign-off counts them
+   * - 2026-12-22-ninth-pass
+     - ``teq_partition``
+     - ``10_eco`` with 4 Vt swaps (lane 3's clock leaf driver new), GDS, views, whole sign-off
+     - +10.8; sign-off: setup met at every corner
+     - 0
+     - +1.6 SS, -0.3 FF; sign-off -1.7 FF (1 port endpoint)
+     - none
+     - SIGNOFF OPEN, 24 passed; clock slew now passes; open: size, slack, electrical
+     - 109,484 cells
+   * - 2026-12-22-ninth-pass
+     - ``cuscus_teq``
+     - ``10_eco`` with 350 Vt swaps, 66 of them registers; an ECO route of 60 nets stopped
+     - +7.3; sign-off: setup met at every corner
+     - 0
+     - +9.2 SS, +6.0 FF; sign-off +6.0 FF; flat timing -0.9 FF (4 boundary endpoints)
+     - none
+     - SIGNOFF OPEN, 24 passed; slack now passes; DRC, LVS and routing pass; open: size, IR (``tool:``), clocks (14 pins), electrical (4 pins), levels
+     - 144,717 cells

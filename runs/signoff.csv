@@ -8,10 +8,10 @@ cuscus_teq,core_area_um2,221568
 cuscus_teq,die_area_um2,225900
 cuscus_teq,excepted_endpoints,1834
 cuscus_teq,exceptions,20
-cuscus_teq,hold_slack_ns,-0.000399
+cuscus_teq,hold_slack_ns,0.005973
 cuscus_teq,max_delays_ns,13.352
 cuscus_teq,period_ns,1.176
-cuscus_teq,power_mw,264.809
+cuscus_teq,power_mw,264.807
 cuscus_teq,setup_slack_ns,0.00729
 cuscus_teq,synth_cells,120801
 cuscus_teq,timed_endpoints,91663
@@ -25,9 +25,9 @@ teq_partition,core_area_um2,36523.7
 teq_partition,die_area_um2,38227.5
 teq_partition,excepted_endpoints,0
 teq_partition,exceptions,2
-teq_partition,hold_slack_ns,-0.001624
+teq_partition,hold_slack_ns,-0.001742
 teq_partition,period_ns,1.176
-teq_partition,power_mw,46.8822
+teq_partition,power_mw,46.8823
 teq_partition,setup_slack_ns,0.010844
 teq_partition,synth_cells,93704
 teq_partition,timed_endpoints,63816

@@ -26,11 +26,11 @@ Each figure names the run record in `runs/` that gave it, or the command. "Sign-
 | Target | Specification | Measured | Run | Standing |
 | --- | --- | --- | --- | --- |
 | Core clock, `teq_partition` | 850 MHz, 35 ps setup uncertainty | routed, OpenRCX: setup WNS +10.8 ps, TNS 0; sign-off: setup passes in both modes at every corner | 2026-12-21-fourth-pass | met |
-| Hold, `teq_partition` | no violation at SS or FF | sign-off: 1 endpoint at FF at -1.6 ps (`load_data[2]`), SS +4.7 ps, TT +5.2 ps, after the ECO's Vt swaps; a hold buffer needs new wires, which the ECO's detailed route could not route (DRT-1231) | 2026-12-21-fourth-pass | open, listed |
+| Hold, `teq_partition` | no violation at SS or FF | sign-off: 1 endpoint at FF at -1.7 ps (-0.001742 ns) (`load_data[2]`), SS +4.7 ps, TT +5.2 ps, after the ECO's Vt swaps; a hold buffer needs new wires, which the ECO's detailed route could not route (DRT-1231) | 2026-12-21-fourth-pass, again in 2026-12-22-ninth-pass | open, listed |
 | Core clock, `cuscus_teq` | 850 MHz | routed -60.6 ps (the banks' write data); after the ECO's 273 Vt swaps +7.3 ps (flow); sign-off: setup passes at every corner in both modes | 2026-12-22-eighth-pass | met at the top alone and in flat timing |
-| Hold, `cuscus_teq` | no violation at SS or FF | sign-off: 1 endpoint at FF at -0.4 ps in both modes (`desc[20]` into the scheduler's entry 1 through one RVT inverter; the ECO swaps no register); flow: +6.7 ps SS, -0.4 ps FF | 2026-12-22-eighth-pass | open, listed |
-| Clock trees | SRAM clocks about 25 ps early (R8), top balanced to the partition (R9) | partition SRAMs 14.4, 46.4 and 29.1 ps ahead (third pass); top banks 34.2, 18.7, 14.7 and 10.5 ps ahead at SS; partitions' pins at 289.7 to 302.6 ps against 282.6 ps at SS and 176.9 to 196.5 ps against 162.3 ps at FF (probe); clock slew at TT missed at the top (below), port skew met | 2026-12-20-third-pass (partition), 2026-12-22-eighth-pass (top) | R8 open, listed; R9 open, listed (flat hold at FF) |
-| Flat timing across the hierarchy | no violation at SS or FF | routed top with four routed partitions, both modes: setup met at SS and FF (worst +1.8 ps, `u_spine3.load_valid` into `u_partition3`; the sixth pass's -57.0 ps from the spine's valid flops is gone with the limit on `mean_valid` and `scan_en` in the partition's views); hold met at SS, missed at FF by 2.3 ps on 10 endpoints from `u_partition1`'s `eq_data` into `u_spine1`, which the top alone reads as met, and the top's own -0.4 ps | `tools/flat_timing.sh` in `make signoff`, 2026-12-22-eighth-pass | open, listed |
+| Hold, `cuscus_teq` | no violation at SS or FF | sign-off: hold passes at every corner in both modes, worst +6.0 ps at FF; flow: +9.2 ps SS, +12.2 ps TT, +6.0 ps FF after the ECO's 350 Vt swaps, 66 of them registers swapped one flavour slower for hold | 2026-12-22-ninth-pass | met |
+| Clock trees | SRAM clocks about 25 ps early (R8), top balanced to the partition (R9) | partition SRAMs 14.4, 46.4 and 29.1 ps ahead (third pass); top banks 34.2, 18.7, 14.7 and 10.5 ps ahead at SS; partitions' pins at 289.7 to 302.6 ps against 282.6 ps at SS and 176.9 to 196.5 ps against 162.3 ps at FF (probe); clock slew at TT met in the partition and missed at the top (below), port skew met | 2026-12-20-third-pass (partition), 2026-12-22-eighth-pass (top) | R8 open, listed; R9 open, listed (flat hold at FF) |
+| Flat timing across the hierarchy | no violation at SS or FF | routed top with four routed partitions, both modes: setup met at SS and FF; hold met at SS, missed at FF by 0.9 ps on 4 endpoints from `u_partition1`'s `eq_data` into `u_spine1` (`eq_data[167]`, `eq_data[212]`), whose capturing registers the ECO has already swapped to RVT, and which the top alone reads as met (10 endpoints at -2.3 ps in the eighth pass) | `tools/flat_timing.sh` in `make signoff`, 2026-12-22-ninth-pass | open, listed |
 | Throughput | 32 cycles a tone (back-to-back 192 tones) | 32.00 | bench run `workload` | met |
 | Throughput of mixed and small sizes | 32 cycles a tone (R2, R7, R18) | 192/48 32.00, second passes A1 B1 A2 B2 32.00, 192/12 32.63, 12/72/108 35.54 | bench runs `mixed`, `twopass`, `small` | 192/12 and small missed, listed |
 | Partition size | 29,000 cells estimated, 58,000 planned | 93,707 at synthesis, 109,484 routed | 2026-12-20-third-pass | missed, listed |
@@ -42,8 +42,8 @@ Each figure names the run record in `runs/` that gave it, or the command. "Sign-
 | Scan | chains of at most 500 flops, one clock a chain | partition 32 chains, longest 484; top 42 `clk` chains of at most 496 and 2 `hclk` chains; all 172 chains of the routed top with its four partitions shift in simulation | `scan_shift.py`, `check_floorplan.tcl` in `make signoff`, 2026-12-22-eighth-pass | met; six TREADY flops are on no chain (listed) |
 | Reset | no control output unknown after reset | routed partition: 0 unknown; routed top: 0 unknown (8 control outputs, 101 valid flops) | `reset_sim.py` in `make signoff`, 2026-12-22-eighth-pass | met |
 | Coverage | 90% of lines and branches | sign-off: 98.9% of lines, 98.2% of branches by the bench; mutants 93.3% killed with the partition bench, 90.0% by the top's bench alone, two survivors shown to change no output (listed) | 2026-12-20-third-pass | met |
-| Static IR drop | 0.5% partition, 1.5% top | partition, fed at its M6 pins: 0.29% on VDD, 0.36% on VSS; top, fed at its bumps with the partitions' 46.9 mW each: sign-off 2.15% on VDD and 2.40% on VSS, both at a partition's one M1 node to which sign-off's analysis ties the partition's whole power (worst standard cell 1.08% and 0.93%); the project's `ir_spread.sh`, standing in, with each partition's power spread along its M6 strap pins: 1.09% on VDD, 0.93% on VSS | 2026-12-20-third-pass (partition), 2026-12-22-eighth-pass (top) | met at the partition; met at the top by the own check, sign-off's IR open as a `tool:` row |
-| DRC, LVS, electrical | clean | partition: 0 router violations, LVS and the DRC deck pass; 18 pins over the slew limit at SS (worst 0.351 ns against 0.32) and 22 at FF, and 8 clock pins at 61.2 ps against 60 ps at TT (fourth pass). Top: 0 router violations, LVS, routing and the DRC deck pass (no marker in the judged rules); 4 pins over the slew limit at SS (0.366 ns), 2 at TT and 1 at FF; 16 clock pins at up to 91.9 ps at TT | 2026-12-21-fourth-pass (partition), 2026-12-22-eighth-pass (top) | open, listed |
+| Static IR drop | 0.5% partition, 1.5% top | partition, fed at its M6 pins: 0.29% on VDD, 0.36% on VSS; top, fed at its bumps with the partitions' 46.9 mW each: sign-off 2.15% on VDD and 2.40% on VSS, both at a partition's one M1 node to which sign-off's analysis ties the partition's whole power (worst standard cell 1.08% and 0.93%); the project's `ir_spread.sh`, standing in, with each partition's power spread along its M6 strap pins: 1.09% on VDD, 0.93% on VSS; sign-off 1.6d read the same figures again in the ninth pass | 2026-12-20-third-pass (partition), 2026-12-22-eighth-pass (top) | met at the partition; met at the top by the own check, sign-off's IR open as a `tool:` row |
+| DRC, LVS, electrical | clean | partition: 0 router violations, LVS and the DRC deck pass; 18 pins over the slew limit at SS (worst 0.351 ns against 0.32) and 22 at FF; clock slew at TT met since the ninth pass (8 pins at 61.2 ps before). Top: 0 router violations, LVS, routing and the DRC deck pass (no marker in the judged rules); 4 pins over the slew limit at SS (0.366 ns), 2 at TT and 1 at FF; 14 clock pins at up to 89.4 ps at TT | 2026-12-22-ninth-pass | open, listed |
 
 ## Status
 
@@ -64,11 +64,11 @@ equivalence between the old and the new RTL was finished. Later RTL changes need
 routed level was then given a metal-free ECO (`runs/2026-12-21-fourth-pass.rst`): the kit's R, L and SL
 flavours share footprints and pins, so the ECO swaps flavours for slew, setup and hold before it would add
 any cell, and keeps that level, since its detailed route stopped on DRT-1231 in every attempt. Its whole
-`signoff run`, repeated on the same layout in the fifth pass and again in the seventh, after the top's last
-RTL change (`runs/2026-12-21-seventh-pass.rst`), ends `SIGNOFF OPEN teq_partition`: 23 checks
-pass, among them DRC, LVS, IR drop, equivalence, gate-level simulation, coverage and mutants, and four stay
-open, each listed in `signoff/pending` with its figure: size, hold (1 endpoint at FF, -1.6 ps), clock slew
-at TT (8 pins at 61.2 ps against 60) and data slew (18 pins at SS, worst 0.351 ns against 0.32).
+`signoff run`, repeated in the fifth and seventh passes, ran again in the ninth after the ECO had swapped
+one clock leaf driver (`runs/2026-12-22-ninth-pass.rst`). It ends `SIGNOFF OPEN teq_partition`: 24 checks
+pass, among them DRC, LVS, IR drop, clock slew, equivalence, gate-level simulation, coverage and mutants,
+and three stay open, each listed in `signoff/pending` with its figure: size, hold (1 endpoint at FF,
+-1.7 ps) and data slew (18 pins at SS, worst 0.351 ns against 0.32).
 
 `cuscus_teq` brings every port in at the spine's two ends, so that the channels carry routing alone (R20),
 and feeds the partitions' clocks through repeater trunks and measured delay chains balanced to the routed
@@ -83,16 +83,16 @@ it (60 ps at every input cost 1,390 more buffers and a global route that did not
 In the eighth pass (`runs/2026-12-22-eighth-pass.rst`) the top was routed with that flow: detailed routing
 ended with 0 violations, routed setup -60.6 ps, +7.3 ps after 273 Vt swaps, hold +6.7 ps at SS and -0.4 ps
 at FF. `make signoff` then ran from a clean checkout, reusing every stage whose content key matched and
-the partition's whole sign-off run, whose inputs had not changed. The top's whole `signoff run` ends
-`SIGNOFF FAIL cuscus_teq`: it passes setup at every corner in both modes, DRC, LVS, routing, the RTL
+the partition's whole sign-off run, whose inputs had not changed. The top's whole `signoff run` then
+ended `SIGNOFF FAIL cuscus_teq`: it passed setup at every corner in both modes, DRC, LVS, routing, the RTL
 comparison, crossings, equivalence, gate-level simulation, coverage, mutants, power, port skew and the SDC
-checks, and fails the slack check on one hold endpoint at FF (-0.4 ps, `desc[20]` into the scheduler,
-through one RVT inverter), whose pending row had been removed when the sixth pass met hold; it is listed
-again (`cuscus_teq:slack`). It misses slew on 4 pins (0.366 ns against 0.32 at SS), clock slew at TT on
+checks, and failed the slack check on one hold endpoint at FF (-0.4 ps, `desc[20]` into the scheduler,
+through one RVT inverter), whose pending row had been removed when the sixth pass met hold (the ninth
+pass cleared it). It missed slew on 4 pins (0.366 ns against 0.32 at SS), clock slew at TT on
 16 pins (up to 91.9 ps against 60; 75 pins at up to 181.7 ps in the sixth pass, and SLVT drivers on their
 five nets would not clear them), size, IR drop as sign-off models it (below), and the levels check while
-the partition is open. Flat timing across the hierarchy now meets setup everywhere (the sixth pass's
--57.0 ps is gone) and misses hold at FF by 2.3 ps on 10 paths from `u_partition1`'s `eq_data` into the
+the partition is open. Flat timing across the hierarchy met setup everywhere (the sixth pass's
+-57.0 ps is gone) and missed hold at FF by 2.3 ps on 10 paths from `u_partition1`'s `eq_data` into the
 spine. The routed top's scan shift passes on all 172 chains, its reset simulation leaves no control output
 unknown, and its floorplan, M7, scan and cell-list targets pass.
 
@@ -105,12 +105,25 @@ strap pins in pieces of at most 10 um, it reads 1.09% on VDD and 0.93% on VSS, w
 stays open in `signoff/pending` as a `tool:` row. The sixth pass's grid missed in the own model too (VDD
 2.21%), so until this pass the item was a design miss.
 
-Open, in the order of the work ahead: hold at FF, the top's one endpoint (a launching register one flavour
-slower, +8.6 ps in a probe) and the boundary paths from `eq_data` (a larger minimum output delay on `eq_`
-in the partition, or hold buffers at the spine); clock slew at TT on the collector's and the scheduler's
-wire-bound leaves at the top and lane 3's result-bank leaf in the partition; an ECO whose detailed route
-stays within its patch for the last slew misses at both levels; and the other items of
-`signoff/pending`.
+The ninth pass (`runs/2026-12-22-ninth-pass.rst`) changed the ECO alone. It swaps the drivers of clock
+nets with pins over the clock slew limit at TT, applies its hold margins in ps (they had been passed in
+seconds and so worked to 0 ps), swaps launching and capturing registers one flavour slower for hold at the
+top, and keeps 14 ps of hold at the top on the paths from the partitions' outputs. In the partition it
+swapped lane 3's result-bank leaf driver to SLVT, which clears its clock slew, and its views came out
+byte-identical, so the top kept its routed level. The partition's whole run now reads `SIGNOFF OPEN
+teq_partition` with 24 checks passed and size, hold (the same port path) and data slew open. At the top
+the swaps met hold at every corner (+6.0 ps at FF) with setup at +7.3 ps, and its whole run now reads
+`SIGNOFF OPEN cuscus_teq` with 24 checks passed, slack among them, and size, IR drop as sign-off models it,
+clock slew (14 pins at 89.4 ps), data slew (4 pins) and the levels check open. An ECO route of new cells at
+the top, for its clock and data slew misses, was tried again with guides left on the rerouted nets alone,
+and still worked over the whole die with all of the machine's memory; it was stopped, and both levels keep
+Vt swaps only.
+
+Open, in the order of the work ahead: an ECO whose detailed route stays within its patch, for the slew
+misses at both levels, the top's wire-bound clock leaves at the collector and the scheduler, and the
+partition's port hold path; the boundary hold at FF from `u_partition1`'s `eq_data` (0.9 ps in flat timing,
+a larger minimum output delay on `eq_` in the partition or a hold buffer at the spine); and the other items
+of `signoff/pending`.
 
 ## Test command
 
@@ -137,13 +150,12 @@ check fails when it cannot run, and each has a fault case that it is seen to fai
 those of `ir_spread.sh` need the routed top and its sign-off results, so they run in `make signoff` and
 not in CI. With `-j2`, the own checks of the routed levels run beside the top's sign-off run.
 
-`make -k -j2 signoff THREADS=8` has run from a clean checkout (commit `5418b3e`, with `build/` pointing at
-the build kept from the earlier stages, so that each stage was reused where its content key matched):
-both levels to GDS and views, the partition's whole sign-off run kept, the top's whole sign-off run, and
-every own check of the routed levels (`runs/2026-12-22-eighth-pass.rst`). The top's run ended `SIGNOFF
-FAIL` (exit 1), so `make` did not start `ir-spread`, which follows it; `tools/ir_spread.sh 1.5` and its
-fault cases then ran by hand on the same build. No run has yet built both levels from an empty build in
-one command; the stages' own runs are recorded in `runs/`.
+`make -k -j2 signoff THREADS=8` has run to its end, exit status 0, from a clean checkout (commit
+`f9f937a`, with `build/` pointing at the build kept from the earlier stages, so that each stage was reused
+where its content key matched): both levels to GDS and views, the partition's whole sign-off run kept by
+its stamp, the top's whole sign-off run (`SIGNOFF OPEN cuscus_teq`), every own check of the routed levels
+and `ir-spread` with its fault cases (`runs/2026-12-22-ninth-pass.rst`). No run has yet built both levels
+from an empty build in one command; the stages' own runs are recorded in `runs/`.
 
 ## Tools
 
