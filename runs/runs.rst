@@ -422,3 +422,12 @@ extraction. Area is standard cells and macros, and utilization is over the core.
      - none
      - SIGNOFF OPEN, 24 passed; slack now passes; DRC, LVS and routing pass; open: size, IR (``tool:``), clocks (14 pins), electrical (4 pins), levels
      - 144,717 cells
+   * - 2026-12-22-tenth-pass-probes
+     - both
+     - probes only, no layout changed
+     - as the ninth pass
+     - as the ninth pass
+     - as the ninth pass
+     - none
+     - partition ECO route stopped on DRT-1231; top full reroute stopped at 80% of its first pass
+     - as the ninth pass
