@@ -90,11 +90,29 @@ set hold_margin 10
 set hold_max_buffer_percent 40
 set hold_excluded_buffers {BUFx3* BUFx4* BUFx5* BUFx6f* BUFx8* BUFx10* BUFx12* BUFx16f* BUFx24* BUFx2_ASAP7_75t_SL}
 
+# The hold repair on the global routes works further on the paths from the partitions' outputs into the
+# spine, by an early derate of 0.88 on the partitions' arcs for that repair alone, against the constraints'
+# 0.95: flat timing at FF read these paths below the top's own timing through the partition's views, by
+# at least 6.6 ps in the eighth pass (-2.3 ps against no slack under +4.3 ps), and missed by 0.9 ps in the
+# ninth, whose capturing registers were already RVT. The arcs from clk to eq_data are about 200 to 250 ps
+# at FF, so the derate asks 14 to 18 ps more. relax_hold gives back the constraints' 0.95.
+set partition_hold_derate 0.88
+proc tighten_hold {} {
+  set_timing_derate -early $::partition_hold_derate -cell_delay [get_lib_cells */teq_partition]
+}
+proc relax_hold {} {
+  set_timing_derate -early 0.95 -cell_delay [get_lib_cells */teq_partition]
+}
+
 # Repair of slew and capacitance aims 20% inside the limits, since extraction reads the wires heavier
 # than the global routes: with no margin, 204 scan-enable pins came out at up to 0.352 ns against 0.32, and
 # at 10% 188 pins were over after routing, most of them by under 0.1 ns
 set slew_margin 20
 set cap_margin 20
+
+# Wires at most 200 um after the global route's last slew repair: in the ninth pass the 236 um wire from
+# scan_out[140]'s flop to its port buffer read 242 ps there and 355 ps after extraction
+set final_max_wire_length 200
 
 # Routing
 set min_routing_layer M2

@@ -18,6 +18,14 @@ estimate_parasitics -global_routing
 report_setup "global route"
 report_hold "global route"
 
+# A level may ask the hold repair below for more than its margin on some paths (its setup.tcl's
+# tighten_hold and relax_hold), for that repair alone
+set level_hold_steps [expr {[llength [info procs tighten_hold]] && [llength [info procs relax_hold]]}]
+if {$level_hold_steps} {
+  tighten_hold
+  report_hold "global route, with the level's own hold targets"
+}
+
 # Repair on the routed estimates with a margin on slew and capacitance, since extraction reads the
 # wires heavier, the scan enable's tree as well, and hold with unit-drive buffers only
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
@@ -41,29 +49,56 @@ estimate_parasitics -global_routing
 # Legalizing and rerouting can leave endpoints short again (three input paths at -5.2 ps of hold at FF,
 # which routing kept, and after a hold round three multiplier paths at -46 ps of setup): repair what
 # fails once more on the new routes, setup before hold, at most three times
-for {set round 1} {$round <= 3} {incr round} {
-  set setup_wns [sta::worst_slack -corner slow -max]
-  set hold_wns [tcl::mathfunc::min {*}[lmap corner $::loaded_corners {sta::worst_slack -corner $corner -min}]]
-  if {$setup_wns >= 0 && $hold_wns >= 0} {
-    break
+proc repair_rounds {} {
+  global repair_setup_margin repair_tns_percent repair_max_utilization other_buffers hold_margin
+  for {set round 1} {$round <= 3} {incr round} {
+    set setup_wns [sta::worst_slack -corner slow -max]
+    set hold_wns [tcl::mathfunc::min {*}[lmap corner $::loaded_corners {sta::worst_slack -corner $corner -min}]]
+    if {$setup_wns >= 0 && $hold_wns >= 0} {
+      break
+    }
+    puts [format "flow: repair round %d after legalization, from setup WNS %.1f ps and hold WNS %.1f ps" \
+      $round $setup_wns $hold_wns]
+    global_route -start_incremental
+    if {$setup_wns < 0} {
+      repair_timing -setup -setup_margin $repair_setup_margin -repair_tns $repair_tns_percent -max_iterations 300 \
+        -max_utilization $repair_max_utilization
+    }
+    set_dont_use $other_buffers
+    repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+    unset_dont_use $other_buffers
+    apply_cell_list
+    detailed_placement
+    global_route -end_incremental
+    check_placement -verbose
+    estimate_parasitics -global_routing
   }
-  puts [format "flow: repair round %d after legalization, from setup WNS %.1f ps and hold WNS %.1f ps" \
-    $round $setup_wns $hold_wns]
-  global_route -start_incremental
-  if {$setup_wns < 0} {
-    repair_timing -setup -setup_margin $repair_setup_margin -repair_tns $repair_tns_percent -max_iterations 300 \
-      -max_utilization $repair_max_utilization
-  }
-  set_dont_use $other_buffers
-  repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
-  unset_dont_use $other_buffers
-  apply_cell_list
-  detailed_placement
-  global_route -end_incremental
-  check_placement -verbose
-  estimate_parasitics -global_routing
 }
+repair_rounds
+
+# Slew and capacitance once more on the final routes, then timing again if that broke it. The hold
+# buffers, resizing and legalization after the first repair leave nets over the margin: on the ninth
+# pass's top, a BUFx2 net of 13 loads read 319 ps here and 366 ps after extraction, against 0.32 ns.
+# A level may also bound the wires here (final_max_wire_length, um), where long ones read far heavier
+# after extraction than on the global routes.
+set wire_options {}
+if {[info exists final_max_wire_length]} {
+  lappend wire_options -max_wire_length $final_max_wire_length
+}
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$wire_options
+apply_cell_list
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+estimate_parasitics -global_routing
+repair_rounds
 check_slvt_share
+if {$level_hold_steps} {
+  report_hold "repaired global route, with the level's own hold targets"
+  relax_hold
+}
+report_check_types -max_slew -max_capacitance -violators
 
 report_setup "repaired global route"
 report_hold "repaired global route"

@@ -64,10 +64,24 @@ set hold_margin 10
 set hold_max_buffer_percent 20
 set hold_excluded_buffers {BUFx3* BUFx4* BUFx5* BUFx6f* BUFx8* BUFx10* BUFx12* BUFx16f* BUFx24* BUFx2_ASAP7_75t_SL}
 
-# Repair of slew and capacitance aims 10% inside the limits, since extraction reads the wires heavier
-# than the global routes: with no margin, 204 scan-enable pins came out at up to 0.352 ns against 0.32
-set slew_margin 10
+# Repair of slew and capacitance aims inside the limits, since extraction reads the wires heavier than
+# the global routes: with no margin, 204 scan-enable pins came out at up to 0.352 ns against 0.32, and
+# with 10% (third to ninth passes) 18 pins at up to 0.351 ns. Slew aims 20% inside, as at the top.
+set slew_margin 20
 set cap_margin 10
+
+# The hold repair on the global routes works 15 ps beyond its margin on the paths from the spine's and
+# the scan inputs, by taking their minimum input delay 15 ps earlier for that repair alone: the port path
+# from load_data[2] read +10.0 ps at FF on the global routes of the third pass and -3.6 ps after
+# extraction, and kept -1.7 ps after the ECO's swaps. relax_hold gives back the constraints' own 0 ps.
+set port_hold_extra 15
+set port_hold_inputs {rst_n load_* mean_* scan_in*}
+proc tighten_hold {} {
+  set_input_delay {*}$::outside -min [expr {-$::port_hold_extra}] [get_ports $::port_hold_inputs]
+}
+proc relax_hold {} {
+  set_input_delay {*}$::outside -min 0 [get_ports $::port_hold_inputs]
+}
 
 # Routing
 set min_routing_layer M2
