@@ -440,14 +440,37 @@ proc centre_leaf_drivers {reach} {
 }
 
 # Buffer the clock leaves whose pins read over the given slew (ps, the worst loaded corner, on placement
-# parasitics) after the steps above: each leaf's clock pins are cut along the longer side of their box into
-# groups of at most the given count, and each group gets a buffer of the given master at its centroid, fed
-# from the leaf's net. In the ninth pass 14 register clock pins missed 60 ps at TT after routing (89.4 ps at
-# worst), on a BUFx8 leaf driver about 35 um from its 16 pins in the collector, which centre_leaf_drivers
-# keeps in place because the net above it has a register, and on the scheduler's entry leaves, 90 x 74 um
-# wide. A similar step, tried once on the eighth pass's tree after these steps, took the pins over 55 ps at
+# parasitics) after the steps above: each leaf's clock pins are cut at the widest gap along the longer side
+# of their box until each group has at most the given count and spans at most the given um, and each group
+# gets a buffer of the given master at its centroid, fed from the leaf's net. In the ninth pass 14 register
+# clock pins missed 60 ps at TT after routing (89.4 ps at worst), on a BUFx8 leaf driver about 35 um from
+# its 16 pins in the collector, which centre_leaf_drivers keeps in place because the net above it has a
+# register, and on the scheduler's entry leaves, 90 x 74 um wide. A similar step, tried once on the eighth pass's tree after these steps, took the pins over 55 ps at
 # SS from 36 to 9. This one runs before the partitions' feed is balanced, so that the balance counts it.
-proc buffer_slow_clock_leaves {limit_ps group_size master_name} {
+proc split_clock_sinks {sinks group_size max_span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set xspan [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set yspan [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $group_size && max($xspan, $yspan) <= $max_span} {
+    return [list $sinks]
+  }
+  set axis [expr {$xspan >= $yspan ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set cut [expr {[llength $sinks] / 2}]
+  set widest 0
+  for {set i 1} {$i < [llength $sinks]} {incr i} {
+    set gap [expr {[lindex $sinks $i $axis] - [lindex $sinks [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  return [concat [split_clock_sinks [lrange $sinks 0 [expr {$cut - 1}]] $group_size $max_span] \
+    [split_clock_sinks [lrange $sinks $cut end] $group_size $max_span]]
+}
+
+proc buffer_slow_clock_leaves {limit_ps group_size max_span master_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
@@ -509,15 +532,8 @@ proc buffer_slow_clock_leaves {limit_ps group_size master_name} {
   set index 0
   foreach entry $slow {
     lassign $entry net sinks worst
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
-      ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
-    set sinks [lsort -integer -index $axis $sinks]
-    set groups [expr {int(ceil(double([llength $sinks]) / $group_size))}]
-    set each [expr {int(ceil(double([llength $sinks]) / $groups))}]
-    for {set first 0} {$first < [llength $sinks]} {incr first $each} {
-      set group [lrange $sinks $first [expr {$first + $each - 1}]]
+    set groups [split_clock_sinks $sinks $group_size [expr {$max_span * [$block getDbUnitsPerMicron]}]]
+    foreach group $groups {
       set cx [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
       set cy [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
       while {[$block findInst clkleaf_buffer_$index] ne "NULL" || [$block findNet clkleaf_buffer_${index}_out] ne "NULL"} {
@@ -549,7 +565,7 @@ proc buffer_slow_clock_leaves {limit_ps group_size master_name} {
       incr index
     }
     puts [format "flow: clock leaf %s, %d pins at up to %.1f ps, buffered in %d groups" [$net getName] \
-      [llength $sinks] $worst $groups]
+      [llength $sinks] $worst [llength $groups]]
   }
   estimate_parasitics -placement
   set after 0
@@ -572,7 +588,7 @@ split_wide_leaves 45
 centre_leaf_drivers 20
 split_wide_leaves 90 1 1
 estimate_parasitics -placement
-buffer_slow_clock_leaves 55 16 BUFx8_ASAP7_75t_L
+buffer_slow_clock_leaves 55 16 40 BUFx8_ASAP7_75t_L
 
 # Build the trunks, drop the wire buffers left without loads, and find the register tree's root loads
 set source_net [[[ord::get_db_block] findBTerm clk] getNet]
