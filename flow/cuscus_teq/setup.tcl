@@ -91,12 +91,13 @@ set hold_max_buffer_percent 40
 set hold_excluded_buffers {BUFx3* BUFx4* BUFx5* BUFx6f* BUFx8* BUFx10* BUFx12* BUFx16f* BUFx24* BUFx2_ASAP7_75t_SL}
 
 # The hold repair on the global routes works further on the paths from the partitions' outputs into the
-# spine, by an early derate of 0.88 on the partitions' arcs for that repair alone, against the constraints'
+# spine, by an early derate of 0.90 on the partitions' arcs for that repair alone, against the constraints'
 # 0.95: flat timing at FF read these paths below the top's own timing through the partition's views, by
-# at least 6.6 ps in the eighth pass (-2.3 ps against no slack under +4.3 ps), and missed by 0.9 ps in the
-# ninth, whose capturing registers were already RVT. The arcs from clk to eq_data are about 200 to 250 ps
-# at FF, so the derate asks 14 to 18 ps more. relax_hold gives back the constraints' 0.95.
-set partition_hold_derate 0.88
+# 11.6 ps at worst in the eighth pass, and missed by 0.9 ps in the ninth, whose capturing registers were
+# already RVT. The arcs from clk to eq_data read 329 to 394 ps at FF in the partition's early views, about
+# 60 ps over the routed views, so the derate asks about 13 to 17 ps more. relax_hold gives back the
+# constraints' 0.95.
+set partition_hold_derate 0.90
 proc tighten_hold {} {
   set_timing_derate -early $::partition_hold_derate -cell_delay [get_lib_cells */teq_partition]
 }
