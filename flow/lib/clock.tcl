@@ -73,6 +73,10 @@ if {[file exists $level_clock_steps]} {
   estimate_parasitics -placement
 }
 
+# Buffer the leaves whose clock pins still read over 55 ps at SS, in groups of the tree's cluster size and
+# diameter (the top balances its partitions' feed before this, which the buffers move by under a ps)
+buffer_slow_clock_leaves 55 $clock_cluster_size $clock_cluster_diameter BUFx8_ASAP7_75t_L
+
 # Keep the tree alone for inspection
 write_db [file rootname $::env(STAGE_OUT)]_tree.odb
 
