@@ -468,3 +468,98 @@ puts [format "flow: slowest partition clock pin at %.1f ps at SS, partition regi
   $slowest $partition_latency]
 delay_register_tree $root_loads [expr {$slowest + $partition_latency}]
 balance_block_clocks $block_clocks [expr {[register_mean_arrival] - $partition_latency}]
+
+# Registers over the same slew on nets that also feed tree buffers, which the shared leaf step leaves: the
+# register clock pins of such a net are cut into groups as a leaf's are, and each group gets a buffer at its
+# centroid, fed from the net, while the tree buffers stay on it. On this pass's first top tree two such
+# nets, a first-level net of the collector's hold_clk and of the scheduler's desc_clk, read 89.3 and
+# 100.2 ps at SS on placement parasitics.
+proc buffer_slow_clock_registers {limit_ps group_size max_span master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 68 "no master $master_name for the slow clock registers"
+  }
+  set row [lindex [$block getRows] 0]
+  lassign [$row getOrigin] row_x row_y
+  set site_width [[$row getSite] getWidth]
+  set row_height [[$row getSite] getHeight]
+  set orients {}
+  foreach row [$block getRows] {
+    dict set orients [lindex [$row getOrigin] 1] [$row getOrient]
+  }
+  set core [$block getCoreArea]
+  set worst_by_net {}
+  foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $limit_ps} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && (![dict exists $worst_by_net $net] || [dict get $worst_by_net $net] < $slew)} {
+      dict set worst_by_net $net $slew
+    }
+  }
+  set buffered 0
+  set added 0
+  set index 0
+  dict for {net worst} $worst_by_net {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    # The register clock pins alone; a net of registers alone is the shared step's
+    set sinks {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} {
+        continue
+      }
+      if {![[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      } else {
+        incr others
+      }
+    }
+    if {!$others || ![llength $sinks]} {
+      continue
+    }
+    set groups [split_clock_sinks $sinks $group_size [expr {$max_span * [$block getDbUnitsPerMicron]}]]
+    foreach group $groups {
+      set cx [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+      while {[$block findInst clkreg_buffer_$index] ne "NULL" || [$block findNet clkreg_buffer_${index}_out] ne "NULL"} {
+        incr index
+      }
+      set name clkreg_buffer_$index
+      set buffer [odb::dbInst_create $block $master $name]
+      set x [expr {$cx - [$master getWidth] / 2}]
+      set x [expr {$row_x + round(double($x - $row_x) / $site_width) * $site_width}]
+      set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set y [expr {$row_y + (($cy - $row_y) / $row_height) * $row_height}]
+      set y [expr {min(max($y, [$core yMin]), [$core yMax] - $row_height)}]
+      if {[dict exists $orients $y]} {
+        $buffer setOrient [dict get $orients $y]
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set output [odb::dbNet_create $block ${name}_out]
+      $output setSigType CLOCK
+      [$buffer findITerm Y] connect $output
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      incr added
+      incr index
+    }
+    incr buffered
+    puts [format "flow: clock net %s, %d register pins at up to %.1f ps beside %d other loads, buffered in %d groups" \
+      [$net getName] [llength $sinks] $worst $others [llength $groups]]
+  }
+  puts [format "flow: %d clock nets' registers buffered with %d %s" $buffered $added $master_name]
+}
+buffer_slow_clock_registers 55 $clock_cluster_size $clock_cluster_diameter BUFx8_ASAP7_75t_L
