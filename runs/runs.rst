@@ -431,3 +431,30 @@ extraction. Area is standard cells and macros, and utilization is over the core.
      - none
      - partition ECO route stopped on DRT-1231; top full reroute stopped at 80% of its first pass
      - as the ninth pass
+   * - 2026-12-22-eleventh-pass
+     - ``teq_partition``
+     - whole rebuild from an empty build; first route to its ECO, then run again from the clock tree
+     - +13.7 routed
+     - 0
+     - -1.2 FF routed; +0.3 FF after 2 Vt swaps
+     - none
+     - 0 router violations; 0 slew pins; 8 clock pins over 60 ps at TT after the ECO
+     - 110,027 cells
+   * - 2026-12-22-eleventh-pass
+     - ``teq_partition``
+     - second route with the shared clock-leaf step, ``10_eco`` with 1 Vt swap, GDS, views, whole sign-off
+     - +17.2; sign-off: setup met at every corner
+     - 0
+     - +10.3 SS, -1.0 FF routed, +1.1 FF after the ECO; sign-off +0.47 FF (port path)
+     - none
+     - 0 router violations after 45 min on 10 threads, 38.3 GB at its peak; SIGNOFF OPEN, 26 passed; open: size
+     - 110,014 cells, 53.7% utilization
+   * - 2026-12-22-eleventh-pass
+     - ``cuscus_teq``
+     - placed again, clock tree with the slow-leaf and mixed-net buffering, global route
+     - +4.4 after the clock tree
+     - 0
+     - -11.6 SS, -12.0 FF after the clock tree
+     - see the record
+     - not routed when recorded
+     - 143,153 cells after the port stage

@@ -25,25 +25,25 @@ Each figure names the run record in `runs/` that gave it, or the command. "Sign-
 
 | Target | Specification | Measured | Run | Standing |
 | --- | --- | --- | --- | --- |
-| Core clock, `teq_partition` | 850 MHz, 35 ps setup uncertainty | routed, OpenRCX: setup WNS +10.8 ps, TNS 0; sign-off: setup passes in both modes at every corner | 2026-12-21-fourth-pass | met |
-| Hold, `teq_partition` | no violation at SS or FF | sign-off: 1 endpoint at FF at -1.7 ps (-0.001742 ns) (`load_data[2]`), SS +4.7 ps, TT +5.2 ps, after the ECO's Vt swaps; a hold buffer needs new wires, which the ECO's detailed route could not route (DRT-1231) | 2026-12-21-fourth-pass, again in 2026-12-22-ninth-pass | open, listed |
+| Core clock, `teq_partition` | 850 MHz, 35 ps setup uncertainty | routed, OpenRCX: setup WNS +17.2 ps, TNS 0; sign-off: setup passes in both modes at every corner (+17.2 ps at SS) | 2026-12-22-eleventh-pass | met |
+| Hold, `teq_partition` | no violation at SS or FF | sign-off: hold passes at every corner in both modes, worst +0.47 ps at FF (`load_data[13]`, a port path), +10.3 ps at SS, +8.4 ps at TT; routed -1.0 ps at FF on `load_data[0]`, cleared by the ECO's one Vt swap | 2026-12-22-eleventh-pass | met, with a thin margin on the port paths |
 | Core clock, `cuscus_teq` | 850 MHz | routed -60.6 ps (the banks' write data); after the ECO's 273 Vt swaps +7.3 ps (flow); sign-off: setup passes at every corner in both modes | 2026-12-22-eighth-pass | met at the top alone and in flat timing |
 | Hold, `cuscus_teq` | no violation at SS or FF | sign-off: hold passes at every corner in both modes, worst +6.0 ps at FF; flow: +9.2 ps SS, +12.2 ps TT, +6.0 ps FF after the ECO's 350 Vt swaps, 66 of them registers swapped one flavour slower for hold | 2026-12-22-ninth-pass | met |
-| Clock trees | SRAM clocks about 25 ps early (R8), top balanced to the partition (R9) | partition SRAMs 14.4, 46.4 and 29.1 ps ahead (third pass); top banks 34.2, 18.7, 14.7 and 10.5 ps ahead at SS; partitions' pins at 289.7 to 302.6 ps against 282.6 ps at SS and 176.9 to 196.5 ps against 162.3 ps at FF (probe); clock slew at TT met in the partition and missed at the top (below), port skew met | 2026-12-20-third-pass (partition), 2026-12-22-eighth-pass (top) | R8 open, listed; R9 open, listed (flat hold at FF) |
+| Clock trees | SRAM clocks about 25 ps early (R8), top balanced to the partition (R9) | partition SRAMs 14.4, 46.4 and 29.1 ps ahead (third pass); top banks 34.2, 18.7, 14.7 and 10.5 ps ahead at SS; partitions' pins at 289.7 to 302.6 ps against 282.6 ps at SS and 176.9 to 196.5 ps against 162.3 ps at FF (probe); clock slew at TT met in the partition (worst 41.6 ps, eleventh pass) and missed at the top (below), port skew met | 2026-12-20-third-pass and 2026-12-22-eleventh-pass (partition), 2026-12-22-eighth-pass (top) | R8 open, listed; R9 open, listed (flat hold at FF) |
 | Flat timing across the hierarchy | no violation at SS or FF | routed top with four routed partitions, both modes: setup met at SS and FF; hold met at SS, missed at FF by 0.9 ps on 4 endpoints from `u_partition1`'s `eq_data` into `u_spine1` (`eq_data[167]`, `eq_data[212]`), whose capturing registers the ECO has already swapped to RVT, and which the top alone reads as met (10 endpoints at -2.3 ps in the eighth pass) | `tools/flat_timing.sh` in `make signoff`, 2026-12-22-ninth-pass | open, listed |
 | Throughput | 32 cycles a tone (back-to-back 192 tones) | 32.00 | bench run `workload` | met |
 | Throughput of mixed and small sizes | 32 cycles a tone (R2, R7, R18) | 192/48 32.00, second passes A1 B1 A2 B2 32.00, 192/12 32.63, 12/72/108 35.54 | bench runs `mixed`, `twopass`, `small` | 192/12 and small missed, listed |
-| Partition size | 29,000 cells estimated, 58,000 planned | 93,707 at synthesis, 109,484 routed | 2026-12-20-third-pass | missed, listed |
+| Partition size | 29,000 cells estimated, 58,000 planned | 93,707 at synthesis, 110,014 routed | 2026-12-22-eleventh-pass | missed, listed |
 | Top size | 18,000 cells estimated, 36,000 planned | 120,801 at synthesis, 144,717 routed | 2026-12-22-eighth-pass | missed, listed |
-| Partition shape and utilization | 3:2, 54% routed | core 234.0 x 156.1 um, 53.6% routed | `check_floorplan.tcl` on the third pass's routed partition | met |
+| Partition shape and utilization | 3:2, 54% routed | core 234.0 x 156.1 um, 53.7% routed | `check_floorplan.tcl` on the eleventh pass's routed partition | met |
 | Top shape | 2:1, channels at most 12 um | core 665.6 x 332.9 um, channels 12.1 um, no rows and no cells in them | 2026-12-20-third-pass | met |
 | M7 reservation | every third track free over the whole outline | 3,489 of 10,467 M7 tracks blocked, no M7 supply wire or via on them; the top routed with the blockages in place | `check_floorplan.tcl` on the eighth pass's routed top | met |
-| Approved cell list | zero off-list cells, SLVT at most 25% | routed partition: 0 off-list, SLVT 0.1%; routed top: 0 off-list, SLVT 0.2% | `cell_report.py` in `make signoff`, 2026-12-22-eighth-pass | met |
-| Scan | chains of at most 500 flops, one clock a chain | partition 32 chains, longest 484; top 42 `clk` chains of at most 496 and 2 `hclk` chains; all 172 chains of the routed top with its four partitions shift in simulation | `scan_shift.py`, `check_floorplan.tcl` in `make signoff`, 2026-12-22-eighth-pass | met; six TREADY flops are on no chain (listed) |
-| Reset | no control output unknown after reset | routed partition: 0 unknown; routed top: 0 unknown (8 control outputs, 101 valid flops) | `reset_sim.py` in `make signoff`, 2026-12-22-eighth-pass | met |
+| Approved cell list | zero off-list cells, SLVT at most 25% | routed partition: 0 off-list, SLVT 0.1% (eleventh pass); routed top: 0 off-list, SLVT 0.2% (eighth pass) | `cell_report.py`, 2026-12-22-eleventh-pass (partition), 2026-12-22-eighth-pass (top) | met |
+| Scan | chains of at most 500 flops, one clock a chain | partition 32 chains, longest 484, all 32 shift in simulation (eleventh pass); top 42 `clk` chains of at most 496 and 2 `hclk` chains; all 172 chains of the routed top with its four partitions shift in simulation (eighth pass) | `scan_shift.py`, `check_floorplan.tcl`, 2026-12-22-eleventh-pass (partition), 2026-12-22-eighth-pass (top) | met; six TREADY flops are on no chain (listed) |
+| Reset | no control output unknown after reset | routed partition: 0 unknown (eleventh pass); routed top: 0 unknown (8 control outputs, 101 valid flops; eighth pass) | `reset_sim.py`, 2026-12-22-eleventh-pass (partition), 2026-12-22-eighth-pass (top) | met |
 | Coverage | 90% of lines and branches | sign-off: 98.9% of lines, 98.2% of branches by the bench; mutants 93.3% killed with the partition bench, 90.0% by the top's bench alone, two survivors shown to change no output (listed) | 2026-12-20-third-pass | met |
-| Static IR drop | 0.5% partition, 1.5% top | partition, fed at its M6 pins: 0.29% on VDD, 0.36% on VSS; top, fed at its bumps with the partitions' 46.9 mW each: sign-off 2.15% on VDD and 2.40% on VSS, both at a partition's one M1 node to which sign-off's analysis ties the partition's whole power (worst standard cell 1.08% and 0.93%); the project's `ir_spread.sh`, standing in, with each partition's power spread along its M6 strap pins: 1.09% on VDD, 0.93% on VSS; sign-off 1.6d read the same figures again in the ninth pass | 2026-12-20-third-pass (partition), 2026-12-22-eighth-pass (top) | met at the partition; met at the top by the own check, sign-off's IR open as a `tool:` row |
-| DRC, LVS, electrical | clean | partition: 0 router violations, LVS and the DRC deck pass; 18 pins over the slew limit at SS (worst 0.351 ns against 0.32) and 22 at FF; clock slew at TT met since the ninth pass (8 pins at 61.2 ps before). Top: 0 router violations, LVS, routing and the DRC deck pass (no marker in the judged rules); 4 pins over the slew limit at SS (0.366 ns), 2 at TT and 1 at FF; 14 clock pins at up to 89.4 ps at TT | 2026-12-22-ninth-pass | open, listed |
+| Static IR drop | 0.5% partition, 1.5% top | partition, fed at its M6 pins: 0.29% on VDD, 0.35% on VSS (eleventh pass); top, fed at its bumps with the partitions' 46.9 mW each: sign-off 2.15% on VDD and 2.40% on VSS, both at a partition's one M1 node to which sign-off's analysis ties the partition's whole power (worst standard cell 1.08% and 0.93%); the project's `ir_spread.sh`, standing in, with each partition's power spread along its M6 strap pins: 1.09% on VDD, 0.93% on VSS; sign-off 1.6d read the same figures again in the ninth pass | 2026-12-22-eleventh-pass (partition), 2026-12-22-eighth-pass (top) | met at the partition; met at the top by the own check, sign-off's IR open as a `tool:` row |
+| DRC, LVS, electrical | clean | partition (eleventh pass): 0 router violations, LVS and the DRC deck pass, 0 pins over the slew limit (worst 0.280 ns at SS against 0.32; 18 pins at up to 0.351 ns in the ninth pass), capacitance met. Top (ninth pass): 0 router violations, LVS, routing and the DRC deck pass (no marker in the judged rules); 4 pins over the slew limit at SS (0.366 ns), 2 at TT and 1 at FF; 14 clock pins at up to 89.4 ps at TT | 2026-12-22-eleventh-pass (partition), 2026-12-22-ninth-pass (top) | met at the partition; open at the top, listed |
 
 ## Status
 
@@ -68,7 +68,8 @@ any cell, and keeps that level, since its detailed route stopped on DRT-1231 in 
 one clock leaf driver (`runs/2026-12-22-ninth-pass.rst`). It ends `SIGNOFF OPEN teq_partition`: 24 checks
 pass, among them DRC, LVS, IR drop, clock slew, equivalence, gate-level simulation, coverage and mutants,
 and three stay open, each listed in `signoff/pending` with its figure: size, hold (1 endpoint at FF,
--1.7 ps) and data slew (18 pins at SS, worst 0.351 ns against 0.32).
+-1.7 ps) and data slew (18 pins at SS, worst 0.351 ns against 0.32). The eleventh pass, below, rebuilt the partition with a changed flow and closed the
+hold and data slew rows.
 
 `cuscus_teq` brings every port in at the spine's two ends, so that the channels carry routing alone (R20),
 and feeds the partitions' clocks through repeater trunks and measured delay chains balanced to the routed
@@ -119,11 +120,21 @@ the top, for its clock and data slew misses, was tried again with guides left on
 and still worked over the whole die with all of the machine's memory; it was stopped, and both levels keep
 Vt swaps only.
 
-Open, in the order of the work ahead: an ECO whose detailed route stays within its patch, for the slew
-misses at both levels, the top's wire-bound clock leaves at the collector and the scheduler, and the
-partition's port hold path; the boundary hold at FF from `u_partition1`'s `eq_data` (0.9 ps in flat timing,
-a larger minimum output delay on `eq_` in the partition or a hold buffer at the spine); and the other items
-of `signoff/pending`.
+The eleventh pass (`runs/2026-12-22-eleventh-pass.rst`) began with an empty build folder and rebuilt both
+levels from the committed files with three flow changes: a last slew repair on the global routes' final
+wires, with 20% margin at both levels and wires of at most 200 um at the top; hold targets of the level's
+own for that repair alone (the partition's inputs 15 ps beyond the margin, the partitions' arcs derated
+0.90 early at the top); and a clock-stage step that buffers the leaves, and at the top the registers on
+mixed nets, whose clock pins read over 55 ps at SS. The partition was routed twice, the second time with
+the clock step shared, and its whole `signoff run` now ends `SIGNOFF OPEN teq_partition` with size alone
+open: 26 checks pass, slack among them (hold +0.47 ps at FF on a port path, setup +17.2 ps), electrical
+(0 slew pins) and clocks (41.6 ps at TT). The top was placed again on the new partition's early views and
+had reached its global route when this pass was recorded; its sign-off figures in the table are still the
+ninth pass's, on a layout that this machine no longer holds.
+
+Open, in the order of the work ahead: the top's detailed route, ECO, views and whole sign-off with this
+pass's flow, for its clock slew (14 pins), data slew (4 pins) and the boundary hold at FF in flat timing
+(0.9 ps in the ninth pass); then the other items of `signoff/pending`.
 
 ## Test command
 
