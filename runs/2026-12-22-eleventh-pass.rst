@@ -145,3 +145,34 @@ mixed nets and the three slow leaves, and read 4 register clock pins over 55 ps 
 up to 63.6 ps. Legalized, the tree stage read setup +4.4 ps and hold -11.6 ps at SS and -12.0 ps at FF.
 The global route started from setup -52.6 ps and hold -29.1 ps at FF (-41.7 ps with the level's own
 targets).
+
+.. code-block:: text
+
+   flow: global route setup at SS, WNS -52.6 ps, TNS -1312.0 ps
+   flow: global route hold at fast, WNS -29.1 ps, TNS -4043.8 ps
+   flow: global route, with the level's own hold targets hold at fast, WNS -41.7 ps, TNS -12048.0 ps
+   flow: repair round 1 after legalization, from setup WNS -13.3 ps and hold WNS -8.3 ps
+   flow: repaired global route, with the level's own hold targets hold at fast, WNS 5.6 ps, TNS 0.0 ps
+   flow: repaired global route setup at SS, WNS 0.6 ps, TNS 0.0 ps
+   flow: repaired global route hold at slow, WNS 10.2 ps, TNS 0.0 ps
+   flow: repaired global route hold at fast, WNS 5.6 ps, TNS 0.0 ps
+   flow: global route, 147338 standard cells, RVT 26497 (18.0%), LVT 120750 (82.0%), SLVT 91 (0.1%)
+
+The global route had no overflow on any layer (26.1% of the resources used, M7 6.5%), and its last slew
+repair printed no pin over its slew or capacitance limit. Hold at FF ended at +5.6 ps, under the 10 ps
+margin, with the partitions' arcs still derated; the stage took about an hour on 10 threads, beside the
+partition's sign-off run and a CI run. The detailed route was started on 12 threads after this record's
+figures were taken and had not ended when the pass was landed, so the top has no routed level, ECO, views
+or sign-off run from this pass; its sign-off figures in the README stay the ninth pass's. The placed
+top's picture, ``doc/images/cuscus_teq_placed.png``, was drawn again from this pass's placement.
+
+What this pass leaves
+---------------------
+
+- The top's detailed route, final stage, ECO, GDS, views and whole sign-off, then the project's own checks
+  of the routed levels and flat timing, with this pass's partition. The routed top of the ninth pass that
+  the README's top figures describe is not on this machine any more.
+- The partition's hold on its input paths is met by a thin margin (+0.47 ps at FF in sign-off), and the
+  estimate of the global route misses those paths by about 25 ps through the clock leaf of the registers
+  behind them; the 15 ps target did not cover it, and the ECO's Vt swap did.
+- The stale register count after the partition's leaf buffering (above) was not explained.

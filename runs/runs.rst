@@ -452,9 +452,9 @@ extraction. Area is standard cells and macros, and utilization is over the core.
    * - 2026-12-22-eleventh-pass
      - ``cuscus_teq``
      - placed again, clock tree with the slow-leaf and mixed-net buffering, global route
-     - +4.4 after the clock tree
+     - +0.6 after the global route's repair
      - 0
-     - -11.6 SS, -12.0 FF after the clock tree
-     - see the record
-     - not routed when recorded
-     - 143,153 cells after the port stage
+     - +10.2 SS, +5.6 FF after the global route's repair
+     - none
+     - detailed route not ended when landed
+     - 147,338 cells after the global route

@@ -128,9 +128,10 @@ own for that repair alone (the partition's inputs 15 ps beyond the margin, the p
 mixed nets, whose clock pins read over 55 ps at SS. The partition was routed twice, the second time with
 the clock step shared, and its whole `signoff run` now ends `SIGNOFF OPEN teq_partition` with size alone
 open: 26 checks pass, slack among them (hold +0.47 ps at FF on a port path, setup +17.2 ps), electrical
-(0 slew pins) and clocks (41.6 ps at TT). The top was placed again on the new partition's early views and
-had reached its global route when this pass was recorded; its sign-off figures in the table are still the
-ninth pass's, on a layout that this machine no longer holds.
+(0 slew pins) and clocks (41.6 ps at TT). The top was placed again on the new partition's early views, and its
+global route converged with no overflow, setup +0.6 ps and hold +5.6 ps at FF; its detailed route had not
+ended when this pass was landed, so its sign-off figures in the table are still the ninth pass's, on a
+layout that this machine no longer holds.
 
 Open, in the order of the work ahead: the top's detailed route, ECO, views and whole sign-off with this
 pass's flow, for its clock slew (14 pins), data slew (4 pins) and the boundary hold at FF in flat timing
