@@ -167,7 +167,10 @@ not in CI. With `-j2`, the own checks of the routed levels run beside the top's 
 where its content key matched): both levels to GDS and views, the partition's whole sign-off run kept by
 its stamp, the top's whole sign-off run (`SIGNOFF OPEN cuscus_teq`), every own check of the routed levels
 and `ir-spread` with its fault cases (`runs/2026-12-22-ninth-pass.rst`). No run has yet built both levels
-from an empty build in one command; the stages' own runs are recorded in `runs/`.
+from an empty build in one command; the stages' own runs are recorded in `runs/`. The eleventh pass began
+from an empty build and took the partition to its whole sign-off run with `make route-partition` and `make
+signoff-partition`, and the top to its global route; the top's detailed route had not ended when it was
+landed.
 
 ## Tools
 
