@@ -162,7 +162,9 @@ The global route had no overflow on any layer (26.1% of the resources used, M7 6
 repair printed no pin over its slew or capacitance limit. Hold at FF ended at +5.6 ps, under the 10 ps
 margin, with the partitions' arcs still derated; the stage took about an hour on 10 threads, beside the
 partition's sign-off run and a CI run. The detailed route was started on 12 threads after this record's
-figures were taken and had not ended when the pass was landed, so the top has no routed level, ECO, views
+figures were taken; its first pass ended with 54,365 violations after about 33 minutes, beside a CI run,
+with all 47 GB in use and 5 GB in swap (52,363 in the eighth pass), and it had not ended when the pass was
+landed, so the top has no routed level, ECO, views
 or sign-off run from this pass; its sign-off figures in the README stay the ninth pass's. The placed
 top's picture, ``doc/images/cuscus_teq_placed.png``, was drawn again from this pass's placement.
 
