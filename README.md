@@ -25,8 +25,8 @@ Each figure names the run record in `runs/` that gave it, or the command. "Sign-
 
 | Target | Specification | Measured | Run | Standing |
 | --- | --- | --- | --- | --- |
-| Core clock, `teq_partition` | 850 MHz, 35 ps setup uncertainty | routed, OpenRCX: setup WNS +17.2 ps, TNS 0; sign-off: setup passes in both modes at every corner (+17.2 ps at SS) | 2026-12-22-eleventh-pass | met |
-| Hold, `teq_partition` | no violation at SS or FF | sign-off: hold passes at every corner in both modes, worst +0.47 ps at FF (`load_data[13]`, a port path), +10.3 ps at SS, +8.4 ps at TT; routed -1.0 ps at FF on `load_data[0]`, cleared by the ECO's one Vt swap | 2026-12-22-eleventh-pass | met, with a thin margin on the port paths |
+| Core clock, `teq_partition` | 850 MHz, 35 ps setup uncertainty | routed, OpenRCX: setup WNS +17.2 ps, TNS 0; sign-off: setup passes in both modes at every corner (+17.2 ps at SS) | 2026-12-22-eleventh-pass, repeated with the same figures in 2026-12-23-twelfth-pass | met |
+| Hold, `teq_partition` | no violation at SS or FF | sign-off: hold passes at every corner in both modes, worst +0.47 ps at FF (`load_data[13]`, a port path), +10.3 ps at SS, +8.4 ps at TT; routed -1.0 ps at FF on `load_data[0]`, cleared by the ECO's one Vt swap | 2026-12-22-eleventh-pass, repeated with the same figures in 2026-12-23-twelfth-pass | met, with a thin margin on the port paths |
 | Core clock, `cuscus_teq` | 850 MHz | routed -60.6 ps (the banks' write data); after the ECO's 273 Vt swaps +7.3 ps (flow); sign-off: setup passes at every corner in both modes | 2026-12-22-eighth-pass | met at the top alone and in flat timing |
 | Hold, `cuscus_teq` | no violation at SS or FF | sign-off: hold passes at every corner in both modes, worst +6.0 ps at FF; flow: +9.2 ps SS, +12.2 ps TT, +6.0 ps FF after the ECO's 350 Vt swaps, 66 of them registers swapped one flavour slower for hold | 2026-12-22-ninth-pass | met |
 | Clock trees | SRAM clocks about 25 ps early (R8), top balanced to the partition (R9) | partition SRAMs 14.4, 46.4 and 29.1 ps ahead (third pass); top banks 34.2, 18.7, 14.7 and 10.5 ps ahead at SS; partitions' pins at 289.7 to 302.6 ps against 282.6 ps at SS and 176.9 to 196.5 ps against 162.3 ps at FF (probe); clock slew at TT met in the partition (worst 41.6 ps, eleventh pass) and missed at the top (below), port skew met | 2026-12-20-third-pass and 2026-12-22-eleventh-pass (partition), 2026-12-22-eighth-pass (top) | R8 open, listed; R9 open, listed (flat hold at FF) |
