@@ -73,3 +73,61 @@ own clock steps run other netlist commands in between, and its count read correc
 ``sta::network_changed`` after the buffer step's edits in ``flow/lib/clock_tree.tcl``, changes the clock
 stage's content key at both levels and was not made in this pass, since both levels' clock stages had
 already run on it.
+
+Top
+---
+
+The top was placed on 10 threads beside the partition's detailed route, on the partition's early views:
+132,833 cells after placement repair, setup +18.2 ps, as in the eleventh pass; ``check_floorplan.tcl`` on the
+placed top passed (44 chains, the longest 496 flops; no M7 supply wire or via on a reserved track). Its clock
+tree, on the routed partition's views, printed the eleventh pass's figures again (legalized: setup +4.4 ps,
+hold -11.6 ps at SS and -12.0 ps at FF, 142,780 cells), and so did its port stage (setup +4.4 ps, hold
++10.1 ps at SS and +10.0 ps at FF, 143,153 cells). The global route, on the same thread count, did not
+repeat the eleventh pass's: it started from setup -31.4 ps and hold -16.2 ps at FF (-28.8 ps with the
+level's own targets), against -52.6 and -29.1 (-41.7) then. The cause was not traced; the inputs and the
+thread count were the same, and the stage ran beside other runs both times.
+
+.. code-block:: text
+
+   flow: global route setup at SS, WNS -31.4 ps, TNS -755.1 ps
+   flow: global route hold at fast, WNS -16.2 ps, TNS -1434.9 ps
+   flow: global route, with the level's own hold targets hold at fast, WNS -28.8 ps, TNS -8979.0 ps
+   flow: repair round 1 after legalization, from setup WNS -18.1 ps and hold WNS 2.3 ps
+   flow: repaired global route, with the level's own hold targets hold at fast, WNS 2.7 ps, TNS 0.0 ps
+   flow: repaired global route setup at SS, WNS 0.9 ps, TNS 0.0 ps
+   flow: repaired global route hold at slow, WNS 13.7 ps, TNS 0.0 ps
+   flow: repaired global route hold at fast, WNS 9.6 ps, TNS 0.0 ps
+   flow: global route, 147203 standard cells, RVT 26384 (17.9%), LVT 120728 (82.0%), SLVT 91 (0.1%)
+
+No layer overflowed (26.0% of the resources used, M7 7.6%), and the last slew repair's report of slew and
+capacitance violators printed no pin. The stage took 2 h 46 min from the clock tree's start, on 10 threads
+beside the partition's sign-off run and a CI run; its repair, mostly on one thread, took most of it.
+
+The detailed route (``make route-top top-views THREADS=12``) was started at the end of the global route and
+was stopped by this pass's landing. The top therefore still has no routed level, ECO, views or sign-off run
+with the eleventh pass's flow.
+
+CI
+--
+
+``.ci/run`` passed on a clean clone of ``58858be`` on this machine, beside the top's clock tree and the
+partition's sign-off run: 17 passed, 0 failed. The commits after it change only ``README.md`` and
+``runs/``, which no test reads.
+
+Time
+----
+
+A rebuild of both levels from an empty build does not fit in one working session with the top's sign-off:
+the partition's stages to its views took 2 h 36 min (its detailed route 80 minutes beside the top's
+placement), the partition's sign-off run 82 minutes beside the top, the top's clock tree, port stage and
+global route 2 h 46 min, and the top's detailed route took about 1 h 45 min in the eighth pass, before its
+final stage, ECO, views and a sign-off run of 70 to 80 minutes.
+
+What this pass leaves
+---------------------
+
+- The top's detailed route, final stage, ECO, GDS, views and whole sign-off, then the own checks of the
+  routed levels and flat timing, from the kept ``7_global_route.odb`` where the build survives.
+- ``sta::network_changed`` after the leaf buffering's edits in ``flow/lib/clock_tree.tcl`` (above), to be
+  made when the clock stages run again.
+- The partition's thin hold margin on its input paths (+0.47 ps at FF), as in the eleventh pass.

@@ -458,3 +458,21 @@ extraction. Area is standard cells and macros, and utilization is over the core.
      - none
      - detailed route not ended when landed
      - 147,338 cells after the global route
+   * - 2026-12-23-twelfth-pass
+     - ``teq_partition``
+     - whole rebuild from an empty build with no file changed; ``10_eco``, GDS, views, whole sign-off
+     - +17.2; sign-off: setup met at every corner
+     - 0
+     - +10.3 SS, +1.1 FF after 1 Vt swap; sign-off +0.47 FF (port path)
+     - none
+     - 0 router violations (80 min on 10 threads beside the top's placement); SIGNOFF OPEN, 26 passed; open: size
+     - 110,014 cells, 53.7% utilization
+   * - 2026-12-23-twelfth-pass
+     - ``cuscus_teq``
+     - placed, clock tree, port stage, global route; detailed route stopped at the landing
+     - +0.9 after the global route's repair
+     - 0
+     - +13.7 SS, +9.6 FF after the global route's repair
+     - none
+     - detailed route stopped at the landing
+     - 147,203 cells after the global route

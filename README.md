@@ -133,6 +133,18 @@ global route converged with no overflow, setup +0.6 ps and hold +5.6 ps at FF; i
 ended when this pass was landed, so its sign-off figures in the table are still the ninth pass's, on a
 layout that this machine no longer holds.
 
+The twelfth pass (`runs/2026-12-23-twelfth-pass.rst`) began from an empty build folder again and rebuilt
+both levels from the committed files, with no file changed. The partition repeated the eleventh pass's
+figures at every stage, and its whole sign-off run again ends `SIGNOFF OPEN teq_partition` with size alone
+open (26 passed). The top's synthesis, placement and clock tree repeated the eleventh pass's figures; its
+global route converged in one round with no overflow, setup +0.9 ps, hold +13.7 ps at SS and +9.6 ps at
+FF, and no pin over its slew or capacitance limit (147,203 cells). Its detailed route was started about
+half an hour before this pass was landed and is stopped at the landing, so the top again has no routed
+level from a pass whose partition is signed off as above. A whole rebuild takes longer than one working
+session: the partition to its views about 2 h 40 min with the top's placement beside it, the top's clock
+tree, port stage and global route about 2 h 45 min beside the partition's sign-off run and CI, and the
+top's detailed route about 1 h 45 min before its ECO, views and a sign-off run of 70 to 80 minutes.
+
 Open, in the order of the work ahead: the top's detailed route, ECO, views and whole sign-off with this
 pass's flow, for its clock slew (14 pins), data slew (4 pins) and the boundary hold at FF in flat timing
 (0.9 ps in the ninth pass); then the other items of `signoff/pending`.
@@ -170,7 +182,8 @@ and `ir-spread` with its fault cases (`runs/2026-12-22-ninth-pass.rst`). No run 
 from an empty build in one command; the stages' own runs are recorded in `runs/`. The eleventh pass began
 from an empty build and took the partition to its whole sign-off run with `make route-partition` and `make
 signoff-partition`, and the top to its global route; the top's detailed route had not ended when it was
-landed.
+landed. The twelfth pass did the same from an empty build, with the same outcome for the partition, and
+took the top to its global route again.
 
 ## Tools
 
