@@ -476,3 +476,12 @@ extraction. Area is standard cells and macros, and utilization is over the core.
      - none
      - detailed route stopped at the landing
      - 147,203 cells after the global route
+   * - 2026-12-23-thirteenth-pass
+     - ``cuscus_teq``
+     - detailed route, final stage, ``10_eco`` with 179 Vt swaps, GDS, views; sign-off clocks and electrical alone; own checks of the routed levels
+     - -20.0 routed, +14.9 after the ECO; flat timing -28.2 at SS on 18 endpoints into ``u_partition3``
+     - 0 after the ECO
+     - +7.6 SS, +3.9 FF after the ECO; flat timing met at SS and FF
+     - none
+     - 0 router violations after 2 h 36 min on 12 threads, 47.8 GB at its peak; 2 pins over the slew limit at SS; clock slew at TT 49.8 ps (sign-off)
+     - 147,203 cells, 83.8% utilization

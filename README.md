@@ -27,23 +27,23 @@ Each figure names the run record in `runs/` that gave it, or the command. "Sign-
 | --- | --- | --- | --- | --- |
 | Core clock, `teq_partition` | 850 MHz, 35 ps setup uncertainty | routed, OpenRCX: setup WNS +17.2 ps, TNS 0; sign-off: setup passes in both modes at every corner (+17.2 ps at SS) | 2026-12-22-eleventh-pass, repeated with the same figures in 2026-12-23-twelfth-pass | met |
 | Hold, `teq_partition` | no violation at SS or FF | sign-off: hold passes at every corner in both modes, worst +0.47 ps at FF (`load_data[13]`, a port path), +10.3 ps at SS, +8.4 ps at TT; routed -1.0 ps at FF on `load_data[0]`, cleared by the ECO's one Vt swap | 2026-12-22-eleventh-pass, repeated with the same figures in 2026-12-23-twelfth-pass | met, with a thin margin on the port paths |
-| Core clock, `cuscus_teq` | 850 MHz | routed -60.6 ps (the banks' write data); after the ECO's 273 Vt swaps +7.3 ps (flow); sign-off: setup passes at every corner in both modes | 2026-12-22-eighth-pass | met at the top alone and in flat timing |
-| Hold, `cuscus_teq` | no violation at SS or FF | sign-off: hold passes at every corner in both modes, worst +6.0 ps at FF; flow: +9.2 ps SS, +12.2 ps TT, +6.0 ps FF after the ECO's 350 Vt swaps, 66 of them registers swapped one flavour slower for hold | 2026-12-22-ninth-pass | met |
-| Clock trees | SRAM clocks about 25 ps early (R8), top balanced to the partition (R9) | partition SRAMs 14.4, 46.4 and 29.1 ps ahead (third pass); top banks 34.2, 18.7, 14.7 and 10.5 ps ahead at SS; partitions' pins at 289.7 to 302.6 ps against 282.6 ps at SS and 176.9 to 196.5 ps against 162.3 ps at FF (probe); clock slew at TT met in the partition (worst 41.6 ps, eleventh pass) and missed at the top (below), port skew met | 2026-12-20-third-pass and 2026-12-22-eleventh-pass (partition), 2026-12-22-eighth-pass (top) | R8 open, listed; R9 open, listed (flat hold at FF) |
-| Flat timing across the hierarchy | no violation at SS or FF | routed top with four routed partitions, both modes: setup met at SS and FF; hold met at SS, missed at FF by 0.9 ps on 4 endpoints from `u_partition1`'s `eq_data` into `u_spine1` (`eq_data[167]`, `eq_data[212]`), whose capturing registers the ECO has already swapped to RVT, and which the top alone reads as met (10 endpoints at -2.3 ps in the eighth pass) | `tools/flat_timing.sh` in `make signoff`, 2026-12-22-ninth-pass | open, listed |
+| Core clock, `cuscus_teq` | 850 MHz | routed -20.0 ps; after the ECO's 179 Vt swaps +14.9 ps at the top alone (flow); flat timing: -28.2 ps at SS in mode func on 18 endpoints from `u_spine3.load_valid` into `u_partition3` (below) | 2026-12-23-thirteenth-pass | met at the top alone; missed in flat timing, listed |
+| Hold, `cuscus_teq` | no violation at SS or FF | flow: +7.6 ps SS, +9.6 ps TT, +3.9 ps FF after the ECO's 179 Vt swaps, 110 of them registers swapped one flavour slower for hold; the whole sign-off run on this layout had not ended when this was written (ninth pass's layout: sign-off +6.0 ps at FF) | 2026-12-23-thirteenth-pass | met by the flow |
+| Clock trees | SRAM clocks about 25 ps early (R8), top balanced to the partition (R9) | partition SRAMs 14.4, 46.4 and 29.1 ps ahead (third pass); top banks 34.2, 18.7, 14.7 and 10.5 ps ahead at SS; partitions' pins at 289.7 to 302.6 ps against 282.6 ps at SS and 176.9 to 196.5 ps against 162.3 ps at FF (probe); clock slew at TT met in the partition (worst 41.6 ps, eleventh pass) and at the top (sign-off's clocks check alone: 49.8 ps against 60, thirteenth pass), port skew met (top 45.8 ps at SS against 58.8) | 2026-12-20-third-pass and 2026-12-22-eleventh-pass (partition), 2026-12-22-eighth-pass and 2026-12-23-thirteenth-pass (top) | R8 open, listed; R9 open, listed (flat hold at FF) |
+| Flat timing across the hierarchy | no violation at SS or FF | routed top with four routed partitions: hold met at SS and FF in both modes (worst +3.6 ps at FF, func); setup met at FF and in mode shift, missed at SS in mode func by 28.2 ps on 18 endpoints from `u_spine3.load_valid` into `u_partition3`'s `load_data_q`, which the top alone reads as met through the partition's view (not yet traced); the ninth pass's hold miss at FF is gone | `tools/flat_timing.sh` in `make routed-checks`, 2026-12-23-thirteenth-pass | open, listed |
 | Throughput | 32 cycles a tone (back-to-back 192 tones) | 32.00 | bench run `workload` | met |
 | Throughput of mixed and small sizes | 32 cycles a tone (R2, R7, R18) | 192/48 32.00, second passes A1 B1 A2 B2 32.00, 192/12 32.63, 12/72/108 35.54 | bench runs `mixed`, `twopass`, `small` | 192/12 and small missed, listed |
 | Partition size | 29,000 cells estimated, 58,000 planned | 93,707 at synthesis, 110,014 routed | 2026-12-22-eleventh-pass | missed, listed |
-| Top size | 18,000 cells estimated, 36,000 planned | 120,801 at synthesis, 144,717 routed | 2026-12-22-eighth-pass | missed, listed |
+| Top size | 18,000 cells estimated, 36,000 planned | 120,809 at synthesis, 147,203 routed | 2026-12-23-twelfth-pass and thirteenth-pass | missed, listed |
 | Partition shape and utilization | 3:2, 54% routed | core 234.0 x 156.1 um, 53.7% routed | `check_floorplan.tcl` on the eleventh pass's routed partition | met |
 | Top shape | 2:1, channels at most 12 um | core 665.6 x 332.9 um, channels 12.1 um, no rows and no cells in them | 2026-12-20-third-pass | met |
-| M7 reservation | every third track free over the whole outline | 3,489 of 10,467 M7 tracks blocked, no M7 supply wire or via on them; the top routed with the blockages in place | `check_floorplan.tcl` on the eighth pass's routed top | met |
-| Approved cell list | zero off-list cells, SLVT at most 25% | routed partition: 0 off-list, SLVT 0.1% (eleventh pass); routed top: 0 off-list, SLVT 0.2% (eighth pass) | `cell_report.py`, 2026-12-22-eleventh-pass (partition), 2026-12-22-eighth-pass (top) | met |
-| Scan | chains of at most 500 flops, one clock a chain | partition 32 chains, longest 484, all 32 shift in simulation (eleventh pass); top 42 `clk` chains of at most 496 and 2 `hclk` chains; all 172 chains of the routed top with its four partitions shift in simulation (eighth pass) | `scan_shift.py`, `check_floorplan.tcl`, 2026-12-22-eleventh-pass (partition), 2026-12-22-eighth-pass (top) | met; six TREADY flops are on no chain (listed) |
-| Reset | no control output unknown after reset | routed partition: 0 unknown (eleventh pass); routed top: 0 unknown (8 control outputs, 101 valid flops; eighth pass) | `reset_sim.py`, 2026-12-22-eleventh-pass (partition), 2026-12-22-eighth-pass (top) | met |
+| M7 reservation | every third track free over the whole outline | 3,489 of 10,467 M7 tracks blocked, no M7 supply wire or via on them; the top routed with the blockages in place | `check_floorplan.tcl` on the thirteenth pass's routed top | met |
+| Approved cell list | zero off-list cells, SLVT at most 25% | routed partition: 0 off-list, SLVT 0.1% (eleventh pass); routed top: 0 off-list, RVT 18.0%, LVT 81.9%, SLVT 0.1% (thirteenth pass) | `cell_report.py`, 2026-12-22-eleventh-pass (partition), 2026-12-23-thirteenth-pass (top) | met |
+| Scan | chains of at most 500 flops, one clock a chain | partition 32 chains, longest 484, all 32 shift in simulation (eleventh pass); top 42 `clk` chains of at most 496 and 2 `hclk` chains; all 172 chains of the routed top with its four partitions shift in simulation (thirteenth pass) | `scan_shift.py`, `check_floorplan.tcl`, 2026-12-22-eleventh-pass (partition), 2026-12-23-thirteenth-pass (top) | met; six TREADY flops are on no chain (listed) |
+| Reset | no control output unknown after reset | routed partition: 0 unknown (eleventh pass); routed top: 0 unknown (8 control outputs, 101 valid flops; thirteenth pass) | `reset_sim.py`, 2026-12-22-eleventh-pass (partition), 2026-12-23-thirteenth-pass (top) | met |
 | Coverage | 90% of lines and branches | sign-off: 98.9% of lines, 98.2% of branches by the bench; mutants 93.3% killed with the partition bench, 90.0% by the top's bench alone, two survivors shown to change no output (listed) | 2026-12-20-third-pass | met |
 | Static IR drop | 0.5% partition, 1.5% top | partition, fed at its M6 pins: 0.29% on VDD, 0.35% on VSS (eleventh pass); top, fed at its bumps with the partitions' 46.9 mW each: sign-off 2.15% on VDD and 2.40% on VSS, both at a partition's one M1 node to which sign-off's analysis ties the partition's whole power (worst standard cell 1.08% and 0.93%); the project's `ir_spread.sh`, standing in, with each partition's power spread along its M6 strap pins: 1.09% on VDD, 0.93% on VSS; sign-off 1.6d read the same figures again in the ninth pass | 2026-12-22-eleventh-pass (partition), 2026-12-22-eighth-pass (top) | met at the partition; met at the top by the own check, sign-off's IR open as a `tool:` row |
-| DRC, LVS, electrical | clean | partition (eleventh pass): 0 router violations, LVS and the DRC deck pass, 0 pins over the slew limit (worst 0.280 ns at SS against 0.32; 18 pins at up to 0.351 ns in the ninth pass), capacitance met. Top (ninth pass): 0 router violations, LVS, routing and the DRC deck pass (no marker in the judged rules); 4 pins over the slew limit at SS (0.366 ns), 2 at TT and 1 at FF; 14 clock pins at up to 89.4 ps at TT | 2026-12-22-eleventh-pass (partition), 2026-12-22-ninth-pass (top) | met at the partition; open at the top, listed |
+| DRC, LVS, electrical | clean | partition (eleventh pass): 0 router violations, LVS and the DRC deck pass, 0 pins over the slew limit (worst 0.280 ns at SS against 0.32; 18 pins at up to 0.351 ns in the ninth pass), capacitance met. Top (thirteenth pass): 0 router violations; sign-off's electrical check alone: 2 pins over the slew limit at SS (0.344 ns against 0.32), none at TT or FF, capacitance met; LVS, routing and the DRC deck last judged on the ninth pass's layout | 2026-12-22-eleventh-pass (partition), 2026-12-23-thirteenth-pass (top) | met at the partition; open at the top, listed |
 
 ## Status
 
@@ -145,9 +145,20 @@ session: the partition to its views about 2 h 40 min with the top's placement be
 tree, port stage and global route about 2 h 45 min beside the partition's sign-off run and CI, and the
 top's detailed route about 1 h 45 min before its ECO, views and a sign-off run of 70 to 80 minutes.
 
-Open, in the order of the work ahead: the top's detailed route, ECO, views and whole sign-off with this
-pass's flow, for its clock slew (14 pins), data slew (4 pins) and the boundary hold at FF in flat timing
-(0.9 ps in the ninth pass); then the other items of `signoff/pending`.
+The thirteenth pass (`runs/2026-12-23-thirteenth-pass.rst`) took the twelfth pass's top, kept on this
+machine, through its detailed route (0 violations, 2 h 36 min on 12 threads), final stage, ECO (179 Vt
+swaps: setup +14.9 ps, hold +3.9 ps at FF) and views. Sign-off's clocks and electrical checks, run alone on
+that layout, pass the top's clock slew at TT (49.8 ps against 60; the ninth pass had 14 pins at up to 89.4
+ps), so its pending row was removed, and leave 2 data pins over the slew limit at SS. The own checks of the
+routed levels pass (scan shift of all 172 chains, four-state reset, floorplan, M7 reservation, cell list),
+and flat timing now meets hold at FF, but misses setup at SS on the 18 paths from `u_spine3.load_valid`
+into `u_partition3` by up to 28.2 ps, which the top alone reads as met through the partition's view. The
+top's whole sign-off run on this layout was started and had not ended when this was written.
+
+Open, in the order of the work ahead: the top's whole sign-off run on the thirteenth pass's layout and
+`make ir-spread` on it; the flat setup miss into `u_partition3` (trace the view's `load_valid` arc against
+the flat path, then a faster inverter at the top or a larger input budget at the partition); the top's two
+slew pins; then the other items of `signoff/pending`.
 
 ## Test command
 
