@@ -111,7 +111,9 @@ endpoint). The flat path leaves the spine register at 614.7 ps, reaches the part
 through two placement buffers and an RVT inverter (``_105817_``, 88.9 ps with a 91.5 ps output slew; RVT
 as synthesis mapped it, and left so by the ECO, whose setup swaps see only the top alone), and inside the partition passes two hold buffers and a seven-stage
 enable tree to about 240 registers (718 ps from the pin). Why the view reads this input about 43 ps
-better than the flat netlist has not been traced in this pass; the three other partitions' copies of the
+better than the flat netlist has not been traced in this pass. One lead was read and not yet tested: the
+SS view's setup and hold constraints on ``load_valid`` are scalar (setup 361.5 ps rising, 379.1 ps
+falling), so they do not depend on the slew at the pin, which is 91.5 ps in the flat path; the three other partitions' copies of the
 same path meet it with 20.8 to 47.0 ps.
 
 What this pass leaves
