@@ -127,3 +127,17 @@ What this pass leaves
 - Two data pins over the slew limit at SS at the top (``cuscus_teq:electrical``).
 - ``sta::network_changed`` after the leaf buffering's edits in ``flow/lib/clock_tree.tcl``, still not made
   (twelfth pass).
+
+Top sign-off, whole
+-------------------
+
+``make signoff-top THREADS=8`` then ran ``signoff run`` whole with ``--record`` on this layout, with the two
+rows settled, in 2 h 17 min (DRC 8,237 s of it):
+
+.. code-block:: text
+
+   PASS  slack 45 of 45, clocks 16 of 16, lvs, routing, drc, and 20 more
+   OPEN  size, ir (tool: row), electrical (2 slew pins at SS), levels
+   SIGNOFF OPEN cuscus_teq (not signed off): 25 passed; open: size, ir, electrical, levels
+
+``make ir-spread`` was not run on it before this record was landed.
