@@ -157,6 +157,25 @@ module cuscus_teq_tb;
     .scan_out
   );
 
+  // Check the register reads in a core reset and count the descriptors that the core takes
+  bind teq_ahb_regs teq_ahb_regs_reset_check u_reset_check (
+    .hclk          (hclk),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_transfer  (ahb_transfer),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .core_ready    (core_ready)
+  );
+
+  bind teq_desc_fifo teq_desc_fifo_pop_count u_pop_count (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .pop_valid (pop_valid),
+    .pop_ready (pop_ready)
+  );
+
   // Vector store
   logic [63:0]  desc_mem    [DESC_DEPTH];
   logic [255:0] tone_mem    [TONE_DEPTH];
@@ -210,6 +229,7 @@ module cuscus_teq_tb;
   int           pass_start_beat [DESC_DEPTH];
   logic [127:0] llr_seen_mem    [LLR_DEPTH];
 
+  int           descriptor_pops = 0;
   bit           reset_acted = 1'b0;
   int           low_edges = 0;
   int           high_edges = 0;
@@ -1378,6 +1398,119 @@ module cuscus_teq_tb;
     $display("each input took 2 beats ahead of any descriptor");
   endtask
 
+  // Short core reset
+
+  // Run three passes to the end, pulse rst_n briefly with DONE and STATUS read on every hclk cycle, then
+  // run one more pass under a new tag, which alone must be taken and return its result
+  task automatic short_reset_pass(input int first[$], input int again[$], input real width, input real phase);
+    localparam int READS = 24;
+    logic [7:0] tags[$];
+    logic [7:0] new_tags[$];
+    logic [31:0] value;
+    bit error;
+    bit zero_seen = 1'b0;
+    int pops_before;
+    int count_before;
+    longint give_up;
+
+    $display("rst_n low for %0.3f ns from %0.2f ns after an hclk edge", width, phase);
+
+    // Complete three passes
+    assign_tags(first, 1'b0, tags);
+    set_watchdog(tones_in(first) + tones_in(again));
+    checker_start(first, tags);
+    clear_streams();
+    start_streams(first, tags, 1'b0, 0);
+    push_passes(first, tags);
+    wait_passes();
+    done_expected += first.size();
+    check_idle();
+    count_before = done_expected;
+    repeat (50) @(posedge clk);
+
+    // Pulse rst_n with the reads under way
+    for (int i = 0; i < READS; i++) ahb_request(1'b0, i % 2 == 0 ? ADDR_DONE : ADDR_STATUS, 32'h0, RELEASE_NONE);
+    pops_before = descriptor_pops;
+    repeat (4) @(posedge hclk);
+    #(phase);
+    rst_n = 1'b0;
+    #(width);
+    rst_n = 1'b1;
+
+    // DONE reads its count until it reads zero, and zero from then on
+    for (int i = 0; i < READS; i++) begin
+      ahb_response(value, error);
+      if (error) report_error("read across a short core reset got an ERROR response");
+      if (i % 2 == 0) begin
+        if (value == 32'h0) begin
+          zero_seen = 1'b1;
+        end else if (zero_seen || value != 32'(count_before)) begin
+          report_error($sformatf("DONE reads 0x%08h across a short core reset, expected %0d or zero", value,
+                                 count_before));
+        end
+      end
+    end
+    if (!zero_seen) report_error("DONE never read zero after a short core reset");
+
+    // Start again with an empty queue
+    wait_core_ready();
+    done_expected = 0;
+    drops_expected = '0;
+    check_registers("after a short core reset");
+
+    // Run one pass under a new tag
+    assign_tags(again, 1'b0, new_tags);
+    checker_start(again, new_tags);
+    clear_streams();
+    start_streams(again, new_tags, 1'b0, 0);
+    push_passes(again, new_tags);
+    give_up = core_cycle + 10000;
+    while (passes_out < again.size() && core_cycle < give_up) @(posedge clk);
+    if (passes_out < again.size()) begin
+      report_error($sformatf("pass under tag 0x%02h not out 10000 cycles after its push", new_tags[0]));
+
+      // Recover with a long core reset
+      stream_epoch++;
+      clear_streams();
+      for (int stream = STREAM_TONE; stream <= STREAM_LLR; stream++) withdraw(stream);
+      clk_align();
+      rst_n = 1'b0;
+      repeat (16) @(posedge clk);
+      release_core_reset();
+    end else begin
+      repeat (64) @(posedge clk);
+      done_expected = again.size();
+      check_idle();
+    end
+    if (descriptor_pops - pops_before != again.size()) begin
+      report_error($sformatf("%0d descriptors taken after the short core reset, expected %0d",
+                             descriptor_pops - pops_before, again.size()));
+    end
+  endtask
+
+  task automatic run_rst_short();
+    // Hold it for 20 clk cycles first, then for less than two hclk cycles
+    real widths[$] = '{23.52, 1.262, 0.3, 0.8, 2.0, 2.5, 4.0};
+    real phases[$] = '{0.15, 0.8, 1.45, 2.1};
+    int passes[$];
+    int first[$];
+    int again[$];
+
+    // Three 12-tone passes, and the first of them again
+    load_case("small", passes);
+    for (int i = 0; i < 3; i++) begin
+      if (tones_of(passes[i]) != 12) begin
+        report_error($sformatf("pass %0d of the small case has %0d tones", i, tones_of(passes[i])));
+      end
+      first.push_back(passes[i]);
+    end
+    again.push_back(passes[0]);
+
+    foreach (widths[i]) begin
+      foreach (phases[j]) short_reset_pass(first, again, widths[i], phases[j]);
+    end
+  endtask
+
   // TLAST checks
 
   // Send one pass with a TLAST fault on one stream. The block goes on by count, so the pass
@@ -1466,6 +1599,7 @@ module cuscus_teq_tb;
       "rst_core": run_rst_core();
       "rst_fabric": run_rst_fabric();
       "regs": run_regs();
+      "rst_short": run_rst_short();
       "tlast": run_tlast();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
@@ -1478,6 +1612,55 @@ module cuscus_teq_tb;
       $display("BENCH FAIL with %0d errors", error_count);
     end
     $finish;
+  end
+
+endmodule
+
+// Register reads in a core reset
+
+module teq_ahb_regs_reset_check (
+  input logic        hclk,
+  input logic        ahb_hsel,
+  input logic [11:2] ahb_haddr,
+  input logic        ahb_transfer,
+  input logic        ahb_hwrite,
+  input logic        ahb_hready,
+  input logic [31:0] ahb_hrdata,
+  input logic        core_ready
+);
+
+  logic        read_phase = 1'b0;
+  logic [11:2] read_address;
+
+  // Check each STATUS and DONE read as its data phase ends. While the register block sees the core in
+  // reset, both read zero, and so do the status and the counts whenever STATUS [4] reads low.
+  always @(posedge hclk) begin
+    if (read_phase && read_address == 10'h007 && !core_ready && ahb_hrdata != 32'h0) begin
+      cuscus_teq_tb.report_error($sformatf("DONE reads 0x%08h with the core in reset", ahb_hrdata));
+    end
+    if (read_phase && read_address == 10'h001 && (!core_ready || !ahb_hrdata[4]) && ahb_hrdata != 32'h0) begin
+      cuscus_teq_tb.report_error($sformatf("STATUS reads 0x%08h with the core in reset", ahb_hrdata));
+    end
+    if (ahb_hready) begin
+      read_phase   = ahb_hsel && ahb_transfer && !ahb_hwrite;
+      read_address = ahb_haddr;
+    end
+  end
+
+endmodule
+
+// Descriptor pop count
+
+module teq_desc_fifo_pop_count (
+  input logic clk,
+  input logic rst_n,
+  input logic pop_valid,
+  input logic pop_ready
+);
+
+  // Count each descriptor taken out of the queue
+  always @(posedge clk) begin
+    if (rst_n && pop_valid && pop_ready) cuscus_teq_tb.descriptor_pops++;
   end
 
 endmodule

@@ -5,7 +5,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-build=build/bench
+build=${BUILD:-build/bench}
 period_ns=1.176
 kit_cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
@@ -21,6 +21,7 @@ runs=(
   "+test=rst_core"
   "+test=rst_fabric"
   "+test=regs"
+  "+test=rst_short"
   "+test=tlast"
 )
 

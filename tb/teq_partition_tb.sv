@@ -6,7 +6,7 @@ module teq_partition_tb;
 
   localparam int TONES = 8;
   localparam int ALLOCATIONS = 2;
-  localparam int WATCHDOG_CYCLES = 20000;
+  localparam int WATCHDOG_CYCLES = 40000;
   localparam int ERROR_LIMIT = 16;
 
   // Drive inputs this long after a clock edge, so that no input changes at an edge
@@ -180,6 +180,13 @@ module teq_partition_tb;
     send_mean(1'b1, 0, {16'd0, param_mem[0]});
   endtask
 
+  // Wait until the cycle count reaches a value
+  task automatic wait_until(input int unsigned target);
+    while (cycle < target) begin
+      wait_cycles(1);
+    end
+  endtask
+
   // Tone beats of slots 0 to 7 with the means of one allocation, then all eight results
   task automatic equalize(input int means, input int results, input string what);
     int first_checked;
@@ -217,6 +224,128 @@ module teq_partition_tb;
     equalize(1, 1, "allocation B loaded");
   endtask
 
+  // Load words taken on the edge before a core reset
+
+  localparam int FLIGHT_SLOT = 8;
+  localparam int RESET_CYCLES = 20;
+
+  typedef struct {
+    logic kind;
+    int   slot;
+    int   word;
+    int   phase;
+    logic offered;
+  } load_case_t;
+
+  // Each case counts edge N from the edge that releases a reset. The first tone starts on lane 1 at edge 128,
+  // and the lane reads the Gram store in the cycle after every even edge from there and the tone staging
+  // in the cycle after edges 130, 146 and 162. Edge 141 is followed by no read, and edge 138 by a Gram read
+  // only, so those words are written at once.
+  load_case_t load_cases [$] = '{
+    '{kind: 1'b0, slot: 0, word: 0, phase: 140, offered: 1'b0},
+    '{kind: 1'b0, slot: 1, word: 1, phase: 141, offered: 1'b0},
+    '{kind: 1'b0, slot: 2, word: 2, phase: 142, offered: 1'b0},
+    '{kind: 1'b1, slot: 3, word: 0, phase: 130, offered: 1'b0},
+    '{kind: 1'b1, slot: 4, word: 0, phase: 138, offered: 1'b0},
+    '{kind: 1'b1, slot: 5, word: 0, phase: 146, offered: 1'b0},
+    '{kind: 1'b0, slot: 6, word: 3, phase: 144, offered: 1'b1},
+    '{kind: 1'b1, slot: 7, word: 0, phase: 162, offered: 1'b1}
+  };
+
+  // Pick a Gram word or the tone word of one tone of an allocation
+  function automatic logic [255:0] word_of(input int allocation, input int tone, input logic kind,
+                                           input int word);
+    return kind ? tone_mem[TONES * allocation + tone] : gram_mem[4 * (TONES * allocation + tone) + word];
+  endfunction
+
+  // Reset the partition for a number of cycles and return the cycle of the first edge that samples rst_n high
+  task automatic pulse_reset(input int cycles, output int unsigned released);
+    rst_n = 1'b0;
+    wait_cycles(cycles);
+    rst_n = 1'b1;
+    released = cycle + 1;
+  endtask
+
+  // Slot s holds allocation A's words except one taken from B, and A's word replaces that one at edge N.
+  // rst_n falls after edge N with eight tones in flight on other slots, and a tone on slot s after the
+  // release must see A's word.
+  task automatic load_before_reset(input load_case_t load);
+    string       what;
+    int unsigned released;
+
+    what = $sformatf("%s word %0d of slot %0d at edge %0d", load.kind ? "tone" : "Gram", load.word, load.slot,
+                     load.phase);
+    if (load.offered) begin
+      what = {what, ", beat offered in reset"};
+    end
+
+    // Start from a reset so that the lanes start at the same rows in every case
+    pulse_reset(4, released);
+    wait_cycles(2);
+
+    // Put B's word where edge N loads and A's words in the other places
+    for (int word = 0; word < 4; word++) begin
+      send_load(1'b0, load.slot, word, word_of(int'(!load.kind && word == load.word), load.slot, 1'b0, word));
+    end
+    send_load(1'b1, load.slot, 0, word_of(int'(load.kind), load.slot, 1'b1, 0));
+
+    // Put eight tones in flight on slots 8 to 15
+    send_parameters();
+    for (int tone = 0; tone < TONES; tone++) begin
+      expected.push_back('{tone: tone, slot: 6'(FLIGHT_SLOT + tone), data: result_mem[tone]});
+      send_mean(1'b0, FLIGHT_SLOT + tone, {32'd0, mean_mem[tone]});
+    end
+
+    // Load A's word on edge N, then reset from edge N + 1
+    if (cycle >= released + load.phase - 1) begin
+      report_error($sformatf("%s: the tones were still being sent at edge N", what));
+    end
+    wait_until(released + load.phase - 1);
+    load_valid = 1'b1;
+    load_kind = load.kind;
+    load_slot = 6'(load.slot);
+    load_word = 2'(load.word);
+    load_data = word_of(0, load.slot, load.kind, load.word);
+    wait_cycles(1);
+    rst_n = 1'b0;
+    load_valid = 1'b0;
+
+    // Offer another word for the same place on the first reset edge
+    if (load.offered) begin
+      load_valid = 1'b1;
+      load_data = word_of(0, (load.slot + 1) % TONES, load.kind, load.word);
+    end
+    wait_cycles(1);
+    load_valid = 1'b0;
+    expected.delete();
+    wait_cycles(RESET_CYCLES - 1);
+    rst_n = 1'b1;
+    wait_cycles(4);
+
+    // Equalize A's tone on slot s with no reload
+    send_parameters();
+    expected.push_back('{tone: load.slot, slot: 6'(load.slot), data: result_mem[load.slot]});
+    send_mean(1'b0, load.slot, {32'd0, mean_mem[load.slot]});
+    while (expected.size() != 0 && cycle < WATCHDOG_CYCLES) begin
+      wait_cycles(1);
+    end
+    $display("%s: result checked by cycle %0d, %0d errors", what, cycle, error_count);
+  endtask
+
+  task automatic run_load_reset();
+    // Give slots 8 to 15 the words of allocation A
+    for (int tone = 0; tone < TONES; tone++) begin
+      for (int word = 0; word < 4; word++) begin
+        send_load(1'b0, FLIGHT_SLOT + tone, word, gram_mem[4 * tone + word]);
+      end
+      send_load(1'b1, FLIGHT_SLOT + tone, 0, tone_mem[tone]);
+    end
+
+    foreach (load_cases[index]) begin
+      load_before_reset(load_cases[index]);
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", cases_dir));
@@ -238,7 +367,11 @@ module teq_partition_tb;
 
     if (error_count == 0) begin
       case (test_name)
-        "reset": run_reset();
+        "reset": begin
+          run_reset();
+          run_load_reset();
+        end
+        "load_reset": run_load_reset();
         default: report_error($sformatf("unknown test %s", test_name));
       endcase
     end

@@ -46,15 +46,18 @@ module teq_partition #(
   logic         stage_read;
   logic [5:0]   stage_address;
 
+  // A beat sampled while rst_n is low is ignored. A word taken before the reset still finishes its write
+  // in reset, where the lanes no longer read, so that the memories keep it: the pending bit falls only
+  // once the write has taken the word.
+  logic         load_take;
+  logic         load_blocked;
+
+  assign load_take = load_valid & rst_n;
+  assign load_blocked = (load_kind_q & stage_read) | (~load_kind_q & gram_read);
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      load_pending <= 1'b0;
-    end else if (load_valid) begin
-      load_pending <= 1'b1;
-    end else if (gram_write | stage_write) begin
-      load_pending <= 1'b0;
-    end
-    if (load_valid) begin
+    load_pending <= load_take | (load_pending & load_blocked);
+    if (load_take) begin
       load_kind_q <= load_kind;
       load_address_q <= {load_slot, load_word};
       load_data_q <= load_data;

@@ -278,6 +278,7 @@ module cuscus_teq (
     .hresetn    (hresetn),
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_mode  (scan_mode),
     .push       (push),
     .push_data  (push_data),
     .count      (queue_count),

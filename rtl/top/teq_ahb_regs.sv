@@ -40,7 +40,6 @@ module teq_ahb_regs (
   logic [15:0] mods;
   logic [7:0]  tag;
   logic [2:0]  error_flags;
-  logic        core_ready_sync;
   logic        size_ok;
   logic        push_phase;
   logic [2:0]  push_fault;
@@ -66,15 +65,6 @@ module teq_ahb_regs (
     end
   end
 
-  // Resample the core status, whose fall is asynchronous, so that HREADYOUT
-  // and HRESP change only on HCLK edges
-  teq_sync #(.WIDTH(1)) u_core_ready_sync (
-    .clk      (hclk),
-    .rst_n    (1'b1),
-    .async_in (core_ready),
-    .sync_out (core_ready_sync)
-  );
-
   // Check a push against the queue, the core and the size
   always_comb begin
     case (size)
@@ -84,7 +74,9 @@ module teq_ahb_regs (
   end
 
   assign push_phase = phase_valid && phase_write && (phase_addr == AddrPush);
-  assign push_fault = {!size_ok, !core_ready_sync, queue_full};
+  // core_ready comes from one hclk flop of the queue, so HREADYOUT and HRESP change only on hclk edges.
+  // While the core is in reset the queue is empty, and a push is refused for the reset alone.
+  assign push_fault = {!size_ok, !core_ready, queue_full && core_ready};
   assign reject     = push_phase && (push_fault != 3'b000);
   assign write_ok   = phase_valid && phase_write && !reject;
 
@@ -136,9 +128,11 @@ module teq_ahb_regs (
   assign push      = push_phase && !reject;
   assign push_data = {tag, mods, noise_var, prior, size};
 
-  // Synchronize the core status. The synchronizers are held clear while the
-  // core is in reset, so that DONE reads zero across the reset jump of its
-  // Gray count instead of a torn value.
+  // Synchronize the core status. The synchronizers are cleared by the hclk flop of the core reset
+  // (core_ready), and what they give reads zero while it is low. The count's reset jump comes after the
+  // core reset, so a value torn by it can reach the last stage no sooner than the edge after core_ready
+  // falls, where it reads as zero: DONE and STATUS [13:8] read their old value or zero across a core
+  // reset, never a torn value, and zero whenever STATUS [4] reads low.
   teq_sync #(.WIDTH(6)) u_stream_sync (
     .clk      (hclk),
     .rst_n    (core_ready),
@@ -165,11 +159,12 @@ module teq_ahb_regs (
     ahb_hrdata = '0;
     case (phase_addr)
       AddrId:     ahb_hrdata = 32'h5445_5101;
-      AddrStatus: ahb_hrdata = {18'd0, stream_sync, 3'd0, core_ready_sync, queue_full, queue_count};
+      AddrStatus: ahb_hrdata = {18'd0, core_ready ? stream_sync : 6'd0, 3'd0, core_ready,
+                                core_ready && queue_full, core_ready ? queue_count : 3'd0};
       AddrError:  ahb_hrdata = {29'd0, error_flags};
       AddrDescLo: ahb_hrdata = {noise_var, 7'd0, prior, size};
       AddrDescHi: ahb_hrdata = {8'd0, tag, mods};
-      AddrDone:   ahb_hrdata = {16'd0, done_count};
+      AddrDone:   ahb_hrdata = {16'd0, core_ready ? done_count : 16'd0};
       default:    ahb_hrdata = '0;
     endcase
   end

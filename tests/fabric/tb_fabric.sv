@@ -19,6 +19,10 @@ module tb_fabric;
   localparam bit [11:0] AddrPush   = 12'h018;
   localparam bit [11:0] AddrDone   = 12'h01C;
 
+  localparam int ClkPeriodPs  = 1176;
+  localparam int HclkPeriodPs = 2500;
+  localparam int HclkOffsetPs = 370;
+
   logic        clk = 1'b0;
   logic        hclk = 1'b0;
   logic        rst_n = 1'b0;
@@ -47,6 +51,7 @@ module tb_fabric;
   logic [48:0] desc;
   logic        alloc_done = 1'b0;
   logic [15:0] done_gray;
+  logic [15:0] done_gray_skewed = '0;
   logic [2:0]  tlast_error = '0;
   logic [2:0]  tag_drop = '0;
 
@@ -55,14 +60,26 @@ module tb_fabric;
   bit [48:0]   sched_seen [$];
   bit          consume = 1'b0;
   int          done_pulses = 0;
+  longint      clk_ps = 0;
+  longint      hclk_ps = 0;
+  longint      sampled_at [$];
 
   // Clocks with no common period
-  always #0.588 clk = !clk;
+  always #(ClkPeriodPs / 2000.0) clk = !clk;
 
   initial begin
-    #0.37;
-    forever #1.25 hclk = !hclk;
+    #(HclkOffsetPs / 1000.0);
+    forever #(HclkPeriodPs / 2000.0) hclk = !hclk;
   end
+
+  // Take the time into a real first, since Verilator rounds $realtime to whole units in a product
+  function automatic longint now_ps();
+    realtime now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // Record the last clk edge
+  always @(posedge clk) clk_ps = now_ps();
 
   // Design under test
   teq_reset_sync u_core_reset_sync (
@@ -91,7 +108,7 @@ module tb_fabric;
     .core_ready    (core_ready),
     .tlast_error   (tlast_error),
     .tag_drop      (tag_drop),
-    .done_gray     (done_gray)
+    .done_gray     (done_gray_skewed)
   );
 
   teq_desc_fifo u_fifo (
@@ -99,6 +116,7 @@ module tb_fabric;
     .hresetn    (hresetn),
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_mode  (1'b0),
     .push       (push),
     .push_data  (push_data),
     .count      (queue_count),
@@ -124,6 +142,24 @@ module tb_fabric;
     .done_gray         (done_gray)
   );
 
+  // Delay each bit of the completed count by its own random time up to one clk period, which the clk
+  // to hclk bound allows, so that a synchronizer edge in a reset jump can take a mix of old and new bits
+  for (genvar i = 0; i < 16; i++) begin : g_done_skew
+    always begin
+      @(done_gray[i]);
+      #($urandom_range(ClkPeriodPs, 1) / 1000.0);
+      done_gray_skewed[i] = done_gray[i];
+    end
+  end
+
+  // Clear the stream flags in a core reset, as their core flops do
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      tlast_error = '0;
+      tag_drop = '0;
+    end
+  end
+
   // Take descriptors at random times as the ingest and the scheduler would
   always @(posedge clk) begin
     if (ingest_valid && ingest_ready) begin
@@ -135,6 +171,40 @@ module tb_fabric;
     #0.1;
     ingest_ready = consume && ($urandom_range(0, 2) != 0);
     sched_ready  = consume && ($urandom_range(0, 3) == 0);
+  end
+
+  // Check each STATUS and DONE read against the core reset that its address phase sees. Both read zero
+  // from the first hclk edge at which the synchronized reset is low, and the status and the counts read
+  // zero whenever STATUS [4] reads low.
+  bit        monitor_read = 1'b0;
+  bit [11:0] monitor_addr;
+  bit        monitor_in_reset;
+
+  always @(posedge hclk) begin
+    hclk_ps = now_ps();
+    if (monitor_read && monitor_addr == AddrDone && monitor_in_reset && hrdata !== 32'h0) begin
+      $display("FAIL DONE reads 0x%0h with its address phase in a core reset at %0t", hrdata, $time);
+      errors++;
+    end
+    if (monitor_read && monitor_addr == AddrStatus && monitor_in_reset && hrdata !== 32'h0) begin
+      $display("FAIL STATUS reads 0x%0h with its address phase in a core reset at %0t", hrdata, $time);
+      errors++;
+    end
+    if (monitor_read && monitor_addr == AddrStatus && !hrdata[4] && hrdata !== 32'h0) begin
+      $display("FAIL STATUS reads 0x%0h, which shows the core in reset at %0t", hrdata, $time);
+      errors++;
+    end
+    monitor_read     = hreadyout && hsel && htrans[1] && !hwrite;
+    monitor_addr     = haddr;
+    monitor_in_reset = !core_rst_n;
+  end
+
+  // Check that the response changes only on hclk edges
+  always @(hreadyout or hresp) begin
+    if (now_ps() != hclk_ps) begin
+      $display("FAIL HREADYOUT %0d HRESP %0d changed between hclk edges at %0t", hreadyout, hresp, $time);
+      errors++;
+    end
   end
 
   // Report a failed comparison
@@ -149,6 +219,9 @@ module tb_fabric;
   task automatic ahb_run(ref op_t ops[$], input bit on_bus = 1'b0);
     int next = 0;
     int data = -1;
+    int sampled = -1;
+    sampled_at.delete();
+    foreach (ops[i]) sampled_at.push_back(-1);
     if (on_bus) begin
       #2.3;
       check("address phase on the bus at release taken", hreadyout, 1);
@@ -157,6 +230,8 @@ module tb_fabric;
     end
     while (next < ops.size() || data >= 0) begin
       @(posedge hclk);
+      if (sampled >= 0) sampled_at[sampled] = now_ps();
+      sampled = -1;
       #0.1;
       hwdata = (data >= 0) ? ops[data].data : 32'h0;
       if (next < ops.size()) begin
@@ -174,6 +249,7 @@ module tb_fabric;
           ops[data].rdata = hrdata;
           ops[data].resp  = hresp;
         end
+        if (next < ops.size()) sampled = next;
         data = (next < ops.size()) ? next : -1;
         next = (next < ops.size()) ? next + 1 : next;
       end else if (data >= 0) begin
@@ -486,6 +562,220 @@ module tb_fabric;
     expect_read(AddrStatus, 32'h0000_0010);
   endtask
 
+  task automatic pulse_done();
+    @(posedge clk);
+    #0.1;
+    alloc_done = 1'b1;
+    @(posedge clk);
+    #0.1;
+    alloc_done = 1'b0;
+  endtask
+
+  // Tell whether rst_n can fall at fall so that the first clk edge after it comes clk_lead ps or more
+  // ahead of the hclk edge at edge_time, or after that edge where clk_lead is negative. A clk edge within
+  // 30 ps of either would make the order of events a race.
+  function automatic bit reset_slot(input longint fall, input longint edge_time, input int clk_lead);
+    longint first_clk = clk_ps;
+    while (first_clk <= fall) first_clk += ClkPeriodPs;
+    if (first_clk - fall < 30 || fall - (first_clk - ClkPeriodPs) < 30) return 1'b0;
+    for (longint t = first_clk; t < edge_time + ClkPeriodPs; t += ClkPeriodPs) begin
+      if (t > edge_time - 30 && t < edge_time + 30) return 1'b0;
+    end
+    return (clk_lead < 0) ? first_clk > edge_time : first_clk <= edge_time - clk_lead;
+  endfunction
+
+  // Run one kind of transfer on every hclk cycle across a fall of rst_n that comes lead ps before
+  // the hclk edge taking the first transfer after the given number ahead of it, with the first clk edge
+  // after the fall placed as reset_slot takes it. Queue descriptors first with the core stalled, and
+  // hold rst_n low for 20 clk cycles.
+  task automatic stream_across_reset(input bit [11:0] addr, input int queued, input int ahead, input int lead,
+                                     input int clk_lead);
+    localparam int DoneCount = 85;
+    bit [48:0] none [$];
+    bit [48:0] fresh;
+    bit [31:0] status;
+    bit [31:0] want;
+    op_t       ops[$];
+    longint    start;
+    longint    first_edge;
+    longint    fall;
+    longint    release_at;
+    bit        ready_again = 1'b0;
+    bit        is_push = addr == AddrPush;
+    int        after = is_push ? 5 : 20;
+    string     what = "DONE read";
+    string     between = "no clk edge between";
+
+    if (is_push) what = "PUSH";
+    if (addr == AddrStatus) what = "STATUS read";
+    if (clk_lead >= 0) between = $sformatf("a clk edge %0d ps or more ahead of it", clk_lead);
+    $display("test: %s on every hclk cycle with %0d queued, rst_n falling %0d ps before an hclk edge, %s",
+             what, queued, lead, between);
+
+    // Stall the core and queue the descriptors
+    consume = 1'b0;
+    ahb_write(AddrError, 32'h7, 1'b0);
+    for (int i = 0; i < queued; i++) begin
+      push_desc(make_desc(8'd12, 60 + i), 1'b0);
+    end
+    fresh = make_desc(8'd12, 70);
+    ahb_write(AddrDescLo, {fresh[24:9], 7'h0, fresh[8:0]}, 1'b0);
+    ahb_write(AddrDescHi, {8'h0, fresh[48:25]}, 1'b0);
+
+    // Set the count and the flags that the reset clears
+    if (addr == AddrDone) begin
+      repeat (DoneCount) pulse_done();
+    end
+    if (addr == AddrStatus) begin
+      tlast_error = 3'b011;
+      tag_drop    = 3'b101;
+    end
+    repeat (8) @(posedge hclk);
+    ahb_read(addr == AddrDone ? AddrDone : AddrStatus, status);
+    if (addr == AddrDone) begin
+      want = DoneCount;
+    end else begin
+      want = {18'h0, tag_drop, tlast_error, 3'h0, 1'b1, queued >= 5, 3'(queued > 0 ? queued - 1 : 0)};
+    end
+    check($sformatf("%s before the reset", what), is_push ? status[4] : status, is_push ? 1 : want);
+
+    for (int i = 0; i < ahead + after; i++) begin
+      ops.push_back('{is_push, addr, 32'h1, 32'h0, 1'b0, 0});
+    end
+
+    // Find an hclk edge with the wanted clk edges ahead of it
+    do begin
+      @(posedge hclk);
+      start      = now_ps();
+      first_edge = start + (ahead + 2) * HclkPeriodPs;
+      fall       = first_edge - lead;
+    end while (!reset_slot(fall, first_edge, clk_lead));
+
+    fork
+      ahb_run(ops);
+      begin
+        #((fall - start) / 1000.0);
+        rst_n = 1'b0;
+        repeat (20) @(posedge clk);
+        #0.3;
+        rst_n = 1'b1;
+        release_at = now_ps();
+      end
+    join
+
+    // Check each transfer by the edge that took its address phase
+    check("first transfer after the fall on the chosen hclk edge", sampled_at[ahead], first_edge);
+    foreach (ops[i]) begin
+      longint at = sampled_at[i];
+      string  where = $sformatf("%s %0d taken %0d ps after the first hclk edge after the fall", what, i,
+                                at - first_edge);
+      if (addr == AddrDone && ops[i].rdata != DoneCount && ops[i].rdata != 0) begin
+        $display("FAIL %s reads 0x%0h, neither its count 0x%0h nor zero at %0t", where, ops[i].rdata, DoneCount,
+                 $time);
+        errors++;
+      end
+      if (at < first_edge) begin
+        if (is_push) begin
+          check({where, ", response"}, ops[i].resp, 0);
+        end else begin
+          check(where, ops[i].rdata, want);
+        end
+      end else if (at <= release_at) begin
+        if (is_push) begin
+          check({where, ", response"}, ops[i].resp, 1);
+          check({where, ", wait cycles"}, ops[i].low_cycles, 1);
+        end else begin
+          check(where, ops[i].rdata, 0);
+        end
+      end else if (is_push) begin
+        $display("FAIL %s after rst_n rose at %0t", where, $time);
+        errors++;
+      end else begin
+        ready_again = ready_again || (addr == AddrStatus && ops[i].rdata[4]);
+        check(where, ops[i].rdata, ready_again ? 32'h10 : 32'h0);
+      end
+    end
+    if (addr == AddrStatus && !ready_again) begin
+      $display("FAIL STATUS [4] never read high again within the reads at %0t", $time);
+      errors++;
+    end
+    expect_read(AddrError, is_push ? 32'h2 : 32'h0);
+    ahb_write(AddrError, 32'h7, 1'b0);
+    wait_core_ready();
+    expect_read(AddrStatus, 32'h10);
+    expect_read(AddrDone, 32'h0);
+
+    // Check that nothing from before the reset runs, and that a new push does
+    consume = 1'b1;
+    expect_taken(none);
+    push_desc(fresh, 1'b0);
+    expect_taken('{fresh});
+  endtask
+
+  task automatic test_reset_streams();
+    int leads[$] = '{100, 200, 300};
+    int clk_leads[$] = '{-1, 30};
+    foreach (leads[i]) begin
+      foreach (clk_leads[j]) begin
+        stream_across_reset(AddrPush, 0, 3, leads[i], clk_leads[j]);
+        stream_across_reset(AddrPush, 5, 0, leads[i], clk_leads[j]);
+        stream_across_reset(AddrStatus, 5, 3, leads[i], clk_leads[j]);
+        stream_across_reset(AddrDone, 0, 3, leads[i], clk_leads[j]);
+      end
+    end
+
+    // Let the count's reset jump reach the synchronizer within the first hclk edge after the fall
+    stream_across_reset(AddrDone, 0, 3, 700, 400);
+    stream_across_reset(AddrDone, 0, 3, 1000, 600);
+  endtask
+
+  // Complete three descriptors, pulse rst_n briefly and push one more, which alone must run
+  task automatic short_core_reset(input int width, input int phase);
+    bit [48:0] d [$];
+    bit [48:0] fresh;
+    longint    since_clk;
+    $display("test: rst_n low for %0d ps from %0d ps after an hclk edge, after three completed descriptors",
+             width, phase);
+    consume = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      d.push_back(make_desc(8'd12, 80 + i));
+      push_desc(d[i], 1'b0);
+    end
+    expect_taken(d);
+    repeat (3) pulse_done();
+    repeat (8) @(posedge hclk);
+    expect_read(AddrDone, 3);
+    expect_read(AddrStatus, 32'h10);
+    repeat (50) @(posedge clk);
+
+    // Pulse rst_n
+    @(posedge hclk);
+    #(phase / 1000.0);
+    since_clk = now_ps() - clk_ps;
+    rst_n = 1'b0;
+    #(width / 1000.0);
+    rst_n = 1'b1;
+    $display("note: rst_n fell %0d ps after a clk edge", since_clk);
+
+    wait_core_ready();
+    expect_read(AddrStatus, 32'h10);
+    expect_read(AddrDone, 32'h0);
+    fresh = make_desc(8'd12, 83);
+    push_desc(fresh, 1'b0);
+    expect_taken('{fresh});
+    expect_read(AddrStatus, 32'h10);
+  endtask
+
+  task automatic test_short_resets();
+    int widths[$] = '{300, 800, 1262, 2000, 2500, 4000};
+    int phases[$] = '{150, 800, 1450, 2100};
+    foreach (widths[i]) begin
+      foreach (phases[j]) begin
+        short_core_reset(widths[i], phases[j]);
+      end
+    end
+  endtask
+
   initial begin
     repeat (4) @(posedge hclk);
     #0.1;
@@ -498,6 +788,8 @@ module tb_fabric;
     test_fabric_reset();
     test_core_reset();
     test_done_and_flags();
+    test_reset_streams();
+    test_short_resets();
     if (errors == 0) begin
       $display("PASS tb_fabric");
     end else begin

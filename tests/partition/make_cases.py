@@ -202,6 +202,26 @@ def build_reset_case():
     for m in range(RESET_TONES):
         if result_word(mixed["xt"][m], mixed["d"][m]) == files["result"][m]:
             raise SystemExit("tone %d gives the same result on the words of both allocations" % m)
+
+    # So must one word of A's taken from B or from the next tone, which a word lost or replaced at a reset
+    # leaves in the slot
+    following = np.roll(np.arange(RESET_TONES), -1)
+    sources = (("B", allocs[1]["gram_fields"], allocs[1]["z"]),
+               ("the next tone", allocs[0]["gram_fields"][following], allocs[0]["z"][following]))
+    for source, gram_source, z_source in sources:
+        for word in range(5):
+            gram = allocs[0]["gram_fields"].copy()
+            z = allocs[0]["z"].copy()
+            if word < 4:
+                gram[:, 16 * word:16 * word + 16] = gram_source[:, 16 * word:16 * word + 16]
+            else:
+                z = z_source
+            out = partition(gram, z, means[0], w, v, s2)
+            for m in range(RESET_TONES):
+                if result_word(out["xt"][m], out["d"][m]) == files["result"][m]:
+                    raise SystemExit("tone %d gives A's result with %s word %d from %s"
+                                     % (m, "Gram" if word < 4 else "tone", word % 4, source))
+    print("every result of A changes when one Gram word or the tone word comes from B or from the next tone")
     return files
 
 
