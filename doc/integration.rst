@@ -65,7 +65,12 @@ in Floorplan and clocking. The pins are placed by interface as follows.
      - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``, ``s_llr_``, ``m_llr_``, over the spine
      - M5
 
-No port enters through the channels between the partitions, which carry routing alone.
+No port enters through the channels between the partitions, which carry routing alone. The ports therefore do
+not lie on the edges that the requirements name for them (tone input west, decoder ports east). The ``s_tone_``
+pins span x = 240.6 to 321.2 um on the north edge and the ``s_llr_`` and ``m_llr_`` pins x = 240.6 to 324.5 um
+on the south edge, 409 to 490 um of route from the middle of the west edge and 513 to 598 um from the middle of
+the east edge. With repeaters every 60 um (about 45 ps each at SS) such a route takes 307 to 449 ps, which fits
+the external shares of Port budgets below with the source register's clock to output (about 60 ps).
 
 The block routes signals on M2 to M7 and carries its power mesh on M8 and M9.
 
@@ -86,14 +91,16 @@ Clocks and resets
    * - ``rst_n``
      - Core reset, active low. You may assert and release it at any time. It is synchronized inside the block
        by two ``clk`` flops for the core and by three near each input port for its TREADY, so that TREADY
-       rises one edge after the core leaves reset.
+       rises one edge after the core leaves reset. For the fabric side of the descriptor queue the
+       synchronized core reset enters ``hclk`` through a two-stage reset synchronizer and one plain flop.
    * - ``hresetn``
      - Fabric reset, active low. Release it in step with ``hclk``, as AHB-Lite requires, because the fabric
-       logic uses it directly as a synchronous reset. It is timed as an ``hclk`` input.
+       logic uses it directly as a synchronous reset. It is timed as an ``hclk`` input, and it reaches the
+       core side of the descriptor queue through a two-stage reset synchronizer on ``clk``.
 
-Each reset synchronizer is cleared as soon as its reset is asserted, and so are the TREADY flops of the
-three input ports when ``rst_n`` is asserted. Every other flop has a synchronous reset or none, so both
-clocks must run while a reset is low.
+The flops with an asynchronous clear are the stages of these reset synchronizers, on ``clk`` and on ``hclk``,
+and the TREADY flop of each input port with its twin. Each is cleared as soon as its reset is asserted.
+Every other flop has a synchronous reset or none, so both clocks must run while a reset is low.
 The testbench holds a reset for at least 16 ``clk`` and 8 ``hclk`` cycles. Each reset also clears the
 descriptor queue in the other domain. After either reset, write the descriptors again once ``STATUS`` [4]
 shows that the core is out of reset.
@@ -157,8 +164,8 @@ are the partitions' ``clk`` chains (bits 32p to 32p + 31 for partition p), bits 
 chains and bits 170 and 171 its ``hclk`` chains. A chain holds flops of one clock only, and both clocks run
 while shifting. With ``scan_mode`` high the reset synchronizers are bypassed and ``rst_n`` and ``hresetn`` act
 directly on the logic. Hold them high during shift and capture unless your patterns test the reset paths. The
-flops with an asynchronous clear, which are the reset synchronizer stages and the TREADY flop of each input
-port with its twin, are on no chain (see Scan in the specification).
+flops with an asynchronous clear (see Clocks and resets) are on no chain of either clock (see Scan in the
+specification).
 
 M7 tracks for the SoC's buses
 -----------------------------
@@ -212,11 +219,11 @@ descriptors).
 Tags, TLAST and resets
 ----------------------
 
-Keep one 8-bit tag count on your side that advances by one for every allocation and that neither reset
-clears, and write it to ``DESC_HI`` [23:16] with each descriptor. Both passes of an allocation use its tag.
-Each input stream takes the beats under the tag of the descriptor that it serves and drops beats under any
-other tag, which sets a ``STATUS`` bit (11 for ``s_tone_``, 12 for ``s_gram_``, 13 for ``s_llr_``). The rules
-that the tags must keep are given in Allocation tags in Interface.
+Write the allocation's tag to ``DESC_HI`` [23:16] with each descriptor. Both passes of an allocation use its
+tag. Each input stream takes the beats under the tag of the descriptor that it serves and drops beats under
+any other tag, which sets a ``STATUS`` bit (11 for ``s_tone_``, 12 for ``s_gram_``, 13 for ``s_llr_``). The
+rules that the tags must keep, and the tag count on your side that keeps them, are given in Allocation tags
+in Interface.
 
 The block counts the beats of each stream by the descriptor's size. A TLAST on a different beat sets a
 ``STATUS`` bit (8 for ``s_tone_``, 9 for ``s_gram_``, 10 for ``s_llr_``) and the block goes on by count.
@@ -228,7 +235,8 @@ core reset clears the ``STATUS`` bits.
 
 After a core reset, and after a fabric reset that discarded queued descriptors, push each interrupted or
 discarded allocation again under a new tag once ``STATUS`` [4] is high, and send its beats again. The beats
-that a source still had in flight under the old tags are dropped when the first new descriptor is served.
+that a source still had in flight under the old tags are dropped when the first new descriptor is served on
+their stream.
 No source sends an extra beat after a reset or after power-up. Ahead of the first descriptor each input
 stream takes up to two beats into its buffer and holds them there. On ``m_llr_`` a pass that a core reset
 interrupted stops without its TLAST, and the decoder must discard that part of the pass. Resets in Interface

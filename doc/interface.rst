@@ -123,7 +123,8 @@ Gram beats
 The Gram matrix of one tone is 64 fields of Q(12,9): the eight real diagonal entries G_kk and the real and
 imaginary parts of the 28 entries G_ij above the diagonal (i < j). G_ji is the conjugate of G_ij. Field f
 travels in beat f / 16 (integer division) at bits [12(f mod 16)+11 : 12(f mod 16)]. Bits [255:192] of
-every beat are ignored. The fields are assigned as follows.
+every beat are ignored. The accuracy given in the specification holds with G scaled so that G_kk averages 1
+(512 LSB). Larger scales saturate the diagonal of A and the pivots at 4. The fields are assigned as follows.
 
 .. list-table::
    :header-rows: 1
@@ -197,9 +198,9 @@ ignored.
      - RO
      - [15:0] descriptors completed since the core reset, in ``clk`` and synchronized to ``hclk``
 
-Every register resets to zero, ``ID`` aside. Reserved bits read as zero. Writes to a read-only register
-complete with OKAY and change nothing, and ``PUSH`` reads as zero. Transfers of any size are taken as
-word accesses.
+``hresetn`` clears ``DESC_LO``, ``DESC_HI`` and ``ERROR``. What ``STATUS`` and ``DONE`` show across each
+reset is given in Resets. Reserved bits read as zero. Writes to a read-only register complete with OKAY and
+change nothing, and ``PUSH`` reads as zero. Transfers of any size are taken as word accesses.
 
 A write to ``PUSH`` gets an ERROR response, sets its ``ERROR`` bit and leaves the queue unchanged when the
 queue holds four descriptors, when ``STATUS`` [4] is low, or when M is not one of 12, 24, 36, 48, 72, 96,
@@ -237,7 +238,9 @@ The sender must keep two rules:
   input stream. After a core reset, and after a fabric reset that discarded queued descriptors, you send
   every interrupted or discarded allocation again, under a new tag, with new descriptors.
 
-An 8-bit count that advances by one for every allocation and that neither reset clears keeps both rules.
+On ``s_llr_`` only a pass with prior drops stale beats. After a reset that interrupted or discarded a pass
+with prior, do not use that pass's tag again before a pass with prior has been served. With that, an 8-bit
+count that advances by one for every allocation and that neither reset clears keeps both rules.
 
 Ports of the partition
 ----------------------
@@ -328,10 +331,13 @@ The top keeps these rules on each partition:
 - At most eight tone beats on ``mean_`` wait for their result at any time.
 - A parameter beat for set s is sent only when no tone that names set s waits for its result.
 
+A tone stops waiting at the ``clk`` edge that samples its result on ``eq_``, so a load word for its slot or a
+parameter beat for its set may be sampled at that edge.
+
 Results leave on ``eq_`` in the order in which the tone beats arrived on ``mean_``.
 
-A beat sampled while ``rst_n`` is low is ignored. The Gram store and the tone staging keep their words
-through a core reset.
+A beat sampled while ``rst_n`` is low is ignored. A load word sampled before the reset still finishes its
+write in reset, and the Gram store and the tone staging keep their words through a core reset.
 
 Resets
 ------
@@ -339,9 +345,9 @@ Resets
 Each reset acts on its own domain at once and on the other domain through a reset synchronizer. The table
 gives what you see at the ports for each case. A core reset loses the beats held in the input buffers, and
 no stream discards beats up to a TLAST afterwards. In every case the first beat that an input stream takes
-for the first descriptor pushed after the reset is the first beat under that descriptor's tag. Beats under
-other tags that reach the stream ahead of it, left over from interrupted or discarded passes, are dropped
-while that descriptor is served.
+for the first descriptor served on it after the reset is the first beat under that descriptor's tag. Beats
+under other tags that reach the stream ahead of it, left over from interrupted or discarded passes, are
+dropped while that descriptor is served.
 
 .. list-table::
    :header-rows: 1
@@ -354,26 +360,28 @@ while that descriptor is served.
        beat under its tag on each stream, so no extra beat is needed before the first allocation.
    * - ``rst_n`` low
      - Every ``s_*_tready`` goes low at the assertion, through a flop cleared asynchronously, and
-       ``m_llr_tvalid`` goes low and ``m_llr_tuser`` returns to zero at the first ``clk`` edge after it. Allocations in progress are abandoned,
-       with the beats held in the input buffers. A pass that was interrupted ends without its remaining
-       ``m_llr_`` beats and without its TLAST. Both halves of the descriptor queue are cleared, the fabric
-       half through a reset synchronizer on ``hclk``. ``STATUS`` [4] reads low from the first ``hclk``
-       edge that sees the synchronized reset until the core is out of reset again, and every ``PUSH`` in
-       that time gets an ERROR response. ``DONE`` and ``STATUS`` [13:8] restart from zero.
+       ``m_llr_tvalid`` goes low and ``m_llr_tuser`` returns to zero at the first ``clk`` edge after it.
+       Allocations in progress are abandoned, with the beats held in the input buffers. A pass that was
+       interrupted ends without its remaining ``m_llr_`` beats and without its TLAST. Both halves of the
+       descriptor queue are cleared, the fabric half through a reset synchronizer on ``hclk``. ``STATUS`` [4]
+       reads low, and every ``PUSH`` gets an ERROR response, from the first ``hclk`` edge after ``rst_n``
+       falls, or from the second where the fall comes within a setup time of the first, until the core is out
+       of reset again. Such a ``PUSH`` sets ``ERROR`` [1] and not ``ERROR`` [0]. While ``STATUS`` [4] reads
+       low, ``DONE``, ``STATUS`` [13:8] and the level and full flag in ``STATUS`` [3:0] read zero.
    * - ``rst_n`` released
      - Each TREADY rises on the fourth ``clk`` edge that samples ``rst_n`` high. Nothing is dropped until a
        descriptor is served. You push the interrupted allocations again once ``STATUS`` [4] is high, under new
        tags, and resend their beats. The beats that the sender still had in flight under the old tags are
-       dropped when the first new descriptor is served.
+       dropped when the first new descriptor is served on their stream.
    * - ``hresetn`` low
-     - The registers return to their reset values and the descriptor queue is cleared in both halves,
-       the core half through a reset synchronizer on ``clk``. A descriptor that the core took before the
-       reset reached the core half runs to its end on the streams and takes the beats under its own tag,
-       so the sender must finish sending those. Descriptors still queued are discarded. ``DONE`` and
-       ``STATUS`` [13:8] keep their values, and ``DONE`` keeps counting, so once the taken descriptors have
-       completed it tells you which of yours were discarded.
+     - ``DESC_LO``, ``DESC_HI`` and ``ERROR`` return to zero, and ``STATUS`` [4] keeps its value. The
+       descriptor queue is cleared in both halves, the core half through a reset synchronizer on ``clk``. A
+       descriptor that the core took before the reset reached the core half runs to its end on the streams
+       and takes the beats under its own tag, so the sender must finish sending those. Descriptors still
+       queued are discarded. ``DONE`` and ``STATUS`` [13:8] keep their values, and ``DONE`` keeps counting,
+       so once the taken descriptors have completed it tells you which of yours were discarded.
    * - ``hresetn`` released
      - The AHB-Lite slave takes a transfer whose address phase is in the first ``hclk`` cycle after the
        release, because ``hresetn`` acts as a synchronous reset of the fabric logic. You push the discarded
-       allocations again under new tags. The first of them drops the beats of the discarded descriptors,
-       which carry the old tags, and takes the first beat under its own tag.
+       allocations again under new tags. The first of them served on each stream drops the beats of the
+       discarded descriptors, which carry the old tags, and takes the first beat under its own tag.

@@ -116,12 +116,13 @@ Accuracy of the fixed-point chain
 
 The reference model (``model/``) implements the arithmetic of this specification bit for bit. Its chain test
 compares a whole pass with a floating-point pass that uses the per-layer filter above. Each case runs three
-48-tone allocations with QPSK to 256-QAM across the layers, random channels of 16 to 32 receive antennas and
-consistent Gaussian priors. The output error is the rms difference of the unbiased despread symbols as a
-fraction of the effective noise rms. The LLR error is the rms LLR difference relative to the rms of the
-floating-point LLRs. The test limits are 0.3 for the output error (0.6 on floored layers), 0.35 for the LLR
-error and 99% for sign agreement on the LLRs whose floating-point magnitude is above 1. The mean SINR is
-10 log10(mu_k / (1 - mu_k)) of the floating-point pass, averaged over the layers.
+48-tone allocations with QPSK to 256-QAM across the layers, random channels of N_r = 16 to 32 receive
+antennas, with every entry of H of variance 1/N_r, so that G_kk averages 1 (512 LSB), and consistent Gaussian
+priors. The output error is the rms difference of the unbiased despread symbols as a fraction of the
+effective noise rms. The LLR error is the rms LLR difference relative to the rms of the floating-point LLRs.
+The test limits are 0.3 for the output error (0.6 on floored layers), 0.35 for the LLR error and 99% for sign
+agreement on the LLRs whose floating-point magnitude is above 1. The mean SINR is 10 log10(mu_k / (1 - mu_k))
+of the floating-point pass, averaged over the layers.
 
 .. list-table:: Fixed-point chain against the per-layer filter, as measured by the model's tests
    :header-rows: 1
@@ -292,7 +293,8 @@ Every quantity below is written once and read by later steps only.
       D_j = min(2^18 - 1, max(2^7, rnd_1(acc))), Q(20,16).
    b. (rm_j, n_j) is the pivot reciprocal of D_j.
    c. Column, for i = j+1 to 7: preload A_ij · 2^8, subtract C_ik · conj(L_jk) for k = 0 to j-1, and
-      C_ij = sat_12(rnd_8(acc)), Q(12,9).
+      C_ij = sat_12(rnd_8(acc)), Q(12,9). For j = 0 nothing is subtracted, and C_i0 is conj(A_0i) exactly,
+      without sat_12, so its imaginary part can be 2048.
    d. Scaling of the column, for i = j+1 to 7: L_ij = sat_12(rnd_(13-n_j)(C_ij · rm_j)), Q(12,8).
 
 5. Forward substitution, for i = 0 to 7: preload t_i · 2^8, subtract L_ik · y_k for k = 0 to i-1, and
@@ -376,33 +378,39 @@ Interface). The queue holds four descriptors of 49 bits. Its write half runs on 
 are read on ``clk`` only after the write pointer that covers them has crossed. ``STATUS`` counts the
 descriptors against the synchronized read pointer, and a pop shows there two or three ``hclk`` cycles late.
 
-Each reset clears the half of the queue in its domain at once and the other half through a reset synchronizer
-in the other domain, which asserts at once and releases two edges after the reset ends. The table gives what
-each reset alone does. No port accepts a transfer while the logic behind it is in reset.
+Each reset enters the other domain through a reset synchronizer (``teq_reset_sync``), which asserts at once
+and releases two edges of the receiving clock after the reset ends. On ``hclk`` the synchronizer of the core
+reset is followed by one plain flop, ``core_ready``, the only ``hclk`` flop that samples the asynchronous fall
+of the core reset. It clears the write half, gives ``STATUS`` [4] and the check of a ``PUSH`` against the
+core, and clears the synchronizers of ``DONE`` and ``STATUS`` [13:8], whose values read as zero while it is
+low. ``core_ready`` falls on the first ``hclk`` edge after ``rst_n`` falls, or on the second where the fall
+comes within a setup time of the first, and rises three ``hclk`` edges after the synchronized core reset
+``core_rst_n`` rises.
+
+The read half stays in reset until the release of the ``hclk`` synchronizer has crossed back into ``clk``
+through two flops. A core reset of any width therefore clears both halves before the read half runs again.
+The read half is cleared from one ``clk`` flop of its reset, so that its pointers and its offer of the head
+clear together on one edge, whenever between ``clk`` edges a reset is asserted.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
-     - Fabric side
-     - Core side
+     - Write half, on ``hclk``
+     - Read half, on ``clk``
    * - ``hresetn`` alone
-     - Registers return to their reset values. The write half is cleared and waiting descriptors are lost.
-       The first AHB-Lite transfer after ``hresetn`` rises is accepted, because the fabric logic uses
-       ``hresetn`` directly as a synchronous reset.
-     - The read half is cleared. Descriptors that the core has already taken run to their end and take
-       the beats under their own tags. ``DONE`` and ``STATUS`` [13:8] keep their values.
+     - Cleared on the first ``hclk`` edge with ``hresetn`` low, since the fabric logic uses ``hresetn``
+       directly as a synchronous reset. Waiting descriptors are lost. ``core_ready`` keeps its value.
+     - Cleared through the synchronizer on ``clk`` until two ``clk`` edges after ``hresetn`` rises. The head
+       stops being offered one ``clk`` edge after ``hresetn`` falls, and descriptors that the core has
+       already taken run to their end.
    * - ``rst_n`` alone
-     - The write half is held cleared until the core is out of reset, and waiting descriptors are lost.
-       ``STATUS`` [4] is low meanwhile, and a write to ``PUSH`` gets an ERROR response and sets ``ERROR`` [1].
-     - All allocations in progress are abandoned, together with the beats held in the input buffers.
-       Every ``s_*_tready`` goes low at the assertion, because its flop is cleared asynchronously, and
-       ``m_llr_tvalid`` goes low at the next ``clk`` edge. TREADY rises one ``clk`` edge after the core
-       is out of reset. ``DONE`` and ``STATUS`` [13:8] are cleared.
+     - Held cleared while ``core_ready`` is low. Waiting descriptors are lost.
+     - Cleared with the core, and held in reset until the release of the ``hclk`` synchronizer has
+       crossed into ``clk``.
 
-After either reset you push the descriptors again once ``STATUS`` [4] is high, under new tags. The beats that
-a source still offers under the old tags are dropped when the first new descriptor is served, so no source
-sends an extra beat after a reset (see Allocation tags in Interface).
+No port accepts a transfer while the logic behind it is in reset. What you see at the ports and registers in
+each case, and how you resume after it, is given in Resets in Interface.
 
 Pipeline
 --------
@@ -473,8 +481,8 @@ output goes straight into the operand registers.
 
 A lane takes the next tone as soon as it is free, whatever allocation that tone belongs to. Because each tone
 names one of two parameter sets on ``mean_``, an allocation's first tones can follow the previous allocation's
-last tones without a gap. Sizes that are not a multiple of 16 tones (12, 24, 36, 72 and 108) therefore still
-run at 32 cycles a tone.
+last tones without a gap. Sizes that are not a multiple of 16 tones (24, 36, 72 and 108) therefore still
+run at 32 cycles a tone, and 12-tone allocations at about 37.6 (see Throughput in Scheduling).
 
 A partition stages up to 64 tones. The Gram store holds four words a tone for 64 slots, and the tone
 staging holds 64 tone words, which are the 48 tones of a 192-tone allocation and 16 of the next.
@@ -507,7 +515,7 @@ cycles from the demapper's start to its first read (see Soft mapper and demapper
      - 144
      - 384
      - 240
-     - 32
+     - about 37.6
    * - 24
      - 3
      - 384
@@ -617,7 +625,7 @@ the soft mapper and demapper at 4 cycles a symbol.
      - 32.0
      - 32.00
    * - ``small``, ``tone_cycles``
-     - three each of 12, 72 and 108 tones
+     - 12, 12, 12, 72, 72, 72, 108, 108, 108, in that order
      - 564
      - about 34.1 (32 + (1,296 - 96) / 564)
      - 35.54
@@ -638,17 +646,15 @@ The core takes descriptors in queue order. A second pass cannot start its forwar
 decoder has answered the first pass, and the partitions idle while it waits. After the partitions finish the
 first pass of an allocation, the second pass needs the first pass's inverse transform and demap (2MP + 4M),
 the decoder's time T_dec from the last extrinsic LLR to the first a priori LLR, the soft map (4M) and the
-forward transform (2MP), in all 4M(P + 2) + T_dec cycles. To avoid idle time, queue other allocations between
-the two passes of an allocation that keep the partitions busy for at least that long, at 32 cycles a tone.
+forward transform (2MP), in all 4M(P + 2) + T_dec cycles, to which the partition's latency and the set-up
+times of the units add. To avoid idle time, queue other allocations between the two passes of an allocation
+that keep the partitions busy for at least that long, at 32 cycles a tone.
 
-For two 192-tone allocations A and B, the order A1, B1, A2, B2 keeps the partitions busy if T_dec is at
-most 6,144 - 4,608 = 1,536 cycles (1.8 us). With two allocations between the passes (A1, B1, C1, A2, B2, C2)
-T_dec may be up to 2 x 6,144 - 4,608 = 7,680 cycles (9.0 us). The queue's four entries limit how far ahead
-you can push.
-
-These bounds are estimates from the plan timing. No testbench has checked them, because the decoder of the
-spine testbench answers at once. The turnaround that the spine testbench measures with the units as built is
-given in Descriptor order.
+Descriptor order in Scheduling gives that time as built, the turnaround, from the job trace of the spine
+testbench with the units' timing and T_dec = 0. It is 5,516 cycles for 192 tones, so for two 192-tone
+allocations A and B the order A1, B1, A2, B2 keeps the partitions busy if T_dec is at most 6,144 - 5,516 = 628
+cycles (0.74 us). With two allocations between the passes (A1, B1, C1, A2, B2, C2) T_dec may be up to
+2 x 6,144 - 5,516 = 6,772 cycles (8.0 us). The queue's four entries limit how far ahead you can push.
 
 Floorplan and clocking
 ----------------------
@@ -930,11 +936,11 @@ stitched again once the clock tree is built, in the tree's depth-first order, so
 share most of their clock path and the OCV on the shift hops stays small.
 
 Flops with an asynchronous clear stay off the chains, because the kit has no scan flop with a clear
-(``DFFASRHQNx1`` has no scan twin). They are the stages of the reset synchronizers and six flops at the
-input ports, the TREADY flop and its write-enable twin in each of the three input buffers. In test each of
-those six is cleared directly by ``rst_n``, since ``scan_mode`` bypasses the port's reset copy. The logic
-that feeds only them, the compare of the buffer's next fill count with a full buffer, is not observable in
-scan, so the patterns do not cover faults in it.
+(``DFFASRHQNx1`` has no scan twin). They are the stages of the reset synchronizers on ``clk`` and on ``hclk``
+and six flops at the input ports, the TREADY flop and its write-enable twin in each of the three input
+buffers. In test each of those six is cleared directly by ``rst_n``, since ``scan_mode`` bypasses the port's
+reset copy. The logic that feeds only them, the compare of the buffer's next fill count with a full buffer,
+is not observable in scan, so the patterns do not cover faults in it.
 
 .. list-table::
    :header-rows: 1

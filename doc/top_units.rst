@@ -85,7 +85,7 @@ also waits in a cycle where a Gram beat is dropped.
 
 The ingest and the soft mapper keep two sticky flags for each of their streams, cleared only by a core
 reset. The register block takes the flags as ``tlast_error`` [2:0] and ``tag_drop`` [2:0] through one
-six-bit ``teq_sync`` on ``hclk``, held clear while the core is in reset.
+six-bit ``teq_sync`` on ``hclk``, cleared by ``core_ready`` (see Descriptor queue).
 
 .. list-table::
    :header-rows: 1

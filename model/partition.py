@@ -122,6 +122,11 @@ def partition(gram_fields, z, x, w, v, s2):
         rm[:, j], n[:, j] = pivot_reciprocal(d_piv[:, j])
 
         for i in range(j + 1, LAYERS):
+            # Take column 0 as conj(A_0i) exactly, whose imaginary part can be 2048
+            if j == 0:
+                cr[:, i, j] = ar[:, i, j]
+                ci[:, i, j] = ai[:, i, j]
+                continue
             acc = Accumulator(ar[:, i, j] << 8, ai[:, i, j] << 8)
             for k in range(j):
                 acc.sub(*cmul_conj(cr[:, i, k], ci[:, i, k], lr[:, j, k], li[:, j, k]))

@@ -103,6 +103,9 @@ def scalar_partition(fields, z, x, w, v, s2):
         dd[j] = min((1 << 18) - 1, max(1 << 7, s_rnd(acc.re, 1)))
         rm[j], n[j] = s_pivot_recip(dd[j])
         for i in range(j + 1, 8):
+            if j == 0:
+                c[i, j] = a[i, j]
+                continue
             acc = ScalarAcc(a[i, j][0] << 8, a[i, j][1] << 8)
             for k in range(j):
                 acc.sub(s_mul(c[i, k], s_conj(lo[j, k])))
@@ -213,6 +216,27 @@ def test_matches_scalar_reading(seed):
 
     out = run_fixed(inputs)
     for m in range(12):
+        xt, d = scalar_partition(inputs["fields"][m], inputs["z"][m], inputs["x"][m],
+                                 inputs["w"], inputs["v"], inputs["s2"])
+        assert [list(p) for p in xt] == out["xt"][m].tolist(), m
+        assert d == out["d"][m].tolist(), m
+
+
+def test_first_column_unsaturated():
+    print("partition: C_i0 takes conj(A_0i) exactly when its imaginary part is 2048")
+    rng = np.random.default_rng(7)
+    inputs = random_inputs(rng, 4, s2_real=0.05)
+
+    # Reach an imaginary part of -2048 in A_0i with full weights on every layer
+    inputs["v"][:] = 1024
+    inputs["w"][:] = 1024
+    for p, (i, j) in enumerate(PAIRS):
+        if i == 0:
+            inputs["fields"][1, 9 + 2 * p] = -2048
+            inputs["fields"][1, 8 + 2 * p] = 300
+    out = run_fixed(inputs)
+    assert out["c"][1][1, 1:, 0].tolist() == [2048] * 7
+    for m in range(4):
         xt, d = scalar_partition(inputs["fields"][m], inputs["z"][m], inputs["x"][m],
                                  inputs["w"], inputs["v"], inputs["s2"])
         assert [list(p) for p in xt] == out["xt"][m].tolist(), m
