@@ -333,6 +333,7 @@ synth-top: $(TOP)/1_synth.v
 
 place-top: $(TOP)/5_detail_place.odb
 	$(call check_floorplan,cuscus_teq,$<)
+	tests/cases/floorplan/run.sh --top $<
 
 # Layout pictures of the placed levels, drawn fine and scaled down to 800 pixels across
 
@@ -418,6 +419,7 @@ routed-checks: route-partition route-top
 	FLAT_TOP_NETLIST=$(TOP)/10_eco.v FLAT_TOP_SPEF=$(TOP)/10_eco.spef $(MAKE) -s flat-timing
 	$(call check_floorplan,teq_partition,$(PART)/10_eco.odb)
 	$(call check_floorplan,cuscus_teq,$(TOP)/10_eco.odb)
+	tests/cases/floorplan/run.sh --top $(TOP)/10_eco.odb
 	$(PYTHON) tools/cell_report.py --approved $(CELLS)/approved.txt $(PART)/10_eco.v
 	$(PYTHON) tools/cell_report.py --approved $(CELLS)/approved.txt $(TOP)/10_eco.v
 

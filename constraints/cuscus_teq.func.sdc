@@ -82,12 +82,13 @@ set_output_delay {*}$fabric -min 0 [get_ports $fabric_scan_out]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# The fabric reset reaches the core only through a two-stage synchronizer. It is one bit, so only its latency
-# matters: bound it to the 1000 ps that the fabric takes outside plus one core period inside.
+# The fabric reset reaches the core only through a two-stage reset synchronizer. It is one bit, so only its
+# latency matters: bound it to the 1000 ps that the fabric takes outside plus one core period inside.
 set_max_delay 2176 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
 set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
 
-# Every crossing between clk and hclk goes through Gray-coded pointers or two-flop synchronizers.
+# Every crossing between clk and hclk goes through Gray-coded pointers, two-flop synchronizers or the
+# clears of reset synchronizers.
 # Bound each bit to one core period so that a pointer's bits arrive within one sampling edge, and drop hold.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]

@@ -148,20 +148,25 @@ reason = "core reset, asserted asynchronously and released through synchronizers
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-to = ["u_desc_fifo.u_fabric_reset_sync.stage1"]
+to = ["u_desc_fifo.u_fabric_reset_sync.stage"]
 modes = ["func"]
-reason = "fabric reset into the clk half of the descriptor queue, through a reset synchronizer on clk"
+reason = "fabric reset into the clk half of the descriptor queue, asserted at once and released through a reset synchronizer on clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset_sync.stage[1]"]
 modes = ["func"]
-reason = "synchronized core reset into the hclk half of the descriptor queue, through a reset synchronizer on hclk"
+reason = "synchronized core reset into the hclk half of the descriptor queue, asserted at once and released through a reset synchronizer on hclk"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_desc_fifo.u_write_pointer_sync.async_in", "u_desc_fifo.read_gray"]
 reason = "descriptor queue write and read pointers, Gray coded, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_desc_fifo.u_core_reset_sync.stage[1]"]
+reason = "release of the hclk reset synchronizer back into clk, which holds the read half of the descriptor queue in reset until the write half has been cleared"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -15,7 +15,7 @@ RAILS = {
 
 # Extent of the M9 straps along y, from the routed top's power grid
 STRAP_LOW = 2.151
-STRAP_HIGH = 335.079
+STRAP_HIGH = 334.809
 
 # A pad touches its rail's M9 strap over its whole height, so it is fed at points along the strap
 OFFSETS = (-7.0, -3.5, 0.0, 3.5, 7.0)

@@ -41,6 +41,7 @@ switch $level {
       {s_llr_* south *} {m_llr_* south *} {scan_* south *} {* north *}
     }
     set orient_rules {teq_partition {NW R0 NE MY SW MX SE R180} fakeram7_256x256 {W MY E R0}}
+    set max_channel 12.0
   }
   default {
     puts "check_floorplan: FAIL unknown level $level"
@@ -134,6 +135,32 @@ foreach inst $macros {
   }
 }
 pass "[llength $macros] macros checked for orientation"
+
+# Measure each plain channel between a north and a south partition of one column
+if {[info exists max_channel]} {
+  set columns {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "teq_partition"} {
+      dict lappend columns [[$inst getBBox] xMin] [$inst getBBox]
+    }
+  }
+  if {[dict size $columns] != 2} {
+    fail "found [dict size $columns] partition columns, planned 2"
+  }
+  dict for {x boxes} $columns {
+    if {[llength $boxes] != 2} {
+      fail "found [llength $boxes] partitions in the column at [format %.3f [um $x]] um, planned 2"
+      continue
+    }
+    lassign [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $boxes] south north
+    set channel [um [expr {[$north yMin] - [$south yMax]}]]
+    if {$channel > $max_channel + 1e-6} {
+      fail [format "channel at x %.3f um is %.3f um high, target at most %.1f um" [um $x] $channel $max_channel]
+    } else {
+      pass [format "channel at x %.3f um is %.3f um high" [um $x] $channel]
+    }
+  }
+}
 
 # Check that no cell stands in a macro's keep-out
 set keepouts 0

@@ -20,13 +20,14 @@ if {[llength $partitions] != 4 || [llength $banks] != 4} {
 
 # Size the outline from the partition: 2 H_p + c tall and twice that wide, so the spine is
 # S = 2 (2 H_p + c) - 2 W_p, which is H_p + 2c for an exact 3:2 partition. The partition's die margins
-# make it slightly narrower than 3:2, and the spine takes up the difference.
+# make it slightly narrower than 3:2, and the spine takes up the difference. The height rounds down to
+# whole rows, so that the channels stay at most c high.
 set partition_master [[lindex $partitions 0] getMaster]
 set partition_width [expr {double([$partition_master getWidth]) / $dbu}]
 set partition_height [expr {double([$partition_master getHeight]) / $dbu}]
 set spine [expr {2 * (2 * $partition_height + $channel) - 2 * $partition_width}]
 set core_width [expr {0.054 * ceil((2 * $partition_width + $spine) / 0.054)}]
-set core_height [expr {0.270 * ceil((2 * $partition_height + $channel + 0.1) / 0.270)}]
+set core_height [expr {0.270 * floor((2 * $partition_height + $channel) / 0.270)}]
 puts [format "flow: partition %.3f x %.3f um, spine %.3f um, core %.3f x %.3f um" \
   $partition_width $partition_height $spine $core_width $core_height]
 

@@ -321,6 +321,8 @@ proc buffer_slow_clock_leaves {limit_ps group_size max_span master_name} {
     puts [format "flow: clock leaf %s, %d pins at up to %.1f ps, buffered in %d groups" [$net getName] \
       [llength $sinks] $worst [llength $groups]]
   }
+  # The database edits above leave OpenSTA's delays and slews stale on the moved pins until it is told
+  sta::network_changed
   estimate_parasitics -placement
   set after 0
   set worst_after 0.0

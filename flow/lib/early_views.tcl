@@ -21,3 +21,6 @@ if {[info exists view_input_max_transition]} {
 
 # Write the registers' mean clock arrival behind the clock pin beside the view, in ps
 write_clock_latency [file rootname $::env(STAGE_OUT)].latency $corner
+
+# Give the inputs the OCV that the view leaves out, once the latency has been measured with it
+add_input_derate_margins $::env(STAGE_OUT)

@@ -25,3 +25,5 @@ if {[info exists view_input_max_transition]} {
 # Write the registers' mean clock arrival behind the clock pin beside the view, in ps, for the top's tree
 write_clock_latency [file rootname $lib].latency $corner
 
+# Give the inputs the OCV that the view leaves out, once the latency has been measured with it
+add_input_derate_margins $lib

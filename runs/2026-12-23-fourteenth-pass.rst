@@ -1,0 +1,68 @@
+Fourteenth pass: reset crossings, the partition's load register, channel width, OCV in the views
+=================================================================================================
+
+This pass started on an empty build folder and rebuilt both levels from the committed files, with the
+changes below. Figures are at SS with the 5% OCV derates and the specification's uncertainty for setup, and
+at SS, TT and FF for hold, from the flow's own reports, unless a sign-off run is named.
+
+RTL
+---
+
+Four reset faults were mended, each with a test that fails on the thirteenth pass's RTL.
+
+- A ``PUSH`` got OKAY, and its descriptor was lost, for three ``hclk`` edges after ``rst_n`` fell: the core
+  reset reached the fabric side through a plain two-flop synchronizer with a synchronous clear, and the
+  register block resampled that through another. It now enters ``hclk`` through ``teq_reset_sync``, which
+  clears at once, followed by one plain flop, ``core_ready``. That flop alone samples the reset's fall; the
+  write half's clear, ``STATUS`` [4], the ``PUSH`` check and the clears of the ``DONE`` and ``STATUS`` [13:8]
+  synchronizers all follow it, and the level, the full flag, ``DONE`` and ``STATUS`` [13:8] read zero while
+  it is low. The fabric reset's copy on ``clk`` is a ``teq_reset_sync`` too.
+- A short ``rst_n`` pulse (about 1.2 ns) released the read half before the write half had been cleared, and
+  the core popped finished descriptors again. The read half now waits for the ``hclk`` synchronizer's
+  release, brought back into ``clk`` through two flops, and is cleared from one ``clk`` flop of its reset
+  (``read_live``), so that its pointers and its offer of the head clear on one edge.
+- ``DONE`` could read a torn count for one or two cycles after ``rst_n`` fell. Its synchronizers are now
+  cleared by ``core_ready`` and read as zero while it is low, so a value torn by the count's reset jump
+  never shows.
+- ``teq_partition`` dropped a load word sampled on the edge before its reset when a lane read held it back.
+  ``load_pending`` now falls only once the write has taken the word, also in reset, and a beat sampled with
+  ``rst_n`` low is not taken.
+
+Tests: ``test_reset_streams`` (26 runs) and ``test_short_resets`` (24 runs) in ``tests/fabric/tb_fabric.sv``,
+with a random delay of up to 1,176 ps on each bit of the ``DONE`` count so that a synchronizer can capture a
+torn value; the top bench run ``rst_short`` (28 resets of 0.3 to 23.5 ns at four phases after three passes,
+then a pass checked bit-exact, with a checker bound to ``teq_ahb_regs`` in every run); and eight load cases
+in ``tb/teq_partition_tb.sv`` (run ``reset``). On the thirteenth pass's RTL the fabric bench ends with 169
+errors, ``rst_short`` ends on its watchdog after the first 1.262 ns pulse, and the partition bench with 6
+errors, exactly the six cases in which a lane read follows the load. On this pass's RTL all pass, and
+``tests/fabric/mutants.sh`` kills all 21 of its mutants, nine of them on the new logic.
+
+Five further mutants survive and are not in the script: the write half cleared from the synchronizer's
+output before ``core_ready``, ``pop_valid`` and the read pointers or the pointer synchronizer cleared from
+the combined reset instead of ``read_live``, and the ``DONE`` synchronizer left uncleared. Each changes only
+where an asynchronous fall lands against a clock edge, which zero-delay simulation cannot show. ``core_ready``
+and ``read_live`` each sample an asynchronous fall in one flop; their metastability has not been analysed.
+
+A mutant run of the fabric bench linked the RTL folder instead of copying it, so its edits landed in the
+work tree for 13 minutes. The top's synthesis that ran in that window (120,873 cells) was discarded and run
+again; ``tests/fabric/mutants.sh`` copies the tree and fails on an edit that changes nothing.
+
+The reference model now takes C_i0 as conj(A_0i) without saturation, as the RTL does and as the
+specification now says (``test_first_column_unsaturated`` fails on the earlier model).
+
+Flow
+----
+
+- The top's height rounds down to whole rows, so both channels are 11.832 um high (12.1 um before), and
+  ``check_floorplan.tcl`` measures them against 12 um; ``tests/cases/floorplan/top_channel.tcl`` raises one
+  partition by 0.288 um and must fail it (``run.sh --top``). The pin edges stay at the spine's ends and are
+  listed as missed.
+- Timing views: ``write_timing_model`` leaves ``set_timing_derate`` out. Written twice from the partition's
+  clock stage, once with the SDC's derates and once with them at 1.0, the SS view was identical, with
+  ``load_valid`` setup 103.65 ps in both. The top derates only a view's delay arcs, so it read every path
+  into a partition without the partition's OCV, which is the 43 ps by which the thirteenth pass's flat timing
+  missed on ``load_valid``. ``add_input_derate_margins`` in ``flow/lib/latency.tcl`` now adds, for each
+  input, the slack that the derates take from its worst path inside the level, timed from the clock's ideal
+  edge so that the SDC's reference pin stays out. At SS it added 43.3 ps to ``load_valid`` setup, 47.2 ps to
+  ``mean_valid``, and a median of 26.7 ps (setup) and 27.5 ps (hold) over the 516 timed inputs.
+- ``sta::network_changed`` follows the clock stage's leaf buffering, so that its later steps read fresh slews.

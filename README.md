@@ -36,7 +36,8 @@ Each figure names the run record in `runs/` that gave it, or the command. "Sign-
 | Partition size | 29,000 cells estimated, 58,000 planned | 93,707 at synthesis, 110,014 routed | 2026-12-22-eleventh-pass | missed, listed |
 | Top size | 18,000 cells estimated, 36,000 planned | 120,809 at synthesis, 147,203 routed | 2026-12-23-twelfth-pass and thirteenth-pass | missed, listed |
 | Partition shape and utilization | 3:2, 54% routed | core 234.0 x 156.1 um, 53.7% routed | `check_floorplan.tcl` on the eleventh pass's routed partition | met |
-| Top shape | 2:1, channels at most 12 um | core 665.6 x 332.9 um, channels 12.1 um, no rows and no cells in them | 2026-12-20-third-pass | met |
+| Top shape | 2:1, channels at most 12 um | core 665.6 x 332.6 um, both channels 11.832 um high (measured by `check_floorplan.tcl`), no rows and no cells in them | 2026-12-23-fourteenth-pass | met |
+| Pin edges | tone input on the west edge, decoder ports on the east, AHB-Lite and clocks on the north | every port at the spine's north end (AHB-Lite, clocks, resets, `s_gram_`, `s_tone_`) or south end (`s_llr_`, `m_llr_`, scan), for routing (R20); the port budgets are timed at these pins, and the routes from the middle of the west and east edges to them (409 to 598 um) fit the external shares by estimate | `floorplan.tcl`, 2026-12-23-fourteenth-pass | missed, listed |
 | M7 reservation | every third track free over the whole outline | 3,489 of 10,467 M7 tracks blocked, no M7 supply wire or via on them; the top routed with the blockages in place | `check_floorplan.tcl` on the thirteenth pass's routed top | met |
 | Approved cell list | zero off-list cells, SLVT at most 25% | routed partition: 0 off-list, SLVT 0.1% (eleventh pass); routed top: 0 off-list, RVT 18.0%, LVT 81.9%, SLVT 0.1% (thirteenth pass) | `cell_report.py`, 2026-12-22-eleventh-pass (partition), 2026-12-23-thirteenth-pass (top) | met |
 | Scan | chains of at most 500 flops, one clock a chain | partition 32 chains, longest 484, all 32 shift in simulation (eleventh pass); top 42 `clk` chains of at most 496 and 2 `hclk` chains; all 172 chains of the routed top with its four partitions shift in simulation (thirteenth pass) | `scan_shift.py`, `check_floorplan.tcl`, 2026-12-22-eleventh-pass (partition), 2026-12-23-thirteenth-pass (top) | met; six TREADY flops are on no chain (listed) |
@@ -59,6 +60,18 @@ had no reset), the sign-off's RTL comparison (registers that synthesis widened, 
 constant under the RTL's names), and flat timing (the partitions' reset now leaves each spine register
 from a flop of its own, R21). The bench passes with the same figures after each change; no proof of
 equivalence between the old and the new RTL was finished. Later RTL changes need a reason from a report, a review or a failing test.
+
+Both levels changed again for resets, each with a test that fails on the earlier RTL. In the descriptor
+queue and the registers, the core reset now reaches the fabric side through a reset synchronizer that
+asserts at once and one `hclk` flop (`core_ready`), so that a `PUSH` is refused and `STATUS` [4], the level,
+`DONE` and `STATUS` [13:8] read low from the first `hclk` edge after `rst_n` falls; the read half stays in
+reset until the write half has been cleared, whatever the width of the reset; and the fabric reset enters the
+core half through a reset synchronizer that asserts at once. In `teq_partition`, a load word taken before a
+core reset finishes its write in reset. The tests are `test_reset_streams` and `test_short_resets` in
+`tests/fabric/tb_fabric.sv`, the bench run `rst_short` with a checker bound to the register block, and the
+load cases of `tb/teq_partition_tb.sv`. Both levels are laid out again with this RTL in the fourteenth pass
+(`runs/2026-12-23-fourteenth-pass.rst`); a row of the table above that names an earlier pass gives a figure
+of the earlier RTL.
 
 `teq_partition` has been taken to GDS with this RTL a third time (`runs/2026-12-20-third-pass.rst`), and its
 routed level was then given a metal-free ECO (`runs/2026-12-21-fourth-pass.rst`): the kit's R, L and SL
