@@ -87,7 +87,10 @@ set eco_port_hold_margin [dict get {teq_partition 0 cuscus_teq 6} $level]
 # it worked over the whole die: every net still had its guides in a fresh session. With guides kept on the
 # 60 rerouted nets alone (ninth pass), track assignment covered those nets only, but the first pass still
 # walked the whole die, with 769 violations 60% into it, and took all 47 GB and the swap on 12 threads; it
-# was stopped. Both levels take Vt swaps only until the route stays within its patch.
+# was stopped. In the fourteenth pass the partition's patch (10 hold buffers and one clock driver clone,
+# 22 nets) routed over the whole die again and left 121 spacing violations on M1 and M2 between the
+# clock trees' root nets and the rails, on nets it had not touched, through 16 passes. Both levels take
+# Vt swaps only until the route stays within its patch.
 set eco_route [dict get {teq_partition 0 cuscus_teq 0} $level]
 
 proc eco_slacks {} {
@@ -105,10 +108,12 @@ if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_pins == 0 && $clock_slew_pins == 
   exit
 }
 
-# Register swaps for hold by level. The partition's swaps must leave its boundary timing, and so its views,
-# as they are, since the top is built on them; the top swaps registers wherever no combinational cell is
-# left to slow.
-set eco_register_swaps [dict get {teq_partition 0 cuscus_teq 1} $level]
+# Register swaps for hold by level. The partition's swaps change its boundary timing, and so its views, so
+# they are made only while no later stage of the top is built on the routed partition's views; both levels
+# swap registers wherever no combinational cell is left to slow. In the fourteenth pass two shift paths of
+# the partition from eq_data registers into the lane register file's scan inputs kept -1.8 and -0.1 ps of
+# hold at SS with nothing between them to slow.
+set eco_register_swaps [dict get {teq_partition 1 cuscus_teq 1} $level]
 
 # Hold margin at the top on the paths from the partitions' outputs. Flat timing of the eighth pass read
 # the worst of them (u_partition1 eq_data[11] into u_spine1) 11.6 ps worse than the top through the
