@@ -157,25 +157,6 @@ module cuscus_teq_tb;
     .scan_out
   );
 
-  // Check the register reads in a core reset and count the descriptors that the core takes
-  bind teq_ahb_regs teq_ahb_regs_reset_check u_reset_check (
-    .hclk          (hclk),
-    .ahb_hsel      (ahb_hsel),
-    .ahb_haddr     (ahb_haddr),
-    .ahb_transfer  (ahb_transfer),
-    .ahb_hwrite    (ahb_hwrite),
-    .ahb_hready    (ahb_hready),
-    .ahb_hrdata    (ahb_hrdata),
-    .core_ready    (core_ready)
-  );
-
-  bind teq_desc_fifo teq_desc_fifo_pop_count u_pop_count (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .pop_valid (pop_valid),
-    .pop_ready (pop_ready)
-  );
-
   // Vector store
   logic [63:0]  desc_mem    [DESC_DEPTH];
   logic [255:0] tone_mem    [TONE_DEPTH];
@@ -229,7 +210,6 @@ module cuscus_teq_tb;
   int           pass_start_beat [DESC_DEPTH];
   logic [127:0] llr_seen_mem    [LLR_DEPTH];
 
-  int           descriptor_pops = 0;
   bit           reset_acted = 1'b0;
   int           low_edges = 0;
   int           high_edges = 0;
@@ -237,6 +217,14 @@ module cuscus_teq_tb;
   logic [127:0] held_data = '0;
   logic [7:0]   held_user = '0;
   logic         held_last = 1'b0;
+
+  // Core reset as the bench drives it, and the passes closed on m_llr_ since the last one
+  realtime      core_reset_fall = 0.0;
+  bit           core_reset_open = 1'b0;
+  logic [15:0]  done_old = '0;
+  bit           done_old_late = 1'b0;
+  int           closed_passes = 0;
+  longint       closed_cycle = -1;
 
   // Error reporting
 
@@ -400,6 +388,45 @@ module cuscus_teq_tb;
   ahb_request_t ahb_requests[$];
   logic [32:0]  ahb_responses[$];
 
+  // Drive rst_n low and note the time in the same step, so that an hclk edge at that very time never
+  // counts as after the fall. The passes closed since the last core reset are DONE's old count, less
+  // one where a pass closed in the last 32 cycles and may not have reached DONE yet.
+  function automatic void core_reset_low();
+    core_reset_fall = $realtime;
+    core_reset_open = 1'b1;
+    done_old = 16'(closed_passes);
+    done_old_late = closed_cycle >= 0 && core_cycle - closed_cycle < 32;
+    closed_passes = 0;
+    rst_n = 1'b0;
+  endfunction
+
+  // Check a completed STATUS or DONE read against the core reset. STATUS reads zero whenever its bit 4
+  // is low, and while rst_n is low. DONE reads zero from the first hclk edge after the fall until a
+  // STATUS read taken after the release shows bit 4, and a read whose data phase spans the fall returns
+  // the old count or zero.
+  function automatic void check_reset_read(input logic [11:0] address, input logic [31:0] value,
+                                           input realtime taken, input bit taken_in_reset);
+    bit after_fall = core_reset_open && taken > core_reset_fall;
+
+    if (address == ADDR_STATUS) begin
+      if (!value[4] && value != 32'h0) begin
+        report_error($sformatf("STATUS reads 0x%08h with bit 4 low", value));
+      end else if (after_fall && taken_in_reset && value != 32'h0) begin
+        report_error($sformatf("STATUS reads 0x%08h with the core in reset", value));
+      end else if (after_fall && !taken_in_reset && value[4]) begin
+        core_reset_open = 1'b0;
+      end
+    end
+
+    if (address == ADDR_DONE && core_reset_open && value != 32'h0) begin
+      if (after_fall) begin
+        report_error($sformatf("DONE reads 0x%08h with the core in reset", value));
+      end else if (value != {16'h0, done_old} && !(done_old_late && value == {16'h0, done_old - 16'd1})) begin
+        report_error($sformatf("DONE reads 0x%08h across a core reset, expected %0d or zero", value, done_old));
+      end
+    end
+  endfunction
+
   initial begin
     ahb_request_t address_request;
     ahb_request_t data_request;
@@ -407,6 +434,8 @@ module cuscus_teq_tb;
     bit data_valid;
     bit error_started;
     bit released;
+    realtime data_taken;
+    bit data_in_reset;
     address_valid = 1'b0;
     data_valid = 1'b0;
     error_started = 1'b0;
@@ -449,6 +478,7 @@ module cuscus_teq_tb;
             report_error($sformatf("transfer to 0x%03h: first data cycle has HREADYOUT %0d HRESP %0d",
                                    data_request.address, ahb_hreadyout, ahb_hresp));
           end
+          if (!data_request.write) check_reset_read(data_request.address, ahb_hrdata, data_taken, data_in_reset);
           ahb_responses.push_back({1'b0, ahb_hrdata});
           data_valid = 1'b0;
         end
@@ -460,6 +490,8 @@ module cuscus_teq_tb;
         released = 1'b0;
         if (ahb_hready) begin
           data_request = address_request;
+          data_taken = $realtime;
+          data_in_reset = !rst_n;
           data_valid = 1'b1;
           address_valid = 1'b0;
         end
@@ -877,6 +909,8 @@ module cuscus_teq_tb;
       if (m_llr_tlast) begin
         last_beat_cycle = core_cycle;
         first_beat_seen = 1'b0;
+        closed_passes++;
+        closed_cycle = core_cycle;
       end
       check_llr_beat();
     end
@@ -944,7 +978,7 @@ module cuscus_teq_tb;
   endtask
 
   task automatic reset_both();
-    rst_n = 1'b0;
+    core_reset_low();
     hresetn = 1'b0;
     clear_streams();
     repeat (8) @(posedge hclk);
@@ -962,7 +996,7 @@ module cuscus_teq_tb;
   // Hold rst_n low with the inputs valid, and return with it still low once STATUS shows the reset
   task automatic assert_core_reset();
     clk_align();
-    rst_n = 1'b0;
+    core_reset_low();
     abort_streams();
     repeat (16) @(posedge clk);
     wait_status(32'h1F, 32'h00, 64, "core in reset with an empty queue");
@@ -1163,7 +1197,7 @@ module cuscus_teq_tb;
 
     // Reset the core with every input still offering the old beats
     clk_align();
-    rst_n = 1'b0;
+    core_reset_low();
     cut_streams(sent[STREAM_TONE], sent[STREAM_GRAM], sent[STREAM_LLR]);
     repeat (16) @(posedge clk);
     wait_status(32'h1F, 32'h00, 64, "core in reset with an empty queue");
@@ -1400,40 +1434,45 @@ module cuscus_teq_tb;
 
   // Short core reset
 
+  // Stream passes under new tags and check them and the registers once they are out
+  task automatic complete_passes(input int passes[$]);
+    logic [7:0] tags[$];
+    assign_tags(passes, 1'b0, tags);
+    checker_start(passes, tags);
+    clear_streams();
+    start_streams(passes, tags, 1'b0, 0);
+    push_passes(passes, tags);
+    wait_passes();
+    done_expected += passes.size();
+    check_idle();
+  endtask
+
   // Run three passes to the end, pulse rst_n briefly with DONE and STATUS read on every hclk cycle, then
   // run one more pass under a new tag, which alone must be taken and return its result
   task automatic short_reset_pass(input int first[$], input int again[$], input real width, input real phase);
     localparam int READS = 24;
-    logic [7:0] tags[$];
+    localparam int QUIET_CYCLES = 3000;
     logic [7:0] new_tags[$];
     logic [31:0] value;
     bit error;
     bit zero_seen = 1'b0;
-    int pops_before;
+    bit quiet = 1'b1;
     int count_before;
     longint give_up;
 
     $display("rst_n low for %0.3f ns from %0.2f ns after an hclk edge", width, phase);
 
     // Complete three passes
-    assign_tags(first, 1'b0, tags);
     set_watchdog(tones_in(first) + tones_in(again));
-    checker_start(first, tags);
-    clear_streams();
-    start_streams(first, tags, 1'b0, 0);
-    push_passes(first, tags);
-    wait_passes();
-    done_expected += first.size();
-    check_idle();
+    complete_passes(first);
     count_before = done_expected;
     repeat (50) @(posedge clk);
 
     // Pulse rst_n with the reads under way
     for (int i = 0; i < READS; i++) ahb_request(1'b0, i % 2 == 0 ? ADDR_DONE : ADDR_STATUS, 32'h0, RELEASE_NONE);
-    pops_before = descriptor_pops;
     repeat (4) @(posedge hclk);
     #(phase);
-    rst_n = 1'b0;
+    core_reset_low();
     #(width);
     rst_n = 1'b1;
 
@@ -1474,18 +1513,34 @@ module cuscus_teq_tb;
       clear_streams();
       for (int stream = STREAM_TONE; stream <= STREAM_LLR; stream++) withdraw(stream);
       clk_align();
-      rst_n = 1'b0;
+      core_reset_low();
       repeat (16) @(posedge clk);
       release_core_reset();
-    end else begin
-      repeat (64) @(posedge clk);
-      done_expected = again.size();
-      check_idle();
+      return;
     end
-    if (descriptor_pops - pops_before != again.size()) begin
-      report_error($sformatf("%0d descriptors taken after the short core reset, expected %0d",
-                             descriptor_pops - pops_before, again.size()));
+    repeat (64) @(posedge clk);
+    done_expected = again.size();
+    check_idle();
+
+    // Check that DONE stays at one and STATUS idle, with no further m_llr_ beat for the checker to report.
+    // A descriptor from before the reset taken again shows here as a queue level, a pass or a count.
+    give_up = core_cycle + QUIET_CYCLES;
+    while (quiet && core_cycle < give_up) begin
+      reg_read(ADDR_DONE, value);
+      if (value != 32'(again.size())) begin
+        report_error($sformatf("DONE reads 0x%08h after the pass under tag 0x%02h, expected %0d", value,
+                               new_tags[0], again.size()));
+        quiet = 1'b0;
+      end
+      reg_read(ADDR_STATUS, value);
+      if (value != STATUS_IDLE) begin
+        report_error($sformatf("STATUS reads 0x%08h after the pass under tag 0x%02h, expected 0x%08h", value,
+                               new_tags[0], STATUS_IDLE));
+        quiet = 1'b0;
+      end
+      repeat (32) @(posedge hclk);
     end
+    if (quiet) $display("DONE held at %0d and STATUS idle for %0d cycles", again.size(), QUIET_CYCLES);
   endtask
 
   task automatic run_rst_short();
@@ -1509,6 +1564,11 @@ module cuscus_teq_tb;
     foreach (widths[i]) begin
       foreach (phases[j]) short_reset_pass(first, again, widths[i], phases[j]);
     end
+
+    // Run the three passes once more. A descriptor left waiting in the core would take their beats.
+    $display("three passes after the last short core reset");
+    set_watchdog(tones_in(first));
+    complete_passes(first);
   endtask
 
   // TLAST checks
@@ -1612,55 +1672,6 @@ module cuscus_teq_tb;
       $display("BENCH FAIL with %0d errors", error_count);
     end
     $finish;
-  end
-
-endmodule
-
-// Register reads in a core reset
-
-module teq_ahb_regs_reset_check (
-  input logic        hclk,
-  input logic        ahb_hsel,
-  input logic [11:2] ahb_haddr,
-  input logic        ahb_transfer,
-  input logic        ahb_hwrite,
-  input logic        ahb_hready,
-  input logic [31:0] ahb_hrdata,
-  input logic        core_ready
-);
-
-  logic        read_phase = 1'b0;
-  logic [11:2] read_address;
-
-  // Check each STATUS and DONE read as its data phase ends. While the register block sees the core in
-  // reset, both read zero, and so do the status and the counts whenever STATUS [4] reads low.
-  always @(posedge hclk) begin
-    if (read_phase && read_address == 10'h007 && !core_ready && ahb_hrdata != 32'h0) begin
-      cuscus_teq_tb.report_error($sformatf("DONE reads 0x%08h with the core in reset", ahb_hrdata));
-    end
-    if (read_phase && read_address == 10'h001 && (!core_ready || !ahb_hrdata[4]) && ahb_hrdata != 32'h0) begin
-      cuscus_teq_tb.report_error($sformatf("STATUS reads 0x%08h with the core in reset", ahb_hrdata));
-    end
-    if (ahb_hready) begin
-      read_phase   = ahb_hsel && ahb_transfer && !ahb_hwrite;
-      read_address = ahb_haddr;
-    end
-  end
-
-endmodule
-
-// Descriptor pop count
-
-module teq_desc_fifo_pop_count (
-  input logic clk,
-  input logic rst_n,
-  input logic pop_valid,
-  input logic pop_ready
-);
-
-  // Count each descriptor taken out of the queue
-  always @(posedge clk) begin
-    if (rst_n && pop_valid && pop_ready) cuscus_teq_tb.descriptor_pops++;
   end
 
 endmodule
