@@ -66,3 +66,55 @@ Flow
   edge so that the SDC's reference pin stays out. At SS it added 43.3 ps to ``load_valid`` setup, 47.2 ps to
   ``mean_valid``, and a median of 26.7 ps (setup) and 27.5 ps (hold) over the 516 timed inputs.
 - ``sta::network_changed`` follows the clock stage's leaf buffering, so that its later steps read fresh slews.
+
+Partition
+---------
+
+``make route-partition THREADS=10`` rebuilt the partition from synthesis (93,787 cells, 80 more than the
+thirteenth pass's RTL). The stages printed:
+
+.. code-block:: text
+
+   flow: global placement setup at SS, WNS -76.0 ps, TNS -1169.6 ps
+   flow: legalized repair setup at SS, WNS 0.3 ps, TNS 0.0 ps
+   flow: u_gram_store.u_high clock at 307.6 ps at SS, 36.8 ps ahead of the registers' mean of 344.4 ps
+   flow: u_gram_store.u_low clock at 315.2 ps at SS, 29.2 ps ahead of the registers' mean of 344.4 ps
+   flow: u_tone_stage.u_ram clock at 310.7 ps at SS, 33.6 ps ahead of the registers' mean of 344.4 ps
+   flow: legalized clock tree setup at SS, WNS 0.5 ps, TNS 0.0 ps
+   flow: repaired global route setup at SS, WNS 0.0 ps, TNS 0.0 ps
+   flow: repaired global route hold at slow, WNS 14.9 ps, TNS 0.0 ps
+   flow: repaired global route hold at fast, WNS 10.0 ps, TNS 0.0 ps
+   flow: detailed route left 0 violations                    (52 min on 10 threads, 38.4 GB at its peak)
+   flow: routed setup at SS, WNS 16.5 ps, TNS 0.0 ps
+   flow: routed hold at slow, WNS -1.8 ps, TNS -1.9 ps
+   flow: routed, setup WNS 16.5 ps, hold WNS -1.8 ps, 0 pins over their slew limit, 8 clock pins over 60 ps at TT
+
+The clock stage's leaf buffering found no leaf over 55 ps on placement parasitics, and the routed level had
+8 register clock pins over 60 ps at TT, 5 after the ECO swapped their leaf driver to SLVT. They are the far
+pins of one 17-pin leaf of lane 2's ``v`` register file, at up to 61.0 ps with 11.7 ps at the driver, so
+wire-bound. The two hold misses at SS were shift paths from ``eq_data`` registers into the lane register
+file's scan inputs, with nothing between them to slow.
+
+The ECO was first run with its patch route switched on at the partition: it inserted 10 hold buffers and
+cloned the leaf's driver onto the 5 pins (22 nets to reroute), but the detailed route worked over the whole
+die again and held at 121 spacing violations on M1 and M2, between the clock trees' root nets and the rails,
+on nets it had not touched, through all 16 passes; the level with the Vt swaps was kept. The patch route
+was switched off again, and register swaps for hold were allowed at the partition, since no stage of the
+top had yet been built on its routed views:
+
+.. code-block:: text
+
+   flow: after 11 Vt swaps, setup WNS 16.5 ps, hold WNS 5.6 ps, 0 pins over their slew limit, 5 clock pins over 60 ps at TT
+   flow: after the ECO hold at slow, WNS 6.2 ps, TNS 0.0 ps
+   flow: after the ECO hold at fast, WNS 5.6 ps, TNS 0.0 ps
+   flow: after the ECO hold at typical, WNS 6.5 ps, TNS 0.0 ps
+   flow: after the ECO, 110191 standard cells, RVT 9135 (8.3%), LVT 100933 (91.6%), SLVT 123 (0.1%)
+
+The views were then written one corner a session, with the OCV margins (largest 47.7 ps at SS on
+``mean_valid`` setup, 36.0 ps at TT and 30.1 ps at FF on ``rst_n`` setup).
+
+The partition's first whole sign-off run ended ``SIGNOFF FAIL teq_partition``, 24 passed, with two
+failures. ``design`` rejected the top bench's two ``bind`` statements, which reached inside the design for
+the register checker and the pop count of ``rst_short``; both checks now use the ports alone. ``clocks``
+failed on the leaf above (61.008 ps against 60 at TT, 5 of 15,472 pins), now listed as
+``teq_partition:clocks`` in ``signoff/pending``.

@@ -485,3 +485,12 @@ extraction. Area is standard cells and macros, and utilization is over the core.
      - none
      - 0 router violations after 2 h 36 min on 12 threads, 47.8 GB at its peak; 2 pins over the slew limit at SS; clock slew at TT 49.8 ps (sign-off)
      - 147,203 cells, 83.8% utilization
+   * - 2026-12-23-fourteenth-pass
+     - ``teq_partition``
+     - rebuilt from synthesis with the reset mend, ``10_eco`` with 11 Vt swaps (10 registers), GDS, views with OCV margins; whole sign-off
+     - +16.5 routed and after the ECO
+     - 0
+     - -1.8 SS routed; +6.2 SS, +5.6 FF after the ECO (sign-off)
+     - none
+     - 0 router violations (52 min on 10 threads, 38.4 GB at its peak); SIGNOFF OPEN, 25 passed; open: size, clocks (5 pins at 61.0 ps at TT)
+     - 110,191 cells, 53.7% utilization

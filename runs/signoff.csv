@@ -20,15 +20,15 @@ teq_partition,bench_mixed_48_tone_cycles,32
 teq_partition,bench_mixed_tone_cycles,32.63
 teq_partition,bench_second_pass_tone_cycles,32
 teq_partition,bench_tone_cycles,32
-teq_partition,cell_area_um2,15131.5
-teq_partition,core_area_um2,36523.7
-teq_partition,die_area_um2,38227.5
+teq_partition,cell_area_um2,15122.2
+teq_partition,core_area_um2,36515.2
+teq_partition,die_area_um2,38218.9
 teq_partition,excepted_endpoints,0
 teq_partition,exceptions,2
-teq_partition,hold_slack_ns,0.000472
+teq_partition,hold_slack_ns,0.005645
 teq_partition,period_ns,1.176
-teq_partition,power_mw,46.9097
-teq_partition,setup_slack_ns,0.017235
-teq_partition,synth_cells,93704
+teq_partition,power_mw,46.8265
+teq_partition,setup_slack_ns,0.016497
+teq_partition,synth_cells,93784
 teq_partition,timed_endpoints,63816
-teq_partition,wire_length_um,683645
+teq_partition,wire_length_um,681184

@@ -25,17 +25,17 @@ Each figure names the run record in `runs/` that gave it, or the command. "Sign-
 
 | Target | Specification | Measured | Run | Standing |
 | --- | --- | --- | --- | --- |
-| Core clock, `teq_partition` | 850 MHz, 35 ps setup uncertainty | routed, OpenRCX: setup WNS +17.2 ps, TNS 0; sign-off: setup passes in both modes at every corner (+17.2 ps at SS) | 2026-12-22-eleventh-pass, repeated with the same figures in 2026-12-23-twelfth-pass | met |
-| Hold, `teq_partition` | no violation at SS or FF | sign-off: hold passes at every corner in both modes, worst +0.47 ps at FF (`load_data[13]`, a port path), +10.3 ps at SS, +8.4 ps at TT; routed -1.0 ps at FF on `load_data[0]`, cleared by the ECO's one Vt swap | 2026-12-22-eleventh-pass, repeated with the same figures in 2026-12-23-twelfth-pass | met, with a thin margin on the port paths |
+| Core clock, `teq_partition` | 850 MHz, 35 ps setup uncertainty | routed, OpenRCX: setup WNS +16.5 ps, TNS 0; sign-off: setup passes in both modes at every corner (+16.5 ps at SS) | 2026-12-23-fourteenth-pass | met |
+| Hold, `teq_partition` | no violation at SS or FF | sign-off: hold passes at every corner in both modes, worst +5.6 ps at FF, +6.2 ps at SS, +6.5 ps at TT; routed -1.8 ps at SS on two shift paths, cleared by the ECO's 10 register swaps | 2026-12-23-fourteenth-pass | met |
 | Core clock, `cuscus_teq` | 850 MHz | routed -20.0 ps; after the ECO's 179 Vt swaps +14.9 ps at the top alone (flow); flat timing: -28.2 ps at SS in mode func on 18 endpoints from `u_spine3.load_valid` into `u_partition3` (below) | 2026-12-23-thirteenth-pass | met at the top alone; missed in flat timing, listed |
 | Hold, `cuscus_teq` | no violation at SS or FF | flow: +7.6 ps SS, +9.6 ps TT, +3.9 ps FF after the ECO's 179 Vt swaps, 110 of them registers swapped one flavour slower for hold; the whole sign-off run on this layout had not ended when this was written (ninth pass's layout: sign-off +6.0 ps at FF) | 2026-12-23-thirteenth-pass | met by the flow |
 | Clock trees | SRAM clocks about 25 ps early (R8), top balanced to the partition (R9) | partition SRAMs 14.4, 46.4 and 29.1 ps ahead (third pass); top banks 34.2, 18.7, 14.7 and 10.5 ps ahead at SS; partitions' pins at 289.7 to 302.6 ps against 282.6 ps at SS and 176.9 to 196.5 ps against 162.3 ps at FF (probe); clock slew at TT met in the partition (worst 41.6 ps, eleventh pass) and at the top (sign-off's clocks check alone: 49.8 ps against 60, thirteenth pass), port skew met (top 45.8 ps at SS against 58.8) | 2026-12-20-third-pass and 2026-12-22-eleventh-pass (partition), 2026-12-22-eighth-pass and 2026-12-23-thirteenth-pass (top) | R8 open, listed; R9 open, listed (flat hold at FF) |
 | Flat timing across the hierarchy | no violation at SS or FF | routed top with four routed partitions: hold met at SS and FF in both modes (worst +3.6 ps at FF, func); setup met at FF and in mode shift, missed at SS in mode func by 28.2 ps on 18 endpoints from `u_spine3.load_valid` into `u_partition3`'s `load_data_q`, which the top alone reads as met through the partition's view (not yet traced); the ninth pass's hold miss at FF is gone | `tools/flat_timing.sh` in `make routed-checks`, 2026-12-23-thirteenth-pass | open, listed |
 | Throughput | 32 cycles a tone (back-to-back 192 tones) | 32.00 | bench run `workload` | met |
 | Throughput of mixed and small sizes | 32 cycles a tone (R2, R7, R18) | 192/48 32.00, second passes A1 B1 A2 B2 32.00, 192/12 32.63, 12/72/108 35.54 | bench runs `mixed`, `twopass`, `small` | 192/12 and small missed, listed |
-| Partition size | 29,000 cells estimated, 58,000 planned | 93,707 at synthesis, 110,014 routed | 2026-12-22-eleventh-pass | missed, listed |
+| Partition size | 29,000 cells estimated, 58,000 planned | 93,787 at synthesis, 110,191 routed | 2026-12-23-fourteenth-pass | missed, listed |
 | Top size | 18,000 cells estimated, 36,000 planned | 120,809 at synthesis, 147,203 routed | 2026-12-23-twelfth-pass and thirteenth-pass | missed, listed |
-| Partition shape and utilization | 3:2, 54% routed | core 234.0 x 156.1 um, 53.7% routed | `check_floorplan.tcl` on the eleventh pass's routed partition | met |
+| Partition shape and utilization | 3:2, 54% routed | core 234.0 x 156.1 um, 53.7% routed | sign-off, 2026-12-23-fourteenth-pass | met |
 | Top shape | 2:1, channels at most 12 um | core 665.6 x 332.6 um, both channels 11.832 um high (measured by `check_floorplan.tcl`), no rows and no cells in them | 2026-12-23-fourteenth-pass | met |
 | Pin edges | tone input on the west edge, decoder ports on the east, AHB-Lite and clocks on the north | every port at the spine's north end (AHB-Lite, clocks, resets, `s_gram_`, `s_tone_`) or south end (`s_llr_`, `m_llr_`, scan), for routing (R20); the port budgets are timed at these pins, and the routes from the middle of the west and east edges to them (409 to 598 um) fit the external shares by estimate | `floorplan.tcl`, 2026-12-23-fourteenth-pass | missed, listed |
 | M7 reservation | every third track free over the whole outline | 3,489 of 10,467 M7 tracks blocked, no M7 supply wire or via on them; the top routed with the blockages in place | `check_floorplan.tcl` on the thirteenth pass's routed top | met |
