@@ -118,3 +118,21 @@ failures. ``design`` rejected the top bench's two ``bind`` statements, which rea
 the register checker and the pop count of ``rst_short``; both checks now use the ports alone. ``clocks``
 failed on the leaf above (61.008 ps against 60 at TT, 5 of 15,472 pins), now listed as
 ``teq_partition:clocks`` in ``signoff/pending``.
+
+The partition's second whole sign-off run, with the bench's checks at the ports, ended ``SIGNOFF OPEN
+teq_partition``, 25 passed, open: size and clocks.
+
+Top
+---
+
+``make synth-top`` gave 121,049 cells (the synthesis that ran while a mutant script's edits stood in the
+work tree, above, gave 120,873 and was discarded). The top was placed on the partition's early views and
+taken through its clock tree and global route on the routed partition's views. From the stages' reports, as
+noted during the run (the logs were lost with the machine): setup WNS +27.2 ps at placement; -5.4 ps, and
+hold -0.5 ps at FF, after the legalized clock tree; after global route and its repair, setup +0.5 ps and hold
++21.1 ps at SS and +10.0 ps at FF, 145,115 cells, no overflow.
+
+Its detailed route (``make route-top top-views THREADS=11``) ended its first iteration with 42,912
+violations after about 30 minutes, at a peak of about 46 GB with swap in use, and was cut off with the
+machine in its second iteration. The top of this pass has no routed level; the fifteenth pass rebuilt both
+levels on a new machine (``runs/2026-12-24-fifteenth-pass.rst``).

@@ -494,3 +494,12 @@ extraction. Area is standard cells and macros, and utilization is over the core.
      - none
      - 0 router violations (52 min on 10 threads, 38.4 GB at its peak); SIGNOFF OPEN, 25 passed; open: size, clocks (5 pins at 61.0 ps at TT)
      - 110,191 cells, 53.7% utilization
+   * - 2026-12-24-fifteenth-pass
+     - ``teq_partition``
+     - rebuilt from an empty build on a new machine, ``10_eco`` with 9 Vt swaps (8 registers), GDS, views; whole sign-off
+     - +11.2 routed and after the ECO
+     - 0
+     - -2.0 SS routed; +4.2 SS, +5.6 FF after the ECO (sign-off)
+     - none
+     - 0 router violations (69 min on 10 threads, 38.4 GB at its peak); SIGNOFF OPEN, 25 passed; open: size, clocks (8 pins at 61.8 ps at TT)
+     - 110,198 cells, 53.7% utilization

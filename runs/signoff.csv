@@ -20,15 +20,15 @@ teq_partition,bench_mixed_48_tone_cycles,32
 teq_partition,bench_mixed_tone_cycles,32.63
 teq_partition,bench_second_pass_tone_cycles,32
 teq_partition,bench_tone_cycles,32
-teq_partition,cell_area_um2,15122.2
+teq_partition,cell_area_um2,15123
 teq_partition,core_area_um2,36515.2
 teq_partition,die_area_um2,38218.9
 teq_partition,excepted_endpoints,0
 teq_partition,exceptions,2
-teq_partition,hold_slack_ns,0.005645
+teq_partition,hold_slack_ns,0.004236
 teq_partition,period_ns,1.176
-teq_partition,power_mw,46.8265
-teq_partition,setup_slack_ns,0.016497
+teq_partition,power_mw,46.825
+teq_partition,setup_slack_ns,0.011196
 teq_partition,synth_cells,93784
 teq_partition,timed_endpoints,63816
-teq_partition,wire_length_um,681184
+teq_partition,wire_length_um,681114
