@@ -105,3 +105,17 @@ clock tree, on the routed partition's views, printed:
 
 Two of the four banks are clocked behind the registers' mean at this stage (``sram_clock_lead`` in
 ``signoff/pending``).
+   flow: repair round 1 after legalization, from setup WNS -6.7 ps and hold WNS 0.1 ps
+   flow: repair round 1 after legalization, from setup WNS -13.3 ps and hold WNS 1.0 ps
+   flow: repaired global route, with the level's own hold targets hold at fast, WNS 10.0 ps, TNS 0.0 ps
+   flow: repaired global route setup at SS, WNS 0.9 ps, TNS 0.0 ps
+   flow: repaired global route hold at slow, WNS 20.5 ps, TNS 0.0 ps
+   flow: repaired global route hold at fast, WNS 10.0 ps, TNS 0.0 ps
+   flow: global route, 145422 standard cells, RVT 24471 (16.8%), LVT 120872 (83.1%), SLVT 79 (0.1%)
+
+The first hold repair on the global routes inserted 2,428 hold buffers against the level's own targets
+(1,522 endpoints, worst -39.6 ps at FF) and took about 45 minutes on one thread; the later rounds 219 more.
+No layer overflowed (24.9% of the resources used, M7 4.6%). The clock tree, port stage and global route
+took 1 h 41 min from the routed partition's views, beside the partition's sign-off run and a CI run.
+
+The detailed route (``make route-top THREADS=11``) was started at the end of the global route.

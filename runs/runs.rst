@@ -503,3 +503,12 @@ extraction. Area is standard cells and macros, and utilization is over the core.
      - none
      - 0 router violations (69 min on 10 threads, 38.4 GB at its peak); SIGNOFF OPEN, 25 passed; open: size, clocks (8 pins at 61.8 ps at TT)
      - 110,198 cells, 53.7% utilization
+   * - 2026-12-24-fifteenth-pass
+     - ``cuscus_teq``
+     - rebuilt from an empty build: synthesis, placement on the early views, clock tree and global route on the routed partition's views
+     - +0.9 after the global route's repair
+     - 0
+     - +20.5 SS, +10.0 FF at global route
+     - none (24.9% of the resources)
+     - not routed
+     - 145,422 cells
