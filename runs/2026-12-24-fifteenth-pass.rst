@@ -10,7 +10,13 @@ CI
 --
 
 ``.ci/run`` on a clean clone of ``7117d5a``, with ``HOME`` empty and nothing else in the environment but
-``PATH``, ended ``17 passed, 0 failed`` in 17 min 56 s.
+``PATH``, ended ``17 passed, 0 failed`` in 17 min 56 s. It ran again on a clean clone of ``e9b97e9``
+(this pass's partition results and documents) beside the top's global route: ``17 passed, 0 failed`` in
+23 min 42 s. In that run the top's mutants check (``signoff run --only lock,design,bench,mutants``) read
+100% of all mutants and 80% of control mutants, 16 of 20 caught and 1 proved equivalent; the survivors
+are 94, 104, 105 and 108 (``top_mutant_survivors`` in ``signoff/pending``). Mutant 94, which the check had
+proved equivalent on an earlier RTL, is now left as survived. The partition's read 93.3% and
+90.0%, as in its sign-off run.
 
 Partition
 ---------
