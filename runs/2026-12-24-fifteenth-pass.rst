@@ -125,3 +125,18 @@ No layer overflowed (24.9% of the resources used, M7 4.6%). The clock tree, port
 took 1 h 41 min from the routed partition's views, beside the partition's sign-off run and a CI run.
 
 The detailed route (``make route-top THREADS=11``) was started at the end of the global route.
+
+While the detailed route ran, the own scan and reset simulations and the cell-list report were run on the
+top's netlist after its clock tree (``6_clock.v``, the chains as stitched there, before the port stage's
+and the global route's buffers), with the routed partition's netlist in its four instances:
+
+.. code-block:: text
+
+   shift: 172 of 172 chains shift their pattern after exactly their length
+   scan_shift: PASS in 1304 s
+   check: 8 control outputs and 101 valid flops over 36 samples, 0 unknown
+   reset_sim: PASS in 221 s
+   cell_report: 141859 standard cells, 8 macro instances, RVT 14.8%, LVT 85.1%, SLVT 0.0% (63), 0 off-list instances
+
+They were run with ``tools/scan_shift.py`` and ``tools/reset_sim.py`` as ``make routed-checks`` calls them,
+with the netlist changed; they are not a check of the routed top.

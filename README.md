@@ -40,9 +40,9 @@ Each figure names the run record in `runs/` that gave it, or the command. "Sign-
 | Top shape | 2:1, channels at most 12 um | core 665.6 x 332.6 um, both channels 11.832 um high (measured by `check_floorplan.tcl`), no rows and no cells in them | placed top, 2026-12-24-fifteenth-pass | met |
 | Pin edges | tone input on the west edge, decoder ports on the east, AHB-Lite and clocks on the north | every port at the spine's north end (AHB-Lite, clocks, resets, `s_gram_`, `s_tone_`) or south end (`s_llr_`, `m_llr_`, scan), for routing (R20); the port budgets are timed at these pins, and the routes from the middle of the west and east edges to them (409 to 598 um) fit the external shares by estimate | `floorplan.tcl`, 2026-12-23-fourteenth-pass | missed, listed |
 | M7 reservation | every third track free over the whole outline | 3,489 of 10,467 M7 tracks blocked, no M7 supply wire or via on them (placed top, current RTL); the earlier RTL's top routed with the blockages in place | `check_floorplan.tcl`, 2026-12-24-fifteenth-pass; 2026-12-23-thirteenth-pass (routed) | met |
-| Approved cell list | zero off-list cells, SLVT at most 25% | routed partition: 0 off-list, RVT 8.3%, LVT 91.6%, SLVT 0.1%; top at global route (current RTL): not yet reported by `cell_report.py`, the flow's own count RVT 16.8%, LVT 83.1%, SLVT 0.1%; earlier RTL's routed top: 0 off-list, SLVT 0.1% | `cell_report.py`, 2026-12-24-fifteenth-pass; 2026-12-23-thirteenth-pass | met at the partition; the routed top not yet reported with the current RTL |
-| Scan | chains of at most 500 flops, one clock a chain | routed partition: 32 chains, longest 484, all 32 shift in simulation; top (placed, current RTL): 42 `clk` chains of at most 496 and 2 `hclk` chains; the earlier RTL's routed top with its four partitions: all 172 chains shift | `scan_shift.py`, `check_floorplan.tcl`, 2026-12-24-fifteenth-pass; 2026-12-23-thirteenth-pass (routed top) | met at the partition; the top's shift not yet simulated with the current RTL; six TREADY flops are on no chain (listed) |
-| Reset | no control output unknown after reset | routed partition: 0 unknown (1 control output, 10 valid flops); earlier RTL's routed top: 0 unknown (8 control outputs, 101 valid flops) | `reset_sim.py`, 2026-12-24-fifteenth-pass; 2026-12-23-thirteenth-pass | met at the partition; the top not yet simulated with the current RTL |
+| Approved cell list | zero off-list cells, SLVT at most 25% | routed partition: 0 off-list, RVT 8.3%, LVT 91.6%, SLVT 0.1%; top, current RTL, netlist after its clock tree: 0 off-list, RVT 14.8%, LVT 85.1%, SLVT 0.04% (the flow's own count at global route: SLVT 0.1%) | `cell_report.py`, 2026-12-24-fifteenth-pass | met at the partition and on the top's netlist after its clock tree; the routed top not yet reported with the current RTL |
+| Scan | chains of at most 500 flops, one clock a chain | routed partition: 32 chains, longest 484, all 32 shift in simulation; top, current RTL, netlist after its clock tree with the routed partition's netlist in its four instances: 42 `clk` chains of at most 496 and 2 `hclk` chains, all 172 chains shift in simulation | `scan_shift.py`, `check_floorplan.tcl`, 2026-12-24-fifteenth-pass | met at the partition and on the top's netlist after its clock tree; the routed top not yet simulated with the current RTL; six TREADY flops are on no chain (listed) |
+| Reset | no control output unknown after reset | routed partition: 0 unknown (1 control output, 10 valid flops); top, current RTL, netlist after its clock tree with the routed partition's: 0 unknown (8 control outputs, 101 valid flops) | `reset_sim.py`, 2026-12-24-fifteenth-pass | met at the partition and on the top's netlist after its clock tree; the routed top not yet simulated with the current RTL |
 | Coverage | 90% of lines and branches | partition sign-off: 98.9% of lines, 98.1% of branches by the bench; mutants 93.3% killed (28 of 30), 90.0% of control mutants; two survivors shown to change no output (listed); the top's mutants, current RTL: 100% of all and 80% of control mutants (16 of 20, 1 proved equivalent), four survivors listed | 2026-12-24-fifteenth-pass; `make test` (top mutants), CI on commit `e9b97e9` | met |
 | Static IR drop | 0.5% partition, 1.5% top | partition, fed at its M6 pins: 0.37% on VDD, 0.34% on VSS (sign-off); earlier RTL's top, fed at its bumps: sign-off 2.15% on VDD and 2.40% on VSS, at the one M1 node of each partition on which its analysis sets the partition's whole power (worst standard cell 1.08% and 0.93%); `ir_spread.sh`, standing in, with each partition's power spread along its M6 strap pins: 1.09% and 0.93% | 2026-12-24-fifteenth-pass (partition), 2026-12-22-eighth-pass and ninth-pass (top) | met at the partition; at the top met by the own check on the earlier layout, sign-off's IR open as a `tool:` row |
 | DRC, LVS, electrical | clean | partition (sign-off): 0 router violations, LVS and the DRC deck pass, 0 pins over the slew limit (worst 0.292 ns at SS against 0.32), capacitance met. Earlier RTL's top: 0 router violations; 2 pins over the slew limit at SS (0.344 ns against 0.32), capacitance met; LVS, routing and the DRC deck last judged on the ninth pass's layout | 2026-12-24-fifteenth-pass (partition), 2026-12-23-thirteenth-pass (top) | met at the partition; open at the top, listed |
