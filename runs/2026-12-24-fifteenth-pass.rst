@@ -140,3 +140,28 @@ and the global route's buffers), with the routed partition's netlist in its four
 
 They were run with ``tools/scan_shift.py`` and ``tools/reset_sim.py`` as ``make routed-checks`` calls them,
 with the netlist changed; they are not a check of the routed top.
+
+It ended with 0 violations after 1 h 39 min on 11 threads (47.6 GB at its peak, with swap in use; 29,932
+violations after its first iteration, 5,012, 3,548, then 0), and ``make route-top`` went on through the
+final stage, the ECO and the GDS:
+
+.. code-block:: text
+
+   flow: detailed route left 0 violations
+   flow: routed, setup WNS -61.1 ps, hold WNS -2.7 ps, 2 pins over their slew limit, 0 clock pins over 60 ps at TT
+   flow: Vt swap for setup, round 1, 98 endpoints under 0 ps, 686 cells one flavour faster, WNS now 0.3 ps
+   flow: Vt swap for hold on registers, 11 endpoints under 6 ps, 11 registers one flavour slower, setup WNS now 0.3 ps
+   flow: after 794 Vt swaps, setup WNS 0.3 ps, hold WNS 6.0 ps, 0 pins over their slew limit, 0 clock pins over 60 ps at TT
+   flow: after the ECO hold at slow, WNS 10.9 ps, TNS 0.0 ps
+   flow: after the ECO hold at fast, WNS 6.0 ps, TNS 0.0 ps
+   flow: after the ECO hold at typical, WNS 8.9 ps, TNS 0.0 ps
+   flow: after the ECO, 145422 standard cells, RVT 24495 (16.8%), LVT 120242 (82.7%), SLVT 685 (0.5%)
+   check_floorplan: cuscus_teq passed     (both channels 11.832 um, 3,489 M7 tracks blocked, 44 chains of at most 496)
+   cell_report: 145422 standard cells, 8 macro instances, 0 off-list instances
+
+What this pass leaves
+---------------------
+
+- The routed top's views, its whole sign-off run, ``make routed-checks`` (scan and reset simulation of the
+  routed netlists, flat timing) and ``make ir-spread``, and sign-off's IR check tried again, from the kept
+  ``10_eco`` where the build survives: the session's landing came first.

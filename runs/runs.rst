@@ -505,10 +505,10 @@ extraction. Area is standard cells and macros, and utilization is over the core.
      - 110,198 cells, 53.7% utilization
    * - 2026-12-24-fifteenth-pass
      - ``cuscus_teq``
-     - rebuilt from an empty build: synthesis, placement on the early views, clock tree and global route on the routed partition's views
-     - +0.9 after the global route's repair
+     - rebuilt from an empty build: placement on the early views, clock tree to ``10_eco`` and GDS on the routed partition's views; 794 Vt swaps; no views or sign-off yet
+     - -61.1 routed, +0.3 after the ECO
      - 0
-     - +20.5 SS, +10.0 FF at global route
+     - -2.7 FF routed; +10.9 SS, +6.0 FF after the ECO
      - none (24.9% of the resources)
-     - not routed
-     - 145,422 cells
+     - 0 router violations (1 h 39 min on 11 threads, 47.6 GB at its peak)
+     - 145,422 cells, 83.8% utilization
