@@ -8,10 +8,15 @@ set clock_tree_built 1
 load_design {slow fast typical}
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_clock_layer}-${max_routing_layer}
 
-# Time on the final stage's extracted wires
+# Time on the final stage's extracted wires, with the constraints read again on them: the port budgets hang
+# on the register nearest the clock's mean arrival (at_mean_arrival), which is picked when the SDC is read,
+# and load_design reads it before any extraction. Picked on unextracted wires, the top's reference register
+# in the fifteenth pass was clocked 19.8 ps later than sign-off's, so the ECO read +10.9 ps of hold at SS on
+# a scan input that sign-off found 8.9 ps short.
 foreach corner $::loaded_corners {
   read_spef -corner $corner [file rootname $::env(STAGE_IN)].spef
 }
+read_constraints $::env(SDC)
 report_setup "routed"
 report_hold "routed"
 
@@ -120,6 +125,11 @@ set eco_register_swaps [dict get {teq_partition 1 cuscus_teq 1} $level]
 # partition's view, so those paths keep 14 ps at the top.
 set eco_boundary_hold_margin 14
 
+# Capture clock swaps for hold by level: where an endpoint stays short with nothing left to slow on its data
+# path, such as a scan input fed straight from a port, its capture clock's buffers go one flavour faster
+# from the leaf upward. The partition takes none, since they would change the clock latency in its views.
+set eco_clock_swaps [dict get {teq_partition 0 cuscus_teq 1} $level]
+
 # First without new wires: clock slew, slew, setup, then hold in the functional mode and again with the
 # scan enable held on, since sign-off times shift mode's scan-in paths for hold and the functional
 # constraints leave them untimed
@@ -135,6 +145,12 @@ proc eco_swap_hold {} {
   }
   vt_swap_hold_registers $::eco_hold_margin 20
   vt_swap_hold_registers $::eco_boundary_hold_margin 20 boundary
+  if {$::eco_clock_swaps} {
+    vt_swap_hold_clock $::eco_hold_margin 0 4
+    vt_swap_hold $::eco_port_hold_margin 20 3
+    vt_swap_hold $::eco_hold_margin 20 3 internal
+    vt_swap_hold_registers $::eco_hold_margin 20
+  }
 }
 eco_swap_hold
 set_case_analysis 1 [get_ports scan_en]
@@ -341,6 +357,7 @@ write_spef $out.spef
 foreach corner $::loaded_corners {
   read_spef -corner $corner $out.spef
 }
+read_constraints $::env(SDC)
 report_setup "after the ECO"
 report_hold "after the ECO"
 report_check_types -max_slew -max_capacitance -max_fanout -violators

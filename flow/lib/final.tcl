@@ -18,6 +18,10 @@ write_spef $out.spef
 foreach corner $::loaded_corners {
   read_spef -corner $corner $out.spef
 }
+
+# Read the constraints again, so that the port budgets' reference register is picked on the extracted wires
+# as sign-off picks it
+read_constraints $::env(SDC)
 report_setup "routed"
 report_hold "routed"
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -269,6 +269,104 @@ proc vt_swap_hold_registers {margin setup_margin {select all}} {
     [dict size $ends] $margin $swapped [sta::worst_slack -corner slow -max]]
 }
 
+# Hold on the capture clock: where an endpoint stays under the margin after the data and register swaps, the
+# buffers and clock gates of its capture clock path, from the register's leaf upward for at most 'levels'
+# stages, go one flavour faster, so that the register is clocked earlier. Each swap changes the clock of
+# every register below that cell, so it stays only if the endpoint's hold slack rises, no more endpoints
+# miss hold at any loaded corner than before, hold WNS does not fall, and setup WNS at SS keeps the lower of
+# its value before and the setup margin. Endpoints that a swap brings under the margin without a miss are
+# left to the data swaps that run after it. Requiring that none went under the margin
+# kept only one of four swaps in the sixteenth pass: the leaf's registers launch paths that the earlier swaps had left at 6.0 ps
+# of hold at FF.
+proc vt_hold_state {margin} {
+  set ends {}
+  set wns 1e30
+  foreach corner $::loaded_corners {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+      dict set ends [get_full_name [$path_end pin]] 1
+    }
+    set wns [expr {min($wns, [sta::worst_slack -corner $corner -min])}]
+  }
+  return [list [dict keys $ends] $wns]
+}
+
+proc vt_endpoint_hold {name} {
+  set worst 1e30
+  foreach corner $::loaded_corners {
+    set path_end [find_timing_paths -path_delay min -corner $corner -to [get_pins $name]]
+    if {$path_end ne "" && $path_end ne "NULL"} {
+      set worst [expr {min($worst, [get_property $path_end slack])}]
+    }
+  }
+  return $worst
+}
+
+# The clock buffers and gates above a register's clock pin, leaf first
+proc vt_clock_cells {register levels} {
+  set pin ""
+  foreach candidate [get_pins -of_objects [get_cells $register] -filter "direction == input"] {
+    if {[sta::is_clock $candidate]} {
+      set pin $candidate
+      break
+    }
+  }
+  set cells {}
+  while {$pin ne "" && [llength $cells] < $levels} {
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver instance]
+    set cell [$inst liberty_cell]
+    if {$cell eq "NULL" || ![regexp {^(BUF|ICG)} [get_name $cell]]} {
+      break
+    }
+    lappend cells [get_full_name $inst]
+    set pin ""
+    foreach candidate [get_pins -of_objects $inst -filter "direction == input"] {
+      if {[sta::is_clock $candidate]} {
+        set pin $candidate
+        break
+      }
+    }
+  }
+  return $cells
+}
+
+proc vt_swap_hold_clock {margin setup_margin levels} {
+  lassign [vt_hold_state $margin] ends wns
+  set swapped 0
+  foreach end_pin $ends {
+    foreach name [vt_clock_cells [get_full_name [[get_pins $end_pin] instance]] $levels] {
+      set before [vt_endpoint_hold $end_pin]
+      if {$before >= $margin} {
+        break
+      }
+      lassign [vt_hold_state 0] ends_before wns_before
+      set setup_before [sta::worst_slack -corner slow -max]
+      set cell [[lindex [get_cells $name] 0] liberty_cell]
+      if {![vt_step $name 1]} {
+        continue
+      }
+      lassign [vt_hold_state 0] ends_after wns_after
+      set setup_after [sta::worst_slack -corner slow -max]
+      if {[vt_endpoint_hold $end_pin] > $before && [llength $ends_after] <= [llength $ends_before] && $wns_after >= $wns_before
+          && $setup_after >= min($setup_before, $setup_margin)} {
+        incr swapped
+        puts [format "flow: capture clock of %s: %s one flavour faster, hold there %.1f to %.1f ps, setup WNS %.1f ps" \
+          $end_pin $name $before [vt_endpoint_hold $end_pin] $setup_after]
+      } else {
+        replace_cell [get_cells $name] $cell
+        incr ::vt_swaps -1
+      }
+    }
+  }
+  lassign [vt_hold_state $margin] ends_now wns_now
+  puts [format "flow: Vt swap for hold on capture clocks, %d endpoints under %.0f ps, %d clock cells one flavour faster, %d endpoints left, hold WNS %.1f ps, setup WNS now %.1f ps" \
+    [llength $ends] $margin $swapped [llength $ends_now] $wns_now [sta::worst_slack -corner slow -max]]
+}
+
 # Clock slew: sign-off limits the slew at registers' clock pins at the typical corner. The drivers of the
 # pins over that limit go one flavour faster a round. The candidates are the pins whose worst slew at any
 # loaded corner is over the limit, each then read at the typical corner alone.
