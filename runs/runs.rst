@@ -512,3 +512,12 @@ extraction. Area is standard cells and macros, and utilization is over the core.
      - none (24.9% of the resources)
      - 0 router violations (1 h 39 min on 11 threads, 47.6 GB at its peak)
      - 145,422 cells, 83.8% utilization
+   * - 2026-12-24-sixteenth-pass
+     - ``cuscus_teq``
+     - views and whole sign-off of the fifteenth pass's ECO (FAIL: hold -8.9 ps at SS on one scan input); flow mend (constraints read after the SPEF, capture clock swaps); final stage and ``10_eco`` again with 806 Vt swaps, GDS, views; whole sign-off; own checks of the routed levels; ``make ir-spread``
+     - +1.4 after the ECO (flow and sign-off); flat timing -35.1 at SS on 3 scan inputs into ``u_partition0``
+     - 0
+     - +6.4 SS, +8.9 TT, +6.0 FF (sign-off); flat timing met at SS and FF
+     - none
+     - SIGNOFF OPEN, 26 passed; open: size, IR (``tool:``), levels; DRC, LVS, routing and electrical pass; clock slew at TT 56.7 ps; ``ir_spread.sh`` 0.97%/0.95%
+     - 145,422 cells, 83.8% utilization

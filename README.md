@@ -27,24 +27,24 @@ Each figure names the run record in `runs/` that gave it, or the command. "Sign-
 | --- | --- | --- | --- | --- |
 | Core clock, `teq_partition` | 850 MHz, 35 ps setup uncertainty | routed, OpenRCX: setup WNS +11.2 ps, TNS 0; sign-off: setup passes in both modes at every corner (+11.2 ps at SS) | 2026-12-24-fifteenth-pass | met |
 | Hold, `teq_partition` | no violation at SS or FF | sign-off: hold passes at every corner in both modes, worst +4.2 ps at SS, +5.6 ps at FF, +6.4 ps at TT; routed -2.0 ps at SS on shift paths into the lane register files, cleared by the ECO's 8 register swaps | 2026-12-24-fifteenth-pass | met |
-| Core clock, `cuscus_teq` | 850 MHz | current RTL, routed (OpenRCX, top alone on the partition's views): -61.1 ps, +0.3 ps after the ECO's 794 Vt swaps (flow); no sign-off run yet. Earlier RTL: flat timing -28.2 ps at SS on 18 endpoints into `u_partition3` (below) | 2026-12-24-fifteenth-pass, 2026-12-23-thirteenth-pass (flat) | met by the flow at the top alone; sign-off and flat timing not yet run with the current RTL |
-| Hold, `cuscus_teq` | no violation at SS or FF | current RTL, routed: -2.7 ps at FF; after the ECO +10.9 ps SS, +8.9 ps TT, +6.0 ps FF (flow); no sign-off run yet | 2026-12-24-fifteenth-pass | met by the flow; sign-off not yet run |
-| Clock trees | SRAM clocks about 25 ps early (R8), top balanced to the partition (R9), clock slew at most 60 ps at TT | partition: SRAMs 36.8, 29.2 and 33.6 ps ahead of the registers' mean at SS; clock slew at TT 61.8 ps on 8 of 15,472 pins of one leaf (sign-off); port skew 28.2 ps against 58.8. Top, current RTL at its clock tree: banks 13.5, -2.3, 16.4 and -7.5 ps ahead of the registers' mean of 585.1 ps at SS; partitions' pins at 295.3 to 321.1 ps against a target of 306.8 ps at SS | 2026-12-24-fifteenth-pass | R8 open, listed; partition clock slew open, listed; R9 open until the top is routed |
-| Flat timing across the hierarchy | no violation at SS or FF | not yet run with the current RTL. Earlier RTL (routed top and partitions): hold met at SS and FF in both modes (worst +3.6 ps at FF); setup missed at SS in mode func by 28.2 ps on 18 endpoints from `u_spine3.load_valid` into `u_partition3`, which the partition's view then read about 43 ps better than flat timing, since `write_timing_model` leaves the OCV derates out; the views now add each input's derate margin (43.3 ps on `load_valid` at SS), not yet judged by flat timing | `tools/flat_timing.sh`, 2026-12-23-thirteenth-pass; 2026-12-23-fourteenth-pass (view margins) | open, listed |
+| Core clock, `cuscus_teq` | 850 MHz | sign-off: setup passes in both modes at every corner (+1.4 ps at SS, `u_collect`); routed (OpenRCX, top alone on the partition's views) -61.1 ps, +1.4 ps after the ECO's 806 Vt swaps (flow); flat timing misses setup at SS in mode func by up to 35.1 ps on three scan inputs into `u_partition0` (below) | 2026-12-24-sixteenth-pass | met at the top alone (sign-off); flat timing's three scan-input misses open, listed |
+| Hold, `cuscus_teq` | no violation at SS or FF | sign-off: hold passes at every corner in both modes, worst +6.4 ps at SS (`scan_in[138]`), +8.9 ps at TT, +6.0 ps at FF | 2026-12-24-sixteenth-pass | met |
+| Clock trees | SRAM clocks about 25 ps early (R8), top balanced to the partition (R9), clock slew at most 60 ps at TT | partition: SRAMs 36.8, 29.2 and 33.6 ps ahead of the registers' mean at SS; clock slew at TT 61.8 ps on 8 of 15,472 pins of one leaf (sign-off); port skew 28.2 ps against 58.8. Routed top, on sign-off's extraction at SS (probe): banks 18.3, -5.4, 13.1 and -34.6 ps ahead of the registers' mean of 559.5 ps; partitions' pins at 273.1 to 302.9 ps against a target of 281.1 ps (the mean less the partition's 278.4 ps); sign-off: clock slew at TT 56.7 ps, 0 of 21,165 pins over; port skew 46.6 ps against 58.8 | 2026-12-24-fifteenth-pass (partition), 2026-12-24-sixteenth-pass (top) | R8 open, listed; R9 missed by up to 21.8 ps, listed; partition clock slew open, listed; top clock slew met |
+| Flat timing across the hierarchy | no violation at SS or FF | routed levels, current RTL: hold met at SS and FF in both modes (worst +1.4 ps at SS); setup met at FF and in mode shift; at SS in mode func missed by up to 35.1 ps on three endpoints, `scan_in[30]`, `scan_in[26]` and `scan_in[28]` into scan inputs of `u_partition0`, which pass an input buffer and nine hold buffers inside the partition and which the top alone reads as met through the partition's view; the thirteenth pass's misses from `u_spine3.load_valid` are met since the views carry the OCV margins | `tools/flat_timing.sh`, 2026-12-24-sixteenth-pass | open, listed |
 | Throughput | 32 cycles a tone (back-to-back 192 tones) | 32.00 | bench run `workload` | met |
 | Throughput of mixed and small sizes | 32 cycles a tone (R2, R7, R18) | 192/48 32.00, second passes A1 B1 A2 B2 32.00, 192/12 32.63, 12/72/108 35.54 | bench runs `mixed`, `twopass`, `small` | 192/12 and small missed, listed |
 | Partition size | 29,000 cells estimated, 58,000 planned | 93,787 at synthesis, 110,198 routed | 2026-12-24-fifteenth-pass | missed, listed |
-| Top size | 18,000 cells estimated, 36,000 planned | 121,049 at synthesis, 145,422 routed (current RTL) | 2026-12-24-fifteenth-pass | missed, listed |
+| Top size | 18,000 cells estimated, 36,000 planned | 121,049 at synthesis, 145,422 routed; 1.2064e+05 as sign-off counts them | 2026-12-24-fifteenth-pass, 2026-12-24-sixteenth-pass (sign-off) | missed, listed |
 | Partition shape and utilization | 3:2, 54% routed | core 234.0 x 156.1 um, 53.7% routed | sign-off, 2026-12-24-fifteenth-pass | met |
 | Top shape | 2:1, channels at most 12 um | core 665.6 x 332.6 um, both channels 11.832 um high (measured by `check_floorplan.tcl`), no rows and no cells in them | placed top, 2026-12-24-fifteenth-pass | met |
 | Pin edges | tone input on the west edge, decoder ports on the east, AHB-Lite and clocks on the north | every port at the spine's north end (AHB-Lite, clocks, resets, `s_gram_`, `s_tone_`) or south end (`s_llr_`, `m_llr_`, scan), for routing (R20); the port budgets are timed at these pins, and the routes from the middle of the west and east edges to them (409 to 598 um) fit the external shares by estimate | `floorplan.tcl`, 2026-12-23-fourteenth-pass | missed, listed |
-| M7 reservation | every third track free over the whole outline | routed top, current RTL: 3,489 of 10,467 M7 tracks blocked, no M7 supply wire or via on them, routed with the blockages in place | `check_floorplan.tcl`, 2026-12-24-fifteenth-pass | met |
-| Approved cell list | zero off-list cells, SLVT at most 25% | routed partition: 0 off-list, RVT 8.3%, LVT 91.6%, SLVT 0.1%; routed top after its ECO, current RTL: 0 off-list, RVT 16.8%, LVT 82.7%, SLVT 0.5% | `cell_report.py`, 2026-12-24-fifteenth-pass | met |
-| Scan | chains of at most 500 flops, one clock a chain | routed partition: 32 chains, longest 484, all 32 shift in simulation; top, current RTL, netlist after its clock tree with the routed partition's netlist in its four instances: 42 `clk` chains of at most 496 and 2 `hclk` chains, all 172 chains shift in simulation | `scan_shift.py`, `check_floorplan.tcl`, 2026-12-24-fifteenth-pass | met at the partition and on the top's netlist after its clock tree; the routed top not yet simulated with the current RTL; six TREADY flops are on no chain (listed) |
-| Reset | no control output unknown after reset | routed partition: 0 unknown (1 control output, 10 valid flops); top, current RTL, netlist after its clock tree with the routed partition's: 0 unknown (8 control outputs, 101 valid flops) | `reset_sim.py`, 2026-12-24-fifteenth-pass | met at the partition and on the top's netlist after its clock tree; the routed top not yet simulated with the current RTL |
-| Coverage | 90% of lines and branches | partition sign-off: 98.9% of lines, 98.1% of branches by the bench; mutants 93.3% killed (28 of 30), 90.0% of control mutants; two survivors shown to change no output (listed); the top's mutants, current RTL: 100% of all and 80% of control mutants (16 of 20, 1 proved equivalent), four survivors listed | 2026-12-24-fifteenth-pass; `make test` (top mutants), CI on commit `e9b97e9` | met |
-| Static IR drop | 0.5% partition, 1.5% top | partition, fed at its M6 pins: 0.37% on VDD, 0.34% on VSS (sign-off); earlier RTL's top, fed at its bumps: sign-off 2.15% on VDD and 2.40% on VSS, at the one M1 node of each partition on which its analysis sets the partition's whole power (worst standard cell 1.08% and 0.93%); `ir_spread.sh`, standing in, with each partition's power spread along its M6 strap pins: 1.09% and 0.93% | 2026-12-24-fifteenth-pass (partition), 2026-12-22-eighth-pass and ninth-pass (top) | met at the partition; at the top met by the own check on the earlier layout, sign-off's IR open as a `tool:` row |
-| DRC, LVS, electrical | clean | partition (sign-off): 0 router violations, LVS and the DRC deck pass, 0 pins over the slew limit (worst 0.292 ns at SS against 0.32), capacitance met. Earlier RTL's top: 0 router violations; 2 pins over the slew limit at SS (0.344 ns against 0.32), capacitance met; LVS, routing and the DRC deck last judged on the ninth pass's layout | 2026-12-24-fifteenth-pass (partition), 2026-12-23-thirteenth-pass (top) | met at the partition; open at the top, listed |
+| M7 reservation | every third track free over the whole outline | routed top: 3,489 of 10,467 M7 tracks blocked, no M7 supply wire or via on them, routed with the blockages in place | `check_floorplan.tcl`, 2026-12-24-sixteenth-pass | met |
+| Approved cell list | zero off-list cells, SLVT at most 25% | routed partition: 0 off-list, RVT 8.3%, LVT 91.6%, SLVT 0.1%; routed top after its ECO: 0 off-list, RVT 16.9%, LVT 82.7%, SLVT 0.5% | `cell_report.py`, 2026-12-24-sixteenth-pass | met |
+| Scan | chains of at most 500 flops, one clock a chain | routed partition: 32 chains, longest 484, all 32 shift in simulation; routed top with the routed partition's netlist in its four instances: 42 `clk` chains of at most 496 and 2 `hclk` chains, all 172 chains shift in simulation | `scan_shift.py`, `check_floorplan.tcl`, 2026-12-24-sixteenth-pass | met; six TREADY flops are on no chain (listed) |
+| Reset | no control output unknown after reset | routed partition: 0 unknown (1 control output, 10 valid flops); routed top with the routed partition's netlist: 0 unknown (8 control outputs, 101 valid flops) | `reset_sim.py`, 2026-12-24-sixteenth-pass | met |
+| Coverage | 90% of lines and branches | partition sign-off: 98.9% of lines, 98.1% of branches by the bench; mutants 93.3% killed (28 of 30), 90.0% of control mutants; two survivors shown to change no output (listed). Top sign-off: 99.3% of lines, 98.7% of branches; mutants 100% (30 of 30, 2 proved equivalent), control mutants 80% (16 of 20, 1 proved equivalent), survivors 104, 105 and 108 listed, 94 set aside by the check's rule | 2026-12-24-fifteenth-pass (partition), 2026-12-24-sixteenth-pass (top) | met |
+| Static IR drop | 0.5% partition, 1.5% top | partition, fed at its M6 pins: 0.37% on VDD, 0.34% on VSS (sign-off). Top, fed at its bumps: sign-off 2.14% on VDD and 2.40% on VSS, at the one M1 node of each partition on which its analysis sets the partition's whole power; `ir_spread.sh`, standing in, with each partition's power spread along its M6 strap pins: 0.97% and 0.95% (worst on the partitions' pins 0.77% and 0.41%) | 2026-12-24-fifteenth-pass (partition), 2026-12-24-sixteenth-pass (top) | met at the partition; at the top met by the own check, sign-off's IR open as a `tool:` row |
+| DRC, LVS, electrical | clean | partition (sign-off): 0 router violations, LVS and the DRC deck pass, 0 pins over the slew limit (worst 0.292 ns at SS against 0.32), capacitance met. Top (sign-off): 0 router violations, routing, LVS and the DRC deck pass, 0 pins over the slew limit (worst 0.319 ns at SS against 0.32), capacitance met | 2026-12-24-fifteenth-pass (partition), 2026-12-24-sixteenth-pass (top) | met |
 
 ## Status
 
@@ -83,23 +83,25 @@ the floorplan, utilization and scan targets, and the cell list.
 routing alone (R20; the pin edges are listed as missed), and feeds the partitions' clocks through repeater
 trunks and measured delay chains balanced to the routed partition's insertion delay (R9). With the current
 RTL it is synthesized (121,049 cells), placed (setup +27.2 ps) and given its clock tree on the routed
-partition's views; its global route converged with no overflow (24.9% of the routing resources used, M7 4.6%), and its detailed
-route ended with 0 violations (1 h 39 min on 11 threads, 47.6 GB at its peak). Routed, the top alone read
-setup -61.1 ps and hold -2.7 ps at FF; its ECO's 794 Vt swaps give setup +0.3 ps and hold +10.9 ps at SS,
-+8.9 ps at TT and +6.0 ps at FF, with 0 pins over the slew limit and no clock pin over 60 ps at TT (flow),
-and the routed top passes the floorplan, channel, M7 and scan targets and the cell list (SLVT 0.5%). Its
-views, own simulations of the routed netlist, flat timing and whole sign-off run have not yet run, so the
-table's sign-off figures for the top are those of the thirteenth pass, whose RTL came before the reset
-mend. On that layout the top met setup and hold alone
-after its ECO, passed sign-off's clock slew at TT, left 2 data pins over the slew limit at SS, and flat
-timing missed setup by 28.2 ps into `u_partition3`. The fourteenth pass traced that miss to the OCV derates
-that `write_timing_model` leaves out of the partition's views; the views now add them, and flat timing has
-not yet judged the new views.
+partition's views; its global route converged with no overflow (24.9% of the routing resources used, M7
+4.6%), and its detailed route ended with 0 violations (1 h 39 min on 11 threads, 47.6 GB at its peak).
+Routed, the top alone read setup -61.1 ps; its ECO's 806 Vt swaps, among them two clock buffers of one
+transform slot made faster for the hold of a scan input, give setup +1.4 ps and hold +6.5 ps at SS,
++8.9 ps at TT and +6.0 ps at FF (flow). Its views are written, one corner a session, and its whole `signoff
+run` ends `SIGNOFF OPEN cuscus_teq` (sixteenth pass, `runs/2026-12-24-sixteenth-pass.rst`): 26 checks
+pass, among them setup and hold at every corner in both modes, clock slew and port skew, electrical, DRC,
+LVS, routing, power, equivalence, gate-level simulation, coverage and mutants, and three stay open, each
+listed in `signoff/pending`: size, IR drop (a `tool:` row, below) and levels, which cannot pass while the
+partition's own run is open. The project's checks of the routed top pass: scan shift of all 172 chains
+and the four-state reset simulation with the routed partition's netlist in its four instances, the
+floorplan, channel, M7 and scan targets, the cell list (SLVT 0.5%) and `make ir-spread` (0.97% on VDD,
+0.95% on VSS). Flat timing across the hierarchy meets hold at SS and FF, and misses setup at SS in mode
+func by up to 35.1 ps on three scan inputs into `u_partition0` (listed under `top_tree_balance`).
 
 A rebuild of both levels takes longer than one working session: on this machine the partition took about
 2 h from synthesis to its views (69 min of detailed routing) and about 65 min for its whole sign-off run, and the
 top's clock tree, port stage and global route 1 h 41 min and its detailed route 1 h 39 min, before its
-ECO (minutes), views and a sign-off run of 70 to 80 minutes.
+ECO (minutes), views (15 minutes) and a sign-off run of about 95 minutes.
 
 Sign-off's IR analysis sets each hardened partition's whole power on one node on M1 at the partition's
 centre, where the partition draws it through its M6 strap pins along their length, and its worst points are
@@ -107,10 +109,10 @@ those nodes. The project's `tools/ir_spread.sh` (`make ir-spread`) stands in for
 solver, grid, feed points and power, it spreads each partition's power over its strap pins in pieces of at
 most 10 um. The item stays open in `signoff/pending` as a `tool:` row (`cuscus_teq:ir`).
 
-Open, in the order of the work ahead: the routed top's views (`make -j4 top-views THREADS=3`) and whole
-sign-off run with the current RTL, from the kept `10_eco` where the build survives; then its own checks, flat timing and
-`make ir-spread` on that layout, and sign-off's IR check tried again; then the other items of
-`signoff/pending`.
+Open, in the order of the work ahead: the items of `signoff/pending`, first the partition's clock slew
+leaf (its fix changes the views that the top is built on, so the top is laid out again after it), the
+top's flat-timing misses on the scan inputs into `u_partition0`, the clock balance of the banks (R8) and of
+the partitions (R9), and the sizes.
 
 ## Test command
 
