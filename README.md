@@ -98,6 +98,11 @@ floorplan, channel, M7 and scan targets, the cell list (SLVT 0.5%) and `make ir-
 0.95% on VSS). Flat timing across the hierarchy meets hold at SS and FF, and misses setup at SS in mode
 func by up to 35.1 ps on three scan inputs into `u_partition0` (listed under `top_tree_balance`).
 
+Both levels' ECOs are Vt swaps only, with no new wire. The ECO's branch that adds hold buffers and
+clock-driver clones and routes them again stays in `flow/lib/eco.tcl`, switched off at both levels by
+`eco_route`, since neither layout needs it; set to 1 for a level, it runs at the current commit. Its last
+runs (the top at commit `d23c173`, the partition in the fourteenth pass) reworked the whole die.
+
 A rebuild of both levels takes longer than one working session: on this machine the partition took about
 2 h from synthesis to its views (69 min of detailed routing) and about 65 min for its whole sign-off run, and the
 top's clock tree, port stage and global route 1 h 41 min and its detailed route 1 h 39 min, before its
