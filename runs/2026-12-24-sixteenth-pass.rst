@@ -5,6 +5,13 @@ This pass began with the fifteenth pass's build folder in place (both levels rou
 ECO and GDS). Figures are at SS with the 5% OCV derates and the specification's uncertainty for setup, and
 at SS, TT and FF for hold, from the flow's own reports, unless a sign-off run is named.
 
+CI
+--
+
+``.ci/run`` on clean clones, with ``HOME`` empty and nothing else in the environment but ``PATH``, ended
+``17 passed, 0 failed`` on commit ``a5bb0a2`` (the flow mend and the pending rows, 18 min 51 s) and on
+commit ``ea8ea7f`` (with this record's documents, 21 min 20 s).
+
 First sign-off run of the routed top
 ------------------------------------
 
